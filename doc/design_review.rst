@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. A second set of cases was
+raised later against the plan and the requirements. Each row gives the
+failing case, its severity, what was changed, and the test or run that
+covers it. Where the cover is not in place yet, the row says so.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Every lane count from 48 to 63 needs four passes at Zc = 192
+       (P = 48), so 2 x 4 x 197 = 1,576 APP port cycles an iteration, about
+       2,124 with latency and stalls, against 2,000.
+     - serious
+     - ``LANES`` stays 64; the planned size follows the first synthesis.
+     - cycle model (``bg2_z192_iteration_cycles``) and the workload run's
+       figure, the locked goal
+   * - 2
+     - BG2, Zc = 192, rv 0: beats 0 to 2 land in the same two combining
+       words of bank 0, so beat 1 reads before beat 0's write lands, or a
+       plain interlock drops the rate to 2 LLRs a cycle. BG1, Zc = 176 hits
+       four words in four banks for four beats.
+     - serious
+     - The combiner gathers each word's LLRs in open words per bank and does
+       one read-modify-write a word, with a same-word interlock. The rate is
+       derived in the combining-rate note.
+     - ``backtoback`` run: sums checked one for one by soft dumps at Zc = 192
+       and 176, worst-case backpressure printed
+   * - 3
+     - With the row-state macros in the south corners, the lane band carries
+       the row-record crossing and the shifter's wide stages, at least 5,120
+       wires against about 5,900 horizontal tracks.
+     - serious
+     - Row-state macros in two stacks on the west and east edges, rotator
+       split west and east, shifter wide stages over the APP row.
+     - global-route congestion map of the first placed run (runs/)
+   * - 4
+     - About 50,400 of 56,000 cells in 15,640 um2 (57% at the start, 65 to
+       80% after scan and repair) while 21,000 um2 beside the bank array
+       held only the APB registers.
+     - serious
+     - The lane band spans the full width between the stacks.
+     - lane-band utilization of the first placed run (runs/)
+   * - 5
+     - The shifter alone needs about 9,200 cells against 7,000, the rotator
+       6,100 against 5,000, and 2,800 SRAM inputs with 50 ps hold need
+       buffers counted nowhere.
+     - serious
+     - Estimate rewritten to about 65,000 cells; SRAM clock pins hung on the
+       register tree about 60 ps early.
+     - cell count of the first synthesis (runs/); hold-buffer count after
+       the tree, not run yet
+   * - 6
+     - BG2 row 1 (degree 10): the second pass reads in cycles 1 to 10 while
+       the first pass's write is fixed at cycle 10, so one single-port macro
+       gets a read and a write in one cycle.
+     - serious
+     - Write slots are fixed; a read that would take the port in a write
+       cycle waits one cycle.
+     - RTL assertions: no APP macro reads and writes in one cycle, and each
+       pass's first write is exactly 10 cycles after its last read; active in
+       every testbench run
+   * - 7
+     - ``rst_n`` falls mid-cycle with ``s_llr_tvalid`` and ``s_llr_tready``
+       high: a synchronously reset ``s_llr_tready`` stays 1 at the next edge
+       and the beat is lost. An output stage behind a clock gate enabled by
+       ``m_dec_tready`` never takes its reset value while ``m_dec_tready`` is
+       low.
+     - serious
+     - Handshake outputs gated by the asynchronously asserted reset; every
+       clock gate's enable includes its domain's reset.
+     - ``reset_core``, ``reset_apb`` and ``reset_both`` runs with
+       ``m_dec_tready`` held low; four-state simulation of the netlist, not
+       run yet
+   * - 8
+     - ``fakeram_256x64`` has write data at 19 to 37 um of 42, just under the
+       controls, not in the lower half.
+     - minor
+     - Statement corrected; APP write registers at mid-height, clear of the
+       spine.
+     - floorplan script's placement of the write registers, first placed run
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 9
+     - BG2 parity column 51 appears only in row 41. Two noisy copies give a
+       sum of -40 for a true 0. With 4-bit minima and no scale, ``c2v`` is at
+       most 15, so the value never crosses zero and a block with correct data
+       bits fails.
+     - serious
+     - A quantization step ``2^qshift``, given per checkpoint, divides
+       ``|v2c|`` before the 4-bit saturation and multiplies ``c2v`` back.
+     - reference model and every decoding run (``qshift`` above 0 in the
+       multi-copy cases)
+   * - 10
+     - No rule frees a combining region. If success frees it, a queued copy
+       of the old block adds into the new one; if nothing frees it, two
+       failed blocks hold 204 of 256 words for good.
+     - serious
+     - The last copy is marked. A region is freed when its last copy is
+       combined and no decode of it waits or runs. After a pass, later
+       copies are taken and dropped.
+     - ``fail_then_pass`` and ``desc_errors`` runs
+   * - 11
+     - A checkpoint load of block A can run while copy 3 of A is being
+       combined, so the load mixes sums with and without copy 3.
+     - serious
+     - The load starts after the checkpoint copy's last write; a later copy
+       of the same tag waits until the load has read the whole region.
+       Copies of other tags go on.
+     - ``fail_then_pass`` and ``workload`` runs (later copies queued during
+       a load), outputs checked against the model's checkpoint sums
+   * - 12
+     - A refused descriptor queues no job, so its LLRs are added to the next
+       copy's region, or the stream hangs once the input buffer is full.
+     - serious
+     - A refused descriptor queues a discard job that takes and drops its
+       copy through ``s_llr_tlast``, and a refusal packet in its place.
+     - ``desc_errors`` run
+   * - 13
+     - BG2, Zc = 192, rows 26 and 27: the next pass's fixed write slot
+       overlaps the previous pass's writes when the next layer has a lower
+       degree.
+     - serious
+     - A pass's last read waits until its write slots fall after the
+       previous pass's last write; the cycle model includes the stall.
+     - cycle model; RTL assertions of finding 6
+   * - 14
+     - The 42 um APP row has about 620 M6 tracks, while the shifter's
+       crossing and bank-offset stages need about 1,792 wires, so about 1,170
+       return to the lane area beside the 2,048 of the row-record rotation.
+     - serious
+     - Open. The count is recomputed from the global-route congestion map of
+       the first placed run before any wiring change.
+     - global-route congestion map (runs/), not run yet

@@ -1,0 +1,256 @@
+Cobourg-LDPC specification
+==========================
+
+Cobourg-LDPC is the PDSCH slot-aggregation soft combiner and layered LDPC
+decoder of a RedCap handset modem. It is one flat hard block in ASAP7,
+clocked at 1.06 GHz (943 ps), with 24 single-port SRAM macros. The ports,
+descriptor, output packets, registers and resets are in the interface note
+(Cobourg-LDPC interface). This note fixes the arithmetic, the memory
+layouts, the decoding schedule and the sizes that follow from them.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``LANES``
+     - 64
+     - check rows processed side by side
+   * - ``W_BOUND``
+     - 10
+     - cycles from a pass's last APP read to its first APP write
+   * - input buffer
+     - 16 beats
+     - between the LLR register slice and the combiner
+
+We keep 64 lanes. At Zc = 192 every lane count from 48 to 63 needs four
+passes of 48 rows, and ``2 x 4 x 197 = 1,576`` APP port cycles an iteration
+leave too little of the 2,000-cycle budget for latency and hazards.
+
+Passes
+------
+
+A lifting size Zc is processed in ``k`` passes of ``P = Zc / k`` lanes, where
+``k`` is the smallest divisor of Zc with ``Zc / k`` at most 64. In pass ``p``
+of a layer, lane ``j`` handles row ``k j + p`` of the layer. For the lifting
+sizes used here ``k`` is 1 up to Zc = 64, 2 from 72 to 128, 3 for 144 and 192,
+and 4 for 160 and 176.
+
+APP layout
+----------
+
+Column ``c`` of the base graph holds codeword positions ``c Zc + x`` for
+``x`` from 0 to Zc - 1. Position ``x`` belongs to class ``q = x mod k`` at
+index ``i = x div k``. A class has ``P`` values, kept as ``G = ceil(P / 8)``
+groups of eight, value ``i`` in slot ``i mod 8`` of group ``i div 8``. The
+``k`` classes of a column are packed group after group: global group
+``g = q G + (i div 8)`` goes to bank ``g mod 8`` at word ``c W + g div 8``,
+with ``W = ceil(k G / 8)`` words a column. Slot ``s`` of a word is bits
+``8 s + 7 : 8 s``. Slots that no position uses hold 0.
+
+A class then lies in at most eight consecutive groups, one word in each bank
+it uses, so one pass of one column is a single read of all eight banks. For
+a shift ``s`` (the base graph's value mod Zc), pass ``p`` reads class
+``q = t mod k`` with ``t = (p + s) mod Zc``, and lane ``j`` takes index
+``(j + t div k) mod P`` of that class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - k
+     - P
+     - G
+     - W
+     - APP words a bank
+   * - BG1, Zc = 176
+     - 4
+     - 44
+     - 6
+     - 3
+     - 204
+   * - BG1, Zc = 160
+     - 4
+     - 40
+     - 5
+     - 3
+     - 204
+   * - BG1, Zc = 144
+     - 3
+     - 48
+     - 6
+     - 3
+     - 204
+   * - BG2, Zc = 192
+     - 3
+     - 64
+     - 8
+     - 3
+     - 156
+   * - Zc = 128
+     - 2
+     - 64
+     - 8
+     - 2
+     - 136 (BG1), 104 (BG2)
+   * - Zc = 64
+     - 1
+     - 64
+     - 8
+     - 1
+     - 68 (BG1), 52 (BG2)
+
+``W`` is at most 3 for every lifting size, so a block needs at most 204 of
+the 256 words of each APP bank.
+
+Combining layout
+----------------
+
+Each transport block owns a region of ``R = ceil(Nc W / 2)`` words in every
+combining bank, starting at word ``base``, with ``Nc`` = 68 (BG1) or 52
+(BG2). APP word ``w`` of bank ``b`` is half ``w mod 2`` of combining word
+``base + w div 2`` of the same bank (half 0 in bits 63:0). A load is
+therefore a bank-to-bank copy. A region is 102 words at BG1, Zc = 176, so
+two such blocks fit, and three at BG2, Zc = 192 (78 words).
+
+When the load copies a word, it replaces every value at a filler position
+(codeword positions ``K'`` to ``K - 1``) with +127. The punctured columns 0
+and 1 are never combined and load as 0.
+
+Arithmetic
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - rule
+   * - LLR
+     - 6-bit signed
+     - -32 to +31
+   * - combined sum, APP value
+     - 8-bit signed
+     - saturated to -127 .. +127
+   * - check magnitude ``m``
+     - 4-bit unsigned
+     - ``min(15, |v2c| >> qshift)``
+   * - check message ``c2v``
+     - 8-bit signed
+     - ``+/- max(m - beta, 0) << qshift``, at most 120
+   * - ``v2c``
+     - 8-bit signed
+     - ``sat(APP - c2v_old)``
+   * - new APP value
+     - 8-bit signed
+     - ``sat(v2c + c2v_new)``
+
+``sat`` saturates to -127 .. +127, and every sum is formed at full width
+first. A value is negative when its sign bit is 1, and ``sign(0)`` is
+positive.
+
+For one row of degree ``d``, with its columns in base-graph order
+``0 .. d - 1``:
+
+- ``min1`` is the smallest ``m`` of the row and ``idx`` the first column
+  that has it; ``min2`` is the smallest ``m`` of the other columns.
+- ``sgn[j]`` is the sign of ``v2c`` at column ``j``, and ``par`` is the XOR
+  of all ``sgn``.
+- The magnitude sent to column ``j`` is ``min2`` if ``j = idx``, else
+  ``min1``, less ``beta`` and not below 0. Its sign is ``par XOR sgn[j]``.
+
+``qshift`` sets the step between the 4-bit magnitudes and the 8-bit values,
+so that sums of many copies can still be corrected. The row record keeps
+``min1``, ``min2``, ``idx`` and ``sgn``. In the first iteration of a decode
+``c2v_old`` is 0 for every row.
+
+Row records
+-----------
+
+A record is 32 bits: ``min1`` in bits 3:0, ``min2`` in 7:4, ``idx`` in 12:8
+and ``sgn[j]`` in bit 13 + j (19 columns at most). A pass of ``P`` rows has
+``ceil(P / 4)`` groups of four records, lane ``4 n + r`` in bits
+``32 r + 31 : 32 r`` of group ``n`` of the pass. Passes are numbered in
+decoding order within an iteration, ``pi = k L + p`` for pass ``p`` of layer
+``L``, and their groups are packed without gaps: group ``n`` of pass ``pi``
+is global group ``h = pi ceil(P / 4) + n``, word ``h div 8`` of row-state bank
+``h mod 8``. BG1 at Zc = 176 needs ``46 x 4 x 11 = 2,024`` groups and BG2 at
+Zc = 192 needs ``42 x 3 x 16 = 2,016``, of 2,048.
+
+Decoding schedule
+-----------------
+
+Layers run in order 0 to ``rows - 1``, and each layer runs its passes in
+order. A pass reads one class word a column, for the row's columns in
+base-graph order, and each read takes all eight APP banks. After the pass's
+last read the lanes form the new check messages and write the ``d`` new
+values back, in the same column order, on ``d`` consecutive cycles. The
+first write is exactly ``W_BOUND`` = 10 cycles after the last read.
+
+Rules of the APP port:
+
+- A write slot is fixed. A read that would take the port in a write cycle
+  waits one cycle.
+- A pass's last read waits until its write slots fall after the previous
+  pass's last write, so write-backs never overlap.
+- A read of a column and class waits while a write to that column and class
+  is pending from an earlier pass.
+- At most two passes are in flight: a pass starts reading only after the
+  pass two before it has written its last value.
+- A read waits while 20 values are read and not yet written back, the depth
+  of each lane's ``v2c`` FIFO. This binds only on BG1, whose rows reach
+  degree 19.
+
+The 10 cycles, counted from the cycle whose edge takes the last read
+address:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 1
+     - read data registered beside each APP bank
+   * - 2
+     - bank offset undone, towards the lanes
+   * - 3
+     - P-lane cyclic rotation
+   * - 4
+     - ``v2c`` and magnitude
+   * - 5
+     - ``min1``, ``min2`` and ``idx`` final
+   * - 6
+     - ``c2v_new`` and the new value of the first column
+   * - 7
+     - inverse rotation
+   * - 8
+     - bank offset, towards the banks
+   * - 9
+     - write data registered beside each APP bank
+   * - 10
+     - write address and data taken by the APP macro
+
+The cycle model of the reference model gives, for BG2 at Zc = 192 with all
+42 rows, 1,507 cycles an iteration, of which 1,182 use the APP port (197
+circulants, three passes each, a read and a write). The target is 2,000.
+
+Stopping rule
+-------------
+
+When a pass reads, each lane forms the XOR of the hard decisions of the
+values it reads, the row's parity check. When it writes, each lane notes
+whether a new value has a different hard decision from the value read. A
+layer is clean when every parity check of its rows is 0 and no value it
+writes changes its hard decision. The decoder stops after the write-back of
+the first layer that completes a run of ``rows`` consecutive clean layers,
+and the iteration that layer belongs to is reported. The hard decisions
+are then constant over one whole sweep and satisfy every check, so the
+syndrome is zero. No later layer writes the APP memory after a stop.
+
+On a stop the CRC of ``K'`` hard decisions is checked (TS 38.212 section
+5.1, CRC24A or CRC16). Without a stop after ``max_iter`` iterations the
+decode fails and its hard decisions are still sent.
