@@ -191,10 +191,10 @@ ended by ``s_llr_tlast``.
      - reserved
      - must be 0
 
-``bg``, ``zc``, ``kp``, ``crc24`` and ``rows`` describe the transport block
-and are taken from its first copy. Later copies must repeat ``bg``, ``zc``
-and ``kp``. ``max_iter``, ``qshift``, ``beta``, ``crc24`` and ``rows`` are
-read only from a copy with ``decode`` set.
+``bg``, ``zc`` and ``kp`` describe the transport block and are taken from
+its first copy, and later copies must repeat them. ``max_iter``, ``qshift``,
+``beta``, ``crc24`` and ``rows`` are used only from a copy with ``decode``
+set, for that checkpoint's decode.
 
 A descriptor is checked when it is taken. It is refused, with the error code
 in the table, when:
@@ -209,8 +209,9 @@ in the table, when:
      - a field is out of range: ``zc`` is no NR lifting size or too large for
        ``bg``; ``e`` is 0; ``kp`` is not above ``2 Zc``, is above ``K``, or
        ``kp - L`` is not a positive multiple of 8; ``rows`` is out of range;
-       bit 63 is set. ``max_iter``, ``qshift``, ``beta`` and ``rows`` are
-       checked only when ``decode`` is set.
+       bit 63 is set. ``L`` follows the descriptor's own ``crc24``.
+       ``max_iter`` and ``rows`` are checked only when ``decode`` is set,
+       a soft dump included.
    * - 2
      - ``first`` is set and the region does not fit in the free combining
        words
@@ -235,7 +236,8 @@ lowest free range of words that fits, clears it to 0, and then adds its
 LLRs. Every copy adds LLR ``n`` to the sum at position ``p(n)`` for ``n`` from
 0 to ``e - 1``, with saturation at -127 and +127. LLRs of a copy beyond
 ``e``, up to its ``s_llr_tlast``, are dropped. If ``s_llr_tlast`` comes
-before ``e`` LLRs, the copy ends there. A copy with ``e`` above
+before ``e`` LLRs, the copy ends there, and every LLR of its beats counts,
+the unused lanes of its last beat included. A copy with ``e`` above
 ``Ncb - (K - K')`` wraps, and its later LLRs add to positions already
 combined by the same copy.
 
@@ -257,7 +259,8 @@ Checkpoints are served in descriptor order, one at a time, and every
 checkpoint and every refused descriptor gives exactly one output packet, in
 descriptor order, except a checkpoint whose tag already had a decode that
 passed. Such a tag takes its later copies from the stream and drops them,
-gives no further packets, and is freed by its last copy.
+gives no further packets, and is freed by its last copy. These copies are
+still checked, and count in ``ACCEPTED`` unless refused.
 
 A copy of a tag whose load has not started, or is still running, waits
 before combining until the load has read the whole region. The LLR stream is
@@ -276,7 +279,7 @@ Output packets
      - ``(kp - L) / 8`` bytes of hard decisions, 8 bytes a beat; bit ``i``
        of the block (TS 38.212 ``c_i``) is bit ``i mod 64`` of beat
        ``i div 64``; ``m_dec_tkeep`` marks the valid bytes of the last beat
-       and is all ones on the others. A hard decision is 1 where the
+       and is all ones on the others. Unmarked bytes are 0. A hard decision is 1 where the
        a posteriori value is negative.
    * - soft dump (``max_iter`` = 0)
      - the loaded a posteriori memory of the block, one 64-bit word a beat,
@@ -334,7 +337,7 @@ wait states (at most 8 ``pclk`` cycles while ``clk`` runs).
      - RO
      - bit 0 combiner busy, bit 1 decoder busy, bit 2 output busy, bits
        12:8 free entries of the LLR input buffer, bits 23:16 the largest
-       free range of combining words
+       free range of combining words, 255 when it is 255 or more
    * - 0x00C
      - ``ACCEPTED``
      - RO

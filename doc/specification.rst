@@ -235,8 +235,10 @@ address:
      - write address and data taken by the APP macro
 
 The cycle model of the reference model gives, for BG2 at Zc = 192 with all
-42 rows, 1,507 cycles an iteration, of which 1,182 use the APP port (197
-circulants, three passes each, a read and a write). The target is 2,000.
+42 rows, 1,494 cycles an iteration in steady state and 1,507 for the first,
+of which 1,182 use the APP port (197 circulants, three passes each, a read
+and a write). The target is 2,000. BG1 at Zc = 176 with all 46 rows takes
+2,937, since its rows of degree 19 fill the ``v2c`` FIFO.
 
 Stopping rule
 -------------
