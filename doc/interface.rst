@@ -385,8 +385,8 @@ their own clock. Each may be used alone.
        and ``m_dec_tvalid`` are 0, so no transfer happens. The first cycle
        after release may carry a transfer. A packet cut by the reset is not
        completed. An APB access to a core register during or across the
-       reset completes with ``pslverr`` = 1 and ``prdata`` = 0, or after the
-       reset with the reset values; the choice is free.
+       reset completes, with ``pslverr`` = 1 and ``prdata`` = 0, or with the
+       value from before or after the reset; the choice is free.
    * - ``presetn``
      - 4 ``pclk`` cycles with ``pclk`` running
      - Clears the APB side. ``pready`` is 0 from the asserting edge on, and

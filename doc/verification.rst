@@ -1,0 +1,304 @@
+Cobourg-LDPC verification
+=========================
+
+Cobourg-LDPC is checked at its ports by one self-checking testbench,
+``cobourg_ldpc_tb``, written from the interface note (Cobourg-LDPC interface)
+and the specification (Cobourg-LDPC specification). It instantiates the design
+once as ``dut``, drives the LLR stream, the descriptor port, ``m_dec_tready``
+and APB, and compares every output beat and the counters with vectors that the
+reference model writes. It never looks inside the design, so the same bench
+runs on the RTL and on the netlists.
+
+The bench has twelve runs, chosen with ``+test=NAME``. Every run ends with
+``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` and stops with
+``$fatal``.
+
+Testbench
+---------
+
+``clk`` takes its period from ``+period_ns`` (0.943 ns by default) and
+``pclk`` runs at 10 ns. The first ``pclk`` edge is at 3.3 ns, which is no
+multiple of the ``clk`` period, so the edges of the two clocks drift against
+each other.
+
+The bench is built from these parts:
+
+- The case engine owns the three stream interfaces. It offers descriptors and
+  LLR beats in file order, holds a beat until it is taken, honours barriers,
+  drives ``m_dec_tready`` (always high, random, or by credits) and compares
+  every output beat in order.
+- The APB requester makes one access at a time. It drives on falling edges
+  of ``pclk`` and counts the wait states of every access.
+- The port monitor (``cobourg_ldpc_port_monitor``) checks the protocol rules
+  below in every run.
+- A watchdog ends a run after 600,000 ``clk`` cycles (workload) or 300,000
+  (other runs), or when a case makes no transfer for 120,000 cycles.
+  ``+watchdog_cycles=N`` changes the first limit.
+
+An output beat matches when ``m_dec_tlast``, ``m_dec_tuser`` and
+``m_dec_tkeep`` are equal and ``m_dec_tdata`` is equal on the bytes that the
+expected ``m_dec_tkeep`` marks. On a refusal beat (``m_dec_tkeep`` = 0) all of
+``m_dec_tdata`` must be 0. A mismatch prints the beat index, the packet, the
+descriptor that gave it, and the expected and seen beat. At the end of a case
+the bench waits 256 cycles for stray beats and reads ``ACCEPTED``,
+``REFUSED``, ``PASSED``, ``FAILED`` and ``LAST_ERROR``. When a run plays
+several cases without a core reset in between, the counters are expected to
+add up, and ``LAST_ERROR`` comes from the last case with a refusal.
+
+Before any traffic, the bench walks the descriptors of a case with the refusal
+and tag rules of the interface note (codes 1, 3, 2, 4 in that order, first-fit
+region allocation in 256 words, tags that passed). It learns which descriptor
+gives which packet and checks this against the tag, kind and code of every
+packet in ``out.hex``. A case that disagrees with the interface note fails
+before it starts.
+
+Runs
+----
+
+Finding numbers refer to the table of the design review (Cobourg-LDPC design
+review).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - run
+     - drives and checks
+     - covers
+   * - ``workload``
+     - BG2 at Zc = 192 with 42 rows, several transport blocks, output always
+       ready. It finds the three failing packets with 4, 12 and 4 iterations
+       in a row and takes the cycles between their first beats, I_AB and
+       I_BC. It prints ``FIGURE bg2_z192_iteration_cycles N`` with
+       N = (I_AB - I_BC) / 8, rounded up, and fails above 2,000.
+     - iteration time target, design review finding 1, activity for power
+   * - ``combine_bg1``, ``combine_bg2``
+     - Four redundancy versions with fillers at two lifting sizes, soft dumps
+       between copies and a passing decode.
+     - combining, circular-buffer mapping, fillers, soft dump layout
+   * - ``backtoback``
+     - LLR beats with ``s_llr_tvalid`` high whenever a beat is due, at
+       Zc = 192 (BG2) and Zc = 176 (BG1), each copy followed by a soft dump.
+       It prints the longest run of cycles with ``s_llr_tvalid`` high and
+       ``s_llr_tready`` low, and the accepted beats per cycle.
+     - design review finding 2, worst-case backpressure on the LLR stream
+   * - ``fail_then_pass``
+     - Checkpoints of kind 1 and kind 0, later copies of a passed tag (no
+       packet), and a block of kind 2.
+     - stopping rule, CRC, output order
+   * - ``desc_errors``
+     - Every refusal code, refused copies dropped, a valid block afterwards.
+     - descriptor checks, ``LAST_ERROR``
+   * - ``small_zc``
+     - Small and odd lifting sizes on both graphs, wrapping copies, a short
+       last beat, copies ended early by ``s_llr_tlast`` and copies with extra
+       beats.
+     - pass and layout rules at small sizes
+   * - ``reset_core``, ``reset_apb``, ``reset_both``
+     - The resets described below.
+     - reset requirements, design review finding 7
+   * - ``apb``
+     - Every register (below) and the ``short`` case.
+     - register map, wait states
+   * - ``stalls``
+     - The ``short`` and ``fail_then_pass`` cases with random gaps on
+       ``s_llr_tvalid`` (30 %) and ``desc_valid`` (50 %) and a random
+       ``m_dec_tready`` (high 60 %). It prints its seed (``+seed=N``,
+       default 1).
+     - flow control at every interface
+
+Port checks
+-----------
+
+The monitor checks these rules in every run, from the first reset of each
+domain on:
+
+- ``s_llr_tready``, ``desc_ready`` and ``m_dec_tvalid`` are 0 at every
+  ``clk`` edge while ``rst_n`` is low, and ``pready`` is 0 at every ``pclk``
+  edge while ``presetn`` is low. The reset sequences also check them 1 ps
+  after the asserting edge.
+- Once ``m_dec_tvalid`` is high, it stays high with the whole beat unchanged
+  until the beat is taken.
+- ``m_dec_tuser`` is 0 on every beat that is not last.
+- No handshake output, and no field of a valid beat, is unknown.
+- In the last cycle of an APB access ``pready`` and ``pslverr`` are known, a
+  read that completes with ``pslverr`` = 1 returns 0, and a read without error
+  returns no unknown bits.
+- An APB access completes within 8 wait states. If ``rst_n`` is low during
+  the access, the limit grows by the number of ``pclk`` cycles it was low,
+  plus 3 for the synchronizer.
+- ``desc_ready`` stays 0 while the bench expects ``CTRL.pause`` to be in
+  effect.
+- The bench's own sources keep valid and data until a transfer.
+
+Registers
+---------
+
+The ``apb`` run reads ``ID``, also with ``paddr[1:0]`` set, and the reset
+values. It writes and reads back ``CTRL``. It writes every read-only register
+and reads and writes six unmapped addresses (0x020, 0x024, 0x0FC, 0x100, 0x800
+and 0xFFC). Each of these accesses must end with ``pslverr`` = 1, and a read
+must return 0. Afterwards every register must read as before.
+
+For the pause test, the bench writes ``CTRL.pause`` = 1, waits 8 ``pclk``
+cycles and offers the first descriptor of ``short`` for 2,000 cycles, during
+which ``desc_ready`` must stay 0. After ``pause`` is cleared the descriptor
+must be taken within 8 ``pclk`` cycles. ``STATUS`` is read at four points:
+
+- After reset and after the refused writes. The design must be idle with 16
+  free buffer entries and the whole combining memory free. Bits 23:16 cannot
+  hold 256, so the bench takes both 255 and 0 there.
+- After the first copy and 600 settling cycles. The design must be idle with
+  16 free entries and 256 - R free words, where R is the region size of the
+  first block.
+- While a packet waits at the output with ``m_dec_tready`` low. Bit 2 must
+  be 1.
+- At the end of the case, idle again.
+
+Resets
+------
+
+In the three reset runs both resets start released, so the design runs from
+its random start state until the first reset. Every reset has its minimum
+length from the interface note: 40 ``clk`` cycles for ``rst_n`` and 4
+``pclk`` cycles for ``presetn``. When both are asserted together, both are held
+until both lengths have passed. A reset asserts at a random point in the low
+phase of ``clk`` and is released on a falling edge of its own clock. Each run
+has four steps:
+
+#. The other domain is reset alone first. Then the run's reset is asserted
+   at minimum length from the random start. During the reset the bench
+   already offers the first descriptor and LLR beat of ``short`` (for
+   ``rst_n``). For ``presetn``, an APB read of ``ID`` starts in the first
+   ``pclk`` cycle after release. ``short`` then runs and is checked in full.
+#. The reset is asserted in mid-traffic. For ``rst_n`` this is done twice
+   with ``m_dec_tready`` held low: once in the middle of the last copy, and
+   once after the first beat of the packet has been taken, so that the packet
+   is cut. The engine restarts ``short`` during the reset, and the restarted
+   case is checked in full. The cut packet must never resume. For
+   ``presetn`` alone, ``short`` streams on, APB reads of ``STATUS`` run around
+   the reset, one access is cut, and the case is still checked in full. In
+   ``reset_both`` an APB access is open when both resets assert.
+#. Sweep. The bench measures a ``CTRL`` read in ``clk`` cycles and asserts
+   the reset in every ``clk`` cycle of a ``CTRL`` access, from the cycle in
+   which ``psel`` rises to two cycles after the access ends. Reads are used at
+   even offsets and writes at odd offsets.
+#. ``short`` runs once more from the start and is checked in full, counters
+   included.
+
+In the sweep, the bench judges each access by the interface note:
+
+- An access that ended before the reset asserted must be normal.
+- An access still open when ``presetn`` asserts is lost, so it must not
+  complete.
+- With ``rst_n`` alone, an access counts as cut when the reset asserts
+  before the design raises ``pready``. A cut read must then return 0, either
+  with ``pslverr`` = 1 or as the reset value.
+- Afterwards ``CTRL`` must read 0 after a core reset, and as before after an
+  APB reset alone. After a cut write it may hold either value.
+
+Test vectors
+------------
+
+The reference model's case generator writes one folder a case,
+``tests/cases/<case>/``. Each folder holds five plain hex files, one item a
+line, for ``$readmemh``. The bench reads them relative to the project root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - file
+     - contents
+   * - ``count.hex``
+     - three lines: number of descriptors, of LLR beats and of expected
+       output beats
+   * - ``desc.hex``
+     - one descriptor a line, 65 bits: bit 64 is the barrier flag, bits 63:0
+       the descriptor
+   * - ``llr.hex``
+     - one LLR beat a line, 49 bits: bit 48 is ``s_llr_tlast``, bits 47:0
+       ``s_llr_tdata``
+   * - ``out.hex``
+     - one expected output beat a line, 92 bits: bit 88 ``m_dec_tlast``,
+       bits 87:72 ``m_dec_tuser``, bits 71:64 ``m_dec_tkeep``, bits 63:0
+       ``m_dec_tdata``, bits 91:89 zero
+   * - ``regs.hex``
+     - five lines: ``ACCEPTED``, ``REFUSED``, ``PASSED``, ``FAILED`` and
+       ``LAST_ERROR`` after the case
+
+Copy ``i`` is the ``i``-th run of LLR beats that ends with ``s_llr_tlast``,
+and it belongs to descriptor ``i``. The bench stops with an error if a file
+is missing, if it holds fewer or more lines than ``count.hex`` gives, or if
+the number of copies differs from the number of descriptors.
+
+A descriptor with the barrier flag is offered only after three conditions
+hold. Every earlier descriptor and every LLR beat of the earlier copies must
+have been taken. Every output beat of the packets that the earlier
+descriptors give must have arrived. Then 256 more ``clk`` cycles must pass.
+Its own LLR beats wait for the barrier too. Cases use barriers wherever the
+outcome would otherwise depend on timing, for example before a tag or a freed
+region is used again.
+
+The cases are:
+
+- ``workload``: BG2, Zc = 192, 42 rows, CRC24A. Several transport blocks of
+  two or three noisy copies each, then three decodes that do not converge,
+  with equal sums and ``max_iter`` 4, 12 and 4 in a row.
+- ``combine_bg1``: BG1 at Zc = 176 and 144 with fillers. Four copies with
+  redundancy versions 0, 2, 3 and 1, soft dumps after the first and the
+  fourth, then a passing decode.
+- ``combine_bg2``: the same on BG2 at Zc = 192 and 120.
+- ``backtoback``: copies at Zc = 192 (BG2) and Zc = 176 (BG1) back to back,
+  each followed by a soft dump.
+- ``fail_then_pass``: checkpoints of kinds 1, 0 and 2, and later copies of a
+  passed tag.
+- ``desc_errors``: every refusal code and a valid block after them.
+- ``small_zc``: lifting sizes from 2 to 160 on both graphs, with wrapping,
+  short and long copies.
+- ``short``: one small block, two copies and a passing decode, for the reset,
+  APB and stall runs.
+
+Each case stays under about 60,000 ``clk`` cycles a run, and the workload
+under about 150,000. The twelve runs together must take less than 40 s in
+Verilator.
+
+Port trace
+----------
+
+With ``+trace``, the workload run prints the line ``PORT TRACE`` and then one
+line a ``clk`` cycle. Each line starts with ``T`` and the cycle number and
+holds every port value in hex, sampled at the rising edge.
+``scripts/trace_match.sh OLD_RTL_DIR NEW_RTL_DIR`` builds the bench in
+Verilator against each RTL tree and runs the workload with ``+trace`` on both.
+It compares the traces line by line and names the first differing cycle and
+ports. It fails when the traces differ, when either tree fails the workload,
+or when a trace is missing. A restructured RTL must match the trace of the
+first RTL that passed, over the whole workload. ``+trace`` is never used in
+sign-off runs.
+
+Running
+-------
+
+The bench is built once with the design, its SRAM models and the model of
+the clock gate cell, and then run once for each run from the project root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 2 --timescale 1ns/1ps --Mdir build/bench \
+       --top-module cobourg_ldpc_tb tb/cobourg_ldpc_port_monitor.sv \
+       tb/cobourg_ldpc_tb.sv RTL_FILES rtl/sim/fakeram_256x128.v \
+       rtl/sim/fakeram_256x64.v -v CLOCK_GATE_MODEL
+   build/bench/Vcobourg_ldpc_tb +test=reset_core +period_ns=0.943
+
+``RTL_FILES`` are the design files in package-first order, and
+``CLOCK_GATE_MODEL`` is the sequential cell model of the ASAP7 library.
+``+verilator+rand+reset+2`` starts the design from random values. The
+sign-off adds ``+period_ns`` to every run.
+
+Not covered here
+----------------
+
+The bench sees only the ports. Design review finding 6 (an APP macro never
+takes a read and a write in one cycle, and a pass writes back at most 10
+cycles after its last read) needs an assertion inside the RTL.
