@@ -192,8 +192,9 @@ In the sweep, the bench judges each access by the interface note:
 - An access still open when ``presetn`` asserts is lost, so it must not
   complete.
 - With ``rst_n`` alone, an access counts as cut when the reset asserts
-  before the design raises ``pready``. A cut read must then return 0, either
-  with ``pslverr`` = 1 or as the reset value.
+  before the design raises ``pready``. A cut read must then return 0 (with
+  ``pslverr`` = 1 or as the reset value) or the value from before the
+  reset.
 - Afterwards ``CTRL`` must read 0 after a core reset, and as before after an
   APB reset alone. After a cut write it may hold either value.
 
