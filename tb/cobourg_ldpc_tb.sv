@@ -687,7 +687,7 @@ module cobourg_ldpc_tb;
     endcase
   end
 
-  // SEQUENCE HELPERS
+  // SEQUENCE TASKS
   bit [31:0] sequence_random = 32'h2545_F491;
 
   task automatic clk_cycles(input int count);

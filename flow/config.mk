@@ -1,0 +1,54 @@
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = cobourg_ldpc
+export DESIGN_NICKNAME = cobourg_ldpc
+
+# SYNTHESIS
+# The netlist is made ahead of the flow, from the slow corner with all three thresholds.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/cobourg_ldpc.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# LIBRARIES
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DFFHQx4 has no scan twin. The platform assigns this list after the design's settings, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# FLOORPLAN
+# Macros and cells at 46% of a 1.6:1 core, long edge south.
+export CORE_UTILIZATION = 46
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 2
+# Bank array: pin channel inside each facing pair, spine between the combining and APP rows.
+export BANK_PIN_CHANNEL = 15
+export BANK_SPINE = 8
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_ORDER_FILE = $(FLOW_DIR)/pin_order.txt
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 1 1
+# Rows stop this far from a macro. The 15 um pin channels then keep rows of 14 um, which still get taps.
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.54
+
+# POWER
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.40
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,319 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+
+DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
+MACRO_NAME = re.compile(r"^(g_bank|g_row)\\?\[(\d+)\\?\]\.(u_comb_ram|u_app_ram|u_row_ram)\.u_macro$")
+
+# Planned orientation of each macro, by kind, column (bank parity) and level in the row-state stack.
+PLAN = {
+    ("u_comb_ram", 0, 0): "R180", ("u_comb_ram", 1, 0): "MX",
+    ("u_app_ram", 0, 0): "MY", ("u_app_ram", 1, 0): "R0",
+    ("u_row_ram", 0, 0): "MY", ("u_row_ram", 1, 0): "R0",
+    ("u_row_ram", 0, 1): "R180", ("u_row_ram", 1, 1): "MX",
+}
+
+
+class Checks:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail=""):
+        print(f"{'PASS' if ok else 'FAIL'}  {name}{'  ' + detail if detail else ''}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def read_config(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_pin_order(path):
+    order = {"south": [], "west": []}
+    for line in open(path):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        edge, port = line.split()
+        bus = re.match(r"^(\w+)\[(\d+):(\d+)\]$", port)
+        if bus:
+            order[edge] += [f"{bus.group(1)}[{bit}]" for bit in range(int(bus.group(2)), int(bus.group(3)) + 1)]
+        else:
+            order[edge].append(port)
+    return order
+
+
+def read_lefs(paths):
+    sizes, pins = {}, {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                pins[macro] = {}
+            elif words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin:
+                pins[macro][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return sizes, pins
+
+
+def read_def(path):
+    text = open(path).read()
+    unit = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / unit for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
+        x, y, count, step = (int(v) for v in match.groups())
+        rows.append((x / unit, y / unit, (x + count * step) / unit))
+
+    components = {}
+    section = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section, re.M | re.S):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        components[name] = (master, (int(place.group(2)) / unit, int(place.group(3)) / unit, place.group(4))
+                            if place else None)
+
+    pins = {}
+    section = text[text.index("\nPINS"):text.index("\nEND PINS")]
+    for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section, re.M | re.S):
+        name, _, rest = match.groups()
+        layers = re.findall(r"\+ LAYER (\S+)", rest)
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", rest)
+        pins[name] = (layers, (int(place.group(1)) / unit, int(place.group(2)) / unit) if place else None)
+
+    nets = {}
+    section = text[text.index("\nNETS"):text.index("\nEND NETS")]
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
+        nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2).split("+")[0])
+    return die, rows, components, pins, nets
+
+
+def synchronizers(netlist):
+    found = []
+    for line in open(netlist):
+        match = re.match(r"^\s*(?:sync_2ff|reset_sync)\S*\s+\\?(\S+)\s*\(", line)
+        if match:
+            found.append(match.group(1))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow settings to the floorplan and scan plan.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the synchronizer instances")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                          "platforms/asap7/lef"))
+    args = parser.parse_args()
+    checks = Checks()
+
+    settings = read_config(args.config)
+    order = read_pin_order(args.pin_order)
+    sizes, directions = read_lefs(glob.glob(os.path.join(args.lef_dir, "*.lef")))
+    die, rows, components, pins, nets = read_def(args.def_file)
+    missing = sorted({master for master, _ in components.values() if master not in sizes})
+    if missing:
+        checks.check("lef", False, f"no LEF size for {', '.join(missing[:5])}")
+        return 1
+
+    # OUTLINE AND UTILIZATION
+    width, height = die[2] - die[0], die[3] - die[1]
+    checks.check("settings:utilization", settings.get("CORE_UTILIZATION") == "46",
+                 f"CORE_UTILIZATION = {settings.get('CORE_UTILIZATION')}")
+    checks.check("settings:aspect", settings.get("CORE_ASPECT_RATIO") == "0.625",
+                 f"CORE_ASPECT_RATIO = {settings.get('CORE_ASPECT_RATIO')}")
+    checks.check("outline", width > height and abs(width / height - 1.6) < 0.03,
+                 f"{width:.1f} x {height:.1f} um, {width / height:.3f}:1, long edge south")
+
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows),
+            max(r[1] for r in rows) + 0.27)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = sum(sizes[master][0] * sizes[master][1] for master, place in components.values()
+               if not master.startswith(("FILLER", "DECAP")))
+    utilization = 100 * used / core_area
+    checks.check("utilization", 46 <= utilization <= 58,
+                 f"{utilization:.1f}% of the core (cells, taps and macros); 46% at the start, at most 58% placed")
+
+    # MACROS
+    macros = {name: value for name, value in components.items() if value[0].startswith("fakeram")}
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
+    boxes = {}
+    wrong = []
+    for name, (master, place) in macros.items():
+        match = MACRO_NAME.match(name)
+        if not match or place is None:
+            wrong.append(f"{name} unplaced or off the plan")
+            continue
+        bank = int(match.group(2))
+        level = (bank % 4) // 2 if match.group(3) == "u_row_ram" else 0
+        orient = DEF_ORIENT.get(place[2], place[2])
+        if PLAN[(match.group(3), bank % 2, level)] != orient:
+            wrong.append(f"{name} {orient}")
+        w, h = sizes[master]
+        boxes[name] = (place[0], place[1], place[0] + w, place[1] + h, match.group(3), bank)
+    checks.check("macros:count", len(macros) == 24 and len(boxes) == 24, f"{len(boxes)} of 24 macros on the plan")
+    checks.check("macros:orientation", not wrong, ", ".join(wrong[:4]) or "R0, MX, MY and R180 as planned")
+
+    outside = [name for name, b in boxes.items() if b[0] < core[0] - 1e-3 or b[2] > core[2] + 1e-3
+               or b[1] < core[1] - 1e-3 or b[3] > core[3] + 1e-3]
+    overlaps = [(a, b) for a in boxes for b in boxes if a < b and boxes[a][0] < boxes[b][2] - 1e-3
+                and boxes[b][0] < boxes[a][2] - 1e-3 and boxes[a][1] < boxes[b][3] - 1e-3
+                and boxes[b][1] < boxes[a][3] - 1e-3]
+    checks.check("macros:inside", not outside and not overlaps,
+                 f"{len(outside)} outside the core {' '.join(outside[:3])}, {len(overlaps)} overlaps")
+
+    flush = []
+    for name, b in boxes.items():
+        if b[4] == "u_comb_ram" and abs(b[3] - core[3]) > 0.5:
+            flush.append(f"{name} not at the north edge")
+        if b[4] == "u_row_ram":
+            if b[5] % 4 < 2 and abs(b[1] - core[1]) > 0.5:
+                flush.append(f"{name} not at the south edge")
+            if b[5] < 4 and b[5] % 2 == 0 and abs(b[0] - core[0]) > 0.5:
+                flush.append(f"{name} not at the west edge")
+            if b[5] >= 4 and b[5] % 2 == 1 and abs(b[2] - core[2]) > 0.5:
+                flush.append(f"{name} not at the east edge")
+    checks.check("macros:places", not flush, ", ".join(flush[:4]) or "bank array north, stacks west and east")
+
+    # KEEP-OUTS
+    intruders = 0
+    for name, (master, place) in components.items():
+        if place is None or master.startswith("fakeram"):
+            continue
+        w, h = sizes[master]
+        x0, y0, x1, y1 = place[0], place[1], place[0] + w, place[1] + h
+        for b in boxes.values():
+            if x0 < b[2] + halo_x - 1e-3 and b[0] - halo_x + 1e-3 < x1 and y0 < b[3] + halo_y - 1e-3 \
+                    and b[1] - halo_y + 1e-3 < y1:
+                intruders += 1
+                break
+    checks.check("keepouts", intruders == 0,
+                 f"{intruders} cells inside a macro or its halo of {halo_x} x {halo_y} um")
+
+    # PINS
+    listed = order["south"] + order["west"]
+    signal_pins = {name for name in pins if name not in ("VDD", "VSS")}
+    checks.check("pins:listed", set(listed) == signal_pins and len(listed) == len(set(listed)),
+                 f"{len(signal_pins)} ports, {len(listed)} in the pin order")
+    misplaced = [p for p in order["south"] if not pins.get(p, (0, None))[1] or abs(pins[p][1][1] - die[1]) > 0.5]
+    misplaced += [p for p in order["west"] if not pins.get(p, (0, None))[1] or abs(pins[p][1][0] - die[0]) > 0.5]
+    checks.check("pins:sides", not misplaced, ", ".join(misplaced[:5]) or "stream ports south, the rest west")
+    south = [pins[p][1][0] for p in order["south"] if p in pins and pins[p][1]]
+    west = [pins[p][1][1] for p in order["west"] if p in pins and pins[p][1]]
+    checks.check("pins:order", all(a < b for a, b in zip(south, south[1:])) and
+                 all(a > b for a, b in zip(west, west[1:])), "south west to east, west north to south")
+
+    # LAYERS
+    checks.check("settings:layers", settings.get("MAX_ROUTING_LAYER") == "M7",
+                 f"MAX_ROUTING_LAYER = {settings.get('MAX_ROUTING_LAYER')}")
+    high = [p for p in signal_pins if any(layer in ("M8", "M9", "Pad") for layer in pins[p][0])]
+    checks.check("layers:signal_pins", not high, ", ".join(high[:5]) or "signal pins on M7 and below")
+    supply = all(name in pins and set(pins[name][0]) == {"M9"} for name in ("VDD", "VSS"))
+    checks.check("layers:supply_pins", supply, "VDD and VSS pins on M9")
+
+    # SCAN CHAINS
+    net_of = {}
+    for net, members in nets.items():
+        for member in members:
+            net_of[member] = net
+
+    def driver(net):
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN":
+                if pin.startswith("scan_in") or pin in ("clk", "pclk"):
+                    return ("PIN", pin)
+                continue
+            if directions.get(components[inst][0], {}).get(pin) == "OUTPUT":
+                return (inst, pin)
+        return None
+
+    def through(inst):
+        # The input that a buffer, inverter or clock gate passes on.
+        master = components[inst][0]
+        inputs = [pin for pin, kind in directions[master].items() if kind == "INPUT"]
+        pin = "CLK" if "CLK" in inputs else inputs[0] if len(inputs) == 1 else None
+        return net_of.get((inst, pin)) if pin else None
+
+    def clock_of(inst):
+        net = net_of.get((inst, "CLK"))
+        for _ in range(64):
+            source = driver(net) if net else None
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            net = through(source[0])
+        return None
+
+    scan_registers = {name for name, (master, _) in components.items() if master.startswith("SDFH")}
+    chained = {}
+    faults = []
+    for chain in range(16):
+        members = []
+        source = driver(net_of.get(("PIN", f"scan_out[{chain}]")))
+        while source and source[0] != "PIN":
+            inst, master = source[0], components[source[0]][0]
+            if master.startswith("SDFH"):
+                members.append(inst)
+                source = driver(net_of.get((inst, "SI")))
+            elif master.startswith(("BUF", "INV", "HB")):
+                source = driver(through(inst))
+            else:
+                faults.append(f"chain {chain} runs through {inst} ({master})")
+                break
+            if len(members) > len(scan_registers):
+                faults.append(f"chain {chain} loops")
+                break
+        if not source or source != ("PIN", f"scan_in[{chain}]"):
+            faults.append(f"chain {chain} does not start at scan_in[{chain}]")
+            continue
+        clocks = {clock_of(inst) for inst in members}
+        expected = "pclk" if chain == 15 else "clk"
+        if clocks != {expected}:
+            faults.append(f"chain {chain} is clocked by {sorted(map(str, clocks))}, not {expected}")
+        for inst in members:
+            chained.setdefault(inst, []).append(chain)
+    checks.check("scan:chains", not faults, "; ".join(faults[:4]) or "16 chains from scan_in[k] to scan_out[k], "
+                 "15 on clk and chain 15 on pclk")
+    loose = scan_registers - set(chained)
+    twice = [inst for inst, found in chained.items() if len(found) > 1]
+    checks.check("scan:coverage", not loose and not twice,
+                 f"{len(chained)} of {len(scan_registers)} scan registers chained, {len(twice)} twice")
+
+    prefixes = tuple(f"{name}/" for name in synchronizers(args.netlist))
+    in_sync = [name for name in scan_registers if name.replace("\\", "").startswith(prefixes)]
+    plain = [name for name, (master, _) in components.items() if master.startswith(("DFF", "ASYNC"))
+             and not name.replace("\\", "").startswith(prefixes)]
+    checks.check("scan:synchronizers", prefixes and not in_sync and not plain,
+                 f"{len(prefixes)} synchronizers, {len(in_sync)} of their registers scanned, "
+                 f"{len(plain)} other registers without scan")
+
+    print(f"{checks.passed} passed, {checks.failed} failed")
+    return 1 if checks.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
