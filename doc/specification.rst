@@ -256,3 +256,31 @@ syndrome is zero. No later layer writes the APP memory after a stop.
 On a stop the CRC of ``K'`` hard decisions is checked (TS 38.212 section
 5.1, CRC24A or CRC16). Without a stop after ``max_iter`` iterations the
 decode fails and its hard decisions are still sent.
+
+Floorplan
+---------
+
+The core is a 1.6:1 rectangle with its long edge south, sized for 46%
+starting utilization from the synthesized cell area and the 28,090 um2 of
+macros. The first synthesis gave 19,677 um2 of cells, so the die is
+414.1 x 260.3 um (run place-1).
+
+- The bank array stands at the north centre: eight columns, each a
+  combining macro over an APP macro, in four facing pairs. The macros' pins
+  all lie on one edge, so the west column of each pair is mirrored and both
+  face the 15 um pin channel between them. The combining row is flipped so
+  that its control pins face an 8 um spine above the APP row, where the
+  arbiter and the address multiplexers sit.
+- The row-state macros stand in two stacks of two facing pairs against the
+  west and east edges, from the south edge up. Lanes 0 to 31 lie west and 32
+  to 63 east, between the stacks and under the APP row, so the lane band
+  spans the full width between the stacks.
+- Every wide port is on the south edge in the order of the pin-order file:
+  LLR input, descriptor, decoded output, each bus from bit 0 up, west to
+  east. APB, clocks, resets and test pins are on the west edge.
+- Macros are placed in R0, MX, MY or R180 only, flush with the core edges or
+  with row halos that keep 14 um rows, which still get taps.
+
+Power uses M1 and M2 rails, M5 and M6 straps (M5 over every macro to reach
+its M4 supply stripes), sparse M7 straps and an M8 and M9 mesh whose M9
+straps are the block's supply pins. Signals use M1 to M7.

@@ -1,0 +1,31 @@
+Runs
+====
+
+One row a run that decided something. Slacks are at the slow corner (SS,
+0.63 V, 100 C) with the specification's uncertainty and derates. Before the
+clock tree the clocks are ideal. The SRAM views are typical-only, so every
+figure that depends on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - place-1
+     - 08e289c
+     - detailed placement
+     - -236
+     - -55.9
+     - not run
+     - not run
+     - not run
+     - 19,677 (synthesis)
+     - :doc:`place-1`
