@@ -84,6 +84,7 @@ module combiner
   logic [13:0] job_fstart;
   logic [13:0] job_fend;
   logic [4:0]  class_offset [4];    // q G, first group of class q
+  logic [3:0]  job_g;
   logic [1:0]  start_rv;            // redundancy version found from k0
   logic        start_in_filler;
   logic        start_before_filler;
@@ -119,7 +120,7 @@ module combiner
   logic [7:0]  bus_hit [2];         // bank of the group, one-hot
   logic        bus_pair;            // both buses carry halves of one word
   logic [7:0]  bus_addr [2];
-  logic [5:0]  bus_llr [2][8];     // 0 where the group has no LLR
+  logic [5:0]  bus_llr [2][8];      // 0 where the group has no LLR
   logic [1:0]  bus_take;
   logic [3:0]  drained;
 
@@ -199,17 +200,25 @@ module combiner
       job_ncb     <= cjob_ncb;
       job_fstart  <= cjob_filler_start;
       job_fend    <= cjob_filler_end;
-      class_offset[0] <= 5'd0;
-      class_offset[1] <= {1'b0, cjob.g};
-      class_offset[2] <= {cjob.g, 1'b0};
-      class_offset[3] <= {cjob.g, 1'b0} + {1'b0, cjob.g};
+      job_g       <= cjob.g;
+    end
+  end
+
+  assign class_offset[0] = 5'd0;
+  assign class_offset[1] = {1'b0, job_g};
+  assign class_offset[2] = {job_g, 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (job_state == JOB_SETUP) begin
+      class_offset[3] <= {job_g, 1'b0} + {1'b0, job_g};
     end
   end
 
   // START COLUMN
   // k0 is m Zc with m one of 0, 17, 33, 56 (BG1) or 0, 13, 25, 43 (BG2), so
-  // thresholds of 16, 32 and 48 Zc (BG1) or 8, 16 and 32 Zc (BG2) tell the
-  // redundancy version without a division; k0 >= 2^s Zc is k0 div 2^s >= Zc.
+  // thresholds of 16, 32 and 48 Zc (BG1) or 8, 16 and 32 Zc (BG2) give the
+  // redundancy version without a division. k0 >= 2^s Zc holds exactly when
+  // k0 div 2^s >= Zc.
   logic [9:0]  zc_triple;
   logic [6:0]  start_column;
   logic [7:0]  start_cw;
@@ -261,7 +270,8 @@ module combiner
   // SEGMENTS
   // ---------------------------------------------------------------------------
   // A segment is the run of LLRs of the head beat that stays in one column and
-  // before the filler start; it is written into the window buffers in one cycle.
+  // ends before the filler start. It is written into the window buffers in
+  // one cycle.
   logic [3:0]  beat_left;
   logic        drop;
   logic [3:0]  segment_length;
@@ -392,9 +402,9 @@ module combiner
   // ---------------------------------------------------------------------------
   // WINDOW BUFFERS
   // ---------------------------------------------------------------------------
-  // A window holds group i div 8 of every class of one column, position
-  // x mod 8k at index x mod 8k. The beat is turned so that the LLR for index
-  // u sits on lane u mod 8, which is also its lane in a spilled window.
+  // A window holds group i div 8 of every class of one column, position x at
+  // index x mod 8k. The beat is turned so that the LLR for index u sits on
+  // lane u mod 8, which is also its lane in a spilled window.
   logic [5:0]  beat_llr [8];
   logic [5:0]  lane_llr [8];
   logic [2:0]  turn;
@@ -546,15 +556,30 @@ module combiner
   logic        drain_go;
 
   always_comb begin
-    for (int p = 0; p < POSITIONS; p++) begin
-      head_llr[p]   = window_llr[window_head][p];
-      head_valid[p] = window_valid[window_head][p];
-    end
+    case (window_head)
+      2'd1: begin
+        head_llr    = window_llr[1];
+        head_valid  = window_valid[1];
+        head_word   = window_word[1];
+        head_number = window_number[1];
+        head_ready  = window_closed[1];
+      end
+      2'd2: begin
+        head_llr    = window_llr[2];
+        head_valid  = window_valid[2];
+        head_word   = window_word[2];
+        head_number = window_number[2];
+        head_ready  = window_closed[2];
+      end
+      default: begin
+        head_llr    = window_llr[0];
+        head_valid  = window_valid[0];
+        head_word   = window_word[0];
+        head_number = window_number[0];
+        head_ready  = window_closed[0];
+      end
+    endcase
   end
-
-  assign head_word   = window_word[window_head];
-  assign head_number = window_number[window_head];
-  assign head_ready  = window_closed[window_head];
 
   // class q, slot s sits at window index k s + q
   always_comb begin

@@ -199,7 +199,7 @@ module desc_unit
   always_comb begin
     for (int t = 0; t < 16; t++) begin
       tag_free[t] = tag_used[t] && tag_closing[t] && (tag_copies[t] == 3'd0)
-                    && (tag_decodes[t] == 3'd0) && !(checking && desc[43:40] == 4'(t));
+                    && (tag_decodes[t] == 3'd0) && !(checking && desc_tag == 4'(t));
     end
   end
 
@@ -229,9 +229,9 @@ module desc_unit
 
   // REGION SCAN
   // The scan looks at base 0 and at the end of every region in use, one a
-  // cycle; the free range there reaches the lowest base at or above it. It is
-  // a pipeline of three stages: the candidate, the lowest base above it, and
-  // the length with the first fit and the largest range.
+  // cycle. The free range at such a start reaches the lowest base at or above
+  // it. The scan is a pipeline of three stages: the candidate, the lowest base
+  // above it, and the length with the first fit and the largest range.
   logic       scan_active;
   logic       scan_request;
   logic       scan_dirty;
@@ -395,7 +395,7 @@ module desc_unit
 
   assign commit   = (check_state == CHECK_COMMIT);
   assign checking = (check_state != CHECK_IDLE);
-  assign refused = (error_code != 4'd0);
+  assign refused  = (error_code != 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -37,7 +37,12 @@ module load_unit
   logic [7:0]  last_word;           // nc W - 1
   logic [4:0]  filler_end_column;   // K / Zc
   logic [5:0]  used_groups;         // k G
+  logic [3:0]  block_g;
   logic [4:0]  class_offset [4];    // q G
+
+  assign class_offset[0] = 5'd0;
+  assign class_offset[1] = {1'b0, block_g};
+  assign class_offset[2] = {block_g, 1'b0};
 
   // STEP
   logic [7:0]  step;                // APP word read in this step
@@ -89,25 +94,18 @@ module load_unit
       block_p           <= params.p;
       block_w           <= params.w;
       block_zc          <= params.zc;
-      block_base        <= params.base;
       last_word         <= {params.size[6:0], 1'b0} - 8'd1;
       filler_end_column <= params.bg ? 5'd10 : 5'd22;
-      class_offset[0]   <= 5'd0;
-      class_offset[1]   <= {1'b0, params.g};
-      class_offset[2]   <= {params.g, 1'b0};
+      block_g           <= params.g;
       class_offset[3]   <= {params.g, 1'b0} + {1'b0, params.g};
       used_groups       <= {params.k == 3'd4 ? {params.g, 2'b00} : 6'd0}
                            | {params.k == 3'd3 ? {1'b0, params.g, 1'b0} + {2'd0, params.g} : 6'd0}
                            | {params.k == 3'd2 ? {1'b0, params.g, 1'b0} : 6'd0}
                            | {params.k == 3'd1 ? {2'd0, params.g} : 6'd0};
-      step              <= 8'd0;
-      write_addr        <= 8'd0;
       column            <= 7'd0;
       word_offset       <= 2'd0;
       filler_distance   <= {1'b0, params.kp};
     end else if (step_done && !final_step) begin
-      step       <= step + 8'd1;
-      write_addr <= step;
       if (word_offset == block_w - 2'd1) begin
         word_offset     <= 2'd0;
         column          <= column + 7'd1;
@@ -119,6 +117,22 @@ module load_unit
   end
 
   // REQUESTS
+  // The addresses reset so that the idle macro pins are defined.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_base <= 8'd0;
+      step       <= 8'd0;
+      write_addr <= 8'd0;
+    end else if (start) begin
+      block_base <= params.base;
+      step       <= 8'd0;
+      write_addr <= 8'd0;
+    end else if (step_done && !final_step) begin
+      step       <= step + 8'd1;
+      write_addr <= step;
+    end
+  end
+
   assign load_req       = pending;
   assign load_app_write = (step != 8'd0) ? 8'hFF : 8'h00;
 

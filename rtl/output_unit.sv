@@ -284,8 +284,10 @@ module output_unit
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid_data) begin
-      gather_buffer[64*read_slot_data +: 64] <= capture_value;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (read_valid_data && read_slot_data == 2'(slot)) begin
+        gather_buffer[64*slot +: 64] <= capture_value;
+      end
     end
   end
 
