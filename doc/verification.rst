@@ -43,7 +43,10 @@ descriptor that gave it, and the expected and seen beat. At the end of a case
 the bench waits 256 cycles for stray beats and reads ``ACCEPTED``,
 ``REFUSED``, ``PASSED``, ``FAILED`` and ``LAST_ERROR``. When a run plays
 several cases without a core reset in between, the counters are expected to
-add up, and ``LAST_ERROR`` comes from the last case with a refusal.
+add up, and ``LAST_ERROR`` comes from the last case with a refusal. Every
+case gives the last copy of each of its tags, so ``STATUS`` is read last and
+must show the design idle, with 16 free buffer entries and the whole
+combining memory free. A region that is never released shows there.
 
 Before any traffic, the bench walks the descriptors of a case with the refusal
 and tag rules of the interface note (codes 1, 3, 2, 4 in that order, first-fit
@@ -84,16 +87,20 @@ review).
      - design review finding 2, worst-case backpressure on the LLR stream
    * - ``fail_then_pass``
      - Checkpoints of kind 1 and kind 0, later copies of a passed tag (no
-       packet), and a block of kind 2.
-     - stopping rule, CRC, output order
+       packet), a block of kind 2, and a closed tag whose checkpoint waits
+       behind a long decode.
+     - stopping rule, CRC, output order, release of a tag only after its
+       decode
    * - ``desc_errors``
      - Every refusal code, refused copies dropped, a valid block afterwards.
      - descriptor checks, ``LAST_ERROR``
    * - ``small_zc``
      - Small and odd lifting sizes on both graphs, wrapping copies, a short
        last beat, copies ended early by ``s_llr_tlast`` and copies with extra
-       beats.
-     - pass and layout rules at small sizes
+       beats, and decodes with every row for each lifting-size set on both
+       graphs.
+     - pass and layout rules at small sizes, base-graph table, shift values
+       modulo Zc
    * - ``reset_core``, ``reset_apb``, ``reset_both``
      - The resets described below.
      - reset requirements, design review finding 7
@@ -153,7 +160,7 @@ must be taken within 8 ``pclk`` cycles. ``STATUS`` is read at four points:
   first block.
 - While a packet waits at the output with ``m_dec_tready`` low. Bit 2 must
   be 1.
-- At the end of the case, idle again.
+- At the end of the case, as after every case.
 
 Resets
 ------
@@ -253,10 +260,20 @@ The cases are:
 - ``backtoback``: copies at Zc = 192 (BG2) and Zc = 176 (BG1) back to back,
   each followed by a soft dump.
 - ``fail_then_pass``: checkpoints of kinds 1, 0 and 2, and later copies of a
-  passed tag.
+  passed tag. Then a decode at BG1, Zc = 64 with all 46 rows runs 6
+  iterations without a stop, while a block at BG2, Zc = 36 closes with a
+  checkpoint behind it. Six copies of another tag and a new block of the same
+  size follow. A tag freed before its decode would let one of these first
+  copies take its region and clear it, so its packet would change. Six copies
+  are more than the design holds between taking a descriptor and combining
+  its copy.
 - ``desc_errors``: every refusal code and a valid block after them.
 - ``small_zc``: lifting sizes from 2 to 160 on both graphs, with wrapping,
-  short and long copies.
+  short and long copies. It ends with eleven one-copy blocks at Zc from 3 to
+  15. With them, every lifting-size set of each graph is decoded with all its
+  rows somewhere in the cases. The base-graph table keeps each shift modulo
+  the largest size of its set, so at these sizes the stored values are many
+  times Zc and their reduction modulo Zc takes every step.
 - ``short``: one small block, two copies and a passing decode, for the reset,
   APB and stall runs.
 
@@ -303,3 +320,19 @@ Not covered here
 The bench sees only the ports. Design review finding 6 (an APP macro never
 takes a read and a write in one cycle, and a pass writes back at most 10
 cycles after its last read) needs an assertion inside the RTL.
+
+Some changes to the RTL give the same port values for every legal input, so
+no run can show them. These turn up among the survivors of the sign-off's
+mutation check:
+
+- A bit of the filler boundary in the load's comparison for one slot of one
+  bank, where no legal ``K'`` puts the boundary. ``K'`` is a multiple of 8,
+  and so is every lifting size above 64.
+- The clock of one ``v2c`` FIFO entry taken on the falling edge. No entry
+  is read in the cycle in which it is written, so a zero-delay simulation
+  gives the same values.
+- The reset of the LLR port register slice. The slice empties into the
+  input buffer on the next edge, and the buffer is cleared by the same
+  reset, which lasts at least 40 cycles.
+- Padding entries of the base-graph table beyond the 316 circulants of BG1
+  and the 197 of BG2.

@@ -144,6 +144,9 @@ class Case:
 
     def write(self, root):
         assert self.model.registers() == self.held.registers()
+
+        # the bench reads STATUS at the end and takes every region to be free
+        assert not self.model.blocks, f"{self.name}: tags {sorted(self.model.blocks)} still in use"
         folder = root / self.name
         if folder.exists():
             shutil.rmtree(folder)
@@ -320,6 +323,29 @@ def fail_then_pass():
     again = case.source(BG2, 128, 1000, crc24=0)
     case.copy(again.descriptor(4, 0, 2400, first=1, last=1, **decode_fields(8, 42, 1, 0)),
               again.llrs(0, 2400, 0.0), barrier=True, expect=kind_is(KIND_PASSED, 2, 8))
+
+    # a closed tag whose checkpoint waits behind a long decode keeps its region
+    slow = case.source(BG1, 64, 1056)
+    waiting = case.source(BG2, 36, 296, crc24=0)
+    spacer = case.source(BG2, 36, 296, crc24=0)
+    newest = case.source(BG2, 36, 296, crc24=0)
+    case.copy(slow.descriptor(10, 0, 3000, first=1, last=1, **decode_fields(6, 46)),
+              slow.llrs(0, 3000, -4.0), barrier=True, expect=kind_is(KIND_NO_STOP, 6, 6))
+    case.copy(waiting.descriptor(8, 0, 500, first=1), waiting.llrs(0, 500, 0.0))
+    case.copy(waiting.descriptor(8, 2, 500, last=1, **decode_fields(8, 42)),
+              waiting.llrs(2, 500, 0.0), expect=kind_is(KIND_PASSED, 1, 8))
+
+    # Six copies of another tag stand between the checkpoint and the newest
+    # block, more than the design holds between taking a descriptor and
+    # combining its copy. A region freed when the checkpoint's copy is combined
+    # would then be taken and cleared again before the load.
+    case.copy(spacer.descriptor(11, 0, 1000, first=1), spacer.llrs(0, 1000, 0.0))
+    for rv in (2, 3, 1, 0):
+        case.copy(spacer.descriptor(11, rv, 8), spacer.llrs(rv, 8, 0.0))
+    case.copy(spacer.descriptor(11, 2, 8, last=1, **decode_fields(8, 42)),
+              spacer.llrs(2, 8, 0.0), expect=kind_is(KIND_PASSED, 1, 8))
+    case.copy(newest.descriptor(9, 0, 1000, first=1, last=1, **decode_fields(8, 42)),
+              newest.llrs(0, 1000, 0.0), expect=kind_is(KIND_PASSED, 1, 8))
     return case
 
 
@@ -420,6 +446,32 @@ def small_zc():
               expect=kind_is(KIND_PASSED, 1, 8))
     case.copy(tiny.descriptor(8, 1, 9, last=1, **decode_fields(6, 46, 0, 0)),
               tiny.llrs(1, 9, 0.0, 20.0), expect=kind_is(KIND_PASSED, 1, 6))
+
+    # Every lifting-size set of both graphs is decoded with all rows somewhere,
+    # these small sizes taking the sets that the other blocks leave out. Each
+    # shift is kept modulo the largest size of its set, so at these sizes its
+    # reduction modulo Zc takes every step.
+    full_sets = (
+        # bg, zc, kp, crc24, tag
+        (BG2, 3, 24, 0, 10),
+        (BG1, 5, 104, 0, 11),
+        (BG1, 6, 128, 0, 12),
+        (BG1, 7, 144, 0, 13),
+        (BG1, 9, 176, 1, 14),
+        (BG2, 13, 120, 1, 15),
+        (BG1, 13, 280, 1, 10),
+        (BG1, 15, 320, 0, 11),
+        (BG2, 10, 96, 0, 12),
+        (BG2, 7, 64, 0, 13),
+        (BG2, 11, 104, 1, 14),
+    )
+    # a barrier before each group of blocks frees the regions of the group before
+    for number, (bg, zc, kp, crc24, tag) in enumerate(full_sets):
+        block = case.source(bg, zc, kp, crc24=crc24)
+        shape = geometry(bg + 1, zc)
+        e = shape.n - (shape.k_total - kp)
+        case.copy(block.descriptor(tag, 0, e, first=1, last=1, **decode_fields(10, shape.max_rows)),
+                  block.llrs(0, e, 1.0), barrier=number in (0, 6), expect=kind_is(KIND_PASSED, 2, 10))
     return case
 
 

@@ -741,10 +741,13 @@ module cobourg_ldpc_tb;
       expected_regs[4] = case_regs[4];
   endtask
 
+  // Every tag of a case is released by its end, so the whole combining
+  // memory must be free again.
   task automatic finish_case();
     wait_case_complete();
     accumulate_case_regs();
     check_counters();
+    check_status_idle({"at the end of ", case_name});
     stop_case();
     $display("case %s passed at cycle %0d", case_name, cycle);
   endtask
@@ -1156,7 +1159,6 @@ module cobourg_ldpc_tb;
       note_error($sformatf("STATUS with a packet waiting at the output: %h, output busy expected", data));
     ready_mode = READY_HIGH;
     finish_case();
-    check_status_idle("after the short case");
   endtask
 
   // RESET RUNS
