@@ -57,6 +57,17 @@ module cobourg_ldpc
     .rst_n_out (rst_n_sync)
   );
 
+  // A copy of the core synchronizer gates the stream handshakes, so that it
+  // can stand beside the south-edge ports.
+  logic rst_n_stream;
+
+  reset_sync u_rst_stream (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n_stream)
+  );
+
   reset_sync u_rst_apb (
     .clk       (pclk),
     .rst_n_in  (presetn),
@@ -165,11 +176,12 @@ module cobourg_ldpc
   logic [127:0] row_rdata [BANKS];
 
   // PORT HANDSHAKES
-  // Every ready or valid output falls as soon as its domain's reset asserts.
-  assign s_llr_tready = s_llr_tready_int & rst_n_sync;
-  assign desc_ready   = desc_ready_int & rst_n_sync;
-  assign m_dec_tvalid = m_dec_tvalid_int & rst_n_sync;
-  assign pready       = pready_int & presetn_sync;
+  // Every ready or valid output falls as soon as its domain's reset asserts,
+  // and stays low until the synchronized reset has released the logic.
+  assign s_llr_tready = s_llr_tready_int & rst_n & rst_n_stream;
+  assign desc_ready   = desc_ready_int & rst_n & rst_n_stream;
+  assign m_dec_tvalid = m_dec_tvalid_int & rst_n & rst_n_stream;
+  assign pready       = pready_int & presetn & presetn_sync;
 
   // INPUT SIDE
   llr_input u_llr_input (
@@ -328,6 +340,7 @@ module cobourg_ldpc
   decoder_core u_decoder (
     .clk           (clk),
     .rst_n         (rst_n_sync),
+    .port_rst_n    (rst_n),
     .scan_en       (scan_en),
     .start         (dec_start),
     .params        (params),

@@ -12,18 +12,19 @@ module cyclic_shifter
   input  logic                       offset_valid,     // stage 2
   input  logic [2:0]                 offset_amount,
   input  logic                       rotate_valid,     // stage 3
-  input  logic [5:0]                 rotate_direct,
-  input  logic [5:0]                 rotate_wrapped,
-  input  logic [6:0]                 rotate_keep,
+  input  logic [BANKS-1:0][5:0]      rotate_direct,    // a copy a slice
+  input  logic [BANKS-1:0][5:0]      rotate_wrapped,
+  input  logic [BANKS-1:0][6:0]      rotate_keep,
   output logic [LANES-1:0][7:0]      lane_value,
 
   input  logic [LANES-1:0][7:0]      lane_result,
   input  logic                       unrotate_valid,   // stage 7
-  input  logic [5:0]                 unrotate_direct,
-  input  logic [5:0]                 unrotate_wrapped,
-  input  logic [6:0]                 unrotate_keep,
+  input  logic [BANKS-1:0][5:0]      unrotate_direct,  // a copy a slice
+  input  logic [BANKS-1:0][5:0]      unrotate_wrapped,
+  input  logic [BANKS-1:0][6:0]      unrotate_keep,
   input  logic                       place_valid,      // stage 8
-  input  logic [2:0]                 place_offset,
+  input  logic [BANKS-1:0][3:0]      place_select,     // one-hot group offset mod 4, a copy a slice
+  input  logic [BANKS-1:0]           place_half,       // group offset of 4 or more, a copy a slice
   input  logic                       write_valid,      // stage 9
   output logic [BANKS-1:0][63:0]     write_data
 );
@@ -32,15 +33,16 @@ module cyclic_shifter
   localparam int SLICE_LANES = LANES / SLICES;
 
   // ROTATIONS
-  // Lane j takes lane (j + amount) mod 64
+  // Lane j takes lane (j + amount) mod 64. Every slice holds a copy of the amount, which drives the
+  // multiplexers of its own eight lanes at every level.
   function automatic logic [LANES-1:0][7:0] rotate_lanes(input logic [LANES-1:0][7:0] value,
-                                                         input logic [5:0] amount);
+                                                         input logic [SLICES-1:0][5:0] amount);
     logic [LANES-1:0][7:0] result;
     logic [LANES-1:0][7:0] moved;
     result = value;
     for (int level = 0; level < 6; level++) begin
       for (int j = 0; j < LANES; j++) moved[j] = result[(j + (1 << level)) % LANES];
-      result = amount[level] ? moved : result;
+      for (int j = 0; j < LANES; j++) result[j] = amount[j / SLICE_LANES][level] ? moved[j] : result[j];
     end
     return result;
   endfunction
@@ -102,7 +104,7 @@ module cyclic_shifter
 
   // P-lane rotation: lanes below P - r take the plain rotation, the others the one wrapped at P.
   always_comb begin
-    for (int j = 0; j < LANES; j++) rotated[j] = (7'(j) < rotate_keep) ? direct[j] : wrapped[j];
+    for (int j = 0; j < LANES; j++) rotated[j] = (7'(j) < rotate_keep[j / SLICE_LANES]) ? direct[j] : wrapped[j];
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_read
@@ -124,7 +126,11 @@ module cyclic_shifter
   logic [LANES-1:0][7:0]   back_wrapped;
   logic [LANES-1:0][7:0]   unrotated_next;
   logic [LANES-1:0][7:0]   unrotated;
+  logic [BANKS-1:0][63:0]  unrotated_groups;
   logic [BANKS-1:0][63:0]  placed_next;
+  logic [BANKS-1:0][63:0]  placed;
+  logic [BANKS-1:0]        placed_half_slice;
+  logic [BANKS-1:0][63:0]  write_next;
 
   assign back_direct = rotate_lanes(lane_result, unrotate_direct);
   assign back_wrapped = rotate_lanes(lane_result, unrotate_wrapped);
@@ -132,11 +138,27 @@ module cyclic_shifter
   // Zero at and above P
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      unrotated_next[i] = (7'(i) < unrotate_keep) ? back_direct[i] : (lane_active[i] ? back_wrapped[i] : 8'd0);
+      unrotated_next[i] = (7'(i) < unrotate_keep[i / SLICE_LANES]) ? back_direct[i]
+                        : (lane_active[i] ? back_wrapped[i] : 8'd0);
     end
   end
 
-  assign placed_next = rotate_groups(unrotated, 3'd0 - place_offset);
+  // Slice s takes group (s - offset) mod 8: stage 8 moves by the offset mod 4 and stage 9 by the
+  // rest, so that neither crosses more than half the slices.
+  assign unrotated_groups = unrotated;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      placed_next[s] = '0;
+      for (int o = 0; o < 4; o++) begin
+        placed_next[s] = placed_next[s] | (unrotated_groups[(s - o + BANKS) % BANKS] & {64{place_select[s][o]}});
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) write_next[s] = placed_half_slice[s] ? placed[(s + 4) % BANKS] : placed[s];
+  end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_write
     logic [63:0] unrotated_slice;
@@ -144,10 +166,17 @@ module cyclic_shifter
     logic [63:0] write_slice;
 
     always_ff @(posedge unrotate_clk[s]) unrotated_slice <= unrotated_next[s * SLICE_LANES +: SLICE_LANES];
-    always_ff @(posedge place_clk[s]) placed_slice <= placed_next[s];
-    always_ff @(posedge write_clk[s]) write_slice <= placed_slice;
+    logic        half_slice;
+
+    always_ff @(posedge place_clk[s]) begin
+      placed_slice <= placed_next[s];
+      half_slice <= place_half[s];
+    end
+    always_ff @(posedge write_clk[s]) write_slice <= write_next[s];
 
     assign unrotated[s * SLICE_LANES +: SLICE_LANES] = unrotated_slice;
+    assign placed[s] = placed_slice;
+    assign placed_half_slice[s] = half_slice;
     assign write_data[s] = write_slice;
   end
 

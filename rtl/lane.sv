@@ -1,28 +1,33 @@
 // One check row of the layered offset min-sum decoder.
 module lane (
-  input  logic        next_clk,               // gated clocks of the lane group
-  input  logic        old_clk,
+  input  logic        clk,
+  input  logic        old_clk,                // gated clocks of the lane group
   input  logic        pipe_clk,
   input  logic        minimum_clk,
   input  logic        final_clk,
+  input  logic        head_clk,
   input  logic        result_clk,
   input  logic [19:0] fifo_clk,
   input  logic [1:0]  qshift,
   input  logic [1:0]  beta,
+  input  logic        active,                 // lane below P
 
-  input  logic [31:0] record_next_data,
+  input  logic [31:0] record_next,            // the next pass's record, from the row-state capture
 
+  input  logic        next_old_first,         // stage 2, for stage 3 in the next cycle
+  input  logic [4:0]  next_old_column,
+  input  logic [18:0] next_old_select,
   input  logic        old_first_iteration,    // stage 3
-  input  logic [4:0]  old_column,
-  input  logic [18:0] old_column_select,
   input  logic [7:0]  app_value,
 
   input  logic        minimum_first,          // stage 5
   input  logic [4:0]  minimum_column,
   input  logic [18:0] minimum_column_select,
 
-  input  logic [4:0]  result_column,          // stage 6
-  input  logic [19:0] fifo_read_select,
+  input  logic        final_load,             // last column of a pass in stage 5
+  input  logic [19:0] fifo_head_select,       // a cycle ahead of stage 6
+  input  logic [4:0]  head_column,
+  input  logic        result_valid,           // stage 6
 
   output logic [31:0] record_final,
   output logic        parity,
@@ -34,13 +39,12 @@ module lane (
   localparam int DEGREE = 19;
 
   // ARITHMETIC
-  function automatic logic [7:0] check_message(input logic [3:0] magnitude, input logic negative,
-                                               input logic [1:0] offset, input logic [1:0] step);
+  // Magnitude of a check message, max(m - beta, 0) << qshift
+  function automatic logic [6:0] message_size(input logic [3:0] magnitude, input logic [1:0] offset,
+                                              input logic [1:0] step);
     logic [3:0] reduced;
-    logic [7:0] scaled;
     reduced = (magnitude > {2'b00, offset}) ? magnitude - {2'b00, offset} : 4'd0;
-    scaled = {4'd0, reduced} << step;
-    return negative ? 8'd0 - scaled : scaled;
+    return 7'({3'd0, reduced} << step);
   endfunction
 
   function automatic logic [7:0] saturate(input logic signed [8:0] value);
@@ -48,24 +52,43 @@ module lane (
   endfunction
 
   // ROW RECORDS
-  // The next pass's record waits in record_next until its first column reaches stage 3.
-  logic [31:0] record_next;
-  logic [31:0] record_old;
+  // The next pass's record waits in the row-state capture registers until its first column reaches
+  // stage 3. It is taken in as index, signs, sign parity and the two message magnitudes.
+  logic [4:0]        old_index;
+  logic [DEGREE-1:0] old_signs;
+  logic              old_parity;
+  logic [6:0]        old_size_min1;
+  logic [6:0]        old_size_min2;
 
-  always_ff @(posedge next_clk) record_next <= record_next_data;
-  always_ff @(posedge old_clk) record_old <= record_next;
+  always_ff @(posedge old_clk) begin
+    old_index <= record_next[12:8];
+    old_signs <= record_next[31:13];
+    old_parity <= ^record_next[31:13];
+    old_size_min1 <= message_size(record_next[3:0], beta, qshift);
+    old_size_min2 <= message_size(record_next[7:4], beta, qshift);
+  end
 
   // STAGE 3: OLD CHECK MESSAGE
+  // The column's sign and whether the column holds the index are taken a cycle ahead, from the record
+  // that lands for a pass's first column (column 0), else from the record in place. The register
+  // holds the addend of stage 4 instead of the message: the magnitude for a negative message, else
+  // its complement, with the carry into stage 4 equal to bit 7. The subtraction of stage 4 then needs
+  // no negation here.
+  logic       old_sign;
+  logic       old_hit;
+  logic [6:0] old_size;
   logic       old_negative;
-  logic [3:0] old_magnitude;
-  logic [7:0] old_message;
-  logic [7:0] c2v_old;
+  logic [7:0] c2v_old_addend;
 
-  assign old_magnitude = (old_column == record_old[12:8]) ? record_old[7:4] : record_old[3:0];
-  assign old_negative = (^record_old[31:13]) ^ (|(record_old[31:13] & old_column_select));
-  assign old_message = old_first_iteration ? 8'd0 : check_message(old_magnitude, old_negative, beta, qshift);
+  always_ff @(posedge clk) begin
+    old_sign <= next_old_first ? record_next[13] : |(old_signs & next_old_select);
+    old_hit <= next_old_first ? record_next[12:8] == 5'd0 : old_index == next_old_column;
+  end
 
-  always_ff @(posedge pipe_clk) c2v_old <= old_message;
+  assign old_size = old_first_iteration ? 7'd0 : old_hit ? old_size_min2 : old_size_min1;
+  assign old_negative = old_parity ^ old_sign;
+
+  always_ff @(posedge pipe_clk) c2v_old_addend <= {1'b0, old_size} ^ {8{!old_negative}};
 
   // STAGE 4: V2C AND MAGNITUDE
   // The magnitude is taken from the unsaturated difference, which gives the same 4-bit result.
@@ -77,7 +100,7 @@ module lane (
   logic       v2c_negative;
   logic       app_negative;
 
-  assign difference = {app_value[7], app_value} - {c2v_old[7], c2v_old};
+  assign difference = {app_value[7], app_value} + {c2v_old_addend[7], c2v_old_addend} + {8'd0, c2v_old_addend[7]};
   assign difference_size = difference[8] ? 9'd0 - difference : difference;
   assign difference_scaled = difference_size >> qshift;
   assign v2c = saturate(difference);
@@ -101,10 +124,15 @@ module lane (
     assign fifo[e] = entry;
   end
 
+  // The entry that stage 6 takes is read a cycle ahead into fifo_head.
+  logic [8:0] fifo_selected;
+
   always_comb begin
-    fifo_head = 9'd0;
-    for (int e = 0; e < FIFO_DEPTH; e++) fifo_head = fifo_head | (fifo[e] & {9{fifo_read_select[e]}});
+    fifo_selected = 9'd0;
+    for (int e = 0; e < FIFO_DEPTH; e++) fifo_selected = fifo_selected | (fifo[e] & {9{fifo_head_select[e]}});
   end
+
+  always_ff @(posedge head_clk) fifo_head <= fifo_selected;
 
   // STAGE 5: MINIMA, INDEX AND SIGNS
   logic [3:0]        min1;
@@ -154,31 +182,73 @@ module lane (
     check_parity <= check_parity_next;
   end
 
-  // The final record serves the write-back while the accumulator takes the next pass.
-  logic final_sign_parity;
+  // The final record serves the write-back while the accumulator takes the next pass. Stage 6 keeps
+  // its own copy of the index and the two message sizes, so that the record's long wires to the row
+  // state stay off its path, and compares the index with the column a cycle ahead.
+  // The sizes are formed from every candidate in parallel with the compares.
+  logic       final_sign_parity;
+  logic [4:0] final_index;
+  logic [6:0] final_size_min1;
+  logic [6:0] final_size_min2;
+  logic [6:0] size_v2c;
+  logic [6:0] size_min1;
+  logic [6:0] size_min2;
+  logic [6:0] size_top;
+
+  assign size_v2c = message_size(v2c_magnitude, beta, qshift);
+  assign size_min1 = message_size(min1, beta, qshift);
+  assign size_min2 = message_size(min2, beta, qshift);
+  assign size_top = message_size(4'd15, beta, qshift);
 
   always_ff @(posedge final_clk) begin
     record_final <= {signs_next, index_next, min2_next, min1_next};
     final_sign_parity <= sign_parity_next;
-    parity <= check_parity_next;
+    final_index <= index_next;
+    final_size_min1 <= (minimum_first || below_min1) ? size_v2c : size_min1;
+    final_size_min2 <= minimum_first ? size_top : below_min1 ? size_min1 : below_min2 ? size_v2c : size_min2;
+  end
+
+  // The row check and the flag of a changed decision are registered in every lane, used or not, and
+  // cleared at and above P, so that the stopping rule can take them without a mask.
+  always_ff @(posedge clk) begin
+    if (final_load) parity <= active & check_parity_next;
+  end
+
+  logic index_hit;
+
+  // A new record's index is compared by its two sources, beside the search for the minimum.
+  logic hit_minimum;
+  logic hit_index;
+  logic hit_final;
+
+  assign hit_minimum = head_column == minimum_column;
+  assign hit_index = head_column == index;
+  assign hit_final = head_column == final_index;
+
+  always_ff @(posedge head_clk) begin
+    index_hit <= final_load ? ((minimum_first || below_min1) ? hit_minimum : hit_index) : hit_final;
   end
 
   // STAGE 6: NEW CHECK MESSAGE AND NEW VALUE
-  logic [3:0]        new_magnitude;
+  // The new value is formed with both magnitudes, and the index compare picks one at the end.
+  logic [7:0]        new_message_min1;
+  logic [7:0]        new_message_min2;
   logic              new_negative;
-  logic [7:0]        c2v_new;
-  logic signed [8:0] sum;
+  logic signed [8:0] sum_min1;
+  logic signed [8:0] sum_min2;
   logic [7:0]        new_value;
 
-  assign new_magnitude = (result_column == record_final[12:8]) ? record_final[7:4] : record_final[3:0];
   assign new_negative = final_sign_parity ^ fifo_head[7];
-  assign c2v_new = check_message(new_magnitude, new_negative, beta, qshift);
-  assign sum = {fifo_head[7], fifo_head[7:0]} + {c2v_new[7], c2v_new};
-  assign new_value = saturate(sum);
+  assign new_message_min1 = new_negative ? 8'd0 - {1'b0, final_size_min1} : {1'b0, final_size_min1};
+  assign new_message_min2 = new_negative ? 8'd0 - {1'b0, final_size_min2} : {1'b0, final_size_min2};
+  assign sum_min1 = {fifo_head[7], fifo_head[7:0]} + {new_message_min1[7], new_message_min1};
+  assign sum_min2 = {fifo_head[7], fifo_head[7:0]} + {new_message_min2[7], new_message_min2};
+  assign new_value = index_hit ? saturate(sum_min2) : saturate(sum_min1);
 
-  always_ff @(posedge result_clk) begin
-    result <= new_value;
-    flip <= new_value[7] ^ fifo_head[8];
+  always_ff @(posedge result_clk) result <= new_value;
+
+  always_ff @(posedge clk) begin
+    if (result_valid) flip <= active & (new_value[7] ^ fifo_head[8]);
   end
 
 endmodule

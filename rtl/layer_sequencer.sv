@@ -4,6 +4,7 @@ module layer_sequencer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   port_rst_n,             // the block's reset input, for the checks alone
   input  logic                   start,
   /* verilator lint_off UNUSEDSIGNAL */
   input  block_t                 params,                 // the decode settings only
@@ -27,13 +28,14 @@ module layer_sequencer
   output logic [2:0]             offset_amount,
   output logic                   record_old_load,
   output logic                   rotate_valid,           // stage 3
-  output logic [5:0]             rotate_direct,
-  output logic [5:0]             rotate_wrapped,
-  output logic [6:0]             rotate_keep,
+  output logic [BANKS-1:0][5:0]  rotate_direct,          // a copy a shifter slice
+  output logic [BANKS-1:0][5:0]  rotate_wrapped,
+  output logic [BANKS-1:0][6:0]  rotate_keep,
   output logic                   old_valid,
   output logic                   old_first_iteration,
-  output logic [4:0]             old_column,
-  output logic [18:0]            old_column_select,
+  output logic                   next_old_first,         // stage 2, for stage 3 in the next cycle
+  output logic [4:0]             next_old_column,
+  output logic [18:0]            next_old_select,
   output logic                   v2c_valid,              // stage 4
   output logic [19:0]            fifo_write_select,
   output logic                   minimum_valid,          // stage 5
@@ -41,15 +43,17 @@ module layer_sequencer
   output logic                   minimum_last,
   output logic [4:0]             minimum_column,
   output logic [18:0]            minimum_column_select,
+  output logic                   fifo_head_load,         // stage 6 runs in the next cycle
+  output logic [LANES/8-1:0][19:0] fifo_head_select,     // FIFO entry of that cycle, a copy a lane group
+  output logic [4:0]             head_column,            // column of that cycle
   output logic                   result_valid,           // stage 6
-  output logic [4:0]             result_column,
-  output logic [19:0]            fifo_read_select,
   output logic                   unrotate_valid,         // stage 7
-  output logic [5:0]             unrotate_direct,
-  output logic [5:0]             unrotate_wrapped,
-  output logic [6:0]             unrotate_keep,
+  output logic [BANKS-1:0][5:0]  unrotate_direct,        // a copy a shifter slice
+  output logic [BANKS-1:0][5:0]  unrotate_wrapped,
+  output logic [BANKS-1:0][6:0]  unrotate_keep,
   output logic                   place_valid,            // stage 8
-  output logic [2:0]             place_offset,
+  output logic [BANKS-1:0][3:0]  place_select,           // one-hot group offset mod 4, a copy a slice
+  output logic [BANKS-1:0]       place_half,             // group offset of 4 or more, a copy a slice
   output logic                   write_valid,            // stage 9
 
   output logic                   parity_valid,
@@ -68,6 +72,7 @@ module layer_sequencer
 );
 
   localparam int QUEUE_DEPTH = 8;
+  localparam int HEAD_COPIES = LANES / 8;
   localparam int FIFO_DEPTH = 20;
   localparam int DEGREE = 19;
 
@@ -75,6 +80,7 @@ module layer_sequencer
   typedef enum logic [1:0] {IDLE, PREPARE, RUN, DRAIN} state_t;
 
   state_t      state;
+  logic        idle;                                     // state IDLE, in a register of its own
   logic        bg;
   logic [7:0]  lifting;
   logic [2:0]  passes;
@@ -84,6 +90,11 @@ module layer_sequencer
   logic [2:0]  set_index;
   logic [4:0]  record_groups;
   logic [7:0]  pass_count;
+  logic [6:0]  lane_count;
+  logic [5:0]  layer_count;
+  logic [2:0]  pass_number;
+  logic [LANES-1:0] lane_limit;                          // lane_active of the next decode
+  logic        mask_load;
   logic        finishing;
 
   // Lifting sizes are a * 2^j; set i_LS follows from the odd part a, with a = 2 for powers of two.
@@ -93,8 +104,6 @@ module layer_sequencer
     for (int step = 0; step < 7; step++) odd = odd[0] ? odd : odd >> 1;
     return 3'((odd - 8'd1) >> 1);
   endfunction
-
-  assign prepare = state == PREPARE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -108,7 +117,10 @@ module layer_sequencer
       max_iter <= 5'd0;
       qshift <= 2'd0;
       beta <= 2'd0;
-    end else if (state == IDLE && start) begin
+      lane_count <= 7'd0;
+      layer_count <= 6'd0;
+      pass_number <= 3'd0;
+    end else if (idle && start) begin
       bg <= params.bg;
       lifting <= params.zc;
       passes <= params.k;
@@ -119,20 +131,31 @@ module layer_sequencer
       max_iter <= params.max_iter;
       qshift <= params.qshift;
       beta <= params.beta;
+      lane_count <= params.p;
+      layer_count <= params.rows;
+      pass_number <= params.k;
     end
   end
 
+  // The values formed from the settings come from copies of their own, and the lane mask follows a
+  // cycle after PREPARE, long before a lane is used.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_index <= 3'd0;
       record_groups <= 5'd0;
       pass_count <= 8'd0;
+      lane_limit <= '0;
+      mask_load <= 1'b0;
       lane_active <= '0;
-    end else if (prepare) begin
-      set_index <= lifting_set(lifting);
-      record_groups <= 5'((lanes_used + 7'd3) >> 2);
-      pass_count <= 8'(rows) * 8'(passes);
-      for (int j = 0; j < LANES; j++) lane_active[j] <= 7'(j) < lanes_used;
+    end else begin
+      if (prepare) begin
+        set_index <= lifting_set(lifting);
+        record_groups <= 5'((lane_count + 7'd3) >> 2);
+        pass_count <= 8'(layer_count) * 8'(pass_number);
+        for (int j = 0; j < LANES; j++) lane_limit[j] <= 7'(j) < lane_count;
+      end
+      mask_load <= prepare;
+      if (mask_load) lane_active <= lane_limit;
     end
   end
 
@@ -165,7 +188,9 @@ module layer_sequencer
   endfunction
 
   // BASE-GRAPH WALK
-  // One circulant a cycle while the queue has room
+  // One circulant a cycle while the queue has room. The table is read a cycle ahead, for every set
+  // and both graphs, at the entry that the walk holds in the next cycle: the same one without a
+  // launch, and with one the entry of the ahead walk, which always stands one launch further on.
   typedef struct packed {
     logic [4:0] column_index;
     logic       first;
@@ -182,6 +207,19 @@ module layer_sequencer
   logic [8:0] walk_entry;
   logic [8:0] walk_layer_entry;
   logic [4:0] layer_degree;
+  logic [4:0] ahead_column;
+  logic [1:0] ahead_pass;
+  logic [5:0] ahead_layer;
+  logic [8:0] ahead_entry;
+  logic [8:0] ahead_layer_entry;
+  logic [4:0] ahead_degree;
+  logic       ahead_row_done;
+  logic       ahead_layer_done;
+  logic [8:0] table_entry;
+  logic [1:0][6:0]  table_column_next;
+  logic [15:0][7:0] table_shift_next;
+  logic [1:0][6:0]  table_column;
+  logic [15:0][7:0] table_shift;
   logic [6:0] rom_column;
   logic [7:0] rom_shift;
   logic [3:0] reserved;
@@ -193,13 +231,28 @@ module layer_sequencer
 
   bg_rom u_rom (
     .bg(bg),
-    .set_index(set_index),
-    .entry(walk_entry),
-    .row(walk_layer),
-    .column(rom_column),
-    .shift(rom_shift),
-    .degree(layer_degree)
+    .entry(table_entry),
+    .row(ahead_layer),
+    .column(table_column_next),
+    .shift(table_shift_next),
+    .degree(ahead_degree)
   );
+
+  assign table_entry = idle ? 9'd0 : launch ? ahead_entry : walk_entry;
+
+  always_ff @(posedge clk) begin
+    table_column <= table_column_next;
+    table_shift <= table_shift_next;
+  end
+
+  assign rom_column = table_column[bg];
+  assign rom_shift = table_shift[{bg, set_index}];
+
+  // The walk's degree is the one that the ahead walk had for the same layer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) layer_degree <= 5'd0;
+    else if (prepare || launch) layer_degree <= ahead_degree;
+  end
 
   assign launch = walking && reserved < 4'(QUEUE_DEPTH);
   assign row_done = walk_column == layer_degree - 5'd1;
@@ -213,7 +266,7 @@ module layer_sequencer
   };
 
   always_ff @(posedge clk) begin
-    if (!rst_n || state == IDLE) begin
+    if (!rst_n || idle) begin
       walking <= 1'b0;
       walk_iteration <= 5'd1;
       walk_layer <= 6'd0;
@@ -245,6 +298,41 @@ module layer_sequencer
         walk_layer_entry <= 9'd0;
         walk_iteration <= walk_iteration + 5'd1;
         walking <= walk_iteration != max_iter;
+      end
+    end
+  end
+
+  // Every layer has two circulants at least, so the ahead walk starts at column 1.
+  assign ahead_row_done = ahead_column == ahead_degree - 5'd1;
+  assign ahead_layer_done = {1'b0, ahead_pass} == passes - 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || idle) begin
+      ahead_column <= 5'd1;
+      ahead_pass <= 2'd0;
+      ahead_layer <= 6'd0;
+      ahead_entry <= 9'd1;
+      ahead_layer_entry <= 9'd0;
+    end else if (launch) begin
+      if (!ahead_row_done) begin
+        ahead_column <= ahead_column + 5'd1;
+        ahead_entry <= ahead_entry + 9'd1;
+      end else if (!ahead_layer_done) begin
+        ahead_column <= 5'd0;
+        ahead_pass <= ahead_pass + 2'd1;
+        ahead_entry <= ahead_layer_entry;
+      end else if (ahead_layer != rows - 6'd1) begin
+        ahead_column <= 5'd0;
+        ahead_pass <= 2'd0;
+        ahead_layer <= ahead_layer + 6'd1;
+        ahead_entry <= ahead_entry + 9'd1;
+        ahead_layer_entry <= ahead_entry + 9'd1;
+      end else begin
+        ahead_column <= 5'd0;
+        ahead_pass <= 2'd0;
+        ahead_layer <= 6'd0;
+        ahead_entry <= 9'd0;
+        ahead_layer_entry <= 9'd0;
       end
     end
   end
@@ -423,6 +511,8 @@ module layer_sequencer
     logic [4:0] column_index;
     logic [2:0] offset;
     logic [5:0] rotation;
+    logic [6:0] keep;                                    // lanes that take the plain rotation, P - r
+    logic [5:0] wrapped;                                 // rotation wrapped at P, r - P
   } read_control_t;
 
   typedef struct packed {
@@ -475,15 +565,21 @@ module layer_sequencer
   assign request_place = class_place(request_column, request_class, words, groups);
   assign request_banks = class_banks(request_place.offset, groups);
 
+  // port_busy and row_busy follow whether any enable is on, beside the sequencer, for the run control.
+  logic port_busy;
+  logic row_busy;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       app_ce <= '0;
       app_write <= '0;
       app_addr <= '0;
+      port_busy <= 1'b0;
     end else begin
       app_ce <= (write_slot || read_issue) ? request_banks : '0;
       app_write <= write_slot ? request_banks : '0;
       app_addr <= class_words(request_place);
+      port_busy <= (write_slot || read_issue) && (|request_banks);
     end
   end
 
@@ -496,10 +592,10 @@ module layer_sequencer
   logic                    stage2_last;
   logic                    stage2_first_iteration;
   logic [4:0]              stage2_column;
-  logic [DEGREE-1:0]       stage2_select;
-  logic [5:0]              stage2_rotation;
-  logic [6:0]              stage2_keep;
-  logic [5:0]              stage2_wrapped;
+  logic [DEGREE-1:0]       stage1_select;
+  logic [BANKS-1:0][5:0]   stage2_rotation;
+  logic [BANKS-1:0][6:0]   stage2_keep;
+  logic [BANKS-1:0][5:0]   stage2_wrapped;
   logic                    stage3_valid;
   logic                    stage3_first;
   logic                    stage3_last;
@@ -523,10 +619,6 @@ module layer_sequencer
       stage2_last <= 1'b0;
       stage2_first_iteration <= 1'b0;
       stage2_column <= 5'd0;
-      stage2_select <= '0;
-      stage2_rotation <= 6'd0;
-      stage2_keep <= 7'd0;
-      stage2_wrapped <= 6'd0;
       stage3_valid <= 1'b0;
       stage3_first <= 1'b0;
       stage3_last <= 1'b0;
@@ -547,7 +639,9 @@ module layer_sequencer
         first_iteration: head.tag.first_iteration,
         column_index: head.tag.column_index,
         offset: request_place.offset,
-        rotation: head.rotation
+        rotation: head.rotation,
+        keep: 7'(lanes_used - {1'b0, head.rotation}),
+        wrapped: 6'(head.rotation - lanes_used[5:0])
       };
       access <= port;
       stage1 <= access;
@@ -556,10 +650,6 @@ module layer_sequencer
       stage2_last <= stage1.last;
       stage2_first_iteration <= stage1.first_iteration;
       stage2_column <= stage1.column_index;
-      stage2_select <= DEGREE'(1) << stage1.column_index;
-      stage2_rotation <= stage1.rotation;
-      stage2_keep <= lanes_used - {1'b0, stage1.rotation};
-      stage2_wrapped <= stage1.rotation - lanes_used[5:0];
       stage3_valid <= stage2_valid;
       stage3_first <= stage2_first;
       stage3_last <= stage2_last;
@@ -575,6 +665,14 @@ module layer_sequencer
     end
   end
 
+  // Rotation of stage 3, a copy for each shifter slice
+  always_ff @(posedge clk) begin
+    stage1_select <= DEGREE'(1) << access.column_index;
+    stage2_rotation <= {BANKS{stage1.rotation}};
+    stage2_keep <= {BANKS{stage1.keep}};
+    stage2_wrapped <= {BANKS{stage1.wrapped}};
+  end
+
   assign capture_valid = access.valid;
   assign offset_valid = stage1.valid;
   assign offset_amount = stage1.offset;
@@ -585,8 +683,9 @@ module layer_sequencer
   assign rotate_keep = stage2_keep;
   assign old_valid = stage2_valid;
   assign old_first_iteration = stage2_first_iteration;
-  assign old_column = stage2_column;
-  assign old_column_select = stage2_select;
+  assign next_old_first = stage1.first;
+  assign next_old_column = stage1.column_index;
+  assign next_old_select = stage1_select;
   assign v2c_valid = stage3_valid;
   assign fifo_write_select = write_pointer & {FIFO_DEPTH{stage3_valid}};
   assign minimum_valid = stage4_valid;
@@ -598,37 +697,76 @@ module layer_sequencer
 
   // WRITE-BACK
   // The write-back of a pass starts once its minima are final and runs one column a cycle. Column
-  // and class of each read wait in a queue of their own until the column is written.
+  // and class of each read wait in a queue of their own until the column is written. The queue head
+  // and the lanes' FIFO heads are registered a cycle ahead of stage 6, from head_pointer, which always
+  // holds the next value of read_pointer.
+  // The inverse rotation by (P - r) mod P is formed when the read is issued.
   typedef struct packed {
     logic [6:0] column;
     logic [1:0] class_index;
-    logic [5:0] rotation;
+    logic [5:0] back_direct;
+    logic [5:0] back_wrapped;
+    logic [6:0] back_keep;
     logic       last;
     logic       layer_last;
   } write_info_t;
 
+  typedef struct packed {
+    logic [6:0] column;
+    logic [1:0] class_index;
+    logic       last;
+    logic       layer_last;
+  } head_info_t;
+
   write_info_t             info [FIFO_DEPTH];
-  write_info_t             info_head;
+  write_info_t             info_ahead;
+  head_info_t              info_head;
   logic [FIFO_DEPTH-1:0]   info_valid;
-  logic [FIFO_DEPTH-1:0]   info_match;
   logic [FIFO_DEPTH-1:0]   info_pointer;
   logic [FIFO_DEPTH-1:0]   read_pointer;
+  logic [FIFO_DEPTH-1:0]   head_pointer;
   logic                    burst_start;
   logic                    burst_active;
-  logic [4:0]              burst_column;
+  logic [4:0]              result_column;
   write_control_t          stage6;
   logic                    stage6_layer_last;
+  logic [2:0]              stage6_offset;
   write_control_t          stage7;
-  logic [5:0]              back_rotation;
 
   assign burst_start = stage5_valid && stage5_last;
   assign result_valid = burst_start || burst_active;
-  assign result_column = burst_active ? burst_column : 5'd0;
-  assign fifo_read_select = read_pointer;
+  assign fifo_head_load = !prepare && ((stage4_valid && stage4_last) || (result_valid ? !info_head.last : burst_active));
+  assign head_column = result_valid ? (info_head.last ? 5'd0 : result_column + 5'd1) : result_column;
+
+  for (genvar c = 0; c < HEAD_COPIES; c++) begin : g_head
+    always_ff @(posedge clk) begin
+      if (!rst_n || prepare) fifo_head_select[c] <= FIFO_DEPTH'(1);
+      else if (fifo_head_load) fifo_head_select[c] <= {fifo_head_select[c][FIFO_DEPTH-2:0], fifo_head_select[c][FIFO_DEPTH-1]};
+    end
+  end
 
   always_comb begin
-    info_head = '0;
-    for (int e = 0; e < FIFO_DEPTH; e++) info_head = info_head | (read_pointer[e] ? info[e] : '0);
+    info_ahead = '0;
+    for (int e = 0; e < FIFO_DEPTH; e++) info_ahead = info_ahead | (head_pointer[e] ? info[e] : '0);
+  end
+
+  logic [5:0] back_rotation;
+  logic [5:0] head_direct;
+  logic [5:0] head_wrapped;
+  logic [6:0] head_keep;
+
+  assign back_rotation = (head.rotation == 6'd0) ? 6'd0 : 6'(lanes_used - {1'b0, head.rotation});
+
+  always_ff @(posedge clk) begin
+    info_head <= '{
+      column: info_ahead.column,
+      class_index: info_ahead.class_index,
+      last: info_ahead.last,
+      layer_last: info_ahead.layer_last
+    };
+    head_direct <= info_ahead.back_direct;
+    head_wrapped <= info_ahead.back_wrapped;
+    head_keep <= info_ahead.back_keep;
   end
 
   for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_info
@@ -637,52 +775,91 @@ module layer_sequencer
         info[e] <= '{
           column: head.column,
           class_index: head.class_index,
-          rotation: head.rotation,
+          back_direct: back_rotation,
+          back_wrapped: back_rotation - lanes_used[5:0],
+          back_keep: (head.rotation == 6'd0) ? lanes_used : {1'b0, head.rotation},
           last: head.tag.last,
           layer_last: head.tag.layer_last
         };
       end
     end
-    assign info_match[e] = info_valid[e] && info[e].column == head.column && info[e].class_index == head.class_index;
   end
 
+  // HAZARD
   // A read waits while a read of the same class word is not yet written: in the write queue or in
-  // stages 6 to 8. A pass never reads a class word twice, so only earlier passes match.
-  assign hazard = (|info_match)
-                  || (stage6.valid && stage6.column == head.column && stage6.class_index == head.class_index)
-                  || (stage7.valid && stage7.column == head.column && stage7.class_index == head.class_index)
-                  || (stage8.valid && stage8.column == head.column && stage8.class_index == head.class_index);
+  // stages 6 to 8. A pass never reads a class word twice, so only earlier passes match. The test is
+  // made a cycle ahead for the next head, with and without a read now, against the queue and the
+  // stages as they will stand. The register needs no reset, since it counts only with a head.
+  function automatic logic same_word(input logic [6:0] column_a, input logic [1:0] class_a,
+                                     input logic [6:0] column_b, input logic [1:0] class_b);
+    return column_a == column_b && class_a == class_b;
+  endfunction
+
+  logic [1:0][6:0]       next_column;                    // next head, by whether a read goes now
+  logic [1:0][1:0]       next_class;
+  logic [FIFO_DEPTH-1:0] info_kept;
+  logic [2:0]            staged_valid;                   // stages 6 to 8 of the next cycle
+  logic [2:0][6:0]       staged_column;
+  logic [2:0][1:0]       staged_class;
+  logic [1:0]            hazard_next;
+
+  assign next_column[0] = (division.valid && queue_count == 4'd0) ? arriving.column : queue[0].column;
+  assign next_class[0] = (division.valid && queue_count == 4'd0) ? arriving.class_index : queue[0].class_index;
+  assign next_column[1] = (division.valid && queue_count == 4'd1) ? arriving.column : queue[1].column;
+  assign next_class[1] = (division.valid && queue_count == 4'd1) ? arriving.class_index : queue[1].class_index;
+  assign info_kept = info_valid & ~(read_pointer & {FIFO_DEPTH{result_valid}});
+  assign staged_valid = {stage7.valid, stage6.valid && !stop, result_valid};
+  assign staged_column = {stage7.column, stage6.column, info_head.column};
+  assign staged_class = {stage7.class_index, stage6.class_index, info_head.class_index};
+
+  always_comb begin
+    hazard_next[0] = 1'b0;
+    hazard_next[1] = same_word(head.column, head.class_index, next_column[1], next_class[1]);
+    for (int issued = 0; issued < 2; issued++) begin
+      for (int s = 0; s < 3; s++) begin
+        hazard_next[issued] = hazard_next[issued]
+                            || (staged_valid[s] && same_word(staged_column[s], staged_class[s], next_column[issued],
+                                                               next_class[issued]));
+      end
+      for (int e = 0; e < FIFO_DEPTH; e++) begin
+        hazard_next[issued] = hazard_next[issued]
+                            || (info_kept[e] && same_word(info[e].column, info[e].class_index, next_column[issued],
+                                                          next_class[issued]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) hazard <= hazard_next[read_issue];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || prepare) result_column <= 5'd0;
+    else result_column <= head_column;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || prepare) begin
       info_valid <= '0;
       info_pointer <= FIFO_DEPTH'(1);
       read_pointer <= FIFO_DEPTH'(1);
+      head_pointer <= FIFO_DEPTH'(1);
       burst_active <= 1'b0;
-      burst_column <= 5'd0;
     end else begin
       info_valid <= (info_valid | (info_pointer & {FIFO_DEPTH{read_issue}})) & ~(read_pointer & {FIFO_DEPTH{result_valid}});
       if (read_issue) info_pointer <= {info_pointer[FIFO_DEPTH-2:0], info_pointer[FIFO_DEPTH-1]};
+      if (fifo_head_load) head_pointer <= {head_pointer[FIFO_DEPTH-2:0], head_pointer[FIFO_DEPTH-1]};
       if (result_valid) begin
         read_pointer <= {read_pointer[FIFO_DEPTH-2:0], read_pointer[FIFO_DEPTH-1]};
         burst_active <= !info_head.last;
-        burst_column <= result_column + 5'd1;
       end
     end
   end
-
-  // Inverse rotation by (P - r) mod P
-  assign back_rotation = (info_head.rotation == 6'd0) ? 6'd0 : 6'(lanes_used - {1'b0, info_head.rotation});
 
   always_ff @(posedge clk) begin
     if (!rst_n || prepare) begin
       stage6 <= '0;
       stage6_layer_last <= 1'b0;
-      unrotate_direct <= 6'd0;
-      unrotate_wrapped <= 6'd0;
-      unrotate_keep <= 7'd0;
+      stage6_offset <= 3'd0;
       stage7 <= '0;
-      place_offset <= 3'd0;
       stage8 <= '0;
     end else begin
       stage6.valid <= result_valid;
@@ -692,14 +869,29 @@ module layer_sequencer
         stage6.column <= info_head.column;
         stage6.class_index <= info_head.class_index;
         stage6_layer_last <= info_head.layer_last;
-        unrotate_direct <= back_rotation;
-        unrotate_wrapped <= back_rotation - lanes_used[5:0];
-        unrotate_keep <= (info_head.rotation == 6'd0) ? lanes_used : {1'b0, info_head.rotation};
+        stage6_offset <= class_place(info_head.column, info_head.class_index, words, groups).offset;
       end
       stage7 <= stage6;
       stage7.valid <= stage6.valid && !stop;
-      place_offset <= class_place(stage6.column, stage6.class_index, words, groups).offset;
       stage8 <= stage7;
+    end
+  end
+
+  // Inverse rotation of stage 7, a copy for each shifter slice
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      unrotate_direct <= {BANKS{head_direct}};
+      unrotate_wrapped <= {BANKS{head_wrapped}};
+      unrotate_keep <= {BANKS{head_keep}};
+    end
+  end
+
+  // Each slice of the shifter gets a copy of its own of the group offset, one-hot for the part
+  // below 4, which stage 8 applies, and a flag for the move by 4, which stage 9 applies.
+  for (genvar s = 0; s < BANKS; s++) begin : g_place
+    always_ff @(posedge clk) begin
+      place_select[s] <= 4'(1) << stage6_offset[1:0];
+      place_half[s] <= stage6_offset[2];
     end
   end
 
@@ -742,6 +934,23 @@ module layer_sequencer
   logic        row_read_west;
   logic        row_read_east;
   logic [2:0]  row_rotation;
+
+  // Banks, words and write rotation of a store or fetch of either half, formed from its base a cycle
+  // late. A base moves at least two cycles before its next access.
+  logic [1:0][BANKS-1:0]      store_banks;
+  logic [1:0][BANKS-1:0][7:0] store_words;
+  logic [1:0][BANKS-1:0]      fetch_banks;
+  logic [1:0][BANKS-1:0][7:0] fetch_words;
+
+  always_ff @(posedge clk) begin
+    row_write_rotation <= store_base[2:0];
+    for (int half = 0; half < 2; half++) begin
+      store_banks[half] <= half_banks(store_base[2:0], 1'(half), record_groups);
+      store_words[half] <= half_words(store_base, 1'(half));
+      fetch_banks[half] <= half_banks(fetch_base[2:0], 1'(half), record_groups);
+      fetch_words[half] <= half_words(fetch_base, 1'(half));
+    end
+  end
 
   assign store_west = burst_start;
   assign store_done = (store_west && record_groups <= 5'd8) || store_east;
@@ -796,54 +1005,67 @@ module layer_sequencer
     if (!rst_n) begin
       row_ce <= '0;
       row_write <= '0;
-      row_addr <= '0;
+      row_busy <= 1'b0;
       row_read_west <= 1'b0;
       row_read_east <= 1'b0;
       record_west_load <= 1'b0;
       record_east_load <= 1'b0;
-      row_rotation <= 3'd0;
-      row_read_rotation <= 3'd0;
     end else begin
       row_read_west <= 1'b0;
       row_read_east <= 1'b0;
       if (store_west || store_east) begin
-        row_ce <= half_banks(store_base[2:0], store_east, record_groups);
-        row_write <= half_banks(store_base[2:0], store_east, record_groups);
-        row_addr <= half_words(store_base, store_east);
+        row_ce <= store_banks[store_east];
+        row_write <= store_banks[store_east];
+        row_busy <= |store_banks[store_east];
       end else if (fetch_west_issue || fetch_east_issue) begin
-        row_ce <= half_banks(fetch_base[2:0], fetch_east_issue, record_groups);
+        row_ce <= fetch_banks[fetch_east_issue];
         row_write <= '0;
-        row_addr <= half_words(fetch_base, fetch_east_issue);
+        row_busy <= |fetch_banks[fetch_east_issue];
         row_read_west <= fetch_west_issue;
         row_read_east <= fetch_east_issue;
-        row_rotation <= fetch_base[2:0];
       end else begin
         row_ce <= '0;
         row_write <= '0;
+        row_busy <= 1'b0;
       end
       record_west_load <= row_read_west;
       record_east_load <= row_read_east;
-      row_read_rotation <= row_rotation;
     end
+  end
+
+  // The words and the rotation count only with an enable or a load, so they need no reset, which
+  // keeps them off the reset's path.
+  always_ff @(posedge clk) begin
+    if (store_west || store_east) begin
+      row_addr <= store_words[store_east];
+    end else if (fetch_west_issue || fetch_east_issue) begin
+      row_addr <= fetch_words[fetch_east_issue];
+      row_rotation <= fetch_base[2:0];
+    end
+    row_read_rotation <= row_rotation;
   end
 
   assign row_data_load = store_west || store_east;
   assign row_data_east = store_east;
-  assign row_write_rotation = store_base[2:0];
 
   // RUN CONTROL
   logic pipeline_busy;
 
   assign pipeline_busy = port.valid || access.valid || stage1.valid || stage2_valid || stage3_valid
                          || stage4_valid || stage5_valid || burst_active || stage6.valid || stage7.valid
-                         || stage8.valid || (|app_ce) || store_east || (|row_ce);
+                         || stage8.valid || port_busy || store_east || row_busy;
   assign finishing = state == DRAIN && !pipeline_busy;
 
+  // IDLE and PREPARE are also kept in registers of their own, which drive the many clears.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
+      idle <= 1'b1;
+      prepare <= 1'b0;
       done <= 1'b0;
     end else begin
+      idle <= (idle && !start) || finishing;
+      prepare <= idle && start;
       done <= finishing;
       case (state)
         IDLE: if (start) state <= PREPARE;
@@ -864,8 +1086,10 @@ module layer_sequencer
     else last_read_delay <= {last_read_delay[8:0], read_issue && head.tag.last};
   end
 
+  // The checks wait for the reset input too: from a random power-up state the
+  // synchronized reset asserts only two cycles after it.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && port_rst_n) begin
       assert (!(read_issue && write_slot));
       assert ((app_write & ~app_ce) == '0 && (app_write == '0 || app_write == app_ce));
       if (!stop) assert (last_read_delay[9] == (write_slot && stage8.first));

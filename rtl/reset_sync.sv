@@ -1,4 +1,4 @@
-// Reset synchronizer: asserts at once, releases on the second clock edge.
+// Reset synchronizer: two plain flops, so the reset reaches the logic synchronously.
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -9,14 +9,12 @@ module reset_sync (
   logic stage;
   logic held;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage <= 1'b0;
-      held  <= 1'b0;
-    end else begin
-      stage <= 1'b1;
-      held  <= stage;
-    end
+  // The flops take the raw reset as data and have no clear of their own, so
+  // the reset reaches every other register through this chain alone. The
+  // ports are gated by the raw reset to cover the two cycles of latency.
+  always_ff @(posedge clk) begin
+    stage <= rst_n_in;
+    held  <= stage;
   end
 
   // Scan test drives the reset straight from the port.

@@ -7,7 +7,6 @@ module stop_unit
   input  logic             start,
   input  logic [5:0]       rows,
   input  logic [4:0]       max_iter,
-  input  logic [LANES-1:0] lane_active,
   input  logic             parity_valid,     // row checks of a pass are final
   input  logic [LANES-1:0] lane_parity,
   input  logic             flip_valid,       // new values of one column are registered
@@ -27,8 +26,9 @@ module stop_unit
   logic [4:0] iteration;
   logic [4:0] stop_iteration;
 
-  assign parity_error = parity_valid & (|(lane_parity & lane_active));
-  assign flipped = flip_valid & (|(lane_flip & lane_active));
+  // The lanes clear their own checks at and above P.
+  assign parity_error = parity_valid & (|lane_parity);
+  assign flipped = flip_valid & (|lane_flip);
   assign clean = ~(dirty | flipped);
 
   // A pass's row checks can become final in the cycle that ends the layer before it, so they

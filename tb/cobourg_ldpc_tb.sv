@@ -53,8 +53,8 @@ module cobourg_ldpc_tb;
     cycle <= cycle + 1;
 
   // DUT
-  logic        rst_n = 1'b1;
-  logic        presetn = 1'b1;
+  logic        rst_n = 1'b0;               // in reset from power-up
+  logic        presetn = 1'b0;
   logic [47:0] s_llr_tdata = '0;
   logic        s_llr_tvalid = 1'b0;
   logic        s_llr_tready;
