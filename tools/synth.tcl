@@ -13,6 +13,7 @@ set sdc [setting SYNTH_SDC]
 set netlist [setting SYNTH_NETLIST]
 set reports [setting SYNTH_REPORTS]
 set platform [setting PLATFORM_DIR]
+set stages [setting SYNTH_STAGES]
 file mkdir $reports [file dirname $netlist]
 
 set_thread_count [setting NUM_CORES]
@@ -49,7 +50,8 @@ read_sdc -read_dir /opt/signoff $sdc
 set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $stages
 
 # RESULTS
 report_results > $reports/synth_results.txt

@@ -3,10 +3,14 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 NUM_CORES ?= 8
 
+SYNTH_STAGES = $(SYNTH_DIR)/stages
+
 # Synthesis: gatesyn with the project's script, at the slow corner.
 define run-synthesis
+rm -rf $(SYNTH_STAGES)
 env SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(abspath $(FUNC_SDC)) \
   SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) SYNTH_REPORTS=$(abspath $(SYNTH_DIR)) \
+  SYNTH_STAGES=$(abspath $(SYNTH_STAGES)) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   NUM_CORES=$(NUM_CORES) $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
   || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -31,3 +35,76 @@ $(ORFS) do-place
 $(ORFS) 3_place.odb.def
 endef
 
+
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it. Its other flags are the
+# stock flow's defaults, which it always applies.
+CTS_ARGS = -max_skew 30
+
+define run-cts
+$(ORFS) CTS_ARGS="$(CTS_ARGS)" do-cts
+endef
+
+define run-global-route
+$(ORFS) do-5_1_grt
+endef
+
+define run-detailed-route
+$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+endef
+
+define run-final
+$(ORFS) do-finish
+endef
+
+# The GDS merge runs KLayout through the stock flow.
+define run-gds
+$(ORFS) do-gds
+endef
+
+# One laypnr session a corner, each with that corner's libraries alone: $(1) is slow, typical or fast.
+define run-views
+$(ORFS) CORNERS=$(1) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath $(VIEWS_SDC)) \
+  RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$(1) run
+endef
+
+# PLACED DESIGN CHECK
+# Legality, macros and supplies, read from the database.
+define run-place-checks
+mkdir -p $(CI_DIR)
+env CHECK_DATABASE=$(abspath $(RESULTS)/3_place.odb) $(LAYPNR) -no_init -exit tools/place_checks.tcl \
+  > $(CI_DIR)/place_checks.log 2>&1 || { grep -E 'ERROR|Error|FAIL' $(CI_DIR)/place_checks.log; exit 1; }
+grep '^place checks' $(CI_DIR)/place_checks.log
+endef
+
+# EQUIVALENCE
+# eqcheck proves the placed netlist, scan chains and repairs included, against the RTL, with the synthesis
+# stages as hints. It refuses paths through a symbolic link and inputs in its working folder, so it runs in
+# the real folder with its inputs in in/.
+EQCHECK ?= eqcheck
+EQUIV_DIR = $(BUILD)/equiv
+EQUIV_INPUTS = $(EQUIV_DIR)/in
+ASAP7_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+                  $(wildcard $(ASAP7_LIBERTY)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+                $(ASAP7_LIBERTY)/fakeram_256x128.lib $(ASAP7_LIBERTY)/fakeram_256x64.lib
+comma := ,
+EQUIV_LIBERTY_LIST = $(subst ' ','$(comma) ',$(patsubst %,'%',$(strip $(EQUIV_LIBERTY))))
+
+define run-equiv
+test -d $(SYNTH_STAGES) || { echo "equiv: no synthesis stages in $(SYNTH_STAGES)"; exit 1; }
+rm -rf $(EQUIV_DIR)
+mkdir -p $(EQUIV_INPUTS)
+$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out --threads $(NUM_CORES) \
+  --findings $(EQUIV_INPUTS)/ref_findings.txt -o $(EQUIV_INPUTS)/ref.v $(RTL_FILES) \
+  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+env EQUIV_DATABASE=$(abspath $(RESULTS)/3_place.odb) EQUIV_PLACED=$(abspath $(EQUIV_DIR)/3_place.v) \
+  EQUIV_CANDIDATE=$(abspath $(EQUIV_INPUTS)/net.v) $(LAYPNR) -no_init -exit tools/equiv_netlist.tcl \
+  > $(EQUIV_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
+cp -r $(SYNTH_STAGES) $(EQUIV_INPUTS)/stages
+sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e 's|@THREADS@|$(NUM_CORES)|' \
+  tools/equiv_job.yaml.in > $(EQUIV_DIR)/job.yaml
+cd "$$(realpath $(EQUIV_DIR))" && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+  grep 'Verdict:' eqcheck.out; \
+  if [ $$status -ne 0 ] || ! grep -q 'Verdict: EQUIVALENT (exit 0)' eqcheck.out; then \
+    tail -20 eqcheck.out; echo "equiv: eqcheck ended with exit $$status"; exit 1; fi; }
+endef
