@@ -49,6 +49,32 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# REPAIR
+# Hold margin for the SRAM inputs, what routing takes back and a few ps lost at a top level. Each slew
+# limit keeps 25% in hand for the routed wires.
+export HOLD_SLACK_MARGIN = 12
+export SLEW_MARGIN = 25
+
+# CLOCK TREE
+# The SRAM clock pins come off the clock net for the tree and go back on it after, LEAD ps ahead of the
+# registers that drive their inputs. The constraints are then read again with the tree built, and timing
+# is repaired in both modes.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/shift.sdc
+export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock_detach.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_CLOCK_LEAD = 60
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+
 # ROUTING
+# Signals stay on M2 to M7, so M8 and M9 carry the supply mesh alone.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill_cells.tcl
+
+# FINAL REPORT
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

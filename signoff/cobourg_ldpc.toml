@@ -1,10 +1,17 @@
 include = "signoff/cobourg_ldpc.limits.toml"
 design = "design.json"
 
+# At 130,000 cells and 24 SRAMs every tool gets twice the usual time.
+patience = 2
+
+# The flow's build folder; make passes its own with -D build=FOLDER.
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/cobourg_ldpc.v"
-def = "build/flow/layout/results/asap7/cobourg_ldpc/base/6_final.def"
-gds = "build/flow/layout/results/asap7/cobourg_ldpc/base/6_final.gds"
+synth = "$build/synth/cobourg_ldpc.v"
+def = "$build/layout/results/asap7/cobourg_ldpc/base/6_final.def"
+gds = "$build/layout/results/asap7/cobourg_ldpc/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,69 @@
+# PARASITICS BY SCENE
+# The stock report reads the SPEF once. Each scene reads it on its own, which is what sign-off does,
+# and the shift mode is timed as well.
+source [file dirname [file normalize [info script]]]/modes.tcl
+foreach scene [get_scenes *] {
+  read_spef -corner [get_name $scene] $::env(RESULTS_DIR)/6_final.spef
+}
+
+proc slack_sum {scene delay} {
+  set worst 1e30
+  set total 0.0
+  set count 0
+  foreach path [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max 1e29] {
+    set slack [get_property $path slack]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr count
+    }
+  }
+  return [list $worst $total $count]
+}
+
+# TIMING BY SCENE
+set report [open $::env(REPORTS_DIR)/6_timing_by_scene.txt w]
+puts $report [format "%-12s %10s %12s %8s %10s %12s %8s" scene setup_wns setup_tns failing hold_wns hold_tns failing]
+foreach scene [get_scenes *] {
+  set name [get_name $scene]
+  lassign [slack_sum $scene max] setup_worst setup_total setup_count
+  lassign [slack_sum $scene min] hold_worst hold_total hold_count
+  puts $report [format "%-12s %10.1f %12.1f %8d %10.1f %12.1f %8d" $name $setup_worst $setup_total $setup_count \
+                  $hold_worst $hold_total $hold_count]
+}
+puts $report ""
+
+# CLOCK TREE
+# Latency at the register clock pins of clk, late and early, over every scene.
+set latest -1e30
+set earliest 1e30
+set sum 0.0
+set pins [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_register_clock == 1"]
+foreach pin $pins {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  set latest [expr {max($latest, $late)}]
+  set earliest [expr {min($earliest, $early)}]
+  set sum [expr {$sum + $late}]
+}
+puts $report [format "clk: %d register clock pins, late latency mean %.1f ps, latest %.1f ps, earliest early %.1f ps" \
+                [llength $pins] [expr {$sum / [llength $pins]}] $latest $earliest]
+puts $report "hold buffers: [llength [get_cells -quiet -hierarchical hold*]]"
+
+# THRESHOLD MIX
+# Logic cells by threshold, without fill, decap and taps.
+set counts {R 0 L 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} { dict incr counts $flavor }
+}
+set cells [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+puts $report [format "cells: %d, RVT %d, LVT %d, SLVT %d (%.1f%%)" $cells [dict get $counts R] [dict get $counts L] \
+                [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $cells}]]
+close $report
+
+report_clock_skew
+report_clock_skew -hold
+report_design_area

@@ -1,0 +1,8 @@
+source [file dirname [file normalize [info script]]]/modes.tcl
+
+# TEST PIN TREES
+# scan_en and test_mode hold one value in each mode, so the timer gives their nets no slew and repair
+# passes them by. Sign-off holds them to the slew limits all the same. The case analysis is lifted in
+# the functional mode, where neither port has a budget, so that the repair after global routing sees
+# their trees on routed wires and no path from them is timed.
+unset_case_analysis [get_ports {scan_en test_mode}]
