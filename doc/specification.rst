@@ -284,3 +284,33 @@ macros. The first synthesis gave 19,677 um2 of cells, so the die is
 Power uses M1 and M2 rails, M5 and M6 straps (M5 over every macro to reach
 its M4 supply stripes), sparse M7 straps and an M8 and M9 mesh whose M9
 straps are the block's supply pins. Signals use M1 to M7.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` clocks everything but the APB registers, and ``pclk`` clocks
+``apb_regs`` alone. Every crossing goes through ``sync_2ff`` or through the
+APB request and acknowledge handshake, whose held address, data and read
+word are sampled only after the synchronized level arrives. The SDC bounds
+each crossing to one core period with ``set_max_delay`` and removes its hold
+check.
+
+Each reset input is taken as data by a two-flop ``reset_sync`` of its own
+domain, and every register of the domain resets synchronously from its
+output, because the kit's scan flops have no reset pin. So that no port
+completes a transfer while its logic is in reset, ``s_llr_tready``,
+``desc_ready``, ``m_dec_tvalid`` and ``pready`` are gated by the raw reset
+input, which holds them low from the asserting edge, and by the
+synchronized reset, which holds them low until the logic is released. A copy
+of the core synchronizer stands beside the stream ports for that gating.
+Every clock gate's enable includes the synchronized reset, so gated flops
+take their reset values. ``test_mode`` bypasses the synchronizers.
+
+Scan is full: every flop but the synchronizers becomes a scan flop, stitched
+by location into 16 chains, 15 on ``clk`` and one on ``pclk``. In ``shift``
+both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+The SRAM clock pins are taken off the clock net before clock-tree synthesis
+and joined to the register tree after it, so that they are clocked ahead of
+the registers that drive their inputs. The first routed layout has 352 ps of
+insertion delay and 35 ps of skew at SS (run signoff-1).

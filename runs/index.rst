@@ -29,3 +29,13 @@ figure that depends on them is an estimate.
      - not run
      - 19,677 (synthesis)
      - :doc:`place-1`
+   * - signoff-1
+     - 04b302b (input side) with the decoder of 5597f39
+     - GDS, whole sign-off run
+     - +41 (SS), +186 (TT), +230 (FF)
+     - 0
+     - -0.07 (FF), +26 (SS)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 25,657
+     - :doc:`signoff-1`

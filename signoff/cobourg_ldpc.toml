@@ -74,3 +74,8 @@ scheme = "qualified"
 from = ["u_apb_regs.core_rdata"]
 to = ["u_apb_regs.prdata"]
 reason = "held by the core from the acknowledge until the next request; the APB side samples it only after the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata"]
+reason = "APB registers are whole words, so the byte-lane address bits are unread, and CTRL holds one bit, so the write data above bit 0 is unread"
