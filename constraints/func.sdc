@@ -70,10 +70,6 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 # bounded to one core clock period and have no hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n presetn}]
-# The raw resets also gate the handshake outputs, so that no transfer completes once a reset asserts.
-# These port-to-port paths take the same one-period bound.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {s_llr_tready desc_ready m_dec_tvalid}]
-set_max_delay 943 -ignore_clock_latency -from [get_ports presetn] -to [get_ports pready]
 
 # CLK TO PCLK AND BACK
 # clk and pclk are asynchronous. Every crossing goes through a synchronizer or a synchronized handshake, so

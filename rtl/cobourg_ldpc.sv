@@ -57,15 +57,31 @@ module cobourg_ldpc
     .rst_n_out (rst_n_sync)
   );
 
-  // A copy of the core synchronizer gates the stream handshakes, so that it
-  // can stand beside the south-edge ports.
-  logic rst_n_stream;
+  // Copies of the core synchronizer gate the stream handshakes, one for each
+  // interface, so that each can stand beside its ports on the south edge.
+  logic rst_n_llr;
+  logic rst_n_desc;
+  logic rst_n_out;
 
-  reset_sync u_rst_stream (
+  reset_sync u_rst_llr (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (rst_n_stream)
+    .rst_n_out (rst_n_llr)
+  );
+
+  reset_sync u_rst_desc (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n_desc)
+  );
+
+  reset_sync u_rst_out (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n_out)
   );
 
   reset_sync u_rst_apb (
@@ -178,9 +194,9 @@ module cobourg_ldpc
   // PORT HANDSHAKES
   // Every ready or valid output falls as soon as its domain's reset asserts,
   // and stays low until the synchronized reset has released the logic.
-  assign s_llr_tready = s_llr_tready_int & rst_n & rst_n_stream;
-  assign desc_ready   = desc_ready_int & rst_n & rst_n_stream;
-  assign m_dec_tvalid = m_dec_tvalid_int & rst_n & rst_n_stream;
+  assign s_llr_tready = s_llr_tready_int & rst_n & rst_n_llr;
+  assign desc_ready   = desc_ready_int & rst_n & rst_n_desc;
+  assign m_dec_tvalid = m_dec_tvalid_int & rst_n & rst_n_out;
   assign pready       = pready_int & presetn & presetn_sync;
 
   // INPUT SIDE
