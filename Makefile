@@ -160,7 +160,7 @@ ci-cases:
 
 ci-function:
 	mkdir -p $(CI_DIR)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_SIGNOFF) \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_SIGNOFF) \
 	  > $(CI_DIR)/function.log 2>&1; status=$$?; \
 	  scripts/signoff_partial.sh $(CI_DIR)/function.log && \
 	  test $$status -eq 0

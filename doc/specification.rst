@@ -263,7 +263,10 @@ Floorplan
 The core is a 1.6:1 rectangle with its long edge south, sized for 46%
 starting utilization from the synthesized cell area and the 28,090 um2 of
 macros. The first synthesis gave 19,677 um2 of cells, so the die is
-414.1 x 260.3 um (run place-1).
+414.5 x 260.6 um (108,010 um2), with a core of 410.5 x 256.2 um (run
+signoff-1). The RTL was frozen with this outline and pin order at the tag
+``rtl-freeze``; a later RTL change needs a reason from a report, a review or
+a failing test.
 
 - The bank array stands at the north centre: eight columns, each a
   combining macro over an APP macro, in four facing pairs. The macros' pins
@@ -275,9 +278,11 @@ macros. The first synthesis gave 19,677 um2 of cells, so the die is
   west and east edges, from the south edge up. Lanes 0 to 31 lie west and 32
   to 63 east, between the stacks and under the APP row, so the lane band
   spans the full width between the stacks.
-- Every wide port is on the south edge in the order of the pin-order file:
-  LLR input, descriptor, decoded output, each bus from bit 0 up, west to
-  east. APB, clocks, resets and test pins are on the west edge.
+- Every wide port is on the south edge, west to east: LLR input, descriptor,
+  decoded output, each bus from bit 0 up and followed by its controls. APB,
+  clocks, test pins and the resets are on the west edge, north to south,
+  with ``rst_n`` at its south end. The order is written in
+  ``flow/pin_order.txt`` and is held from RTL freeze on.
 - Macros are placed in R0, MX, MY or R180 only, flush with the core edges or
   with row halos that keep 14 um rows, which still get taps.
 

@@ -39,3 +39,13 @@ figure that depends on them is an estimate.
      - 0 (router), 0 (DRC deck)
      - 25,657
      - :doc:`signoff-1`
+   * - place-2
+     - d36c6ab (RTL freeze)
+     - detailed placement
+     - -50
+     - -0.66
+     - not run
+     - not run
+     - not run
+     - not read
+     - :doc:`place-2`

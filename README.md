@@ -22,6 +22,7 @@ estimates.
 |---|---|---|---|
 | BG2, Zc = 192, 42 rows, cycles an iteration | at most 2,000 | 1,494 | testbench workload run, every commit from 8b85ca2 |
 | setup at SS 0.63 V 100 C, 943 ps, 30 ps uncertainty, 5% OCV | slack at least 0 | +41 ps (TT +186, FF +230) | signoff-1 |
+| setup at placement, frozen RTL | about -47 ps (5% of the period) | -50 ps, TNS -0.66 ns | place-2, commit d36c6ab |
 | hold at FF, 8 ps uncertainty | slack at least 0 | -0.07 ps on one scan input | signoff-1 |
 | static IR drop, 3 mW per 256x128 and 2 mW per 256x64 | at most 2% per rail | 1.81% (12.7 mV) | signoff-1 |
 | power on the workload | none | 178.5 mW (136.2 mW macros) | signoff-1 |
@@ -51,7 +52,10 @@ slew violations, one hold miss of 0.07 ps at FF, the run record file, and the
 project's own scan-shift, four-state netlist and target scripts, which are
 not written yet. The functional ECO revision is not started.
 
-Figures in this file come from commit 2a3eb02 and earlier, as each row says.
+The RTL is frozen at the tag `rtl-freeze` (commit d36c6ab), with the pin
+order of `flow/pin_order.txt` and the outline above. Figures in this file
+come from commit d36c6ab and earlier, as each row says; signoff-1 ran on an
+earlier RTL than the frozen one.
 
 ## Layout of the repository
 
