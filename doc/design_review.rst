@@ -60,8 +60,8 @@ Review of the plan
      - serious
      - Estimate rewritten to about 65,000 cells; SRAM clock pins hung on the
        register tree about 60 ps early.
-     - cell count of the first synthesis (runs/); hold-buffer count after
-       the tree, not run yet
+     - cell count of the first synthesis (place-1); the hold-buffer count
+       after the tree is not recorded yet
    * - 6
      - BG2 row 1 (degree 10): the second pass reads in cycles 1 to 10 while
        the first pass's write is fixed at cycle 10, so one single-port macro
@@ -152,6 +152,7 @@ Second set of cases
        crossing and bank-offset stages need about 1,792 wires, so about 1,170
        return to the lane area beside the 2,048 of the row-record rotation.
      - serious
-     - Open. The count is recomputed from the global-route congestion map of
-       the first placed run before any wiring change.
-     - global-route congestion map (runs/), not run yet
+     - Open. The first routed layout completed with no router violation and
+       no DRC marker, so the crossing fitted there, but the cut has not been
+       recounted from the congestion map.
+     - routing and DRC of signoff-1 passed; the cut count is not recorded
