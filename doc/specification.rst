@@ -228,9 +228,10 @@ address:
    * - 7
      - inverse rotation
    * - 8
-     - bank offset, towards the banks
+     - bank offset, towards the banks, by up to 3 groups
    * - 9
-     - write data registered beside each APP bank
+     - rest of the bank offset (4 groups), write data registered beside each
+       APP bank
    * - 10
      - write address and data taken by the APP macro
 
