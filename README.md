@@ -26,7 +26,7 @@ estimates.
 | hold at FF, 8 ps uncertainty | slack at least 0 | -0.07 ps on one scan input | signoff-1 |
 | static IR drop, 3 mW per 256x128 and 2 mW per 256x64 | at most 2% per rail | 1.81% (12.7 mV) | signoff-1 |
 | power on the workload | none | 178.5 mW (136.2 mW macros) | signoff-1 |
-| cells | planned 65,000, ceiling 130,000 | 130,339 logic cells | signoff-1 |
+| cells | planned 65,000, 130,000 in the locked limits | 130,339 logic cells (signoff-1); 143,925 after synthesis of the frozen RTL, over the 130,000 | signoff-1, place-2 |
 | outline | 1.6:1, long edge south, 46% at the start | 414.5 x 260.6 um, 46% at the floorplan, 51.5% final | place-1, signoff-1 |
 | signal layers | M1 to M7 | M2 to M7 used | signoff-1 |
 | DRC, LVS | no class of error beyond a stock block's | 0 markers; LVS passed | signoff-1 |
