@@ -35,13 +35,13 @@ $(ORFS) do-place
 $(ORFS) 3_place.odb.def
 endef
 
-
-# laypnr's tree builder spends skew on data paths unless -max_skew bounds it. Its other flags are the
-# stock flow's defaults, which it always applies.
-CTS_ARGS = -max_skew 30
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it. CTS_ARGS replaces the
+# stock flags, which laypnr always applies, so the buffer list of flow/config.mk is given again. The
+# stock flow expands it.
+CTS_ARGS = -max_skew 30 -buf_list {$$(CTS_BUF_LIST)}
 
 define run-cts
-$(ORFS) CTS_ARGS="$(CTS_ARGS)" do-cts
+$(ORFS) CTS_ARGS='$(CTS_ARGS)' do-cts
 endef
 
 define run-global-route
