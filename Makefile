@@ -86,15 +86,17 @@ $(FINAL_GDS): $(FINAL_DEF)
 # GDS, abstract LEF, netlist, SPEF, the constraints as written after the tree, and a Liberty model for
 # each corner. The models are written from constraints without the input driving cells, which would
 # otherwise count into every arc.
-views: $(VIEWS_DIR)/$(DESIGN).lef
+views: $(VIEWS_DIR)/$(DESIGN).gds
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_GDS) $(FUNC_SDC) flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl
 	mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_SDC)
 	$(call run-views,slow)
 	$(call run-views,typical)
 	$(call run-views,fast)
-	cp $(FINAL_GDS) $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS_DIR)/
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
 
 # Layout picture for the documents.
 picture: $(FINAL_DEF)

@@ -67,6 +67,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_LEAD = 60
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+# SLVT buffers alone. Left to choose, the builder took the LVT family in one run, for 90 ps more latency.
+export CTS_BUF_LIST = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
+  BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
 # ROUTING
 # Signals stay on M2 to M7, so M8 and M9 carry the supply mesh alone.

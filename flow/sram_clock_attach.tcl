@@ -47,8 +47,8 @@ proc driver_pin {inst} {
   return "[sta_name [$inst getName]]/[[[output_iterm $inst] getMTerm] getName]"
 }
 
-# Taps are judged by the late arrival at the driver's output, as the slow corner reads it, and by the
-# box around the driver and loads.
+# Taps are judged by the late arrival at the driver's output, as the slow corner reads it, by the
+# driver's place and by the box around the driver and loads.
 set tap_times {}
 foreach tap $taps {
   lassign $tap net inst
@@ -59,7 +59,8 @@ foreach tap $taps {
     set box [list [expr {min($left, $x / double($unit))}] [expr {min($bottom, $y / double($unit))}] \
                   [expr {max($right, $x / double($unit))}] [expr {max($top, $y / double($unit))}]]
   }
-  lappend tap_times [list $net [arrival [driver_pin $inst]] {*}$box]
+  lassign [$inst getLocation] x y
+  lappend tap_times [list $net [arrival [driver_pin $inst]] [expr {$x / double($unit)}] [expr {$y / double($unit)}] {*}$box]
   set tap_driver($net) [driver_pin $inst]
 }
 
@@ -78,20 +79,29 @@ proc clock_pin_location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
 }
 
-# A tap is chosen for its arrival plus the delay to the pin: the buffer's own and the wire's, by its
-# distance at a slope in ps per um. Only nets that pass within 60 um of the pin take part, or within
-# twice that if none does, so that no long branch loads the tree.
+# A tap is chosen for its arrival plus the delay to the pin: the buffer's own, and the wire's at a
+# slope in ps per um of the way from the tap's driver. Only nets that pass within 60 um of the pin take
+# part, or within twice that if none does, so that no long branch loads the tree.
+proc box_distance {entry x y} {
+  lassign $entry net time driver_x driver_y left bottom right top
+  return [expr {max(0, $left - $x, $x - $right) + max(0, $bottom - $y, $y - $top)}]
+}
+
+proc driver_distance {entry x y} {
+  lassign $entry net time driver_x driver_y
+  return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+}
+
 proc best_tap {tap_times target buffer_delay slope x y} {
   for {set reach 60.0} {$reach < 2000.0} {set reach [expr {2 * $reach}]} {
     set best ""
     set best_error 1e30
     foreach entry $tap_times {
-      lassign $entry net time left bottom right top
-      set distance [expr {max(0, $left - $x, $x - $right) + max(0, $bottom - $y, $y - $top)}]
-      if {$distance > $reach} continue
-      set error [expr {abs($time + $slope * $distance + $buffer_delay - $target)}]
+      if {[box_distance $entry $x $y] > $reach} continue
+      set time [expr {[lindex $entry 1] + $slope * [driver_distance $entry $x $y] + $buffer_delay}]
+      set error [expr {abs($time - $target)}]
       if {$error < $best_error} {
-        set best $net
+        set best [lindex $entry 0]
         set best_error $error
       }
     }
@@ -100,10 +110,9 @@ proc best_tap {tap_times target buffer_delay slope x y} {
   error "sram clock: no tap near ($x, $y)"
 }
 
-proc tap_distance {tap_times tap x y} {
+proc tap_entry {tap_times tap} {
   foreach entry $tap_times {
-    lassign $entry net time left bottom right top
-    if {$net eq $tap} { return [expr {max(0, $left - $x, $x - $right) + max(0, $bottom - $y, $y - $top)}] }
+    if {[lindex $entry 0] eq $tap} { return $entry }
   }
 }
 
@@ -136,7 +145,7 @@ for {set round 0} {$round < 2} {incr round} {
     set input_time [arrival $buffer_name/A]
     dict set buffer_delays $name [expr {[arrival [sta_name $name]/clk] - $input_time}]
     set wire_delay [expr {$wire_delay + $input_time - [arrival $tap_driver($net)]}]
-    set wire_length [expr {$wire_length + [tap_distance $tap_times $net $x $y]}]
+    set wire_length [expr {$wire_length + [driver_distance [tap_entry $tap_times $net] $x $y]}]
   }
   if {$wire_length > 0} { set slope [expr {max(0.0, $wire_delay / $wire_length)}] }
 
