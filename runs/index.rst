@@ -49,3 +49,13 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`place-2`
+   * - route-2
+     - d36c6ab (RTL freeze), flow of c7abfc7
+     - GDS (flow's own reports)
+     - +11.8 (SS), +211.2 (FF)
+     - not read
+     - +17.6 (SS), +2.8 (FF)
+     - 294, 148 after repair
+     - 4 (router, M4 spacing between stacked macros)
+     - 57,870 with macros
+     - :doc:`route-2`
