@@ -50,7 +50,7 @@ figure that depends on them is an estimate.
      - not read
      - :doc:`place-2`
    * - route-2
-     - d36c6ab (RTL freeze), flow of c7abfc7
+     - d36c6ab (RTL freeze), flow between c7abfc7 and 2abd23e
      - GDS (flow's own reports)
      - +11.8 (SS), +211.2 (FF)
      - not read

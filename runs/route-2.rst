@@ -3,7 +3,8 @@ route-2: the frozen RTL to GDS
 
 The RTL of the tag ``rtl-freeze`` (143,925 cells, 38,491 registers) was
 taken through the clock tree, repair at the slow and fast corners, routing,
-fill and the GDS merge with the flow of commit c7abfc7. The figures are the
+fill and the GDS merge with the flow as it stood between commits c7abfc7
+and 2abd23e. The figures are the
 flow's own reports; no sign-off run was made on this GDS.
 
 .. list-table::
