@@ -26,7 +26,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts grt route final gds views picture check-floorplan early signoff clean-flow
+.PHONY: synth floorplan place cts grt route final gds views picture check-floorplan check-floorplan-selftest \
+        check-targets early signoff clean-flow
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -105,9 +106,19 @@ picture: $(FINAL_DEF)
 	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 
 # CHECKS
+FLOORPLAN_CHECK_ARGS = --config flow/config.mk --pin-order flow/pin_order.txt --netlist $(SYNTH_NETLIST)
+
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
-	  --pin-order flow/pin_order.txt --netlist $(SYNTH_NETLIST)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(FLOORPLAN_CHECK_ARGS)
+
+# The same check must fail on a DEF with every cell SLVT and on one with a pin on the wrong edge.
+check-floorplan-selftest: $(PLACED_DEF)
+	scripts/check_floorplan_selftest.sh $(PLACED_DEF) $(FLOORPLAN_CHECK_ARGS)
+
+# Targets that the sign-off command does not measure, on the routed layout: SLVT share, utilization,
+# outline, pin sides and order, signal layers and chains.
+check-targets: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) $(FLOORPLAN_CHECK_ARGS)
 
 # Constraints and taps of the placed design, in both modes.
 early: $(PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC)
@@ -138,7 +149,7 @@ CI_DIR = $(BUILD)/ci
 CI_SIGNOFF ?= build/signoff/ci
 CI_JOBS ?= 8
 CASES ?= tests/cases
-CI_STEPS = ci-model ci-cases ci-function place ci-place-checks check-floorplan ci-early equiv
+CI_STEPS = ci-model ci-cases ci-function place ci-place-checks check-floorplan check-floorplan-selftest ci-early equiv
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 
@@ -175,3 +186,71 @@ ci-early:
 	$(MAKE) --no-print-directory early > $(CI_DIR)/early.log 2>&1; status=$$?; \
 	  scripts/signoff_partial.sh $(CI_DIR)/early.log && \
 	  test $$status -eq 0
+
+# NETLIST SIMULATION
+# Scan shift through every chain, and a reset from the unknown state, on the routed netlist. Each target
+# also runs a copy of the netlist with one fault, which must fail. NETSIM_NETLIST=build/flow/netsim/3_place.v
+# runs both on the placed design, before the routed netlist exists.
+NETSIM_DIR = $(BUILD)/netsim
+NETSIM_NETLIST ?= $(RESULTS)/6_final.v
+NETSIM_CELLS = $(NETSIM_DIR)/cells.f
+SCAN_CHAINS = $(FLOW_BUILD)/reports/asap7/$(DESIGN)/base/scan_chains.txt
+ASAP7_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+SRAM_MODELS = rtl/sim/fakeram_256x128.v rtl/sim/fakeram_256x64.v
+SCAN_FAULT_CHAIN ?= 7
+RESET_FAULT_PORT ?= m_dec_tlast
+
+.PHONY: scan-shift netlist-reset
+
+# The kit models its RVT cells alone. The LVT and SLVT cells have the same functions, so renamed copies of
+# the RVT models stand in for them.
+$(NETSIM_CELLS): $(SRAM_MODELS)
+	@test -n "$(ASAP7_CELL_MODELS)" || { echo "netsim: no ASAP7 cell models under $(FLOW_HOME)"; exit 1; }
+	mkdir -p $(NETSIM_DIR)/cells
+	rm -f $@.part
+	for model in $(ASAP7_CELL_MODELS); do \
+	  echo $$model >> $@.part; \
+	  for vt in L SL; do \
+	    copy=$(abspath $(NETSIM_DIR))/cells/$$(basename $$model .v)_$$vt.v; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $$copy && echo $$copy >> $@.part || exit 1; \
+	  done; \
+	done
+	$(foreach model,$(SRAM_MODELS),echo $(abspath $(model)) >> $@.part;)
+	mv $@.part $@
+
+$(NETSIM_DIR)/3_place.v: $(RESULTS)/3_place.odb
+	$(call write-placed-netlist,$@)
+
+# The netlist must pass, and the copy with a fault must fail on the line it was made for. $(1) is the run
+# folder, $(2) the first words of the testbench's summary and $(3) the line expected to fail.
+define netsim-verdict
+@grep -E 'PASS|FAIL' $(1)/netlist/sim.log || true
+@test "$$(cat $(1)/netlist/exit_status)" = 0 && grep -q '^$(2) PASS' $(1)/netlist/sim.log \
+  || { tail -5 $(1)/netlist/sim.log; echo "$(2): the netlist failed, see $(1)/netlist/sim.log"; exit 1; }
+@grep -E '$(3)' $(1)/fault/sim.log || true
+@test "$$(cat $(1)/fault/exit_status)" != 0 && grep -q '^$(2) FAIL' $(1)/fault/sim.log \
+  && grep -Eq '$(3)' $(1)/fault/sim.log \
+  || { tail -5 $(1)/fault/sim.log; echo "$(2): the fault copy did not fail, see $(1)/fault/sim.log"; exit 1; }
+@echo "$(2): the netlist passes and the fault copy fails"
+endef
+
+scan-shift: $(NETSIM_NETLIST) $(SCAN_CHAINS) $(NETSIM_CELLS) tb/netlist/scan_shift_tb.sv \
+            scripts/scan_chain_params.py scripts/netlist_fault.py
+	rm -rf $(NETSIM_DIR)/scan_shift
+	mkdir -p $(NETSIM_DIR)/scan_shift/fault
+	python3 scripts/scan_chain_params.py --chains $(SCAN_CHAINS) --netlist $(NETSIM_NETLIST) \
+	  --output $(NETSIM_DIR)/scan_shift/scan_chains.svh > $(NETSIM_DIR)/scan_shift/chains.log
+	python3 scripts/netlist_fault.py --netlist $(NETSIM_NETLIST) --break-chain $(SCAN_FAULT_CHAIN) \
+	  --output $(NETSIM_DIR)/scan_shift/fault/netlist.v
+	$(call run-netlist-sim,$(NETSIM_DIR)/scan_shift/netlist,$(NETSIM_NETLIST),scan_shift_tb)
+	$(call run-netlist-sim,$(NETSIM_DIR)/scan_shift/fault,$(NETSIM_DIR)/scan_shift/fault/netlist.v,scan_shift_tb)
+	$(call netsim-verdict,$(NETSIM_DIR)/scan_shift,scan shift,^chain +$(SCAN_FAULT_CHAIN) .*FAIL)
+
+netlist-reset: $(NETSIM_NETLIST) $(NETSIM_CELLS) tb/netlist/reset_x_tb.sv scripts/netlist_fault.py
+	rm -rf $(NETSIM_DIR)/reset_x
+	mkdir -p $(NETSIM_DIR)/reset_x/fault
+	python3 scripts/netlist_fault.py --netlist $(NETSIM_NETLIST) --drop-reset $(RESET_FAULT_PORT) \
+	  --output $(NETSIM_DIR)/reset_x/fault/netlist.v
+	$(call run-netlist-sim,$(NETSIM_DIR)/reset_x/netlist,$(NETSIM_NETLIST),reset_x_tb)
+	$(call run-netlist-sim,$(NETSIM_DIR)/reset_x/fault,$(NETSIM_DIR)/reset_x/fault/netlist.v,reset_x_tb)
+	$(call netsim-verdict,$(NETSIM_DIR)/reset_x,reset from X,^$(RESET_FAULT_PORT) .*FAIL)

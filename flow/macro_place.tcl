@@ -93,6 +93,24 @@ for {set bank 0} {$bank < 8} {incr bank} {
   set x [expr {$stack_left + ($bank % 2) * ($width + $channel)}]
   set y [expr {$core_bottom + $level * $row_height}]
   place_column_macro $macro(row,$bank) $x $y $column $level $core $track
+  # The upper macro snaps onto the M4 tracks a fraction of a track above the lower one. Their M4
+  # obstructions are wide metal, so a gap under the wide-metal spacing is a routing violation. Such a
+  # gap grows by a track.
+  if {$level == 1} {
+    set macro_width [[$macro(row,$bank) getMaster] getWidth]
+    set m4 [[[ord::get_db] getTech] findLayer M4]
+    set m4_spacing [expr {[$m4 getSpacing $macro_width $macro_width] / double($unit)}]
+    set below [expr {[[$macro(row,[expr {$bank - 2}]) getBBox] yMax] / double($unit)}]
+    set gap [expr {[[$macro(row,$bank) getBBox] yMin] / double($unit) - $below}]
+    if {$gap > 1e-6 && $gap < $m4_spacing} {
+      place_column_macro $macro(row,$bank) $x [expr {$y + $track}] $column $level $core $track
+      set gap [expr {[[$macro(row,$bank) getBBox] yMin] / double($unit) - $below}]
+    }
+    if {$gap < -1e-6 || ($gap > 1e-6 && $gap < $m4_spacing)} {
+      error "macro placement: row-state macros of bank [expr {$bank - 2}] and $bank stand $gap um apart"
+    }
+    puts "macro placement: row-state banks [expr {$bank - 2}] and $bank stand [format %.3f $gap] um apart"
+  }
 }
 
 # CLEARANCE

@@ -119,7 +119,7 @@ def synchronizers(netlist):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow settings to the floorplan and scan plan.")
+    parser = argparse.ArgumentParser(description="Holds a placed or routed DEF and the flow settings to the floorplan, scan plan and targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--pin-order", required=True)
@@ -155,6 +155,15 @@ def main():
     utilization = 100 * used / core_area
     checks.check("utilization", 46 <= utilization <= 58,
                  f"{utilization:.1f}% of the core (cells, taps and macros); 46% at the start, at most 58% placed")
+
+    # THRESHOLD VOLTAGE
+    # Logic cells only: taps, fill and decaps carry no threshold of their own.
+    logic = [master for master, _ in components.values()
+             if master.endswith(("_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL"))
+             and not master.startswith(("TAPCELL", "FILLER", "DECAP"))]
+    slvt = sum(master.endswith("_SL") for master in logic)
+    share = 100 * slvt / len(logic) if logic else 100
+    checks.check("slvt_share", logic and share <= 28, f"{slvt} of {len(logic)} logic cells SLVT ({share:.1f}%), at most 28%")
 
     # MACROS
     macros = {name: value for name, value in components.items() if value[0].startswith("fakeram")}
