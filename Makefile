@@ -27,7 +27,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/tools.mk
 
 .PHONY: synth floorplan place cts grt route final gds views picture check-floorplan check-floorplan-selftest \
-        check-targets early signoff clean-flow
+        check-targets centre-cut early signoff clean-flow
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -115,6 +115,11 @@ check-floorplan: $(PLACED_DEF)
 check-floorplan-selftest: $(PLACED_DEF)
 	scripts/check_floorplan_selftest.sh $(PLACED_DEF) $(FLOORPLAN_CHECK_ARGS)
 
+# Routed wires across the vertical centre line, by band and layer, against the raw tracks there.
+centre-cut: $(FINAL_DEF)
+	python3 scripts/centre_cut.py --def $(FINAL_DEF) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
 # Targets that the sign-off command does not measure, on the routed layout: SLVT share, utilization,
 # outline, pin sides and order, signal layers and chains.
 check-targets: $(FINAL_DEF)
@@ -131,7 +136,9 @@ signoff:
 	$(MAKE) gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) check-floorplan || status=1; \
+	for check in check-targets scan-shift netlist-reset; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
 
 clean-flow:

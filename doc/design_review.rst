@@ -151,8 +151,11 @@ Second set of cases
      - The 42 um APP row has about 620 M6 tracks, while the shifter's
        crossing and bank-offset stages need about 1,792 wires, so about 1,170
        return to the lane area beside the 2,048 of the row-record rotation.
-     - serious
-     - Open. The first routed layout completed with no router violation and
-       no DRC marker, so the crossing fitted there, but the cut has not been
-       recounted from the congestion map.
-     - routing and DRC of signoff-1 passed; the cut count is not recorded
+     - none
+     - No change. The case does not hold for the layout as built. The router
+       takes most of the crossing through the lane area, which is 131 um high
+       on the frozen outline. In run route-3, 3,127 wires cross the centre
+       line there on 8,426 raw M2, M4 and M6 tracks (37%), and 426 cross the
+       APP row and spine on 3,207 (13%).
+     - ``make centre-cut`` on the routed DEF of route-3; routing with no
+       router violation

@@ -263,9 +263,10 @@ Floorplan
 
 The core is a 1.6:1 rectangle with its long edge south, sized for 46%
 starting utilization from the synthesized cell area and the 28,090 um2 of
-macros. The first synthesis gave 19,677 um2 of cells, so the die is
-414.5 x 260.6 um (108,010 um2), with a core of 410.5 x 256.2 um (run
-signoff-1). The RTL was frozen with this outline and pin order at the tag
+macros. Synthesis of the frozen RTL gives 143,925 cells, so the die is
+425.1 x 267.2 um (113,596 um2), with the core 2 um inside it (runs place-2
+and route-3). The first synthesis gave a die of 414.5 x 260.6 um. The RTL
+was frozen with the outline above and the pin order at the tag
 ``rtl-freeze``; a later RTL change needs a reason from a report, a review or
 a failing test.
 

@@ -64,6 +64,70 @@ puts $report [format "cells: %d, RVT %d, LVT %d, SLVT %d (%.1f%%)" $cells [dict 
                 [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $cells}]]
 close $report
 
+# ECO RESERVE
+# The ECO rule adds logic between the request flops and the macro pins, and its cells go into the spine
+# between the combining and APP rows. The loop is every path from the combiner's request flops and the
+# load's pending flops.
+set report [open $::env(REPORTS_DIR)/6_eco_reserve.txt w]
+set block [ord::get_db_block]
+set requests {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_combiner\.g_bank\[\d\]\.request\$} $name] || [regexp {^u_load_unit\.pending\[\d\]\$} $name]} {
+    lappend requests [get_cells $name]
+  }
+}
+puts $report "grant loop: [llength $requests] request flops"
+foreach scene [get_scenes *] {
+  set worst 1e30
+  foreach path [find_timing_paths -scenes $scene -from $requests -path_delay max -group_path_count 1] {
+    if {[get_property $path slack] < $worst} {
+      set worst [get_property $path slack]
+      set endpoint [get_full_name [get_property $path endpoint]]
+    }
+  }
+  puts $report [format "grant loop %s: slack %.1f ps to %s" [get_name $scene] $worst $endpoint]
+}
+
+set unit [$block getDbUnitsPerMicron]
+set spine_left 1e12
+set spine_right -1e12
+set spine_bottom -1e12
+set spine_top 1e12
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[string match {*u_comb_ram.u_macro} $name]} {
+    set spine_left [expr {min($spine_left, [$box xMin])}]
+    set spine_right [expr {max($spine_right, [$box xMax])}]
+    set spine_top [expr {min($spine_top, [$box yMin])}]
+  } elseif {[string match {*u_app_ram.u_macro} $name]} {
+    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+  }
+}
+set used 0.0
+set logic_area 0.0
+set logic_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
+  set box [$inst getBBox]
+  if {[$master getType] ne "CORE_WELLTAP"} {
+    set logic_area [expr {$logic_area + [$box getDX] * double([$box getDY])}]
+    incr logic_count
+  }
+  set width [expr {min([$box xMax], $spine_right) - max([$box xMin], $spine_left)}]
+  set height [expr {min([$box yMax], $spine_top) - max([$box yMin], $spine_bottom)}]
+  if {$width > 0 && $height > 0} { set used [expr {$used + $width * double($height)}] }
+}
+set spine_area [expr {($spine_right - $spine_left) * double($spine_top - $spine_bottom)}]
+set free [expr {($spine_area - $used) / $unit / $unit}]
+set mean [expr {$logic_area / $logic_count / $unit / $unit}]
+puts $report [format "spine: %.1f x %.1f um, %.1f um2 free of %.1f, room for %d cells of the mean %.3f um2" \
+                [expr {($spine_right - $spine_left) / double($unit)}] [expr {($spine_top - $spine_bottom) / double($unit)}] \
+                $free [expr {$spine_area / $unit / $unit}] [expr {int($free / $mean)}] $mean]
+close $report
+
 report_clock_skew
 report_clock_skew -hold
 report_design_area
