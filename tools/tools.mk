@@ -108,3 +108,26 @@ cd "$$(realpath $(EQUIV_DIR))" && { $(EQCHECK) --config job.yaml > eqcheck.out 2
   if [ $$status -ne 0 ] || ! grep -q 'Verdict: EQUIVALENT (exit 0)' eqcheck.out; then \
     tail -20 eqcheck.out; echo "equiv: eqcheck ended with exit $$status"; exit 1; fi; }
 endef
+
+# NETLIST SIMULATION
+# Poppy runs a netlist in four states from X, with the kit's cell models and without their specify blocks.
+# $(1) is the run folder, $(2) the netlist and $(3) the testbench. The include folder is the run's parent. The
+# exit status is kept beside the log, and the project's Makefile judges both. A run cut off by the time
+# limit ends with status 124.
+POPPY ?= poppy
+NETSIM_THREADS ?= 4
+NETSIM_TIMEOUT ?= 3600
+
+define run-netlist-sim
+mkdir -p $(1)
+timeout $(NETSIM_TIMEOUT) $(POPPY) sim tb/netlist/$(3).sv $(2) -f $(NETSIM_CELLS) +incdir+$(1)/.. -nospecify --top $(3) \
+  --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit_status
+endef
+
+# A netlist written from 3_place.odb, without the tap cells, for a run ahead of the routed netlist.
+define write-placed-netlist
+mkdir -p $(dir $(1))
+printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL*} %s\n' $(abspath $(RESULTS)/3_place.odb) $(abspath $(1)) \
+  > $(1).tcl
+$(LAYPNR) -no_init -exit $(1).tcl > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+endef
