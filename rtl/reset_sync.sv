@@ -17,7 +17,20 @@ module reset_sync (
     held  <= stage;
   end
 
-  // Scan test drives the reset straight from the port.
-  assign rst_n_out = test_mode ? rst_n_in : held;
+  // Scan test drives the reset straight from the port. The bypass is one
+  // library cell, because synthesis otherwise merges it into the logic that
+  // reads the reset and adds a consensus term through which the raw reset
+  // reaches the registers with test_mode at 0.
+  logic functional;
+
+  assign functional = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (functional),
+    .B2 (held),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -10,7 +10,8 @@ new_rtl=$(realpath "$2")
 
 cd "$(dirname "$0")/.."
 work=${BUILD_DIR:-build}/trace_match
-cell_models=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cell_dir=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+cell_models=("$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cell_dir/asap7sc7p5t_AO_RVT_TT_201020.v")
 period_ns=0.943
 
 fail() {
@@ -36,13 +37,17 @@ record_trace() {
 
     mapfile -t sources < <(rtl_sources "$rtl")
     [ ${#sources[@]} -gt 0 ] || fail "no RTL sources in $rtl"
-    [ -f "$cell_models" ] || fail "cell models not found: $cell_models"
+    local library=()
+    for model in "${cell_models[@]}"; do
+        [ -f "$model" ] || fail "cell models not found: $model"
+        library+=(-v "$model")
+    done
     rm -rf "$out"
     mkdir -p "$out"
 
     # The bench comes first, so its timescale also covers RTL files without one.
     verilator --binary --timing -Wno-fatal -j 2 --Mdir "$out/obj" --top-module cobourg_ldpc_tb \
-        tb/cobourg_ldpc_tb.sv tb/cobourg_ldpc_port_monitor.sv "${sources[@]}" -v "$cell_models" \
+        tb/cobourg_ldpc_tb.sv tb/cobourg_ldpc_port_monitor.sv "${sources[@]}" "${library[@]}" \
         > "$out/build.log" 2>&1 || fail "$name RTL ($rtl) does not build, see $out/build.log"
 
     "$out/obj/Vcobourg_ldpc_tb" +test=workload +trace +period_ns=$period_ns > "$out/run.log" 2>&1 || true
