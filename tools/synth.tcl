@@ -50,6 +50,11 @@ read_sdc -read_dir /opt/signoff $sdc
 set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 
+# The reset synchronizers' test bypass stays the cell of the RTL.
+set reset_bypasses [get_cells -quiet -hierarchical -filter "ref_name =~ AO22x1*"]
+if {[llength $reset_bypasses] != 5} { error "synth.tcl: [llength $reset_bypasses] reset bypass cells, not 5" }
+set_dont_touch $reset_bypasses
+
 # The inner stages guide the equivalence check and leave the netlist as it is.
 synthesize -effort medium -stages $stages
 
