@@ -52,7 +52,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # REPAIR
 # Hold margin for the SRAM inputs, what routing takes back and a few ps lost at a top level. Each slew
 # limit keeps 25% in hand for the routed wires.
-export HOLD_SLACK_MARGIN = 12
+export HOLD_SLACK_MARGIN = 20
 export SLEW_MARGIN = 25
 
 # CLOCK TREE
