@@ -263,12 +263,12 @@ Floorplan
 
 The core is a 1.6:1 rectangle with its long edge south, sized for 46%
 starting utilization from the synthesized cell area and the 28,090 um2 of
-macros. Synthesis of the frozen RTL gives 143,925 cells, so the die is
-425.1 x 267.2 um (113,596 um2), with the core 2 um inside it (runs place-2
-and route-3). The first synthesis gave a die of 414.5 x 260.6 um. The RTL
-was frozen with the outline above and the pin order at the tag
-``rtl-freeze``; a later RTL change needs a reason from a report, a review or
-a failing test.
+macros. Synthesis of the RTL gives 144,949 cells, so the die is
+425.6 x 267.5 um (113,848 um2), with the core 2 um inside it (run route-4).
+The first synthesis gave a die of 414.5 x 260.6 um. The RTL was frozen with
+the pin order at the tag ``rtl-freeze``; a later RTL change needs a reason
+from a report, a review or a failing test. One such change since, the reset
+bypass cell, added 1,024 cells and moved the die edges by 0.5 um.
 
 - The bank array stands at the north centre: eight columns, each a
   combining macro over an APP macro, in four facing pairs. The macros' pins
@@ -311,7 +311,10 @@ input, which holds them low from the asserting edge, and by the
 synchronized reset, which holds them low until the logic is released. A copy
 of the core synchronizer stands beside the stream ports for that gating.
 Every clock gate's enable includes the synchronized reset, so gated flops
-take their reset values. ``test_mode`` bypasses the synchronizers.
+take their reset values. ``test_mode`` bypasses the synchronizers. The
+bypass is an AO22 cell inside the wrapper, so that synthesis cannot merge
+it into the logic that reads the reset, where a consensus term would let
+the raw reset reach the registers with ``test_mode`` at 0.
 
 Scan is full: every flop but the synchronizers becomes a scan flop, stitched
 by location into 16 chains, 15 on ``clk`` and one on ``pclk``. In ``shift``
