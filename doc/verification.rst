@@ -314,6 +314,30 @@ the clock gate cell, and then run once for each run from the project root:
 ``+verilator+rand+reset+2`` starts the design from random values. The
 sign-off adds ``+period_ns`` to every run.
 
+Netlist simulations
+-------------------
+
+Two short testbenches in ``tb/netlist`` run on the routed netlist with the
+kit's cell models, zero-delay and in four states:
+
+- ``scan_shift_tb`` holds ``test_mode`` and ``scan_en`` at 1 with both
+  resets inactive, shifts a pseudo-random sequence into every chain at
+  10 ns and compares 256 bits at each ``scan_out`` after the chain's length.
+  The lengths, first and last registers and the inversion of each chain
+  come from the netlist, and must agree with the flow's chain report. An X,
+  a wrong bit or a missing chain fails.
+- ``reset_x_tb`` starts the netlist from X with ``test_mode`` and
+  ``scan_en`` at 0, asserts both resets, releases ``rst_n`` after 40
+  ``clk`` cycles and ``presetn`` after 4 ``pclk`` cycles, and runs 400
+  idle cycles. ``s_llr_tready``, ``desc_ready``, ``m_dec_tvalid`` and
+  ``pready`` must be 0 from the asserting edge on, and all six control
+  outputs must be known after the release.
+
+``make scan-shift`` and ``make netlist-reset`` also run a copy of the
+netlist with one fault (chain 7 broken, or the ``m_dec_tlast`` register
+without its reset) and pass only if that copy fails. Capture, the data
+outputs and ``prdata`` are not checked by these runs.
+
 Not covered here
 ----------------
 
