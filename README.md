@@ -13,49 +13,56 @@ decodes the sums with 64-lane layered offset min-sum on either NR base graph
 
 ## Targets
 
-Figures from run signoff-1 (a whole sign-off run on the first routed GDS,
-RTL of commit 04b302b with the decoder of 5597f39) unless a row names
-another run. The SRAM views are typical-only, so their timing and power are
-estimates.
+Two layouts stand behind these figures. Run signoff-2 is a whole sign-off
+run on route-3, the frozen RTL of the tag `rtl-freeze` (commit d36c6ab) laid
+out by the flow of commit 366505b. Route-4 is the current RTL (commit
+687ae73, with the reset bypass cell) laid out by the flow of commit ff4039a;
+the sign-off command ran its crossing, RTL, slack, electrical and clock
+checks on it (`--only`), and the project's own checks ran on it in full.
+The SRAM views are typical-only, so their timing and power are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | BG2, Zc = 192, 42 rows, cycles an iteration | at most 2,000 | 1,494 | testbench workload run, every commit from 8b85ca2 |
-| setup at SS 0.63 V 100 C, 943 ps, 30 ps uncertainty, 5% OCV | slack at least 0 | +41 ps (TT +186, FF +230) | signoff-1 |
-| setup at placement, frozen RTL | about -47 ps (5% of the period) | -50 ps, TNS -0.66 ns | place-2, commit d36c6ab |
-| hold at FF, 8 ps uncertainty | slack at least 0 | -0.07 ps on one scan input | signoff-1 |
-| static IR drop, 3 mW per 256x128 and 2 mW per 256x64 | at most 2% per rail | 1.81% (12.7 mV) | signoff-1 |
-| power on the workload | none | 178.5 mW (136.2 mW macros) | signoff-1 |
-| cells | planned 65,000, 130,000 in the locked limits | 130,339 logic cells (signoff-1); 143,925 after synthesis of the frozen RTL, over the 130,000 | signoff-1, place-2 |
-| outline | 1.6:1, long edge south, 46% at the start | 414.5 x 260.6 um, 46% at the floorplan, 51.5% final | place-1, signoff-1 |
-| signal layers | M1 to M7 | M2 to M7 used | signoff-1 |
-| DRC, LVS | no class of error beyond a stock block's | 0 markers; LVS passed | signoff-1 |
-| clock skew at SS | within the command's bar | 35 ps, 352 ps insertion | signoff-1 |
-| coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | signoff-1 |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | mutation run of commit d0e7d3a |
+| setup at SS 0.63 V 100 C, 943 ps, 30 ps uncertainty, 5% OCV | slack at least 0 | met at every corner in both modes (flow: +27.8 ps SS, +201.8 ps FF) | route-4 (slack check passed); signoff-2 passed too |
+| hold at FF, 8 ps uncertainty | slack at least 0 | met (flow: +11.1 ps FF, +24.1 ps SS) | route-4 (slack check passed) |
+| static IR drop, 3 mW per 256x128 and 2 mW per 256x64 | at most 2% per rail | 1.91% on VDD (13.4 mV) | signoff-2 |
+| cells | planned 65,000, 130,000 in the locked limits | 144,949 after synthesis, 196,635 logic cells with the tree and repair buffers; over the 130,000 | route-4 |
+| outline | 1.6:1, long edge south, 46% at the start | 425.6 x 267.5 um, 1.591:1, 46% at the floorplan, 52.8% final | route-4 |
+| SLVT share | at most 28% of cells | 5.6% (11,026 of 196,635) | route-4, `make check-targets` |
+| signal layers | M1 to M7 | M2 to M7; supply pins on M9 | route-4, `make check-targets` |
+| pin order | demodulator bit order on the south edge; APB, clocks, resets and test west | 327 ports as `flow/pin_order.txt` gives | route-4, `make check-targets` |
+| clock insertion at the registers, SS | none; skew within the command's bar | 395 ps mean, 423 ps latest | route-4 (clock check passed) |
+| DRC, LVS | no class of error beyond a stock block's | router: 0 markers; LVS passed | route-4 (router), signoff-2 (LVS) |
+| coverage | 90% of lines and branches | passed | signoff-2 |
+| ECO reserve | about 100 ps in the grant loop, about 300 cells of free area in the spine | 89.8 ps; 1,140 um2 free (about 7,400 cells) | route-4 final report |
 | LLR acceptance, back-to-back beats | derived in doc/combining_rate.rst | 0.98 beats a cycle | testbench backtoback run |
-| SLVT share | at most 28% of cells | 5.5% after synthesis | place-1 (synthesis netlist) |
+| scan chains | 16 by location, none crossing clocks | 16 chains flushed in the netlist simulation | route-4, `make scan-shift` |
+| control outputs after reset from X | known | all six known, handshakes low in reset | route-4, `make netlist-reset` |
 
 ## Closed and open
 
 The design is **not signed off**: no run has given SIGNOFF PASS yet.
 
-Closed: the RTL at full size passes all twelve testbench runs, the
-mutation and coverage bars; the first routed layout meets setup at every
-corner, DRC, LVS, routing, IR drop, power, clock, SDC and constraint checks
-(signoff-1).
+Closed: the RTL at full size passes all twelve testbench runs and the
+coverage bar; route-4 meets setup and hold at every corner in both modes,
+the slew and capacitance limits, the clock checks and the crossing check;
+signoff-2 passed LVS, IR drop, power, SDC, constraint and gate-level
+simulation checks on route-3. The project's own scan-shift, reset-from-X,
+targets and centre-cut checks pass on route-4.
 
-Open, each with its figure in `signoff/pending`: the equivalence of the
-routed netlist with the current RTL (that layout predates the last RTL
-edits), the reset crossing check on a layout of the new reset scheme, ten
-slew violations, one hold miss of 0.07 ps at FF, the run record file, and the
-project's own scan-shift, four-state netlist and target scripts, which are
-not written yet. The functional ECO revision is not started.
+Open, each with its figure in `signoff/pending`: the sign-off command's
+RTL comparison, which cannot pair 1,408 combiner registers (the combiner is
+listed to rest on random runs since route-4, and eqcheck proves the placed
+netlist equal to the RTL); the cell count above 130,000; the run record;
+the grant loop at 89.8 ps against about 100; and a whole sign-off run on
+route-4. The functional ECO revision is not started.
 
-The RTL is frozen at the tag `rtl-freeze` (commit d36c6ab), with the pin
-order of `flow/pin_order.txt` and the outline above. Figures in this file
-come from commit d36c6ab and earlier, as each row says; signoff-1 ran on an
-earlier RTL than the frozen one.
+The RTL was frozen at the tag `rtl-freeze` (commit d36c6ab). One change
+followed, with its reason from signoff-2's crossing check: the reset bypass
+cell of commit 687ae73, shown cycle-exact by the port-trace match. Figures
+in this file come from the commits that each row and the paragraph above
+name.
 
 ## Layout of the repository
 
