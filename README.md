@@ -46,17 +46,22 @@ The design is **not signed off**: no run has given SIGNOFF PASS yet.
 
 Closed: the RTL at full size passes all twelve testbench runs and the
 coverage bar; route-4 meets setup and hold at every corner in both modes,
-the slew and capacitance limits, the clock checks and the crossing check;
+the slew and capacitance limits, the clock checks, the crossing check and
+the RTL comparison;
 signoff-2 passed LVS, IR drop, power, SDC, constraint and gate-level
 simulation checks on route-3. The project's own scan-shift, reset-from-X,
 targets and centre-cut checks pass on route-4.
 
-Open, each with its figure in `signoff/pending`: the sign-off command's
-RTL comparison, which cannot pair 1,408 combiner registers (the combiner is
-listed to rest on random runs since route-4, and eqcheck proves the placed
-netlist equal to the RTL); the cell count above 130,000; the run record;
-the grant loop at 89.8 ps against about 100; and a whole sign-off run on
-route-4. The functional ECO revision is not started.
+The sign-off command's RTL comparison passes on route-4 with the combiner
+listed under `[[retimed]]`: its reader cannot pair 1,408 of the combiner's
+registers, which therefore rest on random runs, and eqcheck proves the placed
+netlist equal to the RTL, combiner included.
+
+Open, each with its figure in `signoff/pending`: the cell count above
+130,000, the run record, and the grant loop at 89.8 ps against about 100.
+DRC, LVS, IR drop, power, equivalence, gate-level simulation and mutation
+have not run on route-4; a whole sign-off run on it is the next step. The
+functional ECO revision is not started.
 
 The RTL was frozen at the tag `rtl-freeze` (commit d36c6ab). One change
 followed, with its reason from signoff-2's crossing check: the reset bypass
