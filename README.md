@@ -34,7 +34,8 @@ The SRAM views are typical-only, so their timing and power are estimates.
 | pin order | demodulator bit order on the south edge; APB, clocks, resets and test west | 327 ports as `flow/pin_order.txt` gives | route-4, `make check-targets` |
 | clock insertion at the registers, SS | none; skew within the command's bar | 395 ps mean, 423 ps latest | route-4 (clock check passed) |
 | DRC, LVS | no class of error beyond a stock block's | router: 0 markers; LVS passed | route-4 (router), signoff-2 (LVS) |
-| coverage | 90% of lines and branches | passed | signoff-2 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | CI on commit 1255825 |
+| mutants | 26 of 30, 14 of 20 in control logic | 90% (27 of 30), 75% in control logic (15 of 20) | CI on commit 1255825 |
 | ECO reserve | about 100 ps in the grant loop, about 300 cells of free area in the spine | 89.8 ps; 1,140 um2 free (about 7,400 cells) | route-4 final report |
 | LLR acceptance, back-to-back beats | derived in doc/combining_rate.rst | 0.98 beats a cycle | testbench backtoback run |
 | scan chains | 16 by location, none crossing clocks | 16 chains flushed in the netlist simulation | route-4, `make scan-shift` |
