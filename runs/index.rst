@@ -59,3 +59,33 @@ figure that depends on them is an estimate.
      - 4 (router, M4 spacing between stacked macros)
      - 57,870 with macros
      - :doc:`route-2`
+   * - route-3
+     - 366505b (flow), d36c6ab (RTL)
+     - GDS (flow's own reports)
+     - +24.8 (SS), +223.6 (FF)
+     - 0
+     - +4.4 (SS), -1.1 (FF)
+     - 252 after repair
+     - 0 (router)
+     - 57,415 with macros
+     - :doc:`route-3`
+   * - signoff-2
+     - route-3
+     - GDS, whole sign-off run
+     - +29.9 (worst)
+     - 0
+     - +5.2 (worst)
+     - not read
+     - 0 in judged rules (DRC deck)
+     - 28,921 cells
+     - :doc:`signoff-2`
+   * - route-4
+     - ff4039a (flow), 687ae73 (RTL)
+     - GDS; slack, electrical, clocks, crossings and rtl checks
+     - +27.8 (SS), +201.8 (FF)
+     - 0
+     - +24.1 (SS), +11.1 (FF)
+     - 385 after repair
+     - 0 (router)
+     - 58,592 with macros
+     - :doc:`route-4`
