@@ -24,8 +24,8 @@ The SRAM views are typical-only, so their timing and power are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | BG2, Zc = 192, 42 rows, cycles an iteration | at most 2,000 | 1,494 | testbench workload run, every commit from 8b85ca2 |
-| setup at SS 0.63 V 100 C, 943 ps, 30 ps uncertainty, 5% OCV | slack at least 0 | met at every corner in both modes (flow: +27.8 ps SS, +201.8 ps FF) | route-4 (slack check passed); signoff-2 passed too |
-| hold at FF, 8 ps uncertainty | slack at least 0 | met (flow: +11.1 ps FF, +24.1 ps SS) | route-4 (slack check passed) |
+| setup at SS 0.63 V 100 C, 943 ps, 30 ps uncertainty, 5% OCV | slack at least 0 | met at every corner in both modes (flow: +27.8 ps SS, +201.8 ps FF); +29.9 ps worst in signoff-2 | route-4 (slack check passed), signoff-2 |
+| hold at FF, 8 ps uncertainty | slack at least 0 | met (flow: +11.1 ps FF, +24.1 ps SS); +5.2 ps worst in signoff-2 | route-4 (slack check passed), signoff-2 |
 | static IR drop, 3 mW per 256x128 and 2 mW per 256x64 | at most 2% per rail | 1.91% on VDD (13.4 mV) | signoff-2 |
 | cells | planned 65,000, 130,000 in the locked limits | 144,949 after synthesis, 196,635 logic cells with the tree and repair buffers; over the 130,000 | route-4 |
 | outline | 1.6:1, long edge south, 46% at the start | 425.6 x 267.5 um, 1.591:1, 46% at the floorplan, 52.8% final | route-4 |
@@ -33,7 +33,8 @@ The SRAM views are typical-only, so their timing and power are estimates.
 | signal layers | M1 to M7 | M2 to M7; supply pins on M9 | route-4, `make check-targets` |
 | pin order | demodulator bit order on the south edge; APB, clocks, resets and test west | 327 ports as `flow/pin_order.txt` gives | route-4, `make check-targets` |
 | clock insertion at the registers, SS | none; skew within the command's bar | 395 ps mean, 423 ps latest | route-4 (clock check passed) |
-| DRC, LVS | no class of error beyond a stock block's | router: 0 markers; LVS passed | route-4 (router), signoff-2 (LVS) |
+| DRC, LVS | no class of error beyond a stock block's | router: 0 markers; DRC deck: no marker in a judged rule; LVS passed | route-4 (router), signoff-2 (DRC deck, LVS) |
+| power on the workload | none | 183.2 mW | signoff-2 |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | CI on commit 1255825 |
 | mutants | 26 of 30, 14 of 20 in control logic | 90% (27 of 30), 75% in control logic (15 of 20) | CI on commit 1255825 |
 | ECO reserve | about 100 ps in the grant loop, about 300 cells of free area in the spine | 89.8 ps; 1,140 um2 free (about 7,400 cells) | route-4 final report |
@@ -59,7 +60,9 @@ registers, which therefore rest on random runs, and eqcheck proves the placed
 netlist equal to the RTL, combiner included.
 
 Open, each with its figure in `signoff/pending`: the cell count above
-130,000, the run record, and the grant loop at 89.8 ps against about 100.
+130,000, the run record (it holds signoff-2, on route-3), the grant loop at
+89.8 ps against about 100, and the buffer at `scan_out[15]`, which route-4
+has but the scan stitch does not insert.
 DRC, LVS, IR drop, power, equivalence, gate-level simulation and mutation
 have not run on route-4; a whole sign-off run on it is the next step. The
 functional ECO revision is not started.
