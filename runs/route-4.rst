@@ -73,3 +73,12 @@ centre-cut count pass on this layout:
    19 passed, 0 failed                        (make check-targets)
    lane area        0.0-131.4   M2 810/3650   M4 1329/2738   M6 1105/2053
    APP row, spine 131.4-181.4   M2  71/1387   M4   85/1040   M6  294/780
+
+The sign-off command's size, structure, placement, grid, macros, equiv,
+LVS, gate-level simulation, power and IR-drop checks also ran on route-4
+(``--only``, about 41 minutes) and all passed: 183.4 mW on the workload,
+IR drop within 2% on both rails. With the crossing, RTL, slack, electrical
+and clock checks above, only DRC, routing, the timing audits (SDC,
+constraints, exceptions, corners, parasitics) and mutation have not run on
+route-4.
+

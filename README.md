@@ -63,8 +63,11 @@ Open, each with its figure in `signoff/pending`: the cell count above
 130,000, the run record (it holds signoff-2, on route-3), the grant loop at
 89.8 ps against about 100, and the buffer at `scan_out[15]`, which route-4
 has but the scan stitch does not insert.
-DRC, LVS, IR drop, power, equivalence, gate-level simulation and mutation
-have not run on route-4; a whole sign-off run on it is the next step. The
+On route-4 the sign-off command also passed its size, structure,
+placement, grid, macro, equivalence, LVS, gate-level simulation, power
+(183.4 mW) and IR-drop checks (`--only`). DRC, routing, the timing audits
+and mutation have not run on route-4; a whole recorded run on it is the
+next step. The
 functional ECO revision is not started.
 
 The RTL was frozen at the tag `rtl-freeze` (commit d36c6ab). One change
