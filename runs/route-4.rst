@@ -77,7 +77,7 @@ centre-cut count pass on this layout:
 The sign-off command's size, structure, placement, grid, macros, equiv,
 LVS, gate-level simulation, power and IR-drop checks also ran on route-4
 (``--only``, about 41 minutes) and all passed: 183.4 mW on the workload,
-IR drop within 2% on both rails. With the crossing, RTL, slack, electrical
+IR drop 1.71% on VDD and 1.75% on VSS. With the crossing, RTL, slack, electrical
 and clock checks above, only DRC, routing, the timing audits (SDC,
 constraints, exceptions, corners, parasitics) and mutation have not run on
 route-4.

@@ -26,7 +26,7 @@ The SRAM views are typical-only, so their timing and power are estimates.
 | BG2, Zc = 192, 42 rows, cycles an iteration | at most 2,000 | 1,494 | testbench workload run, every commit from 8b85ca2 |
 | setup at SS 0.63 V 100 C, 943 ps, 30 ps uncertainty, 5% OCV | slack at least 0 | met at every corner in both modes (flow: +27.8 ps SS, +201.8 ps FF); +29.9 ps worst in signoff-2 | route-4 (slack check passed), signoff-2 |
 | hold at FF, 8 ps uncertainty | slack at least 0 | met (flow: +11.1 ps FF, +24.1 ps SS); +5.2 ps worst in signoff-2 | route-4 (slack check passed), signoff-2 |
-| static IR drop, 3 mW per 256x128 and 2 mW per 256x64 | at most 2% per rail | 1.91% on VDD (13.4 mV) | signoff-2 |
+| static IR drop, 3 mW per 256x128 and 2 mW per 256x64 | at most 2% per rail | 1.71% on VDD, 1.75% on VSS (route-4); 1.91% on VDD (signoff-2) | route-4 (`--only ir`), signoff-2 |
 | cells | planned 65,000, 130,000 in the locked limits | 144,949 after synthesis, 196,635 logic cells with the tree and repair buffers; over the 130,000 | route-4 |
 | outline | 1.6:1, long edge south, 46% at the start | 425.6 x 267.5 um, 1.591:1, 46% at the floorplan, 52.8% final | route-4 |
 | SLVT share | at most 28% of cells | 5.6% (11,026 of 196,635) | route-4, `make check-targets` |
