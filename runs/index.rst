@@ -81,7 +81,7 @@ figure that depends on them is an estimate.
      - :doc:`signoff-2`
    * - route-4
      - ff4039a (flow), 687ae73 (RTL)
-     - GDS; slack, electrical, clocks, crossings and rtl checks
+     - GDS; every sign-off check but DRC, routing, timing audits and mutants, by --only
      - +27.8 (SS), +201.8 (FF)
      - 0
      - +24.1 (SS), +11.1 (FF)
@@ -89,3 +89,13 @@ figure that depends on them is an estimate.
      - 0 (router)
      - 58,592 with macros
      - :doc:`route-4`
+   * - ci-1255825
+     - 1255825
+     - CI: function checks, placement, early sign-off, equivalence
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`ci-1255825`
