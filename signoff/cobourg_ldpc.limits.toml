@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 130000                 # ceiling: twice the planned 65,000 cells
+cells = 290000                 # ceiling: twice the planned 145,000 cells of the frozen RTL
 
 [limits]
 ir_drop_pct = 2.0
@@ -62,3 +62,14 @@ top_supply_layer = "M9"
 [[goal]]                       # BG2, lifting 192, all 42 rows, 64 lanes
 figure = "bench_bg2_z192_iteration_cycles"
 max = 2000
+
+[[goal]]                       # outline at 46% starting utilization, frozen RTL
+figure = "die_area_um2"
+min = 112500
+max = 115000
+
+[[goal]]                       # 1.6:1, long edge south
+figure = "die_aspect"
+value = "width_um / height_um"
+min = 1.58
+max = 1.62
