@@ -131,3 +131,12 @@ printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL*} %s\n' $(abspath $(RES
   > $(1).tcl
 $(LAYPNR) -no_init -exit $(1).tcl > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
 endef
+
+# HOLD BUFFERS BY CLASS
+# One laypnr session with both corners and both modes: $(1) is the database, $(2) its SPEF or empty for
+# placement estimates, $(3) the report.
+define run-hold-classes
+$(ORFS) HOLD_CLASSES_DB=$(abspath $(1)) HOLD_CLASSES_SPEF=$(if $(2),$(abspath $(2))) \
+  HOLD_CLASSES_REPORT=$(abspath $(3)) RUN_SCRIPT=$(abspath flow/hold_classes.tcl) \
+  RUN_LOG_NAME_STEM=hold_classes_$(basename $(notdir $(1))) run > /dev/null
+endef
