@@ -39,6 +39,10 @@ read_rtl -top $top {*}$sources
 set_flatten_separator .
 # The synchronizers stay modules of their own, so that the scan step can leave their registers out.
 set_keep_hierarchy sync_2ff reset_sync
+# The unit report keeps every module, optimises across the borders and names each gate after its module.
+# Its netlist is only counted, never laid out.
+set units [expr {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS) eq "1"}]
+if {$units} { set_keep_hierarchy -all -across }
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
@@ -56,11 +60,19 @@ if {[llength $reset_bypasses] != 5} { error "synth.tcl: [llength $reset_bypasses
 set_dont_touch $reset_bypasses
 
 # The inner stages guide the equivalence check and leave the netlist as it is.
-synthesize -effort medium -stages $stages
+if {$units} {
+  synthesize -effort medium
+} else {
+  synthesize -effort medium -stages $stages
+}
 
 # RESULTS
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
 report_checks -path_count 20 > $reports/synth_paths.txt
-write_netlist $netlist
+if {$units} {
+  write_netlist -flat -paths $netlist
+} else {
+  write_netlist $netlist
+}
 

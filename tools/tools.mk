@@ -16,6 +16,16 @@ env SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(abspath $(FUNC_
   || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 endef
 
+# Unit report: the same script with every module kept, into a folder of its own.
+define run-synthesis-units
+env SYNTH_UNITS=1 SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(abspath $(FUNC_SDC)) \
+  SYNTH_NETLIST=$(abspath $(UNITS_NETLIST)) SYNTH_REPORTS=$(abspath $(UNITS_DIR)) \
+  SYNTH_STAGES=$(abspath $(UNITS_DIR)/stages) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  NUM_CORES=$(NUM_CORES) $(GATESYN) tools/synth.tcl > $(UNITS_DIR)/synth.log 2>&1 \
+  || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+endef
+
 # Layout: the stock flow on laypnr, from the synthesized netlist. The do- targets run a stage
 # unconditionally; the project's Makefile decides which stages are stale.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
