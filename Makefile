@@ -3,6 +3,8 @@ DESIGN := cobourg_ldpc
 BUILD := build/flow
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+UNITS_DIR := $(BUILD)/synth_units
+UNITS_NETLIST := $(UNITS_DIR)/$(DESIGN)_units.v
 FLOW_BUILD := $(BUILD)/layout
 RESULTS := $(FLOW_BUILD)/results/asap7/$(DESIGN)/base
 PLACED_DEF := $(RESULTS)/3_place.odb.def
@@ -26,8 +28,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts grt route final gds views picture check-floorplan check-floorplan-selftest \
-        check-targets centre-cut early signoff clean-flow
+.PHONY: synth synth-units unit-cells floorplan place cts grt route final gds views picture check-floorplan \
+        check-floorplan-selftest check-targets centre-cut early signoff clean-flow
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -36,6 +38,25 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 	@test -n "$(RTL_FILES)" || { echo "no RTL: add design.json or give RTL_FILES"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	$(run-synthesis)
+
+# CELLS BY UNIT
+# Registers keep their names in the flat netlist and gates do not, so a gate counts for the nearest unit
+# that it feeds. The unit report, a second synthesis with every module kept, names each gate after its
+# module and serves as a check of that split.
+SS_LIBERTY = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,RVT LVT SLVT, \
+               $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+             $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+             $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+unit-cells: $(SYNTH_NETLIST)
+	python3 scripts/unit_cells.py $(SYNTH_NETLIST) --fanout --liberty $(SS_LIBERTY)
+
+synth-units: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	@test -n "$(RTL_FILES)" || { echo "no RTL: add design.json or give RTL_FILES"; exit 1; }
+	rm -rf $(UNITS_DIR)
+	mkdir -p $(UNITS_DIR)
+	$(run-synthesis-units)
+	python3 scripts/unit_cells.py $(UNITS_NETLIST) --liberty $(SS_LIBERTY)
 
 # FLOORPLAN
 # Outline, pins, macros, taps, power grid and the scan registers.

@@ -28,8 +28,18 @@ Parameters
      - between the LLR register slice and the combiner
 
 We keep 64 lanes. At Zc = 192 every lane count from 48 to 63 needs four
-passes of 48 rows, and ``2 x 4 x 197 = 1,576`` APP port cycles an iteration
-leave too little of the 2,000-cycle budget for latency and hazards.
+passes of 48 rows instead of three of 64, so the APP port is busy
+``2 x 4 x 197 = 1,576`` cycles an iteration instead of 1,182. For BG2 at
+Zc = 192 with all 42 rows, the cycle model (see Decoding schedule) gives
+1,950 cycles an iteration at 48 lanes, and the same at every count up to 63,
+against 1,494 at 64 lanes, which the workload run also measures on the
+RTL. Both are within the limit of 2,000 cycles, but 48
+lanes leave 50 cycles (2.5%) of margin where 64 lanes leave 506 (25%). That
+margin has to absorb any stall or schedule change that the model does not
+hold, so the quarter of the lane cells that 48 lanes would save (see Size)
+is not worth it. BG1 at Zc = 176 takes four passes of 44 rows at either
+count, 2,937 cycles an iteration. The model takes the lane count as
+``--lanes``.
 
 Passes
 ------
@@ -257,6 +267,107 @@ syndrome is zero. No later layer writes the APP memory after a stop.
 On a stop the CRC of ``K'`` hard decisions is checked (TS 38.212 section
 5.1, CRC24A or CRC16). Without a stop after ``max_iter`` iterations the
 decode fails and its hard decisions are still sent.
+
+Size
+----
+
+Synthesis of the RTL of commit 687ae73 (run route-4) gives 144,949 cells, of
+which 38,491 are registers and 24 are the macros. The netlist is flat.
+Registers keep their RTL names, so their count by unit is exact, but 106,114
+gates have made-up names. ``make unit-cells`` gives each such gate the unit
+of the nearest register or macro that it feeds, so a gate that feeds two
+units is counted once, for the nearer. As a check, ``make synth-units``
+synthesizes the same RTL with every module kept and logic still optimised
+across the borders, and names every gate after its module. That run gives
+152,165 cells and the same registers. Most of the 7,216 extra cells lie in
+the decoder's own logic. Of the other units above 1,000 cells, the sequencer
+differs by 7% and the rest by at most 3%. The small units and the logic at
+the macro pins differ more, because the two counts place shared gates
+differently.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - cells, unit report
+   * - decoder lanes (64)
+     - 57,578
+     - 21,824
+     - 58,304
+   * - decoder cyclic shifter
+     - 21,194
+     - 3,080
+     - 20,883
+   * - decoder layer sequencer, with the base-graph table
+     - 15,129
+     - 2,711
+     - 14,074
+   * - decoder, other (pipeline, row rotators, clock gates)
+     - 11,873
+     - 4,104
+     - 19,031
+   * - decoder stop unit
+     - 174
+     - 24
+     - 153
+   * - combiner
+     - 16,626
+     - 2,700
+     - 16,901
+   * - descriptor unit
+     - 6,765
+     - 1,443
+     - 6,732
+   * - output unit
+     - 4,716
+     - 807
+     - 4,634
+   * - load unit
+     - 3,777
+     - 626
+     - 3,802
+   * - LLR input
+     - 2,643
+     - 853
+     - 2,625
+   * - APB registers, with their synchronizers
+     - 1,023
+     - 209
+     - 996
+   * - decode control
+     - 369
+     - 100
+     - 250
+   * - reset synchronizers (5)
+     - 32
+     - 10
+     - 30
+   * - macros and the logic at their pins
+     - 2,991
+     - 0
+     - 1,881
+   * - top level, feeding ports only
+     - 59
+     - 0
+     - 1,869
+   * - total
+     - 144,949
+     - 38,491
+     - 152,165
+
+The bank arbiter, the row rotators and the base-graph table hold no
+register, and synthesis does not keep them apart. Their gates are counted
+with the registers or macro pins that they feed, and in the unit report with
+the module that instantiates them (the arbiter's with the top level).
+
+The decoder takes 105,948 cells (73%) and 31,743 registers. A lane is about
+900 cells, 341 of them registers. The input side
+(LLR input, descriptor unit, combiner and load unit) takes 29,811 cells
+(21%). Registers are 27% of all cells. The early estimates of about 56,000
+and then 65,000 cells are replaced by these counts. The sign-off limits allow
+290,000 cells, twice the count of the frozen RTL.
 
 Floorplan
 ---------

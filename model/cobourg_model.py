@@ -88,8 +88,8 @@ class Descriptor:
 
 
 # LAYOUT
-def pass_count(zc):
-    return next(k for k in range(1, zc + 1) if zc % k == 0 and zc // k <= LANES)
+def pass_count(zc, lanes=LANES):
+    return next(k for k in range(1, zc + 1) if zc % k == 0 and zc // k <= lanes)
 
 
 class Geometry:

@@ -7,7 +7,7 @@ import bisect
 from dataclasses import dataclass
 
 import nr_ldpc as nr
-from cobourg_model import pass_count
+from cobourg_model import LANES, pass_count
 
 W_BOUND = 10
 PASSES_IN_FLIGHT = 2
@@ -20,9 +20,9 @@ class PassTiming:
     writes: list
 
 
-def pass_reads(graph, zc, rows):
+def pass_reads(graph, zc, rows, lanes=LANES):
     """(column, class) reads of every pass of one iteration, in decoding order."""
-    k = pass_count(zc)
+    k = pass_count(zc, lanes)
     passes = []
     for columns, shifts in nr.base_graph(graph, zc)[:rows]:
         for p in range(k):
@@ -111,9 +111,9 @@ def check_hazards(passes, timings):
         assert timing.writes[0] - timing.reads[-1] == W_BOUND
 
 
-def iteration_cycles(graph, zc, rows, iterations=4):
+def iteration_cycles(graph, zc, rows, iterations=4, lanes=LANES):
     """Cycles an iteration in steady state, APP port cycles an iteration, and the first iteration."""
-    one = pass_reads(graph, zc, rows)
+    one = pass_reads(graph, zc, rows, lanes)
     timings = schedule(one * iterations)
     check_schedule(timings)
     check_hazards(one * iterations, timings)
@@ -125,13 +125,16 @@ def iteration_cycles(graph, zc, rows, iterations=4):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--detail", action="store_true")
+    parser.add_argument("--lanes", type=int, default=LANES)
     arguments = parser.parse_args()
 
+    # Figures at another lane count are named apart from the design's own.
+    suffix = "" if arguments.lanes == LANES else f"_lanes{arguments.lanes}"
     for graph, zc, rows in ((2, 192, 42), (1, 176, 46)):
-        cycles, port, first = iteration_cycles(graph, zc, rows)
-        print(f"bg{graph}_z{zc}_iteration_cycles {cycles}")
+        cycles, port, first = iteration_cycles(graph, zc, rows, lanes=arguments.lanes)
+        print(f"bg{graph}_z{zc}_iteration_cycles{suffix} {cycles}")
         if arguments.detail:
-            print(f"  rows {rows}, passes {pass_count(zc)}, port cycles {port}, "
+            print(f"  rows {rows}, passes {pass_count(zc, arguments.lanes)}, port cycles {port}, "
                   f"first iteration {first}")
 
 

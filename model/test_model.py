@@ -228,6 +228,13 @@ def test_cycle_model_meets_target():
     assert cycles <= 2000
 
 
+# Fewer lanes than 64 take four passes of 48 rows at Zc = 192.
+@pytest.mark.parametrize("lanes, passes, port, cycles", [(64, 3, 1182, 1494), (48, 4, 1576, 1950)])
+def test_cycle_model_lanes(lanes, passes, port, cycles):
+    assert cm.pass_count(192, lanes) == passes
+    assert cycle_model.iteration_cycles(2, 192, 42, lanes=lanes)[:2] == (cycles, port)
+
+
 # COMMITTED CASES
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
