@@ -7,6 +7,15 @@ raised later against the plan and the requirements. Each row gives the
 failing case, its severity, what was changed, and the test or run that
 covers it. Where the cover is not in place yet, the row says so.
 
+A cover names the run that shows it. CI is the run on commit 1255825, whose
+RTL is that of the current layout. Route-4 is the current layout (flow of
+commit ff4039a), on which the sign-off command ran every check but DRC,
+routing, the timing audits and mutation, one group at a time. Signoff-2 is
+the whole sign-off run on route-3, the layout before it. A cover marked
+**Open** is not shown by any run yet. Two such runs are still to come: the
+hold buffers are to be reworked by class, and no whole sign-off run has been
+made on route-4.
+
 Review of the plan
 ------------------
 
@@ -25,8 +34,12 @@ Review of the plan
        2,124 with latency and stalls, against 2,000.
      - serious
      - ``LANES`` stays 64; the planned size follows the first synthesis.
-     - cycle model (``bg2_z192_iteration_cycles``) and the workload run's
-       figure, the locked goal
+     - Cycle model: 1,494 cycles an iteration at 64 lanes and 1,950 at 48
+       (model tests ``test_cycle_model_meets_target`` and
+       ``test_cycle_model_lanes``). Workload run in CI: 1,494 on the RTL,
+       within the locked goal of 2,000. The model puts 48 lanes below the
+       estimate of about 2,124, and 64 lanes are kept for margin
+       (specification, Parameters).
    * - 2
      - BG2, Zc = 192, rv 0: beats 0 to 2 land in the same two combining
        words of bank 0, so beat 1 reads before beat 0's write lands, or a
@@ -36,8 +49,9 @@ Review of the plan
      - The combiner gathers each word's LLRs in open words per bank and does
        one read-modify-write a word, with a same-word interlock. The rate is
        derived in the combining-rate note.
-     - ``backtoback`` run: sums checked one for one by soft dumps at Zc = 192
-       and 176, worst-case backpressure printed
+     - ``backtoback`` run, passed in CI: sums checked one for one by soft
+       dumps at Zc = 192 and 176, 11,625 LLR beats in 11,868 cycles (0.980
+       beats a cycle). The longest backpressure it prints is not recorded.
    * - 3
      - With the row-state macros in the south corners, the lane band carries
        the row-record crossing and the shifter's wide stages, at least 5,120
@@ -45,14 +59,21 @@ Review of the plan
      - serious
      - Row-state macros in two stacks on the west and east edges, rotator
        split west and east, shifter wide stages over the APP row.
-     - global-route congestion map of the first placed run (runs/)
+     - Route-4: 385 tracks of global-route overflow in the last pass, no
+       edge short of tracks, no router marker. In the lane area the centre
+       line is crossed on 810 of 3,650 M2, 1,329 of 2,738 M4 and 1,105 of
+       2,053 M6 tracks (``make centre-cut``). No congestion map was kept.
+       **Open:** the routing and DRC checks of sign-off have not run on
+       route-4; they passed on route-3 in signoff-2.
    * - 4
      - About 50,400 of 56,000 cells in 15,640 um2 (57% at the start, 65 to
        80% after scan and repair) while 21,000 um2 beside the bank array
        held only the APB registers.
      - serious
      - The lane band spans the full width between the stacks.
-     - lane-band utilization of the first placed run (runs/)
+     - Route-4: 46% utilization of the core at the floorplan, 52.8% final,
+       and the sign-off placement check passed. **Open:** no run has read
+       the utilization of the lane band alone.
    * - 5
      - The shifter alone needs about 9,200 cells against 7,000, the rotator
        6,100 against 5,000, and 2,800 SRAM inputs with 50 ps hold need
@@ -60,8 +81,13 @@ Review of the plan
      - serious
      - Estimate rewritten to about 65,000 cells; SRAM clock pins hung on the
        register tree about 60 ps early.
-     - cell count of the first synthesis (place-1); the hold-buffer count
-       after the tree is not recorded yet
+     - Cells by unit from the synthesis of route-4 (144,949 cells; the
+       shifter 21,194): specification, Size. The rotators hold no register
+       and are not counted apart. Hold buffers of route-4, with a 20 ps
+       hold margin: 24,148 after the tree, 7,372 at global route, 31,520 in
+       all, with hold met at every corner. Which paths took them, and how
+       many sit at SRAM inputs, was not read. **Open:** the hold buffers are
+       to be reworked by class and counted again.
    * - 6
      - BG2 row 1 (degree 10): the second pass reads in cycles 1 to 10 while
        the first pass's write is fixed at cycle 10, so one single-port macro
@@ -69,9 +95,10 @@ Review of the plan
      - serious
      - Write slots are fixed; a read that would take the port in a write
        cycle waits one cycle.
-     - RTL assertions: no APP macro reads and writes in one cycle, and each
-       pass's first write is exactly 10 cycles after its last read; active in
-       every testbench run
+     - RTL assertions in the layer sequencer: no APP macro reads and writes
+       in one cycle, and each pass's first write is exactly 10 cycles after
+       its last read. A failed assertion fails a bench run, and every bench
+       run passed in CI.
    * - 7
      - ``rst_n`` falls mid-cycle with ``s_llr_tvalid`` and ``s_llr_tready``
        high: a synchronously reset ``s_llr_tready`` stays 1 at the next edge
@@ -82,15 +109,19 @@ Review of the plan
      - Handshake outputs gated by the asynchronously asserted reset; every
        clock gate's enable includes its domain's reset.
      - ``reset_core``, ``reset_apb`` and ``reset_both`` runs with
-       ``m_dec_tready`` held low; four-state simulation of the netlist, not
-       run yet
+       ``m_dec_tready`` held low, passed in CI. Four-state simulation of the
+       routed netlist of route-4 from X (``make netlist-reset``) passed: all
+       six control outputs known after release, handshakes low in reset. The
+       target also requires a copy without the reset of the ``m_dec_tlast``
+       register to fail. The crossing check of sign-off passed on route-4.
    * - 8
      - ``fakeram_256x64`` has write data at 19 to 37 um of 42, just under the
        controls, not in the lower half.
      - minor
      - Statement corrected; APP write registers at mid-height, clear of the
        spine.
-     - floorplan script's placement of the write registers, first placed run
+     - **Open:** no run shows it. No flow script places the APP write
+       registers, and no run record reads where they lie.
 
 Second set of cases
 -------------------
@@ -112,8 +143,8 @@ Second set of cases
      - serious
      - A quantization step ``2^qshift``, given per checkpoint, divides
        ``|v2c|`` before the 4-bit saturation and multiplies ``c2v`` back.
-     - reference model and every decoding run (``qshift`` above 0 in the
-       multi-copy cases)
+     - Reference model tests and every decoding run (``qshift`` above 0 in
+       the multi-copy cases), passed in CI.
    * - 10
      - No rule frees a combining region. If success frees it, a queued copy
        of the old block adds into the new one; if nothing frees it, two
@@ -122,7 +153,7 @@ Second set of cases
      - The last copy is marked. A region is freed when its last copy is
        combined and no decode of it waits or runs. After a pass, later
        copies are taken and dropped.
-     - ``fail_then_pass`` and ``desc_errors`` runs
+     - ``fail_then_pass`` and ``desc_errors`` runs, passed in CI.
    * - 11
      - A checkpoint load of block A can run while copy 3 of A is being
        combined, so the load mixes sums with and without copy 3.
@@ -131,14 +162,15 @@ Second set of cases
        of the same tag waits until the load has read the whole region.
        Copies of other tags go on.
      - ``fail_then_pass`` and ``workload`` runs (later copies queued during
-       a load), outputs checked against the model's checkpoint sums
+       a load), outputs checked against the model's checkpoint sums, passed
+       in CI.
    * - 12
      - A refused descriptor queues no job, so its LLRs are added to the next
        copy's region, or the stream hangs once the input buffer is full.
      - serious
      - A refused descriptor queues a discard job that takes and drops its
        copy through ``s_llr_tlast``, and a refusal packet in its place.
-     - ``desc_errors`` run
+     - ``desc_errors`` run, passed in CI.
    * - 13
      - BG2, Zc = 192, rows 26 and 27: the next pass's fixed write slot
        overlaps the previous pass's writes when the next layer has a lower
@@ -146,7 +178,8 @@ Second set of cases
      - serious
      - A pass's last read waits until its write slots fall after the
        previous pass's last write; the cycle model includes the stall.
-     - cycle model; RTL assertions of finding 6
+     - Cycle model (model tests) and the RTL assertions of finding 6, in
+       every bench run; passed in CI.
    * - 14
      - The 42 um APP row has about 620 M6 tracks, while the shifter's
        crossing and bank-offset stages need about 1,792 wires, so about 1,170
@@ -157,5 +190,8 @@ Second set of cases
        on the frozen outline. In run route-3, 3,127 wires cross the centre
        line there on 8,426 raw M2, M4 and M6 tracks (37%), and 426 cross the
        APP row and spine on 3,207 (13%).
-     - ``make centre-cut`` on the routed DEF of route-3; routing with no
-       router violation
+     - ``make centre-cut`` on the routed DEF of route-3 and of route-4,
+       with no router marker on either. On route-4, 3,244 wires cross the
+       lane area on 8,441 tracks (38%) and 450 cross the APP row and spine
+       on 3,207 (14%). **Open:** the routing check of sign-off has not run
+       on route-4.
