@@ -79,14 +79,14 @@ $(PLACED_DEF): $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 cts: $(CTS_ODB)
 
 $(CTS_ODB): $(PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC) flow/layer_rc.tcl flow/sram_clock_detach.tcl \
-            flow/sram_clock_attach.tcl flow/post_cts.tcl flow/modes.tcl
+            flow/sram_clock_attach.tcl flow/post_cts.tcl flow/modes.tcl flow/hold_margins.tcl
 	$(run-cts)
 
 # ROUTING
 # Global routing with repair, then fill, detailed routing and the final report with extraction.
 grt: $(GRT_ODB)
 
-$(GRT_ODB): $(CTS_ODB) flow/global_route_pre.tcl
+$(GRT_ODB): $(CTS_ODB) flow/global_route_pre.tcl flow/hold_margins.tcl
 	$(run-global-route)
 
 route: $(ROUTE_ODB)
@@ -119,6 +119,17 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl
 	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
 	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
 	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+
+# Hold buffers by endpoint class and the scene that binds each class, after the tree (placement
+# estimates) and on the routed layout (extracted).
+HOLD_REPORTS = $(FLOW_BUILD)/reports/asap7/$(DESIGN)/base
+.PHONY: hold-classes
+hold-classes:
+	@test -f $(CTS_ODB) -a -f $(RESULTS)/6_final.odb -a -f $(RESULTS)/6_final.spef \
+	  || { echo "hold-classes: the tree's and the final database are both needed under $(RESULTS)"; exit 1; }
+	$(call run-hold-classes,$(CTS_ODB),,$(HOLD_REPORTS)/hold_classes_cts.txt)
+	$(call run-hold-classes,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(HOLD_REPORTS)/hold_classes_final.txt)
+	cat $(HOLD_REPORTS)/hold_classes_cts.txt $(HOLD_REPORTS)/hold_classes_final.txt
 
 # Layout picture for the documents.
 picture: $(FINAL_DEF)

@@ -50,9 +50,11 @@ export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # REPAIR
-# Hold margin for the SRAM inputs, what routing takes back and a few ps lost at a top level. Each slew
-# limit keeps 25% in hand for the routed wires.
-export HOLD_SLACK_MARGIN = 20
+# Hold margins by class, from the slack that each class lost between the tree and the routed layout
+# (flow/hold_margins.tcl): 8 ps for the scan inputs, 15 ps for functional register and SRAM inputs.
+# Each slew limit keeps 25% in hand for the routed wires.
+export HOLD_SLACK_MARGIN = 8
+export FUNC_HOLD_EXTRA_MARGIN = 7
 export SLEW_MARGIN = 25
 
 # CLOCK TREE

@@ -1,4 +1,5 @@
 source [file dirname [file normalize [info script]]]/modes.tcl
+source [file dirname [file normalize [info script]]]/hold_margins.tcl
 
 # TEST PIN TREES
 # scan_en and test_mode hold one value in each mode, so the timer gives their nets no slew and repair

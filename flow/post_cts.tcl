@@ -2,6 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/sram_clock_attach.tcl
 
 source $flow_dir/modes.tcl
+source $flow_dir/hold_margins.tcl
 estimate_parasitics -placement
 
 # REPAIR

@@ -86,6 +86,19 @@ lappend chains [order_band [dict get $registers pclk]]
 
 # STITCH
 # SDFH has only an inverted output, so the chain inverts at every stage.
+set port_buffer_master BUFx4f_ASAP7_75t_R
+if {[[ord::get_db] findMaster $port_buffer_master] eq "NULL"} { error "scan stitch: no master $port_buffer_master" }
+set port_buffers 0
+
+# A place in the core next to a port, for its buffer; detailed placement legalizes it.
+proc port_location {bterm} {
+  set block [ord::get_db_block]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  return [list $x $y]
+}
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set chain 0
 foreach members $chains {
@@ -96,8 +109,8 @@ foreach members $chains {
     set previous [output_net $inst]
   }
 
-  # The RTL ties each scan output low. The chain's last register takes over the port, behind the port
-  # buffer where there is one.
+  # The RTL ties each scan output low. The chain's last register takes over the port, always behind a
+  # port buffer: synthesis gives a tied port none, so one is added beside the port where it is missing.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set driver [driver_of [$port getNet]]
   if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -108,7 +121,15 @@ foreach members $chains {
   } else {
     set tie_net [$port getNet]
     $port disconnect
-    $port connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    $port connect $port_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_master] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    lassign [port_location $port] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
   }
   set tie [[driver_of $tie_net] getInst]
   if {![string match TIE* [[$tie getMaster] getName]]} { error "scan stitch: scan_out\[$chain\] is driven by [$tie getName]" }
@@ -121,4 +142,4 @@ foreach members $chains {
   incr chain
 }
 close $report
-puts "scan stitch: [expr {$count + [llength [dict get $registers pclk]]}] registers in $chain chains"
+puts "scan stitch: [expr {$count + [llength [dict get $registers pclk]]}] registers in $chain chains, $port_buffers scan output buffers added"

@@ -81,7 +81,9 @@ proc clock_pin_location {inst} {
 
 # A tap is chosen for its arrival plus the delay to the pin: the buffer's own, and the wire's at a
 # slope in ps per um of the way from the tap's driver. Only nets that pass within 60 um of the pin take
-# part, or within twice that if none does, so that no long branch loads the tree.
+# part at first, so that no long branch loads the tree. The reach doubles while no tap comes within
+# 10 ps of the target: the row-state macros at the die's corner otherwise took late leaves, 20 to 30 ps
+# after their registers.
 proc box_distance {entry x y} {
   lassign $entry net time driver_x driver_y left bottom right top
   return [expr {max(0, $left - $x, $x - $right) + max(0, $bottom - $y, $y - $top)}]
@@ -93,9 +95,9 @@ proc driver_distance {entry x y} {
 }
 
 proc best_tap {tap_times target buffer_delay slope x y} {
+  set best ""
+  set best_error 1e30
   for {set reach 60.0} {$reach < 2000.0} {set reach [expr {2 * $reach}]} {
-    set best ""
-    set best_error 1e30
     foreach entry $tap_times {
       if {[box_distance $entry $x $y] > $reach} continue
       set time [expr {[lindex $entry 1] + $slope * [driver_distance $entry $x $y] + $buffer_delay}]
@@ -105,8 +107,9 @@ proc best_tap {tap_times target buffer_delay slope x y} {
         set best_error $error
       }
     }
-    if {$best ne ""} { return $best }
+    if {$best ne "" && $best_error <= 10.0} { return $best }
   }
+  if {$best ne ""} { return $best }
   error "sram clock: no tap near ($x, $y)"
 }
 
