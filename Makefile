@@ -194,6 +194,36 @@ ci-early:
 	  scripts/signoff_partial.sh $(CI_DIR)/early.log && \
 	  test $$status -eq 0
 
+# ECO REVISION
+# The patches in eco/ are applied to a copy of rtl/ and tb/ under build/eco, with its own design description,
+# so the base sources and everything built from them stay as they are. A patch that no longer applies exactly
+# stops the target.
+ECO_DIR = build/eco
+ECO_DESIGN = $(ECO_DIR)/design.json
+ECO_SIGNOFF ?= build/so_eco
+ECO_JOBS ?= 3
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
+BASE_BENCH_FILES = tb/cobourg_ldpc_port_monitor.sv tb/cobourg_ldpc_tb.sv
+
+.PHONY: eco-rtl eco-bench
+
+eco-rtl: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_PATCHES) design.json $(RTL_FILES) $(BASE_BENCH_FILES) scripts/eco_design.py
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $@
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_DIR) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/eco_design.py --root $(ECO_DIR) --extra-file tb/bank_arbiter_tb.sv --output $@
+
+eco-bench: $(ECO_DESIGN)
+	signoff run signoff/$(DESIGN)_eco.toml --only bench,coverage -j $(ECO_JOBS) --out $(ECO_SIGNOFF) \
+	  > $(ECO_DIR)/bench.log 2>&1; status=$$?; \
+	  scripts/signoff_partial.sh $(ECO_DIR)/bench.log && \
+	  test $$status -eq 0
+
 # NETLIST SIMULATION
 # Scan shift through every chain, and a reset from the unknown state, on the routed netlist. Each target
 # also runs a copy of the netlist with one fault, which must fail. NETSIM_NETLIST=build/flow/netsim/3_place.v

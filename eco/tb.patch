@@ -1,0 +1,432 @@
+diff --git a/tb/cobourg_ldpc_tb.sv b/tb/cobourg_ldpc_tb.sv
+index 9ab5eea..1e482dc 100644
+--- a/tb/cobourg_ldpc_tb.sv
++++ b/tb/cobourg_ldpc_tb.sv
+@@ -27,6 +27,7 @@ module cobourg_ldpc_tb;
+   localparam int COMBINING_WORDS = 256;
+   localparam int INPUT_BUFFER_BEATS = 16;
+   localparam longint ITERATION_CYCLES_GOAL = 2000;
++  localparam int LLR_STALL_LIMIT = 95;       // ECO revision: clear of the largest region plus three load wins
+ 
+   localparam int READY_HIGH = 0;
+   localparam int READY_RANDOM = 1;
+@@ -1041,6 +1042,9 @@ module cobourg_ldpc_tb;
+       fail_now("backtoback: no LLR beat was offered");
+     span = last_accept_cycle - first_offer_cycle + 1;
+     $display("backtoback: longest LLR stall %0d cycles", longest_stall);
++    $display("FIGURE llr_longest_stall_cycles %0d", longest_stall);
++    if (longest_stall > LLR_STALL_LIMIT)
++      note_error($sformatf("backtoback: LLR stall of %0d cycles, more than %0d", longest_stall, LLR_STALL_LIMIT));
+     $display("backtoback: %0d LLR beats in %0d cycles, %0.3f beats a cycle, %0.3f a cycle offered",
+              llr_count, span, real'(llr_count) / real'(span), real'(llr_count) / real'(offered_cycles));
+   endtask
+diff --git a/tb/bank_arbiter_tb.sv b/tb/bank_arbiter_tb.sv
+new file mode 100644
+index 0000000..99c759d
+--- /dev/null
++++ b/tb/bank_arbiter_tb.sv
+@@ -0,0 +1,404 @@
++`timescale 1ns/1ps
++
++module bank_arbiter_tb;
++
++  import cobourg_pkg::*;
++
++  // PLUSARGS AND CLOCK
++  string test_name = "";
++  real period_ns = 0.943;
++  int seed = 1;
++  int clk_high_ps = 472;
++  int clk_low_ps = 471;
++
++  logic clk = 1'b0;
++  logic rst_n = 1'b0;
++  longint cycle = 0;
++
++  always @(posedge clk)
++    cycle <= cycle + 1;
++
++  // DUT
++  logic [7:0]   comb_req = '0;
++  logic [7:0]   comb_req_write = '0;
++  logic [7:0]   comb_req_addr [BANKS];
++  logic [127:0] comb_req_wdata [BANKS];
++  logic [7:0]   comb_grant;
++  logic [7:0]   load_req = '0;
++  logic [7:0]   load_grant;
++  logic [7:0]   load_comb_addr [BANKS];
++  logic [7:0]   load_app_write = '0;
++  logic [7:0]   load_app_addr [BANKS];
++  logic [63:0]  load_app_wdata [BANKS];
++  logic         load_phase = 1'b1;
++  logic         output_phase = 1'b0;
++  logic [7:0]   dec_app_ce = '0;
++  logic [7:0]   dec_app_write = '0;
++  logic [7:0]   dec_app_addr [BANKS];
++  logic [63:0]  dec_app_wdata [BANKS];
++  logic [7:0]   out_app_ce = '0;
++  logic [7:0]   out_app_addr [BANKS];
++  logic [4:0]   free_entries = 5'd16;
++  logic [7:0]   comb_ce;
++  logic [7:0]   comb_we;
++  logic [7:0]   comb_addr [BANKS];
++  logic [127:0] comb_wdata [BANKS];
++  logic [7:0]   app_ce;
++  logic [7:0]   app_we;
++  logic [7:0]   app_addr [BANKS];
++  logic [63:0]  app_wdata [BANKS];
++
++  initial begin
++    for (int b = 0; b < BANKS; b++) begin
++      comb_req_addr[b]  = 8'(8'h10 + b);
++      comb_req_wdata[b] = {16{8'(b)}};
++      load_comb_addr[b] = 8'(8'h80 + b);
++      load_app_addr[b]  = 8'(8'h40 + b);
++      load_app_wdata[b] = {8{8'(8'hA0 + b)}};
++      dec_app_addr[b]   = 8'(8'hC0 + b);
++      dec_app_wdata[b]  = {8{8'(8'hD0 + b)}};
++      out_app_addr[b]   = 8'(8'hE0 + b);
++    end
++  end
++
++  bank_arbiter dut (
++    .clk            (clk),
++    .rst_n          (rst_n),
++    .comb_req       (comb_req),
++    .comb_req_write (comb_req_write),
++    .comb_req_addr  (comb_req_addr),
++    .comb_req_wdata (comb_req_wdata),
++    .comb_grant     (comb_grant),
++    .load_req       (load_req),
++    .load_grant     (load_grant),
++    .load_comb_addr (load_comb_addr),
++    .load_app_write (load_app_write),
++    .load_app_addr  (load_app_addr),
++    .load_app_wdata (load_app_wdata),
++    .load_phase     (load_phase),
++    .output_phase   (output_phase),
++    .dec_app_ce     (dec_app_ce),
++    .dec_app_write  (dec_app_write),
++    .dec_app_addr   (dec_app_addr),
++    .dec_app_wdata  (dec_app_wdata),
++    .out_app_ce     (out_app_ce),
++    .out_app_addr   (out_app_addr),
++    .free_entries   (free_entries),
++    .comb_ce        (comb_ce),
++    .comb_we        (comb_we),
++    .comb_addr      (comb_addr),
++    .comb_wdata     (comb_wdata),
++    .app_ce         (app_ce),
++    .app_we         (app_we),
++    .app_addr       (app_addr),
++    .app_wdata      (app_wdata)
++  );
++
++  // ERRORS
++  int error_count = 0;
++  int checked = 0;
++
++  function automatic void note_error(input string message);
++    error_count++;
++    $display("ERROR cycle %0d: %s", cycle, message);
++  endfunction
++
++  // REFERENCE RULE
++  // The bench keeps its own count of refusals in a row and predicts every
++  // grant and macro pin from it.
++  int model_refusals = 0;
++
++  function automatic bit model_load_wins();
++    return model_refusals >= 3 && free_entries >= 5'd4;
++  endfunction
++
++  function automatic logic [7:0] model_comb_grant();
++    return model_load_wins() ? comb_req & ~load_req : comb_req;
++  endfunction
++
++  // Checked just before the rising edge, with the inputs settled.
++  task automatic check_outputs();
++    logic [7:0] comb_expected;
++    logic [7:0] load_expected;
++    comb_expected = model_comb_grant();
++    load_expected = load_req & ~comb_expected;
++    checked++;
++    if (comb_grant !== comb_expected)
++      note_error($sformatf("comb_grant %02h, expected %02h (refusals %0d, free %0d)", comb_grant, comb_expected,
++                           model_refusals, free_entries));
++    if (load_grant !== load_expected)
++      note_error($sformatf("load_grant %02h, expected %02h (refusals %0d, free %0d)", load_grant, load_expected,
++                           model_refusals, free_entries));
++    if (comb_ce !== (comb_req | load_req))
++      note_error($sformatf("comb_ce %02h", comb_ce));
++    if (comb_we !== (comb_expected & comb_req_write))
++      note_error($sformatf("comb_we %02h, expected %02h", comb_we, comb_expected & comb_req_write));
++    for (int b = 0; b < BANKS; b++) begin
++      logic [7:0] address;
++      address = comb_expected[b] ? comb_req_addr[b] : load_comb_addr[b];
++      if (comb_addr[b] !== address)
++        note_error($sformatf("comb_addr[%0d] %02h, expected %02h", b, comb_addr[b], address));
++      if (comb_wdata[b] !== comb_req_wdata[b])
++        note_error($sformatf("comb_wdata[%0d]", b));
++    end
++    if (load_phase && app_we !== (load_expected & load_app_write))
++      note_error($sformatf("app_we %02h, expected %02h", app_we, load_expected & load_app_write));
++  endtask
++
++  task automatic model_edge();
++    if (!rst_n || (load_req & ~load_grant) == 8'd0)
++      model_refusals = 0;
++    else if (model_refusals < 3)
++      model_refusals++;
++  endtask
++
++  // One cycle with the given requests: set after the falling edge, checked
++  // before the rising edge.
++  task automatic step(input logic [7:0] comb, input logic [7:0] load, input int free = 16);
++    comb_req = comb;
++    load_req = load;
++    free_entries = 5'(free);
++    #(clk_low_ps * 1ps - 50ps);
++    check_outputs();
++    @(posedge clk);
++    model_edge();
++    @(negedge clk);
++  endtask
++
++  task automatic expect_load(input bit granted, input string what);
++    if ((load_grant == load_req) != granted || load_req == 8'd0)
++      note_error($sformatf("%s: load_grant %02h with load_req %02h", what, load_grant, load_req));
++  endtask
++
++  // A contested cycle: the combiner and the load both ask for every bank.
++  task automatic contested(input bit load_granted, input string what, input int free = 16);
++    comb_req = 8'hFF;
++    load_req = 8'hFF;
++    free_entries = 5'(free);
++    #(clk_low_ps * 1ps - 50ps);
++    expect_load(load_granted, what);
++    check_outputs();
++    @(posedge clk);
++    model_edge();
++    @(negedge clk);
++  endtask
++
++  task automatic reset_cycles(input int count);
++    rst_n = 1'b0;
++    repeat (count) step(8'h00, 8'h00);
++    rst_n = 1'b1;
++  endtask
++
++  // DIRECTED RUN
++  task automatic run_directed();
++    comb_req_write = 8'hFF;
++    load_app_write = 8'hFF;
++    reset_cycles(2);
++
++    // three refusals, then the fourth cycle goes to the load
++    $display("a load refused three cycles wins on the fourth");
++    contested(0, "refusal 1");
++    contested(0, "refusal 2");
++    contested(0, "refusal 3");
++    contested(1, "fourth cycle");
++    contested(0, "after the win, a new count");
++
++    // a refusal of one bank of two counts; the priority covers the banks still requested
++    $display("a partial grant is a refusal");
++    step(8'h00, 8'h00);
++    step(8'h01, 8'h03);
++    step(8'h01, 8'h01);
++    step(8'h03, 8'h01);
++    comb_req = 8'h03;
++    load_req = 8'h01;
++    #(clk_low_ps * 1ps - 50ps);
++    if (load_grant != 8'h01 || comb_grant != 8'h02)
++      note_error($sformatf("partial: load_grant %02h comb_grant %02h", load_grant, comb_grant));
++    @(negedge clk);
++    model_refusals = 0;
++
++    // fewer than four free entries: the load keeps losing until the buffer drains
++    $display("with fewer than four free entries the load waits for the buffer");
++    step(8'h00, 8'h00);
++    for (int n = 0; n < 3; n++)
++      contested(0, "refusal before a full buffer", 3);
++    for (int n = 0; n < 6; n++)
++      contested(0, "full buffer", n % 4);
++    contested(0, "three free entries", 3);
++    contested(1, "four free entries", 4);
++    step(8'h00, 8'h00);
++    for (int n = 0; n < 3; n++)
++      contested(0, "refusal", 16);
++    contested(1, "sixteen free entries", 16);
++    step(8'h00, 8'h00);
++
++    // a grant of every requested bank clears the count
++    $display("a grant clears the count");
++    contested(0, "refusal 1");
++    contested(0, "refusal 2");
++    step(8'hF0, 8'h0F);
++    contested(0, "refusal 1 after a grant");
++    contested(0, "refusal 2 after a grant");
++    contested(0, "refusal 3 after a grant");
++    contested(1, "fourth cycle after a grant");
++
++    // an idle cycle and the end of a load clear it too
++    $display("an idle cycle clears the count");
++    contested(0, "refusal 1");
++    contested(0, "refusal 2");
++    step(8'hFF, 8'h00);
++    contested(0, "refusal 1 after the end of the load");
++    contested(0, "refusal 2 after the end of the load");
++    contested(0, "refusal 3 after the end of the load");
++    step(8'h00, 8'h00);
++    contested(0, "refusal 1 after an idle cycle");
++    contested(0, "refusal 2 after an idle cycle");
++    contested(0, "refusal 3 after an idle cycle");
++    contested(1, "fourth cycle after an idle cycle");
++
++    // a reset clears the count
++    $display("a reset clears the count");
++    contested(0, "refusal 1");
++    contested(0, "refusal 2");
++    rst_n = 1'b0;
++    contested(0, "refusal 3 in reset");
++    rst_n = 1'b1;
++    contested(0, "refusal 1 after a reset");
++    contested(0, "refusal 2 after a reset");
++    contested(0, "refusal 3 after a reset");
++    rst_n = 1'b0;
++    contested(1, "fourth cycle, priority held into the reset cycle");
++    rst_n = 1'b1;
++    contested(0, "refusal 1 after the second reset");
++
++    // the base priority outside the rule: the combiner wins a contested bank
++    $display("the combiner keeps uncontested banks and the APP owners are unchanged");
++    step(8'h0F, 8'hF0);
++    load_phase = 1'b0;
++    output_phase = 1'b1;
++    out_app_ce = 8'h5A;
++    #(clk_low_ps * 1ps - 50ps);
++    if (app_ce !== 8'h5A || app_we !== 8'h00 || app_addr[1] !== out_app_addr[1])
++      note_error("output phase owns the APP banks");
++    output_phase = 1'b0;
++    dec_app_ce = 8'h3C;
++    dec_app_write = 8'h0F;
++    #1ps;
++    if (app_ce !== 8'h3C || app_we !== 8'h0C || app_addr[2] !== dec_app_addr[2] || app_wdata[3] !== dec_app_wdata[3])
++      note_error("decoder owns the APP banks");
++    load_phase = 1'b1;
++    #1ps;
++    if (app_addr[4] !== load_app_addr[4] || app_wdata[5] !== load_app_wdata[5])
++      note_error("load owns the APP banks");
++    @(negedge clk);
++  endtask
++
++  // RANDOM RUN
++  // Requests of a load unit that keeps refused banks, against a busy combiner
++  // and a buffer that fills and drains.
++  bit [31:0] random_state = 32'h1;
++
++  function automatic bit [31:0] next_random();
++    random_state ^= random_state << 13;
++    random_state ^= random_state >> 17;
++    random_state ^= random_state << 5;
++    return random_state;
++  endfunction
++
++  task automatic run_random();
++    logic [7:0] pending;
++    int free;
++    int wins;
++    int held;
++    random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
++    pending = 8'h00;
++    free = 16;
++    wins = 0;
++    held = 0;
++    reset_cycles(2);
++    for (int n = 0; n < 20000; n++) begin
++      logic [7:0] comb;
++      bit [31:0] r;
++      r = next_random();
++      comb = (r[3:0] < 4'd11) ? 8'hFF : 8'(next_random());
++      comb_req_write = 8'(next_random());
++      load_app_write = 8'(next_random());
++      if (pending == 8'h00 && r[7:4] < 4'd12)
++        pending = 8'hFF;
++      if (r[13:8] == 6'd0)
++        rst_n = 1'b0;
++      free = (free + int'(r[17:16]) + 15 - 2 * int'(r[19:18])) % 17;
++      comb_req = comb;
++      load_req = pending;
++      free_entries = 5'(free);
++      #(clk_low_ps * 1ps - 50ps);
++      if (model_load_wins() && (comb & pending) != 0)
++        wins++;
++      if (model_refusals >= 3 && free < 4 && (comb & pending) != 0)
++        held++;
++      check_outputs();
++      @(posedge clk);
++      model_edge();
++      if (!rst_n)
++        pending = 8'h00;
++      else
++        pending = pending & ~load_grant;
++      @(negedge clk);
++      rst_n = 1'b1;
++    end
++    $display("random: %0d cycles, %0d won by a refused load, %0d held back by the buffer", checked, wins, held);
++    if (wins == 0 || held == 0)
++      note_error("random: the rule was never exercised");
++  endtask
++
++  // MAIN
++  initial begin : main
++    int period_ps;
++    if (!$value$plusargs("test=%s", test_name))
++      test_name = "";
++    if ($value$plusargs("period_ns=%f", period_ns) && !(period_ns > 0.0)) begin
++      $display("+period_ns must be positive");
++      $display("BENCH FAIL");
++      $fatal(1, "bad period");
++    end
++    void'($value$plusargs("seed=%d", seed));
++    period_ps = int'(period_ns * 1000.0);
++    clk_high_ps = period_ps / 2;
++    clk_low_ps = period_ps - clk_high_ps;
++
++    fork
++      forever begin
++        #(clk_low_ps * 1ps) clk = 1'b1;
++        #(clk_high_ps * 1ps) clk = 1'b0;
++      end
++      begin
++        #(100000 * period_ns * 1ns);
++        $display("watchdog: run %s did not end", test_name);
++        $display("BENCH FAIL");
++        $fatal(1, "watchdog");
++      end
++    join_none
++
++    $display("run %s, clk period %0.3f ns", test_name, period_ns);
++    @(negedge clk);
++    case (test_name)
++      "arbiter_directed":
++        run_directed();
++      "arbiter_random":
++        run_random();
++      default:
++        note_error({"unknown +test=", test_name});
++    endcase
++
++    repeat (4) @(negedge clk);
++    if (error_count != 0) begin
++      $display("%0d errors", error_count);
++      $display("BENCH FAIL");
++      $fatal(1, "run %s failed", test_name);
++    end
++    $display("run %s: %0d cycles checked", test_name, checked);
++    $display("BENCH PASS");
++    $finish;
++  end
++
++endmodule
