@@ -266,8 +266,42 @@ class TransportBlock:
     passed: bool = False
 
 
+# BANK ARBITRATION
+PRIORITY_REFUSALS = 3
+PRIORITY_FREE_ENTRIES = 4
+
+
+class BankArbiter:
+    """One cycle's grants of the eight banks. With load_priority set (the ECO
+    revision), a load refused three cycles running wins every bank it requests
+    while the input buffer has four free entries or more."""
+
+    def __init__(self, load_priority=False):
+        self.load_priority = load_priority
+        self.refusals = 0
+
+    def reset(self):
+        self.refusals = 0
+
+    def load_wins(self, free_entries):
+        return (self.load_priority and self.refusals >= PRIORITY_REFUSALS
+                and free_entries >= PRIORITY_FREE_ENTRIES)
+
+    def grant(self, comb_req, load_req, free_entries):
+        comb_grant = comb_req & ~load_req if self.load_wins(free_entries) else comb_req
+        load_grant = load_req & ~comb_grant
+        if load_req & ~load_grant:
+            self.refusals = min(self.refusals + 1, PRIORITY_REFUSALS)
+        else:
+            self.refusals = 0
+        return comb_grant, load_grant
+
+
 class CobourgModel:
-    def __init__(self):
+    # A load never meets a write to its own block, so the arbitration rule
+    # moves cycles only: the sums, packets and counters are the same with it.
+    def __init__(self, load_priority=False):
+        self.arbiter = BankArbiter(load_priority)
         self.blocks = {}
         self.accepted = 0
         self.refused = 0

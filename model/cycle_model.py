@@ -7,7 +7,7 @@ import bisect
 from dataclasses import dataclass
 
 import nr_ldpc as nr
-from cobourg_model import pass_count
+from cobourg_model import BankArbiter, pass_count
 
 W_BOUND = 10
 PASSES_IN_FLIGHT = 2
@@ -120,6 +120,50 @@ def iteration_cycles(graph, zc, rows, iterations=4):
     ends = [timings[len(one) * (i + 1) - 1].writes[-1] for i in range(iterations)]
     port = 2 * sum(len(reads) for reads in one)
     return ends[-1] - ends[-2], port, ends[0] + 1
+
+
+INPUT_BUFFER_BEATS = 16
+ALL_BANKS = 0xFF
+
+
+def clear_stall(region_words, load_priority, load_phase=0, lead_cycles=0):
+    """Longest run of cycles with s_llr_tready low while a back-to-back stream
+    meets the clear of a region and a long load, with the buffer empty at the
+    start. The combiner takes no beat during the clear and one a cycle after
+    it; the load requests every bank at each step and keeps refused banks.
+    load_phase cycles of the load run before the clear starts, lead_cycles of
+    the stream."""
+    arbiter = BankArbiter(load_priority)
+    pending = ALL_BANKS
+    for _ in range(load_phase):
+        _, load_grant = arbiter.grant(ALL_BANKS, pending, INPUT_BUFFER_BEATS)
+        pending = pending & ~load_grant or ALL_BANKS
+
+    count = 0
+    slice_valid = False
+    ready = True
+    free_entries = INPUT_BUFFER_BEATS
+    clear_left = region_words
+    stall = longest = 0
+    cycle = 0
+    while clear_left or count or slice_valid:
+        comb_req = ALL_BANKS if clear_left and cycle >= lead_cycles else 0
+        comb_grant, load_grant = arbiter.grant(comb_req, pending, free_entries)
+        if comb_req and comb_grant == comb_req:
+            clear_left -= 1
+        pending = pending & ~load_grant if pending else ALL_BANKS
+
+        pop = count > 0 and not clear_left and cycle >= lead_cycles
+        take = ready and cycle < lead_cycles + 4 * region_words
+        stall = 0 if ready else stall + 1
+        longest = max(longest, stall)
+        count_next = count + slice_valid - pop
+        ready = count_next + take < INPUT_BUFFER_BEATS
+        free_entries = INPUT_BUFFER_BEATS - count_next
+        count = count_next
+        slice_valid = take
+        cycle += 1
+    return longest
 
 
 def main():

@@ -228,6 +228,55 @@ def test_cycle_model_meets_target():
     assert cycles <= 2000
 
 
+# BANK ARBITRATION
+def contested(arbiter, count, free_entries=16):
+    return [arbiter.grant(0xFF, 0xFF, free_entries)[1] for _ in range(count)]
+
+
+def test_base_arbiter_never_gives_a_contested_bank_to_the_load():
+    arbiter = cm.BankArbiter()
+    assert contested(arbiter, 20) == [0] * 20
+    assert arbiter.grant(0x0F, 0xFF, 16) == (0x0F, 0xF0)
+
+
+def test_priority_wins_on_the_fourth_cycle():
+    arbiter = cm.BankArbiter(load_priority=True)
+    assert contested(arbiter, 5) == [0, 0, 0, 0xFF, 0]
+
+    # a bank refused of two requested is a refusal
+    arbiter.reset()
+    assert arbiter.grant(0x01, 0x03, 16) == (0x01, 0x02)
+    assert arbiter.grant(0x01, 0x01, 16) == (0x01, 0x00)
+    assert arbiter.grant(0x03, 0x01, 16) == (0x03, 0x00)
+    assert arbiter.grant(0x03, 0x01, 16) == (0x02, 0x01)
+
+
+def test_priority_waits_for_four_free_entries():
+    arbiter = cm.BankArbiter(load_priority=True)
+    assert contested(arbiter, 8, 3) == [0] * 8
+    assert contested(arbiter, 1, 4) == [0xFF]
+
+
+@pytest.mark.parametrize("clearing", [(0x00, 0xFF), (0xFF, 0x00), (0x00, 0x00)])
+def test_refusal_count_clears(clearing):
+    arbiter = cm.BankArbiter(load_priority=True)
+    contested(arbiter, 2)
+    arbiter.grant(*clearing, 16)
+    assert contested(arbiter, 4) == [0, 0, 0, 0xFF]
+    contested(arbiter, 2)
+    arbiter.reset()
+    assert contested(arbiter, 4) == [0, 0, 0, 0xFF]
+
+
+@pytest.mark.parametrize("region_words", [20, 78, 102])
+def test_priority_adds_at_most_three_stall_cycles(region_words):
+    added = []
+    for lead in range(20):
+        base = cycle_model.clear_stall(region_words, False, 0, lead)
+        added += [cycle_model.clear_stall(region_words, True, phase, lead) - base for phase in range(5)]
+    assert max(added) == 3 and min(added) >= 0
+
+
 # COMMITTED CASES
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
