@@ -365,6 +365,18 @@ counts gives its value before or after the count; the order is free. A write
 to ``CTRL`` takes effect within 8 ``pclk`` cycles after its completion, and a
 descriptor already taken is not affected.
 
+ECO revision
+------------
+
+The ECO revision has the same ports, registers, packets and counters as the
+base revision, and every packet carries the same data. Only cycles differ.
+A checkpoint's load may take a combining bank from the combiner after three
+refused cycles, so a copy can be combined a few cycles later and a decode
+can start earlier. The longest stall of ``s_llr_tready`` can be 3 cycles
+longer than in the base revision, and never while the input buffer has
+fewer than four free entries (``STATUS`` bits 12:8), because the load then
+waits. The rule and its derivation are in the specification (ECO revision).
+
 Resets
 ------
 

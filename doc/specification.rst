@@ -324,3 +324,153 @@ The SRAM clock pins are taken off the clock net before clock-tree synthesis
 and joined to the register tree after it, so that they are clocked ahead of
 the registers that drive their inputs. The first routed layout has 352 ps of
 insertion delay and 35 ps of skew at SS (run signoff-1).
+
+ECO revision
+------------
+
+Two revisions are delivered. In the base revision the bank arbiter always
+gives a contested combining bank to the combiner, and a load waits until the
+combiner lets the bank go. The ECO revision adds a fairness rule: a decoder
+load that has been refused its bank three cycles running wins every bank it
+requests in the next cycle, unless the LLR input buffer has fewer than four
+free entries. The RTL change is the patch ``eco/rtl.patch`` on
+``bank_arbiter`` and its instance. It adds three flops, a few tens of gates
+in the grant loop and the ``clk`` and ``rst_n`` inputs of the arbiter, which
+take the core clock and the synchronized core reset. The flops reset
+synchronously, like every other register of the core domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - register
+     - bits
+     - function
+   * - ``refusals``
+     - 2
+     - refusals in a row, held at 3
+   * - ``load_priority``
+     - 1
+     - set after the third refusal in a row; the load wins while
+       ``free_entries`` is 4 or more
+   * - ``free_entries``
+     - 5
+     - existing register of the input buffer, read by the arbiter in the
+       ECO revision only
+
+Refusal count
+~~~~~~~~~~~~~
+
+The load unit requests every bank whose word it has not yet read in the
+current step, and keeps a refused bank's request until it is granted. A
+cycle is a refusal when at least one bank that the load requests is given
+to the combiner. The count works as follows:
+
+- It starts with the first refusal of a load and goes up by one on each
+  further refusal in a row, up to 3.
+- After the third refusal in a row ``load_priority`` is set, and from the
+  next cycle on the load wins every bank it requests while
+  ``free_entries`` is 4 or more. While fewer entries are free the load
+  goes on losing, the count stays at 3 and the priority stays set.
+- It clears on every cycle without a refusal: a cycle in which the load is
+  given every bank it requests (a win among them), a cycle in which the
+  load requests nothing (an idle cycle, the cycle between two steps and
+  every cycle after the load ends), and every cycle with the core reset
+  asserted.
+
+A win therefore empties the load's request for the step, and the next step
+starts a new count. A load takes at most one contested cycle in five: three
+refusals, the win and the cycle in which its step completes.
+
+Meetings on one bank
+~~~~~~~~~~~~~~~~~~~~
+
+A combiner read-modify-write uses a bank for its read and for its write,
+with one free cycle between them, and a clear uses it once a word. A load
+uses it for one read each step. The outcome of a cycle in which both
+request one bank:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - combiner request
+     - base revision
+     - ECO revision
+   * - read of a read-modify-write
+     - combiner reads; the load keeps its request
+     - as base, except that after three refusals in a row with at least
+       four free entries the load reads and the combiner's read moves to a
+       later cycle
+   * - write of a read-modify-write
+     - combiner writes; the load keeps its request
+     - as base, except as above: the load reads, the write enable of that
+       bank is off, and the sum waits in the bank's entry until the write
+       is granted
+   * - clear of a region word
+     - combiner writes zeros; the load keeps its request
+     - as base, except as above: the clear address moves on only in a cycle
+       in which every bank of the clear is granted
+   * - none (the free cycle of a read-modify-write, or idle)
+     - load reads
+     - load reads
+
+A load never meets a write to its own block's region, because the descriptor
+unit holds a copy of a block until that block's load has ended. Sums,
+packets and counters are therefore the same in both revisions, and only
+cycles move. The reference model takes the rule as an option of its
+arbiter (``load_priority``), off for the base revision.
+
+LLR backpressure
+~~~~~~~~~~~~~~~~
+
+The longest stall of ``s_llr_tready`` comes from the clear of a new region.
+The combiner takes no beat while it clears, one word a cycle, and the port
+stalls once the slice and the 16-entry buffer are full. The base revision's
+worst stall is therefore the largest region (``R`` = 102 words at BG1,
+Zc = 176) less the 16 beats that the buffer absorbs, plus the pipeline
+between the copy's descriptor and its first combined beat.
+
+In the ECO revision each win costs the clear exactly one cycle, because the
+clear waits for all eight banks. A win needs four free entries, so once
+the buffer holds 13 beats the load has no effect and the stall runs as in
+the base revision. From an empty buffer and a back-to-back stream that takes
+13 cycles, in which the load can win at most ``ceil(13 / 5)`` = 3 times. The
+ECO revision's worst stall is therefore the base revision's plus 3 cycles.
+With the buffer partly full when the clear starts, fewer wins fit and the
+addition is smaller. The cycle model (``clear_stall``) gives the same
+bound for regions of 20, 78 and 102 words with every start phase of the
+load, and it reaches 3 only from an empty buffer.
+
+The testbench measures the longest stall in its ``backtoback`` run, in
+which every copy is a checkpoint, so a load runs while the next copy is
+combined and while the BG1 region (102 words) is cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 24 30
+
+   * - revision
+     - derived worst stall
+     - measured, ``backtoback``
+     - run
+   * - base
+     - ``R - 16 + p``
+     - 92 cycles
+     - bench run eco-bench-1, base sources
+   * - ECO
+     - ``R - 16 + p + 3``
+     - 92 cycles, limit 95 in the ECO bench
+     - bench run eco-bench-1, patched sources
+
+``p`` is the pipeline ahead of the clear, 6 cycles in this stream. Both revisions
+measure 92 cycles because in ``backtoback`` the buffer is already full
+whenever the load is refused three times, so the priority is held back and
+the load never wins: a counter added to a simulation copy of the arbiter
+counted 98 cycles with the priority held by the buffer and no win. Of the
+top-level runs only ``stalls``, whose LLR stream has gaps, lets the load
+win (4 wins, with every packet exact). The fourth-cycle win, the hold below
+four free entries and the clearing of the count are covered cycle by cycle
+by the arbiter's unit runs (``bank_arbiter_tb``). The sustained workload
+gives ``bg2_z192_iteration_cycles`` = 1,494 in both revisions, since a
+decode does not meet the combiner.

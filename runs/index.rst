@@ -99,3 +99,13 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`ci-1255825`
+   * - eco-bench-1
+     - 421b5a1
+     - bench of both revisions, coverage of the ECO revision
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`eco-bench-1`
