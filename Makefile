@@ -167,7 +167,7 @@ signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR) || status=1; \
 	for check in check-targets scan-shift netlist-reset; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
