@@ -105,11 +105,13 @@ module combiner
   logic [2:0]  window_index;        // window of the column
 
   // WINDOW BUFFERS
-  logic [5:0]  window_llr [WINDOWS][POSITIONS];
-  logic        window_valid [WINDOWS][POSITIONS];
-  logic [7:0]  window_word [WINDOWS];
-  logic [2:0]  window_number [WINDOWS];
-  logic        window_closed [WINDOWS];
+  // Register arrays in this module are packed, because unpacked ones are read as memories by some
+  // tools and their bits then lose the names that the netlist keeps.
+  logic [WINDOWS-1:0][POSITIONS-1:0][5:0] window_llr;
+  logic [WINDOWS-1:0][POSITIONS-1:0]      window_valid;
+  logic [WINDOWS-1:0][7:0] window_word;
+  logic [WINDOWS-1:0][2:0] window_number;
+  logic [WINDOWS-1:0]      window_closed;
   logic [1:0]  window_tail;         // open window, or the next to open
   logic        window_open;
   logic [1:0]  window_head;         // oldest closed window
@@ -117,10 +119,10 @@ module combiner
 
   // DRAIN BUSES, ONE A HALF
   logic [1:0]  bus_valid;
-  logic [7:0]  bus_hit [2];         // bank of the group, one-hot
+  logic [1:0][7:0] bus_hit;         // bank of the group, one-hot
   logic        bus_pair;            // both buses carry halves of one word
-  logic [7:0]  bus_addr [2];
-  logic [5:0]  bus_llr [2][8];      // 0 where the group has no LLR
+  logic [1:0][7:0] bus_addr;
+  logic [1:0][7:0][5:0] bus_llr;    // 0 where the group has no LLR
   logic [1:0]  bus_take;
   logic [3:0]  drained;
 
@@ -534,8 +536,8 @@ module combiner
   // group g = q G + a of class q goes to bank g mod 8 at APP word
   // cw + g div 8. Bus 1 prefers the other half of bus 0's combining word, then
   // a group of another bank, so that a bank takes one address a cycle.
-  logic [5:0]  head_llr [POSITIONS];
-  logic        head_valid [POSITIONS];
+  logic [POSITIONS-1:0][5:0] head_llr;
+  logic [POSITIONS-1:0] head_valid;
   logic [7:0]  head_word;
   logic [2:0]  head_number;
   logic        head_ready;
@@ -736,12 +738,12 @@ module combiner
     logic        request_write;
     logic        entry0_valid;
     logic [7:0]  entry0_addr;
-    logic [7:0]  entry0_data [16];
+    logic [15:0][7:0] entry0_data;
     logic [1:0]  entry0_used;        // halves holding LLRs
     logic        entry1_valid;
     logic [7:0]  entry1_addr;
     logic        entry1_half;
-    logic [5:0]  entry1_data [8];
+    logic [7:0][5:0] entry1_data;
 
     logic        take0;
     logic        take1;

@@ -59,10 +59,14 @@ scan-shift, reset-from-X, targets and centre-cut checks. Closed in CI
 run signoff-2 on route-3 passed DRC, routing and the timing audits, which
 have not run on route-4.
 
-The RTL comparison passes with the combiner listed under `[[retimed]]`:
-its reader cannot pair 1,408 of the combiner's registers, which therefore
-rest on random runs, and eqcheck proves the placed netlist equal to the
-RTL, combiner included.
+The combiner's register arrays are now packed vectors, so the RTL
+comparison pairs each of their registers by name and the combiner is no
+longer listed under `[[retimed]]`. On a netlist of the current RTL
+(synthesis and floorplan, not routed) the comparison passes with 38,466 of
+38,490 next states proved, the combiner's all among them. The other 24
+(`u_output_unit.crc`) rest on random runs. Route-4 was laid out from the
+earlier RTL, whose array registers carry other names, so the comparison
+and equivalence have to be repeated on the next layout.
 
 Open, each with its figure in `signoff/pending`: the cell count above
 130,000, the grant loop at 89.8 ps against about 100, and the run record,
@@ -72,10 +76,11 @@ signoff-2 failed the port-buffer check at `scan_out[15]`; route-4 has a
 buffer there and passes, but the flow does not ask for one. The functional
 ECO revision is not started.
 
-The RTL was frozen at the tag `rtl-freeze` (commit d36c6ab). One change
-followed, with its reason from signoff-2's crossing check: the reset bypass
-cell of commit 687ae73, shown cycle-exact by the port-trace match (66,822
-cycles). The layout picture is route-4's.
+The RTL was frozen at the tag `rtl-freeze` (commit d36c6ab). Two changes
+followed. The reset bypass cell of commit 687ae73 answers signoff-2's
+crossing check, and the packed register arrays of the combiner let the RTL
+comparison pair its registers. Both are shown cycle-exact by the port-trace
+match (66,822 cycles). The layout picture is route-4's.
 
 ## Layout of the repository
 
