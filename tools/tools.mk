@@ -67,6 +67,14 @@ $(ORFS) CORNERS=$(1) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath $(VIE
   RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$(1) run
 endef
 
+# Worst paths by group on the routed layout, one laypnr session a corner: $(1) is slow or fast, $(2) the
+# report.
+define run-path-report
+$(ORFS) PATHS_CORNER=$(1) PATHS_DATABASE=$(abspath $(RESULTS)/6_final.odb) PATHS_SPEF=$(abspath $(RESULTS)/6_final.spef) \
+  PATHS_REPORT=$(abspath $(2)) PATHS_COUNT=$(PATH_COUNT) \
+  RUN_SCRIPT=$(abspath flow/path_groups.tcl) RUN_LOG_NAME_STEM=path_groups_$(1) run
+endef
+
 # PLACED DESIGN CHECK
 # Legality, macros and supplies, read from the database.
 define run-place-checks
