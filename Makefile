@@ -26,8 +26,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts grt route final gds views picture check-floorplan check-floorplan-selftest \
-        check-targets centre-cut early signoff clean-flow
+.PHONY: synth floorplan place cts grt route final gds views picture path-report congestion-report check-floorplan \
+        check-floorplan-selftest check-targets centre-cut early signoff clean-flow
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -98,6 +98,21 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl
 	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
 	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
 	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+
+# PATHS AND CONGESTION BY GROUP
+# Worst setup and hold paths by group at SS and FF, and the global-route congestion, of a routed layout.
+# They read 6_final.odb and its SPEF as they are and never rebuild them.
+FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/$(DESIGN)/base
+FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/$(DESIGN)/base
+PATH_COUNT ?= 3
+
+path-report: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/path_groups.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(call run-path-report,slow,$(FLOW_REPORTS)/path_groups_slow.txt)
+	$(call run-path-report,fast,$(FLOW_REPORTS)/path_groups_fast.txt)
+
+congestion-report: $(FLOW_LOGS)/5_1_grt.log scripts/congestion_summary.py
+	python3 scripts/congestion_summary.py --log $(FLOW_LOGS)/5_1_grt.log --reports $(FLOW_REPORTS) \
+	  --output $(FLOW_REPORTS)/congestion_summary.txt
 
 # Layout picture for the documents.
 picture: $(FINAL_DEF)
