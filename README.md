@@ -9,6 +9,9 @@ decodes the sums with 64-lane layered offset min-sum on either NR base graph
 
 ![layout](doc/layout.png)
 
+The floorplan of route-4: combining macros green, APP macros yellow, row-state
+macros cyan, and the standard cells as placement density in 5 um bins.
+
 **Status: not signed off.** See "Closed and open" below.
 
 ## Targets
@@ -105,5 +108,9 @@ layout, simulation and equivalence tools and the step each runs are listed in
   the flow through placement with its checks, the early sign-off and the
   equivalence check.
 - `make place`, `make route`, `make gds`: the layout stages.
+- `make path-report` and `make congestion-report`: the worst setup and hold
+  paths by group at SS and FF, and the global-route congestion by layer and
+  repair step, of a routed layout, for the run records.
+- `make picture`: the floorplan picture above, from the routed DEF.
 - `make signoff`: rebuilds every stage from a clean checkout and runs the
   whole sign-off.
