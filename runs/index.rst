@@ -85,7 +85,7 @@ figure that depends on them is an estimate.
      - +27.8 (SS), +201.8 (FF)
      - 0
      - +24.1 (SS), +11.1 (FF)
-     - 385 after repair
+     - 385, 341 after repair
      - 0 (router)
      - 58,592 with macros
      - :doc:`route-4`
