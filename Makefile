@@ -28,7 +28,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/tools.mk
 
-.PHONY: synth synth-units unit-cells floorplan place cts grt route final gds views picture check-floorplan \
+.PHONY: synth synth-units unit-cells floorplan place cts grt route final gds views picture path-report \
+        congestion-report check-floorplan \
         check-floorplan-selftest check-targets centre-cut early signoff clean-flow
 
 # SYNTHESIS
@@ -120,16 +121,31 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl
 	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
 	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
 
+FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/$(DESIGN)/base
+FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/$(DESIGN)/base
+
 # Hold buffers by endpoint class and the scene that binds each class, after the tree (placement
 # estimates) and on the routed layout (extracted).
-HOLD_REPORTS = $(FLOW_BUILD)/reports/asap7/$(DESIGN)/base
 .PHONY: hold-classes
 hold-classes:
 	@test -f $(CTS_ODB) -a -f $(RESULTS)/6_final.odb -a -f $(RESULTS)/6_final.spef \
 	  || { echo "hold-classes: the tree's and the final database are both needed under $(RESULTS)"; exit 1; }
-	$(call run-hold-classes,$(CTS_ODB),,$(HOLD_REPORTS)/hold_classes_cts.txt)
-	$(call run-hold-classes,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(HOLD_REPORTS)/hold_classes_final.txt)
-	cat $(HOLD_REPORTS)/hold_classes_cts.txt $(HOLD_REPORTS)/hold_classes_final.txt
+	$(call run-hold-classes,$(CTS_ODB),,$(FLOW_REPORTS)/hold_classes_cts.txt)
+	$(call run-hold-classes,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(FLOW_REPORTS)/hold_classes_final.txt)
+	cat $(FLOW_REPORTS)/hold_classes_cts.txt $(FLOW_REPORTS)/hold_classes_final.txt
+
+# PATHS AND CONGESTION BY GROUP
+# Worst setup and hold paths by group at SS and FF, and the global-route congestion, of a routed layout.
+# They read 6_final.odb and its SPEF as they are and never rebuild them.
+PATH_COUNT ?= 3
+
+path-report: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/path_groups.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(call run-path-report,slow,$(FLOW_REPORTS)/path_groups_slow.txt)
+	$(call run-path-report,fast,$(FLOW_REPORTS)/path_groups_fast.txt)
+
+congestion-report: $(FLOW_LOGS)/5_1_grt.log scripts/congestion_summary.py
+	python3 scripts/congestion_summary.py --log $(FLOW_LOGS)/5_1_grt.log --reports $(FLOW_REPORTS) \
+	  --output $(FLOW_REPORTS)/congestion_summary.txt
 
 # Layout picture for the documents.
 picture: $(FINAL_DEF)
