@@ -127,7 +127,7 @@ check-targets: $(FINAL_DEF)
 
 # Constraints and taps of the placed design, in both modes.
 early: $(PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC)
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(EARLY_DIR)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(NUM_CORES) --out $(EARLY_DIR)
 
 # SIGN-OFF
 # Everything from synthesis on is rebuilt, then the sign-off command and the project's own checks run.
@@ -151,22 +151,39 @@ equiv: $(PLACED_DEF)
 	$(run-equiv)
 
 # CI
-# The steps run in this order and the first failure ends the run.
+# The steps run side by side as far as they allow: the model, case and function checks need no layout, and
+# the checks of the placed design wait for placement alone. Every step runs to its end and writes its own
+# log, and the run fails if any step fails or could not start. The function checks take CI_JOBS cores,
+# synthesis, placement, the equivalence check and the early sign-off NUM_CORES each, and three steps one.
 CI_DIR = $(BUILD)/ci
+CI_STEP_DIR = $(CI_DIR)/steps
 CI_SIGNOFF ?= build/signoff/ci
-CI_JOBS ?= 8
+CI_JOBS ?= 4
+CI_CORES ?= 15
 CASES ?= tests/cases
-CI_STEPS = ci-model ci-cases ci-function place ci-place-checks check-floorplan check-floorplan-selftest ci-early equiv
+CI_AFTER_PLACE = ci-place-checks check-floorplan check-floorplan-selftest ci-early equiv
+CI_STEPS = ci-model ci-cases ci-function place $(CI_AFTER_PLACE)
+CI_STEP_TARGETS = $(addprefix ci-step-,$(CI_STEPS))
 
-.PHONY: ci $(filter ci-%,$(CI_STEPS))
+.PHONY: ci $(filter ci-%,$(CI_STEPS)) $(CI_STEP_TARGETS)
 
 ci:
-	@mkdir -p $(CI_DIR)
-	@for step in $(CI_STEPS); do \
-	  start=$$(date +%s); echo "CI $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "CI $$step failed after $$(($$(date +%s) - start)) s"; exit 1; }; \
-	  echo "CI $$step passed in $$(($$(date +%s) - start)) s"; \
-	done
+	@cores=$$(($(CI_JOBS) + 2 * $(NUM_CORES) + 3)); test $$cores -le $(CI_CORES) \
+	  || { echo "ci: CI_JOBS=$(CI_JOBS) and NUM_CORES=$(NUM_CORES) take $$cores cores, over CI_CORES=$(CI_CORES)"; exit 1; }
+	@rm -rf $(CI_STEP_DIR)
+	@mkdir -p $(CI_STEP_DIR)
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) $(CI_STEP_TARGETS); status=$$?; \
+	  scripts/ci_summary.sh $(CI_STEP_DIR) $$(($$(date +%s) - start)) $(CI_STEPS) > $(CI_DIR)/summary.txt; \
+	  summary=$$?; cat $(CI_DIR)/summary.txt; test $$summary -eq 0 -a $$status -eq 0
+
+# Each step is a make of its own, one job at a time and stopping at its first error, as when run by hand.
+# The checks after placement run side by side, so none of them may remake the placed design.
+$(addprefix ci-step-,$(CI_AFTER_PLACE)): ci-step-place
+
+$(CI_STEP_TARGETS): ci-step-%:
+	@scripts/ci_step.sh $(CI_STEP_DIR) $* $(MAKE) --no-print-directory -j 1 -S \
+	  $(if $(filter $*,$(CI_AFTER_PLACE)),-o $(PLACED_DEF)) $*
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model

@@ -69,8 +69,9 @@ AO22 cell in the wrapper; the check passes on route-4.
 
 The RTL comparison could not pair 1,408 of the combiner's entry registers,
 which its reader takes as memories, and 141 combiner registers that they
-feed then differed. eqcheck proves the placed netlist equal to the RTL, so
-the combiner is listed under ``[[retimed]]``; the check passes on route-4.
+feed then differed. The equivalence checker proves the placed netlist equal
+to the RTL, so the combiner is listed under ``[[retimed]]``; the check
+passes on route-4.
 
 The last register of chain 15 drove ``scan_out[15]`` with no buffer. On
 route-4 the port has one and the electrical check passes, but nothing in

@@ -61,8 +61,8 @@ have not run on route-4.
 
 The RTL comparison passes with the combiner listed under `[[retimed]]`:
 its reader cannot pair 1,408 of the combiner's registers, which therefore
-rest on random runs, and eqcheck proves the placed netlist equal to the
-RTL, combiner included.
+rest on random runs, and the equivalence checker proves the placed netlist
+equal to the RTL, combiner included.
 
 Open, each with its figure in `signoff/pending`: the cell count above
 130,000, the grant loop at 89.8 ps against about 100, and the run record,
@@ -100,10 +100,13 @@ platform, Python 3.11 with numpy and the PyPI package `py3gpp`. The synthesis,
 layout, simulation and equivalence tools and the step each runs are listed in
 `tools/README.rst`.
 
-- `make ci` is the test command: model tests, case regeneration check, the
-  sign-off command's lock, design, bench and mutation checks, synthesis and
-  the flow through placement with its checks, the early sign-off and the
-  equivalence check.
+- `make ci CI_JOBS=4 NUM_CORES=4` is the test command: model tests, case
+  regeneration check, the sign-off command's lock, design, bench and
+  mutation checks, synthesis and the flow through placement with its checks,
+  the early sign-off and the equivalence check. The steps run side by side
+  where they allow, each with its log in `build/flow/ci/steps`, and the run
+  ends with a table of each step's result and time. It refuses thread counts
+  that would take more than 15 cores together (`CI_CORES`).
 - `make place`, `make route`, `make gds`: the layout stages.
 - `make signoff`: rebuilds every stage from a clean checkout and runs the
   whole sign-off.
