@@ -99,3 +99,13 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`ci-1255825`
+   * - ci-6f6629e
+     - 6f6629e
+     - CI with steps side by side, against 0483de7
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`ci-6f6629e`
