@@ -108,10 +108,13 @@ platform, Python 3.11 with numpy and the PyPI package `py3gpp`. The synthesis,
 layout, simulation and equivalence tools and the step each runs are listed in
 `tools/README.rst`.
 
-- `make ci` is the test command: model tests, case regeneration check, the
-  sign-off command's lock, design, bench and mutation checks, synthesis and
-  the flow through placement with its checks, the early sign-off and the
-  equivalence check.
+- `make ci CI_JOBS=4 NUM_CORES=4` is the test command: model tests, case
+  regeneration check, the sign-off command's lock, design, bench and
+  mutation checks, synthesis and the flow through placement with its checks,
+  the early sign-off and the equivalence check. The steps run side by side
+  where they allow, each with its log in `build/flow/ci/steps`, and the run
+  ends with a table of each step's result and time. It refuses thread counts
+  that would take more than 15 cores together (`CI_CORES`).
 - `make place`, `make route`, `make gds`: the layout stages.
 - `make path-report` and `make congestion-report`: the worst setup and hold
   paths by group at SS and FF, and the global-route congestion by layer and
