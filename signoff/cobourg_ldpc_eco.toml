@@ -80,10 +80,6 @@ what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pwdata"]
 reason = "APB registers are whole words, so the byte-lane address bits are unread, and CTRL holds one bit, so the write data above bit 0 is unread"
 
-[[retimed]]
-registers = ["u_combiner.*"]
-reason = "the RTL reader of the rtl check takes the combiner's two-dimensional entry arrays as memories, so 1,408 of their registers find no partner in the netlist and the window and bus registers that they feed differ; eqcheck proves the placed netlist equal to the RTL, combiner included (make equiv)"
-
 # Unit runs of the arbiter's refusal rule, which the top-level bench cannot see from the ports.
 [[extra_bench]]
 top = "bank_arbiter_tb"
