@@ -475,6 +475,27 @@ def small_zc():
     return case
 
 
+def boundaries():
+    case = Case("boundaries", 909)
+    dump = dict(decode=1, max_iter=0, rows=42)
+
+    # At Zc = 64 a group is eight positions of one bank, so K' from 136 to 184
+    # puts the first filler on slot 0 of banks 1 to 7, and 192 starts the
+    # fillers on a column edge.
+    for tag, kp in enumerate(range(136, 200, 8)):
+        block = case.source(BG2, 64, kp, crc24=0)
+        case.copy(block.descriptor(tag, 0, 400, first=1, last=1, **dump), block.llrs(0, 400, 3.0),
+                  expect=kind_is(KIND_SOFT_DUMP, 0, 0))
+
+    # first fillers inside a group: slot 4 of bank 5 at Zc = 52, and at
+    # Zc = 176 slot 2 of two classes, in banks 0 and 6
+    for tag, (zc, kp) in enumerate(((52, 200), (176, 360)), start=8):
+        block = case.source(BG2, zc, kp, crc24=0)
+        case.copy(block.descriptor(tag, 0, 400, first=1, last=1, **dump), block.llrs(0, 400, 3.0),
+                  barrier=tag == 8, expect=kind_is(KIND_SOFT_DUMP, 0, 0))
+    return case
+
+
 def short():
     case = Case("short", 808)
     block = case.source(BG2, 36, 296, crc24=0)
@@ -485,7 +506,7 @@ def short():
 
 
 GENERATORS = (workload, combine_bg1, combine_bg2, backtoback, fail_then_pass, desc_errors,
-              small_zc, short)
+              small_zc, boundaries, short)
 
 
 def main():

@@ -1045,6 +1045,14 @@ module cobourg_ldpc_tb;
              llr_count, span, real'(llr_count) / real'(span), real'(llr_count) / real'(offered_cycles));
   endtask
 
+  // The filler boundaries follow on the same reset.
+  task automatic run_combine_bg2();
+    run_case("combine_bg2");
+    load_case("boundaries");
+    start_case();
+    finish_case();
+  endtask
+
   task automatic run_stalls();
     $display("stalls seed %0d", seed);
     power_on_reset();
@@ -1442,8 +1450,10 @@ module cobourg_ldpc_tb;
         run_workload();
       "backtoback":
         run_backtoback();
-      "combine_bg1", "combine_bg2", "fail_then_pass", "desc_errors", "small_zc":
+      "combine_bg1", "fail_then_pass", "desc_errors", "small_zc":
         run_case(test_name);
+      "combine_bg2":
+        run_combine_bg2();
       "reset_core", "reset_apb", "reset_both":
         run_reset(test_name == "reset_core" ? RESET_CORE : test_name == "reset_apb" ? RESET_APB : RESET_BOTH);
       "apb":
