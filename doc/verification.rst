@@ -77,8 +77,10 @@ review).
      - iteration time target, design review finding 1, activity for power
    * - ``combine_bg1``, ``combine_bg2``
      - Four redundancy versions with fillers at two lifting sizes, soft dumps
-       between copies and a passing decode.
-     - combining, circular-buffer mapping, fillers, soft dump layout
+       between copies and a passing decode. ``combine_bg2`` then plays
+       ``boundaries`` on the same reset.
+     - combining, circular-buffer mapping, fillers, soft dump layout, the
+       first filler in every bank
    * - ``backtoback``
      - LLR beats with ``s_llr_tvalid`` high whenever a beat is due, at
        Zc = 192 (BG2) and Zc = 176 (BG1), each copy followed by a soft dump.
@@ -274,6 +276,13 @@ The cases are:
   rows somewhere in the cases. The base-graph table keeps each shift modulo
   the largest size of its set, so at these sizes the stored values are many
   times Zc and their reduction modulo Zc takes every step.
+- ``boundaries``: ten one-copy blocks on BG2, each with a soft dump. At
+  Zc = 64, ``K'`` from 136 to 184 puts the first filler on slot 0 of banks 1
+  to 7 and ``K'`` = 192 starts the fillers on a column edge. Two more blocks
+  put it inside a group: slot 4 of bank 5 (Zc = 52, ``K'`` = 200) and slot 2
+  of two classes in banks 0 and 6 (Zc = 176, ``K'`` = 360). The other cases
+  put every first filler in bank 0 to 2, which left the load's filler
+  comparison unchecked in most banks.
 - ``short``: one small block, two copies and a passing decode, for the reset,
   APB and stall runs.
 
@@ -345,18 +354,122 @@ The bench sees only the ports. Design review finding 6 (an APP macro never
 takes a read and a write in one cycle, and a pass writes back at most 10
 cycles after its last read) needs an assertion inside the RTL.
 
-Some changes to the RTL give the same port values for every legal input, so
-no run can show them. These turn up among the survivors of the sign-off's
-mutation check:
+Some changes to the RTL give the same port values for every legal input,
+so no run can show them. Padding entries of the base-graph table beyond the
+316 circulants of BG1 and the 197 of BG2 are one example. The survivors of
+the mutation check are of this kind and are listed below.
 
-- A bit of the filler boundary in the load's comparison for one slot of one
-  bank, where no legal ``K'`` puts the boundary. ``K'`` is a multiple of 8,
-  and so is every lifting size above 64.
-- The clock of one ``v2c`` FIFO entry taken on the falling edge. No entry
-  is read in the cycle in which it is written, so a zero-delay simulation
-  gives the same values.
-- The reset of the LLR port register slice. The slice empties into the
-  input buffer on the next edge, and the buffer is cleared by the same
-  reset, which lasts at least 40 cycles.
-- Padding entries of the base-graph table beyond the 316 circulants of BG1
-  and the 197 of BG2.
+Mutation survivors
+------------------
+
+The sign-off's mutation check in the CI run on commit 1255825 left eight
+survivors: three of the 30 mutants drawn over all modules and five of the 20
+in control logic. Each was traced to the logic that the check changes, as
+its reader sees the RTL, and no legal input moves a port. The
+numbers are those of that draw, which can move when the RTL changes. Note
+that the reader numbers the elements of an unpacked array from the top, so
+bit 31 of ``window_valid[2]`` is position 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 4
+     - Bit 1 of the filler distance ``d`` forced to 1 in the load's
+       comparison for slot 7 of bank 6.
+     - The result changes only for a position ``x`` equal to ``d`` or
+       ``d + 1`` with bit 1 of ``d`` clear, so ``x mod 4`` is never 3. At
+       ``k = 1`` slot 7 holds ``x mod 8 = 7``. Every lifting size with ``k``
+       above 1 is a multiple of 8, and so is ``K'``, so ``d`` is a multiple
+       of 8, while slot 7 holds ``x mod 8`` from 8 - ``k`` to 7.
+   * - 6
+     - Clock of ``v2c`` FIFO entry 12 of lane group 7 inverted at its clock
+       gate. The entry takes the same data half a cycle early.
+     - Only a read at the edge at which the entry is written would differ.
+       The head register reads an entry at least two stages after its
+       write, and the 20-value limit keeps a write away from an entry that
+       is still to be read.
+   * - 11
+     - Reset of the LLR port slice's valid flop lost.
+     - The flop copies the port's handshake, whose ready flop is reset at
+       the first edge of the synchronized reset, so the valid flop is 0 from
+       the second edge on. Everything it feeds is reset. Only a reset of one
+       cycle would show it, and ``rst_n`` lasts at least 40.
+   * - 94
+     - In combining bank 5, the address check of a half word that joins the
+       entry moving up is inverted.
+     - This needs a queued word and a queued half word in the bank, and a
+       lone half word arriving in the cycle of the write grant. Only banks 0
+       and 1 get groups that fast, at ``G`` of 1 or 2. Bank 5 gets at most
+       three groups from two neighbouring windows, which its two entries
+       take, and its next group several windows later.
+   * - 97
+     - Position 31 of window buffer 2 written on every segment into it.
+     - Position 31 exists only at ``k = 4`` and is the last of a window.
+       The segment that writes it fills the window and closes it, so earlier
+       writes are overwritten, and a window closed before it leaves it
+       invalid.
+   * - 99
+     - In combining bank 5, the used flag of half 0 inverted where a half 0
+       group joins entry 0.
+     - A group can join entry 0 only in the cycle after entry 0 took its
+       word. The two halves of a word travel together when they are in one
+       window, and otherwise half 0 comes first or several windows later, so
+       a half 0 group never meets a waiting half 1 of its word.
+   * - 109
+     - ``all_idle`` ignores the window count.
+     - A closed window at the head drains in the first cycle in which both
+       buses are free, and a bank that takes a group is busy until it has
+       written it. While the count is above 0 in ``JOB_FINISH``, a bus or a
+       bank is therefore busy.
+   * - 113
+     - Position 0 of window buffer 2 marked valid as a spill target also
+       without a segment write.
+     - Every use of a window writes position 0 first, since a window opens
+       at position 0 or takes a spill from position 0 up. The bit is
+       therefore set before the window can close, and draining clears it.
+
+The arguments for 6, 94, 99 and 109 were checked with counters in copies
+of the RTL, which are not kept in the repository, over all twelve runs and
+four random runs. The random runs give each lifting size of both graphs
+three copies with random ``K'``, redundancy version, ``e`` up to twice the
+circular buffer and extra beats, on back-to-back beats, and end each block
+with a soft dump. The counters found:
+
+- no cycle in which the head register reads a FIFO entry of group 7 as it
+  is written, with entry 12 of group 7 written 1,832 times in the runs
+  ``workload``, ``combine_bg2``, ``fail_then_pass`` and ``small_zc``;
+- joins to the moving entry in banks 0 and 1 only (362 and 35 cycles in
+  ``small_zc``, 900 to 1,100 and 170 to 250 in each random run), never in
+  banks 2 to 7;
+- no half 0 group meeting a waiting half 1 of its word, and no cycle in
+  ``JOB_FINISH`` with the window count alone holding ``all_idle`` low.
+
+The six combiner and load survivors (4, 94, 97, 99, 109 and 113) also
+passed the four random runs on the check's own mutated design, while
+combiner mutants 2, 21 and 101 failed them. Two of the faults, moved to
+where traffic reaches them, make the bench fail. The inverted address check
+in bank 0 or bank 1 fails ``small_zc``. The filler fault of mutant 4 moved to slot 0 or slot 2
+of bank 6 fails ``combine_bg2`` at the ``boundaries`` case, which the other
+runs miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - mutants
+     - test
+     - run
+   * - 4, 6, 11, 94, 97, 99, 109, 113
+     - none can fail
+     - mutation run ``so_mut`` on commit 42450e9: all eight still survive,
+       27 of 30 and 15 of 20 caught as before
+   * - filler comparison at slot 0 or 2 of bank 6 (RTL copy)
+     - ``boundaries`` in the ``combine_bg2`` run
+     - fails at the dumps of ``K'`` = 176 and ``K'`` = 360
+   * - inverted address check in bank 0 or 1 (RTL copy)
+     - ``small_zc``
+     - fails at packets 0 and 19
