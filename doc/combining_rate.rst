@@ -4,8 +4,8 @@ Cobourg-LDPC combining rate
 The combiner adds every LLR of a copy into its combining word, with the
 layout of the specification (Cobourg-LDPC specification, Combining layout).
 The rate at which it takes LLRs from the input buffer sets the backpressure
-on ``s_llr_tready``. We derive that rate from the combiner's structure and
-compare it with the figures of the unit testbench.
+on ``s_llr_tready``. That rate is derived from the combiner's structure and
+compared with the figures of the unit testbench.
 
 Datapath
 --------

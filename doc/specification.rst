@@ -27,7 +27,7 @@ Parameters
      - 16 beats
      - between the LLR register slice and the combiner
 
-We keep 64 lanes. At Zc = 192 every lane count from 48 to 63 needs four
+The block keeps 64 lanes. At Zc = 192 every lane count from 48 to 63 needs four
 passes of 48 rows instead of three of 64, so the APP port is busy
 ``2 x 4 x 197 = 1,576`` cycles an iteration instead of 1,182. For BG2 at
 Zc = 192 with all 42 rows, the cycle model (see Decoding schedule) gives

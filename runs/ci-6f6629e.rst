@@ -9,7 +9,7 @@ placement together, and the five checks of the placed design together once
 placement has passed. The early sign-off now takes ``NUM_CORES`` cores
 instead of every core of the machine.
 
-We ran ``.ci/run`` twice on clean clones with an empty HOME and
+``.ci/run`` ran twice on clean clones with an empty HOME and
 ``CI_JOBS=4 NUM_CORES=4``: once on commit 0483de7, before the change, and
 once on commit 6f6629e. Both passed every step. Other jobs shared the
 machine during both runs. Its five-minute load was about 8 to 10 during the
@@ -57,7 +57,7 @@ covered, and 27 of 30 mutants caught, 15 of 20 in control logic. The
 equivalence check ended EQUIVALENT in both. The lock check had nothing to
 compare, since each clone stands alone.
 
-We also checked the CI machinery on bad inputs. With the synthesis,
+The CI machinery was also run on bad inputs. With the synthesis,
 layout and equivalence tools and the sign-off command left off PATH,
 ``.ci/run`` named each of them and stopped before any step. With a missing case folder
 the case check failed, the model check still ran and passed, and the run

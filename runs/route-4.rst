@@ -85,7 +85,7 @@ route-4.
 Paths by group and congestion
 -----------------------------
 
-We read the routed database and SPEF of this run again with ``make
+The routed database and SPEF of this run were read again with ``make
 path-report``, one session a corner, and the global-route log and congestion
 reports with ``make congestion-report``. Both listings are kept in
 ``runs/route-4-paths.txt``. The groups are taken in this order, and a path
@@ -140,7 +140,7 @@ worst of each column is the worst of the whole design, which the report
 checks, and agrees with the flow's figures except setup at FF, +206.8 against
 +201.8 ps. That path ends at ``m_dec_tvalid``, whose budget counts from the
 mean clock arrival, and the flow's report times both corners in one session.
-We did not look further into the 5 ps.
+The 5 ps were not looked into further.
 
 - The grant loop to the macro pins keeps +207.0 ps at SS. The 89.8 ps of the
   ECO reserve belong to a path from the same request flops to a combiner data
