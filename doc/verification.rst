@@ -304,6 +304,117 @@ or when a trace is missing. A restructured RTL must match the trace of the
 first RTL that passed, over the whole workload. ``+trace`` is never used in
 sign-off runs.
 
+Trace match of each RTL change
+------------------------------
+
+The RTL first passed the bench at the tag ``rtl-first-pass`` (commit
+8b85ca2). Every later commit that changed ``rtl/`` was matched against the
+RTL just before it, and the current RTL once against the first. Each tree
+was exported with ``git archive COMMIT rtl`` into ``build/tm/COMMIT`` and
+each run had a folder of its own:
+
+.. code-block:: sh
+
+   git archive 2a3eb02 rtl | tar -x -C build/tm/2a3eb02
+   BUILD_DIR=build/tm/runs/04b302b_2a3eb02 \
+       scripts/trace_match.sh build/tm/04b302b/rtl build/tm/2a3eb02/rtl
+
+All runs used the bench, the port monitor and the ``workload`` case of
+commit 31f7d37 for both trees. The log of each run is
+``build/tm/runs/OLD_NEW/trace_match.log``, with the build and workload logs
+and the traces of both trees under ``trace_match/old`` and
+``trace_match/new`` beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 14 12 8 16
+
+   * - commit
+     - RTL change
+     - compared with
+     - cycles
+     - result
+     - log folder
+   * - 04b302b
+     - output unit writes the gather buffer by static slot index; load
+       unit resets its addresses so that idle macro pins are defined
+     - 8b85ca2
+     - 66,822
+     - PASS
+     - ``8b85ca2_04b302b``
+   * - 2a3eb02
+     - decoder forms the FIFO head select, the old record's fields and the
+       table entry a cycle ahead, with copies beside the lane groups;
+       synchronous reset distribution with the handshake outputs gated by
+       the raw reset
+     - 04b302b
+     - 66,822
+     - PASS
+     - ``04b302b_2a3eb02``
+   * - d36c6ab
+     - one reset synchronizer copy for each stream interface (RTL freeze)
+     - 2a3eb02
+     - 66,822
+     - PASS
+     - ``2a3eb02_d36c6ab``
+   * - 687ae73
+     - test bypass of the reset synchronizer as one AO22 cell
+     - d36c6ab
+     - 66,822
+     - PASS
+     - ``d36c6ab_687ae73``
+   * - 4fe0b7d
+     - combiner's window buffers, drain buses and bank entries as packed
+       vectors
+     - 687ae73
+     - 66,822
+     - PASS
+     - ``687ae73_4fe0b7d``
+   * - 31f7d37
+     - the current RTL, the same tree as 4fe0b7d
+     - 8b85ca2
+     - 66,822
+     - PASS
+     - ``8b85ca2_HEAD-31f7d37``
+
+Both trees of every run passed the workload with
+``bg2_z192_iteration_cycles`` at 1,494. All twelve traces are byte for byte
+the same file, so every step also equals the first RTL directly. Each run
+took 2.5 to 4 minutes at two threads.
+
+Two copies of the current RTL with one change each, kept outside the
+repository, checked the match itself:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 44
+
+   * - change in ``decode_control``
+     - result
+     - what the match printed
+   * - the decode starts one cycle after the load reports done
+     - FAIL
+     - first difference on cycle 11,966, ``m_dec_tkeep`` ``ff`` against
+       ``00`` (folder ``HEAD-31f7d37_neg2``)
+   * - a new job is taken one cycle after the sequencer returns to idle
+     - PASS
+     - 66,822 cycles equal (folder ``HEAD-31f7d37_neg``)
+
+The match fails, as it must, on the first copy, whose trace moves although
+both trees pass the workload. The second copy is a miss, which stays
+listed here. Its delay moved no port value in the workload, most likely
+because no job is waiting when the sequencer returns to idle. We did not
+count such cycles. A change that moves only back-to-back decode jobs can
+therefore pass the match.
+
+The match covers the workload alone. Its output is always ready, APB
+carries only the counter reads at the end, the scan pins are static, the
+core is reset once at the start, and Verilator starts the design from zero
+rather than from random values. Cycle-exact behaviour under output
+backpressure, APB traffic during a decode and resets in mid-traffic is
+therefore not shown by the match. Those runs of the bench check the packets
+and counters, not the cycles.
+
 Running
 -------
 
