@@ -1,0 +1,399 @@
+Cobourg-LDPC integration notes
+==============================
+
+Cobourg-LDPC is delivered as one flat hard block with 24 SRAM macros inside
+it. All signal pins lie on the south and west edges, the supply comes in on
+M9 straps over the whole block, and the block runs on two asynchronous
+clocks. These notes give what chip integration needs to place the block, to
+time it and to feed it. The figures are those of run route-4 (the RTL of
+commit 687ae73, laid out by the flow of commit ff4039a) unless a row says
+otherwise. The block is not signed off yet, and the project README lists
+what is open.
+
+Hand-off views
+--------------
+
+The views are built from a checkout and none of them is committed. ``make
+views`` runs every stage that is stale, from synthesis to the GDS merge, and
+then writes the views into ``build/flow/views`` (``BUILD=FOLDER`` moves the
+whole build). The Liberty models and the abstract come from the routed
+database and its SPEF, one layout-tool session a corner
+(``flow/views.tcl``), because a session with several corners loaded writes
+the slow clock-to-output into every model.
+
+.. code-block:: sh
+
+   make views NUM_CORES=8
+   make views BUILD=build/r4 -o build/r4/layout/results/asap7/cobourg_ldpc/base/6_final.gds
+
+The second form writes the views of a routed layout whose final
+database, SPEF, netlist and GDS have been copied into that build folder,
+and rebuilds nothing before them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file in ``build/flow/views``
+     - contents
+   * - ``cobourg_ldpc.gds``
+     - merged layout, the final GDS of the flow
+   * - ``cobourg_ldpc.lef``
+     - abstract with the signal pins and the supply straps, and M1 to M9
+       obstructed over the whole outline
+   * - ``cobourg_ldpc_slow.lib``
+     - timing model at SS, 0.63 V, 100 C
+   * - ``cobourg_ldpc_typical.lib``
+     - timing model at TT, 0.7 V, 25 C
+   * - ``cobourg_ldpc_fast.lib``
+     - timing model at FF, 0.77 V, 0 C
+   * - ``cobourg_ldpc.v``
+     - routed netlist, with scan chains, tree and repair buffers
+   * - ``cobourg_ldpc.spef``
+     - parasitics of the routed netlist
+   * - ``cobourg_ldpc_func.sdc``
+     - functional constraints as read with the clock tree built
+   * - ``cobourg_ldpc_shift.sdc``
+     - scan-shift constraints as read with the clock tree built
+   * - ``cobourg_ldpc_views.sdc``
+     - the functional constraints without ``set_driving_cell``, from which
+       the three models are written
+
+The models hold the functional mode only. They are written without the
+input driving cell, which the timer would otherwise count into every arc,
+so the parent's own drivers time the input pins. They leave out the
+exceptions that end at registers, which are the reset bounds and the bounds
+between the two clocks, and can only be tighter for it. The shift mode has
+no model, and its constraints are given for a flat run.
+
+We wrote the views from a copy of route-4's routed database with the
+second command, at commit 31f7d37. It took 2 minutes 10 seconds at two
+threads. Each model has the 327 signal pins, at 0.63 V and 100 C, 0.70 V and
+25 C, and 0.77 V and 0 C. The abstract is 425.57 x 267.481 um with 329 pins,
+the supply included. Nothing read these views afterwards, and a parent
+built on them has not been timed.
+
+Outline and pins
+----------------
+
+The die is 425.570 x 267.481 um with its origin at the south-west corner.
+The core lies 2 um inside it. Signals are routed on M2 to M7, and M8 and M9
+carry the supply mesh alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 30 12 10 30
+
+   * - edge
+     - layer
+     - span (um)
+     - pitch
+     - ports
+     - order
+   * - south
+     - M5
+     - x = 59.196 to 366.396
+     - 1.484 um
+     - 208
+     - west to east
+   * - west
+     - M4
+     - y = 257.148 down to 178.332
+     - 0.668 um
+     - 119
+     - north to south
+
+Each pin is 0.024 x 0.084 um on the die edge. The spans and pitches follow
+from the die size, because the pins are spread between the row-state macro
+stacks, so a later layout can move a pin by a fraction of a micron. The order
+does not change.
+
+The order is given by ``flow/pin_order.txt`` and has been held since RTL
+freeze (tag ``rtl-freeze``, commit d36c6ab). ``git diff rtl-freeze --
+flow/pin_order.txt`` gives no difference at commit 31f7d37, and the routed
+DEF of route-4 places all 327 signal ports in this order. Buses run from
+bit 0 up. On the LLR bus that is the demodulator's bit order, with LLR 0 in
+``s_llr_tdata[5:0]`` at the west end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - ports in order
+   * - south
+     - ``s_llr_tdata[0:47]``, ``s_llr_tvalid``, ``s_llr_tready``,
+       ``s_llr_tlast``, ``desc_data[0:63]``, ``desc_valid``, ``desc_ready``,
+       ``m_dec_tdata[0:63]``, ``m_dec_tkeep[0:7]``, ``m_dec_tuser[0:15]``,
+       ``m_dec_tlast``, ``m_dec_tvalid``, ``m_dec_tready``
+   * - west
+     - ``paddr[0:11]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[0:31]``,
+       ``prdata[0:31]``, ``pready``, ``pslverr``, ``pclk``, ``presetn``,
+       ``clk``, ``scan_en``, ``test_mode``, ``scan_in[0:15]``,
+       ``scan_out[0:15]``, ``rst_n``
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - clock
+     - functional
+     - scan shift
+     - clocks
+   * - ``clk``
+     - 943 ps (1.06 GHz)
+     - 10 ns
+     - everything but the APB registers, and scan chains 0 to 14
+   * - ``pclk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - the APB registers and scan chain 15
+
+The two clocks are asynchronous in both modes. Every crossing between them
+lies inside the block, so the parent needs no relation between them. The
+constraints take 30 ps of setup and 8 ps of hold uncertainty on both.
+
+At SS the ``clk`` tree reaches the registers with a mean late latency of
+395 ps and at most 423 ps. The earliest early arrival over every scene is
+187 ps. The port budgets below count from the mean arrival at the
+registers, so the parent should clock its own port registers near that
+mean. The Liberty models carry the block's insertion delay in their arcs.
+
+Resets
+------
+
+Both resets are active low, may be asserted asynchronously, and are
+released inside the block through a two-flop synchronizer of their own
+domain. The parent may therefore release them at any time, and either may be
+used alone. The minimum lengths are those of the interface note
+(Cobourg-LDPC interface, Resets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - reset
+     - minimum length
+     - note
+   * - ``rst_n``
+     - 40 ``clk`` cycles with ``clk`` running
+     - long enough for the APB side to see it through its synchronizer at a
+       10 ns ``pclk``
+   * - ``presetn``
+     - 4 ``pclk`` cycles with ``pclk`` running
+     - the core domain runs on
+   * - both
+     - the longer of the two
+     -
+
+Inside the block each reset is bounded to one core period (943 ps) from its
+pin to every register and has no hold check. ``s_llr_tready``,
+``desc_ready`` and ``m_dec_tvalid`` are gated by the ``rst_n`` pin itself,
+and ``pready`` by ``presetn``, so that they are 0 from the asserting edge
+on. These are combinational paths from a reset pin to an output. The
+constraints give the reset pins no input delay, which leaves the paths
+untimed inside the block. The models carry them as arcs from ``rst_n`` and
+``presetn``, and the parent should treat them as asynchronous.
+
+``test_mode`` and ``scan_en`` must be tied to 0 in functional operation. The
+functional constraints hold them at 0 by case analysis.
+
+Port budgets
+------------
+
+The budgets are the input and output delays of the constraints, in ps,
+counted from the mean ``clk`` or ``pclk`` arrival at the block's registers.
+An input delay is the time that the parent takes from its clock edge to the
+block's pin. An output delay is the time that the parent needs from the
+block's pin to its capture register, setup included. Every minimum delay is
+0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+     - mode
+   * - ``s_llr_*``, ``desc_*``, ``m_dec_*``
+     - ``clk``
+     - 380
+     - 470
+     - functional
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 100
+     - 100
+     - functional
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``,
+       ``pready``, ``pslverr``
+     - ``pclk``
+     - 4,500
+     - 4,500
+     - functional
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 100
+     - 100
+     - functional
+   * - every clocked port
+     - its own clock
+     - 3,000
+     - 3,000
+     - scan shift
+
+On a stream port the block therefore keeps 943 - 380 = 563 ps for an input
+and 943 - 470 = 473 ps for an output, less the 30 ps of uncertainty. The scan
+ports carry no functional traffic, and their 100 ps are a nominal budget
+that keeps the chain ends timed in the functional mode.
+
+Every input is timed behind a ``BUFx4_ASAP7_75t_R`` and every output into
+10 fF. Each port that switches has a buffer of its own inside the block,
+which the sign-off command's electrical check found on route-4.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M9, the top of the block's mesh. Each is 17
+vertical straps 1.6 um wide at a 25 um pitch, running the full core height
+from y = 2.151 to 265.419 um. The ``VDD`` straps are centred at x = 9.252 +
+25 n um and the ``VSS`` straps 3.2 um west of them, at x = 6.052 + 25 n um, for
+n from 0 to 16. The parent connects to the straps from above.
+
+The power on the workload is 183.4 mW. It is an estimate, since each SRAM is
+counted at the assumed 3 mW (256x128) or 2 mW (256x64).
+
+IR drop
+~~~~~~~
+
+The drops of the block and of the parent's grid add, and together they must
+stay within 2% of the supply on each rail. The block's figure is its own
+static drop with every point of its M9 straps held at the supply. The parent
+keeps the rest, from its bumps to the straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 33 33
+
+   * - rail
+     - limit
+     - block drop, route-4 (preliminary)
+     - left to the parent
+   * - ``VDD``
+     - 2% (14.0 mV)
+     - 1.71% (12.0 mV)
+     - 0.29% (2.0 mV)
+   * - ``VSS``
+     - 2% (14.0 mV)
+     - 1.75% (12.3 mV)
+     - 0.25% (1.8 mV)
+
+**These figures are route-4's and will be replaced by those of the final
+sign-off run.** They were measured by the sign-off command's power and IR
+checks (``--only``) at the typical supply of 0.7 V, with the SRAM power
+assumed as above. The millivolts are worked out from the percentages. A
+share of 0.25% leaves the parent's grid very little, so it must reach the
+straps along their length rather than at a few points.
+
+Scan
+----
+
+Scan is full. Every register but the synchronizers is a scan register,
+stitched by location into 16 chains. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 14 are on ``clk`` and chain 15, the APB
+registers, is on ``pclk``, and no chain crosses between the clocks.
+
+To shift, ``test_mode`` and ``scan_en`` are held at 1, both resets are held
+inactive, and both clocks run at 100 MHz. Every clock gate is then open and
+the reset synchronizers are bypassed. The chain lengths and the inverting
+chains follow from each layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - chains
+     - clock
+     - route-4
+   * - 0 to 14
+     - ``clk``
+     - 2,562 or 2,563 registers each (2,563 in chains 3, 7, 11 and 14)
+   * - 15
+     - ``pclk``
+     - 41 registers
+   * - inverting
+     -
+     - chains 3, 7, 11, 14 and 15 give their input inverted at
+       ``scan_out``
+
+The flow writes each chain's clock, length and first and last register to
+``build/flow/layout/reports/asap7/cobourg_ldpc/base/scan_chains.txt``. ``make
+scan-shift`` shifts a pseudo-random sequence through every chain of the
+routed netlist and finds the inversion of each (Cobourg-LDPC verification,
+Netlist simulations). On route-4 all 16 chains passed. Capture has not
+been simulated, and no test patterns have been generated. In the RTL
+``scan_out`` is tied to 0, so an RTL simulation of the parent sees 0 there.
+
+Estimates from the SRAM views
+-----------------------------
+
+The kit gives the two SRAM macros a LEF, one typical Liberty view (0.7 V,
+25 C) and a simulation model, but no layout. This makes several figures
+estimates:
+
+- Every slack on a path into or out of a macro. The typical view is used at
+  every corner, with twice the cells' derate (10% early and late). The slow
+  and fast models of the block rest on it wherever such a path is timed.
+- The power and the IR drop above, which take the assumed macro power.
+- The GDS, in which the two macro cells hold no shapes (read from
+  route-4's GDS). The memory layout has to be merged in at chip level, and
+  the block's DRC and LVS cover everything else.
+
+We did not check whether any port arc of the models passes through a
+macro.
+
+Base and ECO revisions
+----------------------
+
+Two revisions are delivered (Cobourg-LDPC specification, ECO revision).
+Their ports, pin order, registers, packets and counters are the same, and
+every packet carries the same data. Only the cycles differ. In the ECO
+revision a checkpoint's load may take a combining bank from the combiner
+after three refused cycles, so a decode can start a few cycles earlier and
+the LLR stream can stall longer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base
+     - ECO
+   * - longest ``s_llr_tready`` stall, derived
+     - ``R - 16 + p`` = 92 cycles
+     - ``R - 16 + p + 3`` = 95 cycles
+   * - longest stall, measured in ``backtoback`` (run eco-bench-1)
+     - 92 cycles
+     - 92 cycles
+   * - LLR acceptance, back-to-back beats
+     - 0.980 beats a cycle
+     - 0.980 beats a cycle
+   * - cycles an iteration, BG2 at Zc = 192, 42 rows
+     - 1,494
+     - 1,494
+
+``R`` is the largest region, 102 words at BG1 with Zc = 176, and ``p`` is the
+6 cycles of pipeline ahead of the clear. The ECO revision never adds stall
+cycles while the input buffer has fewer than four free entries
+(``STATUS`` bits 12:8), because the load then waits (Cobourg-LDPC interface,
+ECO revision). A demodulator that can wait 95 cycles can take either
+revision. Otherwise the base revision is used.
+
+The ECO revision has no layout yet, so every view above is the base
+revision's. Its changes are three flops and a few tens of gates in the bank
+arbiter, with no new port.

@@ -89,7 +89,7 @@ match (66,822 cycles). The layout picture is route-4's.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface note, review table, verification plan, combining rate |
+| `doc/` | specification, interface note, integration notes, review table, verification plan with the trace match of each RTL change, combining rate |
 | `rtl/` | RTL, one module per file; `rtl/sim/` holds the SRAM simulation models |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model, cycle model, case generator |
@@ -119,6 +119,10 @@ layout, simulation and equivalence tools and the step each runs are listed in
 - `make path-report` and `make congestion-report`: the worst setup and hold
   paths by group at SS and FF, and the global-route congestion by layer and
   repair step, of a routed layout, for the run records.
+- `make views`: the hand-off views (GDS, abstract LEF, Liberty at SS, TT and
+  FF, netlist, SPEF and the constraints of both modes) in `build/flow/views`.
+  What chip integration needs beside them is in the integration notes
+  (Cobourg-LDPC integration notes).
 - `make picture`: the floorplan picture above, from the routed DEF.
 - `make signoff`: rebuilds every stage from a clean checkout and runs the
   whole sign-off.
