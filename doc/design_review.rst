@@ -195,3 +195,75 @@ Second set of cases
        lane area on 8,441 tracks (38%) and 450 cross the APP row and spine
        on 3,207 (14%). **Open:** the routing check of sign-off has not run
        on route-4.
+
+Faults found in closure
+-----------------------
+
+Faults in the plan that closure of the layout brought out. Route-6 is the
+layout of the whole sign-off run signoff-3 (commit 31f7d37).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The scan chains are stitched by place after global placement, before
+       the clock tree exists, so neighbours in a chain may hang on different
+       clock leaves. Each hop is a register's clock-to-output and under a
+       micron of wire, and about one hop in three needs a hold buffer.
+     - serious
+     - Hold margin by class: the scan inputs get 8 ps, the margin that their
+       measured drift from the tree to the routed layout asks for, rather
+       than the 20 ps that all paths had. A stitch that follows the tree's
+       leaves is not written.
+     - ``make hold-classes``: scan-class hold buffers 27,286 on route-4,
+       11,829 on route-6. **Open:** the stitch by clock leaf.
+   * - C2
+     - The kit's scan register has its SI hold check in every mode, so the
+       timer checks SI hold in the functional mode too, where ``scan_en`` is
+       0. With a larger functional margin, repair buffered the scan paths
+       to that margin.
+     - serious
+     - For repair only, SI hold is left to the shift mode
+       (``flow/hold_margins.tcl``); sign-off times SI in both modes.
+     - Route-5 against route-6: scan buffers after the tree 16,623 and
+       7,112; hold at FF met in signoff-3.
+   * - C3
+     - The four row-state macros at the die's east corner had no clock-tree
+       tap within 60 um near their target, so they were clocked 21 to 29 ps
+       after the registers that drive them and their inputs needed hold
+       buffers against the macro's 50 ps hold.
+     - serious
+     - The tap search widens its reach until a tap lands within 10 ps of
+       the target.
+     - SRAM clock report of route-5 and route-6: every macro 36 to 71 ps
+       ahead of its registers.
+   * - C4
+     - The RTL comparison's reader takes unpacked register arrays as
+       memories, so 1,408 combiner registers found no partner and the
+       combiner was listed as retimed, which it was not.
+     - moderate
+     - The combiner's register arrays are packed vectors; cycle-exact by the
+       trace match (66,822 cycles).
+     - RTL comparison passed in signoff-3 with no retimed entry.
+   * - C5
+     - The RTL ties each scan output low, and port buffering passes tied
+       ports by, so after stitching a scan output had no port buffer unless
+       repair added one (signoff-2 failed the port-buffer check at
+       ``scan_out[15]``).
+     - moderate
+     - The stitch adds a buffer at every scan output that has none.
+     - 16 scan output buffers in route-5 and route-6; electrical check.
+   * - C6
+     - The grant loop's slack moves with the hold buffering around the bank
+       array: 89.8 ps on route-4, 139.3 on route-5, 107.1 on route-6, all at
+       SS, against the about 100 ps kept for the ECO rule.
+     - moderate
+     - None in the base; the ECO's own timing is measured on the routed
+       base.
+     - Final reports of route-4 to route-6 (ECO reserve).
