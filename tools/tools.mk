@@ -131,3 +131,22 @@ printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL*} %s\n' $(abspath $(RES
   > $(1).tcl
 $(LAYPNR) -no_init -exit $(1).tcl > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
 endef
+
+# ECO
+# The ECO stage runs flow/eco.tcl in laypnr on a copy of the base's routed database, in the FLOW_VARIANT eco
+# of the same layout folder, then the stock final report and GDS merge of that variant. $(1) is the base
+# results folder and $(2) the edit list.
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+
+define run-eco
+$(ECO_ORFS) ECO_BASE_RESULTS=$(abspath $(1)) ECO_BASE_REPORTS=$(abspath $(subst /results/,/reports/,$(1))) ECO_EDITS=$(abspath $(2)) ECO_CELL_BUDGET=$(ECO_CELL_BUDGET) \
+  RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco run
+test -f $(ECO_RESULTS)/5_route.odb || { echo "eco: no 5_route.odb written, see the eco log"; exit 1; }
+$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(ECO_ORFS) do-gds
+endef
+
+# Grant-loop timing of a routed variant, one laypnr session a corner: $(1) is slow or fast, $(2) the variant.
+define run-grant-loop
+$(ORFS) FLOW_VARIANT=$(2) CORNERS=$(1) RUN_SCRIPT=$(abspath flow/grant_loop.tcl) RUN_LOG_NAME_STEM=grant_loop_$(1) run
+endef
