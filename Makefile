@@ -105,6 +105,41 @@ picture: $(FINAL_DEF)
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 
+# ECO
+# The patched RTL is synthesized on its own (ECO_BUILD), compared with the base synthesis and the routed
+# netlist, and the edits go onto a copy of the routed database in the variant eco of the same layout folder.
+ECO_BUILD ?= build/eco/flow
+ECO_NETLIST = $(ECO_BUILD)/synth/$(DESIGN).v
+ECO_DIR = $(BUILD)/eco
+ECO_EDITS = $(ECO_DIR)/eco_edits.tcl
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/$(DESIGN)/eco
+ECO_CELL_BUDGET ?= 300
+ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*) \
+              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+GRANT_LOOP_VARIANT ?= eco
+
+.PHONY: eco-edits eco grant-loop
+
+eco-edits: $(ECO_EDITS)
+
+$(ECO_EDITS): $(SYNTH_NETLIST) $(ECO_NETLIST) $(RESULTS)/6_final.v scripts/eco_patch.py
+	mkdir -p $(ECO_DIR)
+	python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --patched $(ECO_NETLIST) --layout $(RESULTS)/6_final.v \
+	  --liberty $(ECO_LIBERTY) --output $@.part --report $(ECO_DIR)/eco_patch.txt
+	mv $@.part $@
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_EDITS) $(RESULTS)/6_final.odb flow/eco.tcl flow/eco_scan.tcl flow/final_report.tcl
+	rm -f $(ECO_RESULTS)/5_route.odb
+	$(call run-eco,$(RESULTS),$(ECO_EDITS))
+
+# Setup at the slow corner and hold at the fast one, each in a session of its own.
+grant-loop:
+	$(call run-grant-loop,slow,$(GRANT_LOOP_VARIANT))
+	$(call run-grant-loop,fast,$(GRANT_LOOP_VARIANT))
+	cat $(FLOW_BUILD)/reports/asap7/$(DESIGN)/$(GRANT_LOOP_VARIANT)/grant_loop_*.txt
+
 # CHECKS
 FLOORPLAN_CHECK_ARGS = --config flow/config.mk --pin-order flow/pin_order.txt --netlist $(SYNTH_NETLIST)
 

@@ -66,18 +66,19 @@ close $report
 
 # ECO RESERVE
 # The ECO rule adds logic between the request flops and the macro pins, and its cells go into the spine
-# between the combining and APP rows. The loop is every path from the combiner's request flops and the
-# load's pending flops.
+# between the combining and APP rows. The loop is every path from the combiner's request flops, the
+# load's pending flops and the arbiter's own flops, which only the ECO revision has.
 set report [open $::env(REPORTS_DIR)/6_eco_reserve.txt w]
 set block [ord::get_db_block]
 set requests {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^u_combiner\.g_bank\[\d\]\.request\$} $name] || [regexp {^u_load_unit\.pending\[\d\]\$} $name]} {
+  if {[regexp {^u_combiner\.g_bank\[\d\]\.request\$} $name] || [regexp {^u_load_unit\.pending\[\d\]\$} $name]
+      || ([string match u_bank_arbiter.* $name] && [[$inst getMaster] isSequential])} {
     lappend requests [get_cells $name]
   }
 }
-puts $report "grant loop: [llength $requests] request flops"
+puts $report "grant loop: [llength $requests] start flops"
 foreach scene [get_scenes *] {
   set worst 1e30
   foreach path [find_timing_paths -scenes $scene -from $requests -path_delay max -group_path_count 1] {

@@ -99,3 +99,13 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`ci-1255825`
+   * - eco-1
+     - route-4 with the draft rule, this branch
+     - ECO stage to GDS, budget raised to 2,000 cells, no repair
+     - -629.4
+     - -402.3
+     - +11.1
+     - not read
+     - 0 (router)
+     - not read
+     - :doc:`eco-1`

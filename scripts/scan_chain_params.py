@@ -12,6 +12,7 @@ PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 NON_INVERTING = re.compile(r"^(BUF|HB)")
 SCAN_REGISTER = re.compile(r"^SDFH")
+SCAN_MUX = re.compile(r"^eco_scan_mux\d+$")
 
 
 class NetlistError(Exception):
@@ -78,6 +79,13 @@ class Netlist:
                 master = self.master(name)
                 if pin == "SI" and SCAN_REGISTER.match(master):
                     found.append(("register", name, inverted))
+                elif pin == "A2" and SCAN_MUX.match(name):
+                    # A register with an asynchronous reset takes its scan input through a multiplexer.
+                    registers = [load for load, load_pin in self.loads.get(self.pin_net(name, "Y"), [])
+                                 if load_pin == "D"]
+                    if len(registers) != 1:
+                        raise NetlistError(f"scan multiplexer {name} feeds {len(registers)} registers")
+                    found.append(("register", registers[0], inverted))
                 elif pin == "A" and NON_INVERTING.match(master):
                     pending.append((self.pin_net(name, "Y"), inverted))
                 elif pin == "A" and INVERTING.match(master):

@@ -70,7 +70,9 @@ which holds signoff-2 while route-4 has had no whole recorded run. A known
 weakness: the scan stitch inserts no buffer at the scan outputs, and
 signoff-2 failed the port-buffer check at `scan_out[15]`; route-4 has a
 buffer there and passes, but the flow does not ask for one. The functional
-ECO revision is not started.
+ECO revision has a stage (`make eco`) and a first run on route-4 with the
+draft rule (`runs/eco-1.rst`): 549 cells against a budget of 300, and the
+grant loop at -629.2 ps before any repair.
 
 The RTL was frozen at the tag `rtl-freeze` (commit d36c6ab). One change
 followed, with its reason from signoff-2's crossing check: the reset bypass
@@ -105,5 +107,7 @@ layout, simulation and equivalence tools and the step each runs are listed in
   the flow through placement with its checks, the early sign-off and the
   equivalence check.
 - `make place`, `make route`, `make gds`: the layout stages.
+- `make eco-edits`, `make eco`, `make grant-loop`: the ECO edit list, the ECO
+  stage on the routed base and the grant loop timed one corner a session.
 - `make signoff`: rebuilds every stage from a clean checkout and runs the
   whole sign-off.
