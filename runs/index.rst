@@ -119,3 +119,13 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`ci-6f6629e`
+   * - eco-1
+     - 87ace96 (route-4 with the rule of the draft patch)
+     - ECO stage to GDS, budget raised to 2,000 cells, no repair
+     - -629.4
+     - -402.3
+     - +11.1
+     - not read
+     - 0 (router)
+     - not read
+     - :doc:`eco-1`
