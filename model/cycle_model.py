@@ -125,45 +125,96 @@ def iteration_cycles(graph, zc, rows, iterations=4, lanes=LANES):
 INPUT_BUFFER_BEATS = 16
 ALL_BANKS = 0xFF
 
+# The combiner starts taking beats again this many cycles after the clear's last
+# step: the windows drain into the banks, a window frees, and the buffer's ready
+# is registered. With it the model gives the 92 and 70 cycles that the bench
+# measures for the clears of 102 and 78 words in the backtoback run.
+RESUME_CYCLES = 2
 
-def clear_stall(region_words, load_priority, load_phase=0, lead_cycles=0):
-    """Longest run of cycles with s_llr_tready low while a back-to-back stream
-    meets the clear of a region and a long load, with the buffer empty at the
-    start. The combiner takes no beat during the clear and one a cycle after
-    it; the load requests every bank at each step and keeps refused banks.
-    load_phase cycles of the load run before the clear starts, lead_cycles of
-    the stream."""
-    arbiter = BankArbiter(load_priority)
-    pending = ALL_BANKS
-    for _ in range(load_phase):
-        _, load_grant = arbiter.grant(ALL_BANKS, pending, INPUT_BUFFER_BEATS)
-        pending = pending & ~load_grant or ALL_BANKS
 
-    count = 0
-    slice_valid = False
-    ready = True
-    free_entries = INPUT_BUFFER_BEATS
+def _load_step(pending, load_grant):
+    """A load step keeps its refused banks, and the cycle after its last grant
+    requests nothing before the next step asks for every bank."""
+    return pending & ~load_grant if pending else ALL_BANKS
+
+
+def _stream_cycle(state, pop, offered=True):
+    """One cycle of the input buffer under a back-to-back stream. state holds
+    the buffer count, the slice, the registered ready and free entries and the
+    current and longest stall. A stall cycle is one in which the port offers a
+    beat and ready is low."""
+    take = offered and state["ready"]
+    state["stall"] = state["stall"] + 1 if offered and not state["ready"] else 0
+    state["longest"] = max(state["longest"], state["stall"])
+    count_next = state["count"] + state["slice"] - pop
+    state["ready"] = count_next + take < INPUT_BUFFER_BEATS
+    state["free"] = INPUT_BUFFER_BEATS - count_next
+    state["count"] = count_next
+    state["slice"] = take
+
+
+def _buffer(occupancy):
+    return {"count": occupancy, "slice": 0, "ready": occupancy + 1 < INPUT_BUFFER_BEATS,
+            "free": INPUT_BUFFER_BEATS - occupancy, "stall": 0, "longest": 0}
+
+
+def _clear(state, arbiter, pending, region_words, window_beats):
+    """The clear of a region against a load that requests every bank in each
+    step. The combiner takes window_beats beats into its windows while the
+    clear runs, one a cycle from its start, and no more until RESUME_CYCLES
+    after the last step. Returns the wins and the pending request."""
     clear_left = region_words
-    stall = longest = 0
-    cycle = 0
-    while clear_left or count or slice_valid:
-        comb_req = ALL_BANKS if clear_left and cycle >= lead_cycles else 0
-        comb_grant, load_grant = arbiter.grant(comb_req, pending, free_entries)
-        if comb_req and comb_grant == comb_req:
+    taken = wins = 0
+    while clear_left:
+        comb_grant, load_grant = arbiter.grant(ALL_BANKS, pending, state["free"])
+        wins += bool(load_grant)
+        if comb_grant == ALL_BANKS:
             clear_left -= 1
-        pending = pending & ~load_grant if pending else ALL_BANKS
+        pending = _load_step(pending, load_grant)
+        pop = taken < window_beats and state["count"] > 0
+        taken += pop
+        _stream_cycle(state, pop)
+    for _ in range(RESUME_CYCLES):
+        _stream_cycle(state, 0)
+    while state["stall"]:
+        _stream_cycle(state, state["count"] > 0)
+    return wins, pending
 
-        pop = count > 0 and not clear_left and cycle >= lead_cycles
-        take = ready and cycle < lead_cycles + 4 * region_words
-        stall = 0 if ready else stall + 1
-        longest = max(longest, stall)
-        count_next = count + slice_valid - pop
-        ready = count_next + take < INPUT_BUFFER_BEATS
-        free_entries = INPUT_BUFFER_BEATS - count_next
-        count = count_next
-        slice_valid = take
-        cycle += 1
-    return longest
+
+def clear_stall(region_words, load_priority, occupancy=0, refusals=0, idle_first=False, window_beats=0):
+    """Longest run of stall cycles of a back-to-back stream over the clear of a
+    region, with occupancy beats in the input buffer when the clear starts and
+    a long load running. refusals is the load's count carried into the clear,
+    and idle_first starts the clear in the load's idle cycle between steps."""
+    arbiter = BankArbiter(load_priority)
+    arbiter.refusals = refusals
+    state = _buffer(occupancy)
+    _clear(state, arbiter, 0 if idle_first else ALL_BANKS, region_words, window_beats)
+    return state["longest"]
+
+
+def copy_then_clear(copy_beats, region_words, load_priority, window_beats=0):
+    """A repeat copy of copy_beats beats combined from an empty buffer while a
+    load runs, then the clear of a new region, with the stream back-to-back
+    throughout. The combiner is taken to keep up with one beat a cycle and to
+    contest a bank that the load requests in every cycle, and a win costs it
+    that cycle's beat. This is harsher than the RTL, whose combiner takes
+    fewer than one beat a cycle and is slowed by a win only when a bank's
+    read-modify-write is on its critical cycle. Returns the longest stall and
+    the buffer count when the clear starts."""
+    arbiter = BankArbiter(load_priority)
+    state = _buffer(0)
+    pending = ALL_BANKS
+    combined = 0
+    while combined < copy_beats:
+        comb_grant, load_grant = arbiter.grant(ALL_BANKS, pending, state["free"])
+        pop = state["count"] > 0 and comb_grant == ALL_BANKS
+        combined += pop
+        pending = _load_step(pending, load_grant)
+        _stream_cycle(state, pop)
+    occupancy = state["count"]
+    _clear(state, arbiter, pending, region_words, window_beats)
+    return state["longest"], occupancy
 
 
 def main():

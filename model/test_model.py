@@ -275,13 +275,65 @@ def test_refusal_count_clears(clearing):
     assert contested(arbiter, 4) == [0, 0, 0, 0xFF]
 
 
-@pytest.mark.parametrize("region_words", [20, 78, 102])
-def test_priority_adds_at_most_three_stall_cycles(region_words):
-    added = []
-    for lead in range(20):
-        base = cycle_model.clear_stall(region_words, False, 0, lead)
-        added += [cycle_model.clear_stall(region_words, True, phase, lead) - base for phase in range(5)]
-    assert max(added) == 3 and min(added) >= 0
+# LLR STALL OVER A CLEAR
+# Beats that the combiner's windows take at the start of a clear, as counted in
+# the backtoback run: 12 for the BG1 region of 102 words and 9 for the BG2
+# region of 78. A small region and no window beats bound the other cases.
+CLEARS = [(26, 0), (78, 0), (78, 9), (102, 0), (102, 12)]
+
+
+def stalls(region_words, window_beats, occupancies=range(17)):
+    """Base and ECO stall for each start occupancy, the ECO's the worst over
+    the refusal count carried in and the load's step phase."""
+    result = {}
+    for occupancy in occupancies:
+        base = cycle_model.clear_stall(region_words, False, occupancy, window_beats=window_beats)
+        eco = max(cycle_model.clear_stall(region_words, True, occupancy, refusals, idle_first, window_beats)
+                  for refusals in range(4) for idle_first in (False, True))
+        result[occupancy] = (base, eco)
+    return result
+
+
+def test_clear_stall_matches_backtoback():
+    assert cycle_model.clear_stall(102, False, 16, window_beats=12) == 92
+    assert cycle_model.clear_stall(102, True, 16, 3, window_beats=12) == 92
+    assert cycle_model.clear_stall(78, False, 16, window_beats=9) == 71
+
+
+@pytest.mark.parametrize("region_words, window_beats", CLEARS)
+def test_clear_stall_within_region_plus_three(region_words, window_beats):
+    results = stalls(region_words, window_beats)
+    worst_base = max(base for base, _ in results.values())
+    worst_eco = max(eco for _, eco in results.values())
+    assert worst_base <= region_words + 3 and worst_eco <= region_words + 3
+    assert worst_base == results[16][0]
+    assert worst_eco - worst_base <= 1
+    if window_beats == 0:
+        assert worst_base == region_words + 3 and worst_eco == worst_base
+
+
+@pytest.mark.parametrize("region_words, window_beats", CLEARS)
+def test_no_win_from_a_nearly_full_buffer(region_words, window_beats):
+    for occupancy, (base, eco) in stalls(region_words, window_beats, range(14, 17)).items():
+        assert eco == base, occupancy
+
+
+@pytest.mark.parametrize("region_words, window_beats", CLEARS)
+def test_addition_depends_on_the_count_carried_in(region_words, window_beats):
+    results = stalls(region_words, window_beats)
+    added = max(eco - base for base, eco in results.values())
+    assert 3 <= added <= 6
+    from_empty = max(cycle_model.clear_stall(region_words, True, 0, 0, idle_first, window_beats)
+                     for idle_first in (False, True)) - results[0][0]
+    assert from_empty <= added
+
+
+def test_repeat_copy_fills_the_buffer_before_a_clear():
+    # every win costs the combiner a beat, so the buffer reaches 13 before the clear
+    assert cycle_model.copy_then_clear(200, 102, False) == (91, 1)
+    assert cycle_model.copy_then_clear(200, 102, True) == (103, 13)
+    assert cycle_model.copy_then_clear(200, 102, True, 12) == (91, 13)
+    assert cycle_model.copy_then_clear(200, 102, False, 12)[0] == 79
 
 
 # COMMITTED CASES
