@@ -1,5 +1,4 @@
 diff --git a/rtl/bank_arbiter.sv b/rtl/bank_arbiter.sv
-index fa6beb1..ddbf6e1 100644
 --- a/rtl/bank_arbiter.sv
 +++ b/rtl/bank_arbiter.sv
 @@ -1,7 +1,10 @@
@@ -14,7 +13,7 @@ index fa6beb1..ddbf6e1 100644
    // combiner
    input  logic [7:0]   comb_req,
    input  logic [7:0]   comb_req_write,
-@@ -27,10 +30,8 @@ module bank_arbiter
+@@ -27,10 +30,8 @@
    input  logic [7:0]   out_app_ce,
    input  logic [7:0]   out_app_addr [BANKS],
  
@@ -26,7 +25,7 @@ index fa6beb1..ddbf6e1 100644
  
    // combining macros
    output logic [7:0]   comb_ce,
-@@ -45,16 +46,35 @@ module bank_arbiter
+@@ -45,16 +46,43 @@
    output logic [63:0]  app_wdata [BANKS]
  );
  
@@ -49,6 +48,14 @@ index fa6beb1..ddbf6e1 100644
 +    end
 +  end
 +
++  // The priority is a flop of its own, equal to refusals == 3, so that the win term in every bank's
++  // grant comes from one flop and not from a decode of the count.
++  always_ff @(posedge clk) begin
++    if (rst_n) begin
++      assert (load_priority == (refusals == 2'd3));
++    end
++  end
++
    // GRANTS
 -  assign comb_grant = comb_req;
 -  assign load_grant = load_req & ~comb_req;
@@ -67,10 +74,9 @@ index fa6beb1..ddbf6e1 100644
    end
  
 diff --git a/rtl/cobourg_ldpc.sv b/rtl/cobourg_ldpc.sv
-index bb435b3..0933a10 100644
 --- a/rtl/cobourg_ldpc.sv
 +++ b/rtl/cobourg_ldpc.sv
-@@ -275,6 +275,8 @@ module cobourg_ldpc
+@@ -275,6 +275,8 @@
    );
  
    bank_arbiter u_bank_arbiter (
@@ -79,3 +85,40 @@ index bb435b3..0933a10 100644
      .comb_req       (comb_req),
      .comb_req_write (comb_req_write),
      .comb_req_addr  (comb_req_addr),
+@@ -305,6 +307,36 @@
+     .app_wdata      (app_wdata)
+   );
+ 
++  // ARBITRATION CHECKS
++  // The refusal count rests on three habits of the requesters: a refused bank keeps its request, the
++  // combiner keeps the write flag and address of a refused bank, and a load step granted in full is
++  // followed by a cycle without a request. These registers feed the checks alone.
++  logic [7:0] load_refused_before;
++  logic [7:0] comb_refused_before;
++  logic [7:0] comb_write_before;
++  logic [7:0] comb_addr_before [BANKS];
++  logic       load_step_granted;
++
++  always_ff @(posedge clk) begin
++    load_refused_before <= rst_n_sync ? (load_req & ~load_grant) : 8'd0;
++    comb_refused_before <= rst_n_sync ? (comb_req & ~comb_grant) : 8'd0;
++    comb_write_before   <= comb_req_write;
++    comb_addr_before    <= comb_req_addr;
++    load_step_granted   <= rst_n_sync && (load_req != 8'd0) && ((load_req & ~load_grant) == 8'd0);
++  end
++
++  always_ff @(posedge clk) begin
++    if (rst_n && rst_n_sync) begin
++      assert ((load_req & load_refused_before) == load_refused_before);
++      assert (!load_step_granted || load_req == 8'd0);
++      assert ((comb_req & comb_refused_before) == comb_refused_before);
++      assert (((comb_req_write ^ comb_write_before) & comb_refused_before) == 8'd0);
++      for (int b = 0; b < BANKS; b++) begin
++        assert (!comb_refused_before[b] || comb_req_addr[b] == comb_addr_before[b]);
++      end
++    end
++  end
++
+   load_unit u_load_unit (
+     .clk            (clk),
+     .rst_n          (rst_n_sync),

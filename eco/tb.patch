@@ -1,16 +1,15 @@
 diff --git a/tb/cobourg_ldpc_tb.sv b/tb/cobourg_ldpc_tb.sv
-index 9ab5eea..1e482dc 100644
 --- a/tb/cobourg_ldpc_tb.sv
 +++ b/tb/cobourg_ldpc_tb.sv
-@@ -27,6 +27,7 @@ module cobourg_ldpc_tb;
+@@ -27,6 +27,7 @@
    localparam int COMBINING_WORDS = 256;
    localparam int INPUT_BUFFER_BEATS = 16;
    localparam longint ITERATION_CYCLES_GOAL = 2000;
-+  localparam int LLR_STALL_LIMIT = 95;       // ECO revision: clear of the largest region plus three load wins
++  localparam int LLR_STALL_LIMIT = 105;      // clear of the largest region, 102 words, plus three cycles
  
    localparam int READY_HIGH = 0;
    localparam int READY_RANDOM = 1;
-@@ -1041,6 +1042,9 @@ module cobourg_ldpc_tb;
+@@ -1041,6 +1042,9 @@
        fail_now("backtoback: no LLR beat was offered");
      span = last_accept_cycle - first_offer_cycle + 1;
      $display("backtoback: longest LLR stall %0d cycles", longest_stall);
@@ -20,9 +19,22 @@ index 9ab5eea..1e482dc 100644
      $display("backtoback: %0d LLR beats in %0d cycles, %0.3f beats a cycle, %0.3f a cycle offered",
               llr_count, span, real'(llr_count) / real'(span), real'(llr_count) / real'(offered_cycles));
    endtask
+@@ -1065,11 +1069,13 @@
+     load_case("short");
+     start_case();
+     finish_case();
++    $display("stalls: longest LLR stall %0d cycles in short", longest_stall);
+ 
+     engine_seed = seed + 7919;
+     load_case("fail_then_pass");
+     start_case();
+     finish_case();
++    $display("stalls: longest LLR stall %0d cycles in fail_then_pass", longest_stall);
+   endtask
+ 
+   // APB RUN
 diff --git a/tb/bank_arbiter_tb.sv b/tb/bank_arbiter_tb.sv
 new file mode 100644
-index 0000000..99c759d
 --- /dev/null
 +++ b/tb/bank_arbiter_tb.sv
 @@ -0,0 +1,404 @@
