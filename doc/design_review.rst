@@ -195,3 +195,156 @@ Second set of cases
        lane area on 8,441 tracks (38%) and 450 cross the APP row and spine
        on 3,207 (14%). **Open:** the routing check of sign-off has not run
        on route-4.
+
+Review of the ECO rule
+----------------------
+
+The ECO revision's rule was reviewed later by a review from the
+requirements and the specification's section (ECO revision) alone, which
+worked cases through small cycle models of its own. Its findings follow,
+numbered on from the rows above. The section has since been rewritten from
+the RTL. Eco-bench-2 is the bench and coverage run of the ECO revision at
+the commit of this table, with the base sources run by the same bench for
+comparison. The model tests run in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 15
+     - A repeat copy combined back-to-back while a load runs, then a new
+       BG1 region cleared with the stream still back-to-back. Each win costs
+       the combiner a beat, the buffer holds 13 beats at the clear, and the
+       ECO revision stalls 12 cycles longer than the base, against the
+       stated bound of 3.
+     - serious
+     - Wrong as stated. The bound of both revisions is now ``R + 3`` for
+       any stream, and the addition for a given stream is given with its
+       conditions, up to 12 in this case.
+     - Model tests ``test_repeat_copy_fills_the_buffer_before_a_clear``
+       (91 against 103 cycles) and
+       ``test_clear_stall_within_region_plus_three``. **Open:** no bench run
+       plays this stream. The top-level bench has its 12 runs, the most the
+       sign-off command takes, and its stimulus comes from the committed
+       cases.
+   * - 16
+     - The base figure "``R`` less the 16 beats of the buffer" assumes an
+       empty buffer at the clear. After any stall a back-to-back stream
+       keeps the buffer full.
+     - serious
+     - Right. In the RTL the buffer is full at every clear of
+       ``backtoback``, because the combiner takes fewer than one beat a
+       cycle. The worst case is now derived from a full buffer, less the
+       beats that the combiner's windows take.
+     - ``backtoback`` in eco-bench-2: 92 and 70 cycles in both revisions
+       for regions of 102 and 78 words. Model test
+       ``test_clear_stall_matches_backtoback``.
+   * - 17
+     - "Reaches 3 only from an empty buffer" is wrong: 3 needs a count
+       carried into the clear, and a 16-cycle window gives 4.
+     - minor
+     - Statement withdrawn. The section now gives the timing of
+       ``free_entries``, the slice and the window beats, and the model
+       sweeps the count 0 to 3 against every start occupancy.
+     - Model tests ``test_addition_depends_on_the_count_carried_in`` and
+       ``test_no_win_from_a_nearly_full_buffer``.
+   * - 18
+     - The "one contested cycle in five" needs an idle cycle between load
+       steps, which the section did not state. Without it the load wins one
+       cycle in four.
+     - minor
+     - Stated as a property of the load unit, which requests nothing in the
+       cycle after a step's last grant. An RTL assertion of the ECO
+       revision checks it.
+     - Every run of eco-bench-2 with the assertion. A copy with the load
+       requesting in that cycle failed it in ``backtoback`` and ``stalls``.
+   * - 19
+     - A delayed write against the combiner's own next read, write or
+       clear of the bank was not defined. The cost of a win to a
+       read-modify-write was not bounded.
+     - serious
+     - Defined from the RTL. Each bank keeps one request until it is
+       granted, so a read never overtakes a delayed write. A clear starts
+       only after every bank is idle. A win moves the bank's accesses by
+       one cycle. An RTL assertion checks that a refused combiner request is
+       held with its write flag and address.
+     - Every run of eco-bench-2 with the assertion. A copy whose clear drops
+       a refused request failed it in ``stalls``. **Open:** no directed
+       test puts a win on a write followed by a read of the same word. The
+       address and write-flag checks have not been seen to fail.
+   * - 20
+     - Whether the clear's other banks write zeros again in a win cycle.
+     - minor
+     - Stated: they write zeros in the win cycle and request nothing until
+       the address moves.
+     - Read from the RTL. The request-held assertion of row 19 covers the
+       banks that the load takes. **Open:** no check of the other banks.
+   * - 21
+     - A copy held during its block's load stalls the port for the rest of
+       the load and the decodes before it, longer than any clear.
+     - serious
+     - Right, in both revisions. The section now gives this stall, bounded
+       only by the decodes and ``m_dec_tready``, with the load's own part
+       at ``4 R`` cycles. The ECO bench prints the longest stall of each
+       case of ``stalls``.
+     - ``stalls`` in eco-bench-2: 2,732 cycles in both revisions.
+       **Open:** no run plays a checkpoint followed at once by a copy of the
+       same block with the stream back-to-back.
+   * - 22
+     - While fewer than four entries are free the load wins nothing, for a
+       whole copy in a back-to-back stream.
+     - none
+     - Holds, as the requirement asks. Stated, with what lets the load go
+       on: the free cycle of each read-modify-write.
+     - ``backtoback`` in eco-bench-2: no win, and every soft dump exact.
+   * - 23
+     - The count is per load, not per bank, which the section did not say.
+     - none
+     - Stated, with its reason: a step waits for its last bank, and one
+       count costs three flops.
+     - Arbiter unit runs (``bank_arbiter_tb``), in the coverage check of
+       eco-bench-2.
+   * - 24
+     - ``load_priority`` has no rule of its own and always equals
+       ``refusals == 3``.
+     - minor
+     - Stated as an invariant, with the reason for the flop (the win term
+       comes from one flop). An RTL assertion checks it.
+     - Every run of eco-bench-2. A copy that set the flop after two
+       refusals failed it in ``backtoback`` and ``stalls``.
+   * - 25
+     - Loads that end early, discard jobs and a region reused while a load
+       runs were not covered by the count's clear rule.
+     - minor
+     - Loads never overlap or abort and end with an empty request, and
+       discard jobs request no bank, as now stated. An RTL assertion checks
+       that a refused load bank is requested again.
+     - Every run of eco-bench-2. A copy that dropped refused banks failed it
+       in ``backtoback`` and ``stalls``.
+   * - 26
+     - The synchronous clear of the count needs clock edges during reset,
+       and ``load_priority`` names both the flop and the model's option.
+     - none
+     - The 40-cycle minimum of ``rst_n`` with the clock running covers the
+       clear. The model's option keeps its name, and the section calls it an
+       option of the model's arbiter.
+     - Arbiter unit run ``arbiter_directed`` (a reset clears the count).
+   * - 27
+     - The grant loop's equations, depth, the source of ``free_entries`` and
+       its measurement were missing.
+     - serious
+     - Equations, the source register and the one added gate input are
+       stated.
+     - **Open:** the ECO revision has no layout, so no slack, wire, hold,
+       skew or cell count of the rule has been measured.
+   * - 28
+     - The section was said to end in an empty table.
+     - none
+     - The table of measured stalls had its figures. It now gives the bound
+       and the ``backtoback`` and ``stalls`` figures of both revisions.
+     - The section (ECO revision), with eco-bench-2.

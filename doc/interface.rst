@@ -372,10 +372,20 @@ The ECO revision has the same ports, registers, packets and counters as the
 base revision, and every packet carries the same data. Only cycles differ.
 A checkpoint's load may take a combining bank from the combiner after three
 refused cycles, so a copy can be combined a few cycles later and a decode
-can start earlier. The longest stall of ``s_llr_tready`` can be 3 cycles
-longer than in the base revision, and never while the input buffer has
-fewer than four free entries (``STATUS`` bits 12:8), because the load then
-waits. The rule and its derivation are in the specification (ECO revision).
+can start earlier. The load never takes a bank while the input buffer has
+fewer than four free entries (``STATUS`` bits 12:8).
+
+``s_llr_tready`` stalls in both revisions while a new region is cleared and
+while a copy waits for its block's load. A clear stalls it for at most
+``R + 3`` cycles in either revision, where ``R`` is the region's words in a
+bank (105 cycles for the largest region, 102 words). For one given stream
+the ECO revision can stall up to about 12 cycles longer than the base within
+that bound, but only when the buffer has at least four free entries at some
+point before the stall. A copy held for its block's load stalls the port
+until the load has read the region, which waits for every earlier
+checkpoint's decode and packet, so that stall depends on the decodes and on
+``m_dec_tready`` in both revisions. The rule and its derivation are in the
+specification (ECO revision).
 
 Resets
 ------

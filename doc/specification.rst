@@ -442,13 +442,14 @@ ECO revision
 Two revisions are delivered. In the base revision the bank arbiter always
 gives a contested combining bank to the combiner, and a load waits until the
 combiner lets the bank go. The ECO revision adds a fairness rule: a decoder
-load that has been refused its bank three cycles running wins every bank it
+load that has been refused three cycles running wins every bank it
 requests in the next cycle, unless the LLR input buffer has fewer than four
 free entries. The RTL change is the patch ``eco/rtl.patch`` on
 ``bank_arbiter`` and its instance. It adds three flops, a few tens of gates
 in the grant loop and the ``clk`` and ``rst_n`` inputs of the arbiter, which
 take the core clock and the synchronized core reset. The flops reset
-synchronously, like every other register of the core domain.
+synchronously, like every other register of the core domain. The patch also
+adds assertions at the top level, which are given with the rule below.
 
 .. list-table::
    :header-rows: 1
@@ -459,15 +460,40 @@ synchronously, like every other register of the core domain.
      - function
    * - ``refusals``
      - 2
-     - refusals in a row, held at 3
+     - refusals of the load in a row, held at 3
    * - ``load_priority``
      - 1
-     - set after the third refusal in a row; the load wins while
-       ``free_entries`` is 4 or more
+     - equal to ``refusals == 3`` in every cycle
    * - ``free_entries``
      - 5
-     - existing register of the input buffer, read by the arbiter in the
-       ECO revision only
+     - existing register of the LLR input, 16 less the beats in the buffer,
+       read by the arbiter in the ECO revision only
+
+Grant equations
+~~~~~~~~~~~~~~~
+
+For each bank ``b``:
+
+.. code-block:: text
+
+   win           = load_priority & (free_entries[4] | free_entries[3] | free_entries[2])
+   comb_grant[b] = comb_req[b] & ~(load_req[b] & win)
+   load_grant[b] = load_req[b] & ~comb_grant[b]
+   comb_we[b]    = comb_grant[b] & comb_req_write[b]
+   comb_addr[b]  = comb_grant[b] ? comb_req_addr[b] : load_comb_addr[b]
+   comb_ce[b]    = comb_req[b] | load_req[b]
+   refused       = |(load_req & ~load_grant)
+
+``free_entries[4:2]`` is nonzero exactly when 4 or more entries are free.
+Every term comes from a flop: the request flops of the combiner and the load
+unit, ``load_priority`` and ``free_entries``. The rule therefore adds one
+gate input ahead of each bank's grant and, through the grant, ahead of its
+write enable and address select. ``free_entries`` is updated with the buffer
+count at every edge, so a beat counts from the cycle after it enters the
+buffer, and a beat still in the port slice does not count. The register
+sits with the LLR input near the south edge, and its five wires run to the
+arbiter in the spine above the APP row. The slack of the grant loop with the
+rule has not been measured, because the ECO revision has no layout yet.
 
 Refusal count
 ~~~~~~~~~~~~~
@@ -475,31 +501,64 @@ Refusal count
 The load unit requests every bank whose word it has not yet read in the
 current step, and keeps a refused bank's request until it is granted. A
 cycle is a refusal when at least one bank that the load requests is given
-to the combiner. The count works as follows:
+to the combiner. The count is kept for the load as a whole, not for each
+bank, because a step waits for its last bank anyway, and one count costs
+three flops where a count for each bank would cost 24. It works as follows:
 
 - It starts with the first refusal of a load and goes up by one on each
   further refusal in a row, up to 3.
-- After the third refusal in a row ``load_priority`` is set, and from the
-  next cycle on the load wins every bank it requests while
-  ``free_entries`` is 4 or more. While fewer entries are free the load
+- ``load_priority`` is set at the edge at which the count reaches 3 and is
+  cleared at the edge at which the count clears, so it always equals
+  ``refusals == 3``. It is a flop of its own so that the win term in the
+  grant loop comes from one flop and not from a decode of the count. From
+  the cycle after the third refusal the load wins every bank it requests
+  while ``free_entries`` is 4 or more. While fewer entries are free the load
   goes on losing, the count stays at 3 and the priority stays set.
 - It clears on every cycle without a refusal: a cycle in which the load is
   given every bank it requests (a win among them), a cycle in which the
-  load requests nothing (an idle cycle, the cycle between two steps and
-  every cycle after the load ends), and every cycle with the core reset
-  asserted.
+  load requests nothing, and every cycle with the core reset asserted.
 
-A win therefore empties the load's request for the step, and the next step
-starts a new count. A load takes at most one contested cycle in five: three
-refusals, the win and the cycle in which its step completes.
+A win therefore empties the load's request for the step. The load unit
+takes the cycle after a step's last grant to capture the data and requests
+nothing in it, and the next step asks for all eight banks in the cycle
+after that. This idle cycle clears the count, so every step starts a new
+count, and a load is contested in at most four cycles of five: three
+refusals and the win. Without the idle cycle the load could win one cycle in
+four.
+
+A load starts only from the idle state of the decode control and runs to its
+final step, in which its request is empty. Loads never overlap, and the load
+unit has no abort, so a load starts and ends with the count at 0. Discard
+jobs and jobs of refused descriptors request no bank. A reset clears the
+count at every clock edge while the synchronized reset is asserted, which
+the 40-cycle minimum of ``rst_n`` covers.
+
+While fewer than four entries are free the rule is off and the load gets
+only the banks that the combiner leaves, as in the base revision. A
+back-to-back stream behind a long copy keeps 15 or 16 beats in the buffer,
+because the combiner takes fewer than one beat a cycle, so in that stream
+the load wins nothing. It still ends, because each bank of a
+read-modify-write has a free cycle between its read and its write. In the
+``backtoback`` run the load won no cycle and every soft dump was exact.
+
+The ECO revision adds these assertions, which fail a simulation run:
+
+- ``load_priority`` equals ``refusals == 3`` (in the arbiter).
+- A bank refused to the load is requested again in the next cycle, so a
+  load never drops or ends with a refused request.
+- A load step granted in full is followed by a cycle without a request.
+- A bank refused to the combiner is requested again in the next cycle with
+  the same write flag and address.
 
 Meetings on one bank
 ~~~~~~~~~~~~~~~~~~~~
 
 A combiner read-modify-write uses a bank for its read and for its write,
-with one free cycle between them, and a clear uses it once a word. A load
-uses it for one read each step. The outcome of a cycle in which both
-request one bank:
+with one free cycle between them, and a clear uses it once a word. Each bank
+of the combiner has one engine, which holds one request at a time and keeps
+a refused request, with its write flag, address and data, until it is
+granted. A load uses a bank for one read each step. The outcome of a cycle
+in which both request one bank:
 
 .. list-table::
    :header-rows: 1
@@ -511,8 +570,8 @@ request one bank:
    * - read of a read-modify-write
      - combiner reads; the load keeps its request
      - as base, except that after three refusals in a row with at least
-       four free entries the load reads and the combiner's read moves to a
-       later cycle
+       four free entries the load reads, and the combiner reads the same
+       word in the next cycle in which the bank is granted to it
    * - write of a read-modify-write
      - combiner writes; the load keeps its request
      - as base, except as above: the load reads, the write enable of that
@@ -520,68 +579,120 @@ request one bank:
        is granted
    * - clear of a region word
      - combiner writes zeros; the load keeps its request
-     - as base, except as above: the clear address moves on only in a cycle
-       in which every bank of the clear is granted
+     - as base, except as above: the load reads the banks it requests, the
+       other banks write zeros in that cycle and then request nothing, and
+       the clear address moves on in the first cycle in which every bank
+       still requesting is granted
    * - none (the free cycle of a read-modify-write, or idle)
      - load reads
      - load reads
 
+The combiner's own accesses cannot overtake a delayed one:
+
+- A delayed write is followed by the next read of the same bank only once
+  the write has been granted, so a read of the same word always sees the
+  new sum.
+- The entry holds one word. While its write waits, one more half word can
+  enter the bank's second entry. The drain buses then stop, and the
+  combiner takes beats only until its three windows are full.
+- A clear starts only after the previous job has ended, and a job ends only
+  when every bank has written its last word, so a delayed write never meets
+  a clear.
+
+A win thus moves one read or write of each bank it takes by one cycle, and
+later accesses of that bank move with it. A clear loses exactly one cycle
+for each win. At most one cycle in five goes to the load, so the combiner is
+never starved.
+
 A load never meets a write to its own block's region, because the descriptor
-unit holds a copy of a block until that block's load has ended. Sums,
-packets and counters are therefore the same in both revisions, and only
-cycles move. The reference model takes the rule as an option of its
+unit holds a copy of a block until that block's load has read the region.
+Sums, packets and counters are therefore the same in both revisions, and
+only cycles move. The reference model takes the rule as an option of its
 arbiter (``load_priority``), off for the base revision.
 
 LLR backpressure
 ~~~~~~~~~~~~~~~~
 
-The longest stall of ``s_llr_tready`` comes from the clear of a new region.
-The combiner takes no beat while it clears, one word a cycle, and the port
-stalls once the slice and the 16-entry buffer are full. The base revision's
-worst stall is therefore the largest region (``R`` = 102 words at BG1,
-Zc = 176) less the 16 beats that the buffer absorbs, plus the pipeline
-between the copy's descriptor and its first combined beat.
+``s_llr_tready`` stalls for two reasons, in both revisions: the clear of a
+new region, and a copy held for its block's load.
 
-In the ECO revision each win costs the clear exactly one cycle, because the
-clear waits for all eight banks. A win needs four free entries, so once
-the buffer holds 13 beats the load has no effect and the stall runs as in
-the base revision. From an empty buffer and a back-to-back stream that takes
-13 cycles, in which the load can win at most ``ceil(13 / 5)`` = 3 times. The
-ECO revision's worst stall is therefore the base revision's plus 3 cycles.
-With the buffer partly full when the clear starts, fewer wins fit and the
-addition is smaller. The cycle model (``clear_stall``) gives the same
-bound for regions of 20, 78 and 102 words with every start phase of the
-load, and it reaches 3 only from an empty buffer.
+A clear writes one word of every bank a cycle and takes ``R`` cycles in
+the base revision (``R`` = 102 words at BG1, Zc = 176, the largest region).
+When it starts, the combiner's windows are empty and take the first beats
+of the copy (12 beats for BG1 at Zc = 176 and 9 for BG2 at Zc = 192 in the
+``backtoback`` run). Then the combiner takes no beat until 2 to 3 cycles
+after the clear's last step. The port stalls once the buffer and the slice
+hold 16 beats. A stall needs at least 15 beats in the buffer and a win needs
+4 free entries, so no win happens during a stall. When a stall starts, at
+most ``R`` steps of the clear are left, and each of them takes one cycle.
+For any stream, a clear therefore stalls the port for at most ``R + 3``
+cycles (105 for the largest region) in either revision.
 
-The testbench measures the longest stall in its ``backtoback`` run, in
-which every copy is a checkpoint, so a load runs while the next copy is
-combined and while the BG1 region (102 words) is cleared.
+The longest clear stall comes when the buffer is full as the clear starts.
+A back-to-back stream behind a long copy fills it, because the combiner
+takes fewer than one beat a cycle. No win is then possible, and both
+revisions measure 92 cycles for the BG1 region and 70 for the BG2 region,
+close to ``R`` less the window beats.
+
+For a given stream the ECO revision can stall longer than the base, because
+each win before the stall delays the clear by one cycle. The cycle model
+(``clear_stall`` and ``copy_then_clear``) gives these additions for a
+back-to-back stream over regions of 26, 78 and 102 words:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 24 30
+   :widths: 50 50
+
+   * - condition at the start of the clear
+     - ECO stall less base stall
+   * - 14 or more beats in the buffer
+     - 0
+   * - fewer beats, count 0 to 3 carried in, either step phase of the load
+     - at most 3 with no window beats, at most 6 with 12 window beats
+   * - a repeat copy combined with a load running just before, each win
+       costing the combiner a beat
+     - 12 (the buffer holds 13 beats when the clear starts, against 1)
+   * - worst over all occupancies and counts
+     - at most 1 above the base's worst, never above ``R + 3``
+
+The third row is harsher than the RTL, whose combiner loses a beat to a win
+only when it delays a bank on the combiner's critical cycle. The earlier
+statement of this section, that the ECO revision stalls at most 3 cycles
+longer than the base, held only for a clear that starts with an empty buffer
+and no copy before it, and is withdrawn.
+
+A copy of a tag whose load has not read the whole region waits before
+combining (see the interface note), and the port stalls once the buffer is
+full. The combiner requests no bank while it waits, so the load is never
+refused and reads the region in ``4 R`` cycles once it starts (408 at
+``R`` = 102). It starts only after every checkpoint ahead of it has been
+decoded and its packet sent, so the length of this stall is set by the
+decodes and by ``m_dec_tready``, not by the arbiter, and it has no bound
+from the block alone. The ECO revision can only shorten it, because a load
+that wins while the combiner works ends earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 20 20
 
    * - revision
-     - derived worst stall
-     - measured, ``backtoback``
+     - clear stall, any stream
+     - ``backtoback``, BG1 and BG2 clear
+     - ``stalls``, longest (held copy)
      - run
    * - base
-     - ``R - 16 + p``
-     - 92 cycles
-     - bench run eco-bench-1, base sources
+     - at most ``R + 3``
+     - 92 and 70 cycles, no win
+     - 2,732 cycles
+     - eco-bench-2, base sources
    * - ECO
-     - ``R - 16 + p + 3``
-     - 92 cycles, limit 95 in the ECO bench
-     - bench run eco-bench-1, patched sources
+     - at most ``R + 3``
+     - 92 and 70 cycles, no win
+     - 2,732 cycles, 4 wins in the run
+     - eco-bench-2, patched sources
 
-``p`` is the pipeline ahead of the clear, 6 cycles in this stream. Both revisions
-measure 92 cycles because in ``backtoback`` the buffer is already full
-whenever the load is refused three times, so the priority is held back and
-the load never wins: a counter added to a simulation copy of the arbiter
-counted 98 cycles with the priority held by the buffer and no win. Of the
-top-level runs only ``stalls``, whose LLR stream has gaps, lets the load
-win (4 wins, with every packet exact). The fourth-cycle win, the hold below
-four free entries and the clearing of the count are covered cycle by cycle
-by the arbiter's unit runs (``bank_arbiter_tb``). The sustained workload
-gives ``bg2_z192_iteration_cycles`` = 1,494 in both revisions, since a
-decode does not meet the combiner.
+The ECO bench holds ``backtoback`` to 105 cycles. The fourth-cycle win, the
+hold below four free entries and the clearing of the count are covered cycle
+by cycle by the arbiter's unit runs (``bank_arbiter_tb``). The sustained
+workload gives ``bg2_z192_iteration_cycles`` = 1,494 in both revisions,
+since a decode does not meet the combiner.
