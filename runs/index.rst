@@ -119,3 +119,13 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`ci-6f6629e`
+   * - eco-bench-2
+     - c82140b
+     - bench and coverage of the ECO revision, stalls of both revisions
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`eco-bench-2`
