@@ -129,3 +129,13 @@ figure that depends on them is an estimate.
      - 0 (router)
      - not read
      - :doc:`eco-1`
+   * - eco-bench-2
+     - c82140b
+     - bench and coverage of the ECO revision, stalls of both revisions
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`eco-bench-2`
