@@ -142,4 +142,7 @@ foreach members $chains {
   incr chain
 }
 close $report
+
+# The added port buffers take their supplies from the block's global connections.
+if {$port_buffers} { global_connect }
 puts "scan stitch: [expr {$count + [llength [dict get $registers pclk]]}] registers in $chain chains, $port_buffers scan output buffers added"
