@@ -17,7 +17,7 @@ VIEWS_DIR := $(BUILD)/views
 VIEWS_SDC := $(VIEWS_DIR)/$(DESIGN)_views.sdc
 EARLY_DIR := $(BUILD)/early
 SIGNOFF_DIR := $(BUILD)/signoff
-# A whole sign-off run of this block takes about 36 GB at four jobs.
+# A whole sign-off run of this block took about three hours at four jobs, with 16 GB in the command itself.
 SIGNOFF_JOBS ?= 4
 
 FUNC_SDC := constraints/func.sdc

@@ -264,9 +264,14 @@ layout of the whole sign-off run signoff-3 (commit 31f7d37).
        array: 89.8 ps on route-4, 139.3 on route-5, 107.1 on route-6, all at
        SS, against the about 100 ps kept for the ECO rule.
      - moderate
-     - None in the base; the ECO's own timing is measured on the routed
-       base.
-     - Final reports of route-4 to route-6 (ECO reserve).
+     - None in the base yet. The rule's own timing was measured on a copy
+       of route-4: with the ECO stage's edits, before any repair, the loop
+       misses by 629.2 ps at SS, and the edits take 549 cells against 300,
+       since synthesis folded the base's grant into the combiner and the
+       rule needs new logic there too.
+     - Final reports of route-4 to route-6 (ECO reserve); run eco-1.
+       **Open:** room made in the base (a grant copy by each bank column,
+       or the rule's flags from registers) and repair in the ECO stage.
 
 Review of the ECO rule
 ----------------------

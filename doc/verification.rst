@@ -584,3 +584,12 @@ runs miss.
    * - inverted address check in bank 0 or 1 (RTL copy)
      - ``small_zc``
      - fails at packets 0 and 19
+
+The draw moves with the RTL. On the RTL of commit 4fe0b7d (packed combiner
+arrays), the mutation check of CI on commit 712d6af caught 26 of 30 (86.7%,
+at least 85) and 17 of 20 in control logic (85%, at least 70). Its
+survivors were 4, 6, 11, 94, 99 and 109 as above, and a new one, 29:
+bit 0 of the descriptor unit's scan size (``(zc == 8'd192) ? 7'd64 :
+7'd48``) stuck at 1, so 65 or 49. No test for it was written and no
+argument made; it is a listed miss. Mutants 97 and 113 did not survive
+that draw.

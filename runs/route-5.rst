@@ -136,3 +136,13 @@ From the flow's final report (``6_timing_by_scene.txt``,
 The grant loop gained 50 ps with 6,000 fewer hold buffers around the bank
 array; its worst path now ends at the combiner's window count rather than
 at an entry register.
+
+Sign-off checks
+---------------
+
+The sign-off command ran on route-5 with ``--only`` (``-j 4``): size,
+crossings, electrical (the port-buffer check included, with a buffer at
+every scan output), parasitics, slack, corners, exceptions, constrained,
+clocks and sdc all passed. Its routing check was stopped unfinished, to
+free memory for the whole run of the next layout; goals and routing have
+no result on route-5.
