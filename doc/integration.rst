@@ -7,7 +7,9 @@ M9 straps over the whole block, and the block runs on two asynchronous
 clocks. These notes give what chip integration needs to place the block, to
 time it and to feed it. The figures are those of run route-4 (the RTL of
 commit 687ae73, laid out by the flow of commit ff4039a) unless a row says
-otherwise. The block is not signed off yet, and the project README lists
+otherwise; the IR drop is that of the whole sign-off run signoff-3 (commit
+31f7d37, layout route-6), whose chains are as route-4's and which passed
+the same scan-shift simulation. The block is not signed off yet, and the project README lists
 what is open.
 
 Hand-off views
@@ -66,7 +68,7 @@ exceptions that end at registers, which are the reset bounds and the bounds
 between the two clocks, and can only be tighter for it. The shift mode has
 no model, and its constraints are given for a flat run.
 
-We wrote the views from a copy of route-4's routed database with the
+The views were written from a copy of route-4's routed database with the
 second command, at commit 31f7d37. It took 2 minutes 10 seconds at two
 threads. Each model has the 327 signal pins, at 0.63 V and 100 C, 0.70 V and
 25 C, and 0.77 V and 0 C. The abstract is 425.57 x 267.481 um with 329 pins,
@@ -282,22 +284,21 @@ keeps the rest, from its bumps to the straps.
 
    * - rail
      - limit
-     - block drop, route-4 (preliminary)
+     - block drop, signoff-3
      - left to the parent
    * - ``VDD``
      - 2% (14.0 mV)
-     - 1.71% (12.0 mV)
-     - 0.29% (2.0 mV)
+     - 1.54% (10.8 mV)
+     - 0.46% (3.2 mV)
    * - ``VSS``
      - 2% (14.0 mV)
-     - 1.75% (12.3 mV)
-     - 0.25% (1.8 mV)
+     - 1.74% (12.2 mV)
+     - 0.26% (1.8 mV)
 
-**These figures are route-4's and will be replaced by those of the final
-sign-off run.** They were measured by the sign-off command's power and IR
-checks (``--only``) at the typical supply of 0.7 V, with the SRAM power
-assumed as above. The millivolts are worked out from the percentages. A
-share of 0.25% leaves the parent's grid very little, so it must reach the
+These figures are from the whole sign-off run signoff-3 (commit 31f7d37,
+layout route-6), whose IR check gives the worst drop of each rail in
+volts at the typical supply of 0.7 V, with the SRAM power assumed as
+above. Route-4 gave 1.71% and 1.75%. A share of 0.26% leaves the parent's grid very little, so it must reach the
 straps along their length rather than at a few points.
 
 Scan
@@ -354,8 +355,8 @@ estimates:
   route-4's GDS). The memory layout has to be merged in at chip level, and
   the block's DRC and LVS cover everything else.
 
-We did not check whether any port arc of the models passes through a
-macro.
+Whether any port arc of the models passes through a macro was not
+checked.
 
 Base and ECO revisions
 ----------------------

@@ -403,8 +403,8 @@ repository, checked the match itself:
 The match fails, as it must, on the first copy, whose trace moves although
 both trees pass the workload. The second copy is a miss, which stays
 listed here. Its delay moved no port value in the workload, most likely
-because no job is waiting when the sequencer returns to idle. We did not
-count such cycles. A change that moves only back-to-back decode jobs can
+because no job is waiting when the sequencer returns to idle. Such cycles
+were not counted. A change that moves only back-to-back decode jobs can
 therefore pass the match.
 
 The match covers the workload alone. Its output is always ready, APB

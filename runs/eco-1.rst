@@ -1,10 +1,10 @@
 eco-1: the fairness rule on route-4, unrepaired
 ==============================================
 
-We applied the draft of the ECO revision (the arbiter's fairness rule, with
-a two-bit refusal count and a priority flag) to a copy of route-4's routed
-database with the new ECO stage, and timed the grant loop at SS and FF, one
-corner a session. The stage ran with its cell budget raised to 2,000, so
+The draft of the ECO revision (the arbiter's fairness rule, with a two-bit
+refusal count and a priority flag) was applied to a copy of route-4's
+routed database by the new ECO stage, and the grant loop was timed at SS
+and FF, one corner a session. The stage ran with its cell budget raised to 2,000, so
 that the loop could be measured. With the budget of 300 it stops before
 writing the database.
 

@@ -89,6 +89,36 @@ figure that depends on them is an estimate.
      - 0 (router)
      - 58,592 with macros
      - :doc:`route-4`
+   * - route-5
+     - c1c2b56 (flow), 687ae73 (RTL)
+     - GDS; sign-off checks size, crossings, electrical, parasitics, slack, corners, exceptions, constrained, clocks, sdc by --only
+     - +30.5 (SS), +202.3 (FF)
+     - 0
+     - +31.6 (SS), +12.3 (FF)
+     - 341 after repair
+     - 0 (router)
+     - 58,056 with macros
+     - :doc:`route-5`
+   * - route-6
+     - 31f7d37
+     - GDS, rebuilt by make signoff as the layout of signoff-3
+     - +19.6 (SS), +198.3 (FF)
+     - 0
+     - +14.7 (SS), +5.9 (FF)
+     - 146 at the last table, 121 after repair
+     - 0 (router)
+     - 57,336 with macros
+     - :doc:`route-6`
+   * - signoff-3
+     - 31f7d37
+     - GDS, whole sign-off run with --record
+     - +25.7 (SS), +213.9 (FF)
+     - 0
+     - +18.9 (SS), +5.9 (FF)
+     - as route-6
+     - 0 (router), 0 (DRC deck)
+     - 28,842
+     - :doc:`signoff-3`
    * - ci-1255825
      - 1255825
      - CI: function checks, placement, early sign-off, equivalence
@@ -139,3 +169,13 @@ figure that depends on them is an estimate.
      - not run
      - not run
      - :doc:`eco-bench-2`
+   * - ci-0b87a5e
+     - 0b87a5e
+     - CI on a clean clone, empty HOME
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`ci-0b87a5e`

@@ -9,83 +9,97 @@ decodes the sums with 64-lane layered offset min-sum on either NR base graph
 
 ![layout](doc/layout.png)
 
-The floorplan of route-4: combining macros green, APP macros yellow, row-state
+The floorplan of route-6: combining macros green, APP macros yellow, row-state
 macros cyan, and the standard cells as placement density in 5 um bins.
 
-**Status: not signed off.** See "Closed and open" below.
+**Status: not signed off.** The whole run signoff-3 passed 26 checks, DRC,
+LVS, routing, timing at every corner in both modes, mutation and coverage
+among them, and ended SIGNOFF FAIL on two items: a pending row that had
+nothing left under it (removed since), and the locked die-aspect goal,
+whose formula names figures that the sign-off command does not measure
+(pending, with the measured 1.591). See "Closed and open" below.
 
 ## Targets
 
-Each figure names its run and the commit it came from. Route-4 is the
-current RTL (commit 687ae73) laid out by the flow of commit ff4039a; the
-sign-off command ran every check on it but DRC, routing, the timing audits
-and mutation, one group at a time (`--only`). Signoff-2 is a whole sign-off
-run on route-3, the frozen RTL of commit d36c6ab laid out by the flow of
-commit 366505b. The SRAM views are typical-only, so their timing and power
-are estimates.
+Each figure names its run and the commit it came from. Signoff-3 is the
+whole sign-off run of commit 31f7d37: `make signoff` on a clean checkout
+rebuilt synthesis, the layout (route-6) and the views and ran the project's
+own checks; its sign-off command was stopped by the kernel's out-of-memory
+killer 11 minutes in, while another run shared the machine, and the command
+was then run again alone on that build with `-j 4 --record` (details in
+`runs/signoff-3.rst`). Commit 0b87a5e changed the scan stitch after that run
+(supply connections of the scan output buffers); its layout, route-7, has a
+routed DEF and netlist byte-identical to route-6's. The SRAM views are
+typical-only, so their timing and power are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| BG2, Zc = 192, 42 rows, cycles an iteration | at most 2,000 | 1,494 | bench workload run in CI, commit 1255825 |
-| setup at SS 0.63 V 100 C, 943 ps, 30 ps uncertainty, 5% OCV | slack at least 0 | met in both modes at every corner; flow: +27.8 ps SS, +201.8 ps FF | route-4, ff4039a |
-| setup, whole sign-off run | slack at least 0 | +29.9 ps, worst of all corners and modes | signoff-2, 366505b |
-| hold at FF, 8 ps uncertainty | slack at least 0 | met in both modes at every corner; flow: +11.1 ps FF, +24.1 ps SS | route-4, ff4039a |
-| hold, whole sign-off run | slack at least 0 | +5.2 ps, worst of all corners and modes | signoff-2, 366505b |
-| static IR drop, 3 mW per 256x128 and 2 mW per 256x64 | at most 2% per rail | 1.71% VDD, 1.75% VSS | route-4, ff4039a |
-| power on the workload | none | 183.4 mW | route-4, ff4039a |
-| cells | planned 65,000, 130,000 in the locked limits | 144,949 after synthesis (over 130,000), 196,635 logic cells with tree and repair buffers | route-4, ff4039a |
-| outline | 1.6:1, long edge south, 46% at the start | 425.6 x 267.5 um, 1.591:1, 46% at the floorplan, 52.8% final | route-4, ff4039a |
-| SLVT share | at most 28% of cells | 5.6% (11,026 of 196,635) | route-4, ff4039a, `make check-targets` |
-| signal layers | M1 to M7 | M2 to M7, supply pins on M9 | route-4, ff4039a, `make check-targets` |
-| pin order | demodulator bit order on the south edge; APB, clocks, resets and test west | 327 ports as `flow/pin_order.txt` gives | route-4, ff4039a, `make check-targets` |
-| clock tree at SS | skew within the command's bar | checks passed; 395 ps mean insertion, 423 ps latest | route-4, ff4039a |
-| DRC | no class of error beyond a stock block's | router 0 markers (route-4); DRC deck, no marker in a judged rule (signoff-2) | route-4, ff4039a; signoff-2, 366505b |
-| LVS | clean | passed | route-4, ff4039a |
-| crossings, RTL comparison, equivalence | pass | passed | route-4, ff4039a |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | CI, 1255825 |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 in control logic | CI, 1255825 |
-| ECO reserve | about 100 ps in the grant loop, about 300 cells free in the spine | 89.8 ps (short); 1,140 um2 free, about 7,400 cells | route-4 final report, ff4039a |
-| LLR acceptance, back-to-back beats | derived in doc/combining_rate.rst | 0.980 beats a cycle | bench backtoback run in CI, 1255825 |
-| scan chains | 16 by location, none crossing clocks | all 16 flushed in the netlist simulation | route-4, ff4039a, `make scan-shift` |
-| control outputs after reset from X | known | all six known, handshakes low in reset | route-4, ff4039a, `make netlist-reset` |
+| BG2, Zc = 192, 42 rows, cycles an iteration | at most 2,000 | 1,494 | signoff-3 bench, 31f7d37 |
+| setup at SS 0.63 V 100 C, 943 ps, 30 ps uncertainty, 5% OCV | slack at least 0 | +25.7 ps, worst of both modes and all corners (func, SS) | signoff-3, 31f7d37 |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +5.9 ps, worst of both modes and all corners (FF) | signoff-3, 31f7d37 |
+| static IR drop, 3 mW per 256x128 and 2 mW per 256x64 | at most 2% per rail | 1.74% worst rail (12.2 mV) | signoff-3, 31f7d37 |
+| power on the workload | none | 183.6 mW (macros 136.2 mW) | signoff-3, 31f7d37 |
+| cells | 290,000 in the locked limits (twice the frozen RTL's 145,000) | 144,808 after synthesis; 181,181 logic cells with tree and repair buffers | route-6, 31f7d37 |
+| die area and aspect | 112,500 to 115,000 um2; 1.58 to 1.62 | 425.6 x 267.5 um = 113,848 um2; 1.591 | route-6, 31f7d37 |
+| SLVT share | at most 28% of cells | 7.2% (13,125 of 181,181) | route-6, `make check-targets` in signoff-3 |
+| hold buffers | no target; class by class at the cause | 15,286 (8.4% of logic cells), against 31,520 on route-4 | route-6, `make hold-classes` |
+| signal layers | M1 to M7 | M2 to M7, supply pins on M9 | route-6, `make check-targets` |
+| pin order | demodulator bit order on the south edge; APB, clocks, resets and test west | 327 ports as `flow/pin_order.txt` gives, unchanged since RTL freeze | route-6, `make check-targets` |
+| DRC, LVS | clean | 0 violations in the judged rules (119,273 markers of the stock deck not judged); router 0 markers; LVS passed | signoff-3, 31f7d37 |
+| crossings, RTL comparison, equivalence | pass, with no retimed entry | passed | signoff-3, 31f7d37 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | signoff-3, 31f7d37 |
+| mutants | 85% of all, 70% in control logic | 26 of 30 (86.7%), 17 of 20 in control logic (85%); survivors listed in the verification plan | signoff-3, 31f7d37 |
+| ECO reserve | about 100 ps in the grant loop, about 300 cells free in the spine | 107.1 ps in the base; 1,005 um2 free, about 6,300 cells. With the rule in (route-4, no repair): -629.2 ps and 549 cells | route-6 final report; eco-1 |
+| scan chains | 16 by location, none crossing clocks | all 16 flushed in the netlist simulation | signoff-3 (`make scan-shift` in `make signoff`) |
+| control outputs after reset from X | known | all six known, handshakes low in reset | signoff-3 (`make netlist-reset` in `make signoff`) |
+| CI time | about 20 minutes | 19.6 minutes at four cores (commit 6f6629e) | ci-6f6629e |
 
 ## Closed and open
 
-The design is **not signed off**: no run has given SIGNOFF PASS yet.
+The design is **not signed off**: no run has given SIGNOFF PASS.
 
-Closed on route-4 (commit ff4039a): setup and hold at every corner in both
-modes, slew and capacitance, the clock checks, crossings, the RTL
-comparison, equivalence, LVS, gate-level simulation, power and IR drop,
-size, structure, placement, grid and macro checks, and the project's
-scan-shift, reset-from-X, targets and centre-cut checks. Closed in CI
-(commit 1255825): all twelve bench runs, coverage and mutation. The whole
-run signoff-2 on route-3 passed DRC, routing and the timing audits, which
-have not run on route-4.
+Closed in signoff-3 (commit 31f7d37, layout route-6): design, bench,
+coverage, mutation, gate-level simulation, size, equivalence, the RTL
+comparison with no retimed entry, structure, crossings, placement, macros,
+grid, routing, power, IR drop, DRC, LVS, slack, corners, parasitics,
+electrical (a buffer at every port, scan outputs included), clocks, and
+the timing audits (sdc, constrained, exceptions). In the same `make
+signoff`: the targets check (19 of 19), scan shift through all 16 chains
+and the reset from X, each with its fault copy failing as it must. The
+die-area goal passed (113,834 um2).
 
-The combiner's register arrays are now packed vectors, so the RTL
-comparison pairs each of their registers by name and the combiner is no
-longer listed under `[[retimed]]`. On a netlist of the current RTL
-(synthesis and floorplan, not routed) the comparison passes with 38,466 of
-38,490 next states proved, the combiner's all among them. The other 24
-(`u_output_unit.crc`) rest on random runs. Route-4 was laid out from the
-earlier RTL, whose array registers carry other names, so the comparison
-and equivalence have to be repeated on the next layout.
+Open, each in `signoff/pending` with its figure:
 
-Open, each with its figure in `signoff/pending`: the cell count above
-130,000, the grant loop at 89.8 ps against about 100, and the run record,
-which holds signoff-2 while route-4 has had no whole recorded run. A known
-weakness: the scan stitch inserts no buffer at the scan outputs, and
-signoff-2 failed the port-buffer check at `scan_out[15]`; route-4 has a
-buffer there and passes, but the flow does not ask for one. The functional
-ECO revision has a stage (`make eco`) and a first run on route-4 with the
-draft rule (`runs/eco-1.rst`): 549 cells against a budget of 300, and the
-grant loop at -629.2 ps before any repair.
+- `cobourg_ldpc:goals:die_aspect`: the locked goal computes `width_um /
+  height_um`, which the sign-off command does not measure, so the goal ends
+  in error. The measured die is 425.6 x 267.5 um, 1.591, inside 1.58 to
+  1.62, and the targets check passes the outline. The locked limit
+  misstates the figure names; it is not the design that misses.
+- `eco_grant_loop`: the base's grant loop has 107.1 ps at SS (route-6),
+  but with the ECO rule put into a copy of route-4 by the ECO stage, before
+  any repair, the loop misses by 629.2 ps and the edits take 549 cells
+  against the 300 allowed (run eco-1). No room has been made in the base.
+
+The run record row that signoff-3 failed on had nothing left under it and
+is removed; `runs/signoff.csv` now holds signoff-3's figures.
+
+Known weaknesses: the scan stitch runs before the clock tree, so 11,829 of
+the 15,286 hold buffers still sit on scan paths; 7 mutants survive the
+current draw, one of them (29, the descriptor's scan size) with neither a
+test nor an argument; the ECO bench lacks the directed cases of review
+findings 1, 3 and 7; the views have not been read by a parent.
+
+The ECO revision has its RTL and test patches (`eco/`), its specification,
+a passing bench and coverage run (eco-bench-2), the ECO stage and the
+grant-loop timing (eco-1), but no layout that meets timing or the cell
+budget, no sign-off, and no views. Release 1.0 is not made.
 
 The RTL was frozen at the tag `rtl-freeze` (commit d36c6ab). Two changes
-followed. The reset bypass cell of commit 687ae73 answers signoff-2's
-crossing check, and the packed register arrays of the combiner let the RTL
-comparison pair its registers. Both are shown cycle-exact by the port-trace
-match (66,822 cycles). The layout picture is route-4's.
+followed: the reset bypass cell of commit 687ae73, which answers signoff-2's
+crossing check, and the combiner's packed register arrays of commit 4fe0b7d,
+which let the RTL comparison pair its registers. The verification plan's
+trace-match table shows each RTL change cycle-exact against the RTL before
+it over the full workload (66,822 cycles each).
 
 ## Layout of the repository
 
@@ -125,8 +139,14 @@ layout, simulation and equivalence tools and the step each runs are listed in
   FF, netlist, SPEF and the constraints of both modes) in `build/flow/views`.
   What chip integration needs beside them is in the integration notes
   (Cobourg-LDPC integration notes).
+- `make hold-classes`: the hold buffers of the tree's and the routed database
+  by endpoint class, with the slack of the endpoints they delay.
 - `make picture`: the floorplan picture above, from the routed DEF.
 - `make eco-edits`, `make eco`, `make grant-loop`: the ECO edit list, the ECO
   stage on the routed base and the grant loop timed one corner a session.
-- `make signoff`: rebuilds every stage from a clean checkout and runs the
-  whole sign-off.
+- `make signoff`: rebuilds every stage from a clean checkout, runs the whole
+  sign-off with `--record` (which rewrites `runs/signoff.csv`), then the
+  targets check and the scan-shift and reset-from-X netlist simulations. A
+  whole run takes about three hours at `SIGNOFF_JOBS=4`; in signoff-3 the
+  command's own process reached 16 GB beside its timing sessions of about
+  4 GB each, so run nothing else large beside it.
