@@ -103,3 +103,46 @@ found them without supplies until the final report's global connection.
 Its layout, route-7 (same synthesis, 8 threads), has a routed DEF and
 netlist byte-identical to route-6's; the GDS files are of equal length and
 differ in 1,902 bytes, all in the library and structure date records.
+
+Excerpt of the command's output
+------------------------------
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  size         2 of 2 items passed, 88 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 125 s
+   PASS  structure    7 of 7 items passed, 217 s
+   PASS  placement    4 of 4 items passed, 264 s
+   PASS  grid         7 of 7 items passed, 464 s
+   PASS  bench        16 of 16 items passed, 1177 s
+   PASS  coverage     3 of 3 items passed, 1194 s
+   PASS  equiv        6 of 6 items passed, 1278 s
+   PASS  crossings    8 of 8 items passed, 1422 s
+   PASS  macros       11 of 11 items passed, 2334 s
+   PASS  electrical   13 of 13 items passed, 2950 s
+   PASS  parasitics   3 of 3 items passed, 2964 s
+   PASS  slack        36 of 36 items passed, 2979 s
+   PASS  corners      11 of 11 items passed, 2981 s
+   PASS  lvs          7 of 7 items passed, 3171 s
+   PASS  rtl          7 of 7 items passed, 3368 s
+   PASS  power        4 of 4 items passed, 3624 s
+   PASS  ir           2 of 2 items passed, 4884 s
+   PASS  gatesim      24 of 24 items passed, 5237 s
+   PASS  exceptions   3 of 3 items passed, 5405 s
+   PASS  constrained  19 of 19 items passed, 5406 s
+   PASS  clocks       16 of 16 items passed, 5407 s
+   PASS  sdc          23 of 23 items passed, 5407 s
+   PASS  routing      6 of 6 items passed, 7487 s
+   PASS  drc          3 of 3 items passed, 9817 s
+   PASS  mutants      2 of 2 items passed, 9872 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR goals        3 of 4 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+      error die_aspect: this run measured no figure width_um; it has all_levels_cells, bench_bg2_z192_iterat
+      fail pending/*: nothing fails under the pending row cobourg_ldpc:record: remove the row
+   SIGNOFF FAIL cobourg_ldpc (not signed off): 26 passed; failed: goals, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
