@@ -146,3 +146,20 @@ Excerpt of the command's output
       error die_aspect: this run measured no figure width_um; it has all_levels_cells, bench_bg2_z192_iterat
       fail pending/*: nothing fails under the pending row cobourg_ldpc:record: remove the row
    SIGNOFF FAIL cobourg_ldpc (not signed off): 26 passed; failed: goals, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+After the run
+-------------
+
+With the record row removed and the die-aspect row added to
+``signoff/pending``, the command ran once more on the same build with
+``--only size,goals,record`` (no ``--record``): record passed, 2 of 2 items,
+and the die-aspect item was marked open under its pending row. In a run
+with ``--only`` the other goals have no figures to read, so goals reported
+an error there and that run says nothing about them; the whole run above
+passed the die-area goal.
+
+.. code-block:: text
+
+   PASS  record       2 of 2 items passed, 0 s
+   ERROR goals        0 of 3 items passed, 0 s
+         error die_aspect: this run measured no figure width_um; ... [open: the locked goal computes width_um / height_um, ...]

@@ -87,7 +87,14 @@ Known weaknesses: the scan stitch runs before the clock tree, so 11,829 of
 the 15,286 hold buffers still sit on scan paths; 7 mutants survive the
 current draw, one of them (29, the descriptor's scan size) with neither a
 test nor an argument; the ECO bench lacks the directed cases of review
-findings 1, 3 and 7; the views have not been read by a parent.
+findings 1, 3 and 7; the views have not been read by a parent. On re-reading the
+constraints: the reset bound (`set_max_delay` from `rst_n` and `presetn`)
+reaches registers only, so the raw-reset gating of `s_llr_tready`,
+`desc_ready`, `m_dec_tvalid` and `pready` is untimed inside the block, which
+the SDC's comment does not say; the integration notes ask the parent to
+treat those arcs as asynchronous. The `[[crossing]]`, `[[allow]]` and
+`[[inserted]]` entries were read again and their reasons hold; the
+`[[allow]]` count matches the 33 unread input bits that sign-off lists.
 
 The ECO revision has its RTL and test patches (`eco/`), its specification,
 a passing bench and coverage run (eco-bench-2), the ECO stage and the
