@@ -1,5 +1,5 @@
 eco-1: the fairness rule on route-4, unrepaired
-==============================================
+===============================================
 
 The draft of the ECO revision (the arbiter's fairness rule, with a two-bit
 refusal count and a priority flag) was applied to a copy of route-4's

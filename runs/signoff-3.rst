@@ -105,7 +105,7 @@ netlist byte-identical to route-6's; the GDS files are of equal length and
 differ in 1,902 bytes, all in the library and structure date records.
 
 Excerpt of the command's output
-------------------------------
+-------------------------------
 
 .. code-block:: text
 
