@@ -40,7 +40,7 @@ typical-only, so their timing and power are estimates.
 | static IR drop, 3 mW per 256x128 and 2 mW per 256x64 | at most 2% per rail | 1.74% worst rail (12.2 mV) | signoff-3, 31f7d37 |
 | power on the workload | none | 183.6 mW (macros 136.2 mW) | signoff-3, 31f7d37 |
 | cells | 290,000 in the locked limits (twice the frozen RTL's 145,000) | 144,808 after synthesis; 181,181 logic cells with tree and repair buffers | route-6, 31f7d37 |
-| die area and aspect | 112,500 to 115,000 um2; 1.58 to 1.62 | 425.6 x 267.5 um = 113,848 um2; 1.591 | route-6, 31f7d37 |
+| die area and aspect | 112,500 to 115,000 um2; 1.58 to 1.62 | 425.574 x 267.484 um = 113,834 um2 (goal passed); 1.591 (goal in error, see below) | signoff-3, 31f7d37 |
 | SLVT share | at most 28% of cells | 7.2% (13,125 of 181,181) | route-6, `make check-targets` in signoff-3 |
 | hold buffers | no target; class by class at the cause | 15,286 (8.4% of logic cells), against 31,520 on route-4 | route-6, `make hold-classes` |
 | signal layers | M1 to M7 | M2 to M7, supply pins on M9 | route-6, `make check-targets` |
