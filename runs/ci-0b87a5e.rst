@@ -29,3 +29,10 @@ least 85) and 17 of 20 in control logic (85%, at least 70), with survivors
 4, 6, 11, 29, 94, 99 and 109 (see the verification plan, "Mutation
 survivors"). The thread counts were below CI's default of four and four,
 so the times are not comparable with ci-6f6629e.
+
+The commits after 0b87a5e change documents, run records,
+``runs/signoff.csv``, ``signoff/pending`` and a Makefile comment. On a
+clean clone of commit e8b5065, ``make ci-early NUM_CORES=8`` passed
+(SIGNOFF PARTIAL, 4 checks passed, exit 0), and ``--only lock,design``
+passed with the new pending file. The whole CI was not run again on
+e8b5065.

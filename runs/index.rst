@@ -109,6 +109,16 @@ figure that depends on them is an estimate.
      - 0 (router)
      - 57,336 with macros
      - :doc:`route-6`
+   * - signoff-3a
+     - 31f7d37
+     - make signoff: layout, views and own checks passed; sign-off command ended by the out-of-memory killer
+     - as route-6
+     - 0
+     - as route-6
+     - as route-6
+     - not run
+     - 28,842
+     - :doc:`signoff-3a`
    * - signoff-3
      - 31f7d37
      - GDS, whole sign-off run with --record
@@ -169,6 +179,16 @@ figure that depends on them is an estimate.
      - not run
      - not run
      - :doc:`eco-bench-2`
+   * - ci-712d6af
+     - 712d6af
+     - CI FAIL: placed-design check on the scan output buffers' supplies
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`ci-712d6af`
    * - ci-0b87a5e
      - 0b87a5e
      - CI on a clean clone, empty HOME
@@ -179,3 +199,13 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`ci-0b87a5e`
+   * - route-7
+     - 0b87a5e
+     - GDS; routed DEF and netlist byte-identical to route-6
+     - +19.6 (SS), +198.3 (FF)
+     - 0
+     - +14.7 (SS), +5.9 (FF)
+     - as route-6
+     - 0 (router)
+     - 57,336 with macros
+     - :doc:`route-7`

@@ -8,7 +8,7 @@ layout to GDS (route-6), the hand-off views, the sign-off command with
 reset-from-X netlist simulations. The layout stages took 25 minutes from
 synthesis to the views.
 
-The sign-off command in that run did not finish: 11 minutes in, the kernel's
+The sign-off command in that run (recorded as signoff-3a) did not finish: 11 minutes in, the kernel's
 out-of-memory killer ended it (its main process, 12.4 GB), while a partial
 sign-off run of route-5 and other jobs shared the machine. ``make signoff``
 went on to its own checks, which passed (below), and ended with a failure.

@@ -27,7 +27,7 @@ rebuilt synthesis, the layout (route-6) and the views and ran the project's
 own checks; its sign-off command was stopped by the kernel's out-of-memory
 killer 11 minutes in, while another run shared the machine, and the command
 was then run again alone on that build with `-j 4 --record` (details in
-`runs/signoff-3.rst`). Commit 0b87a5e changed the scan stitch after that run
+`runs/signoff-3a.rst` and `runs/signoff-3.rst`). Commit 0b87a5e changed the scan stitch after that run
 (supply connections of the scan output buffers); its layout, route-7, has a
 routed DEF and netlist byte-identical to route-6's. The SRAM views are
 typical-only, so their timing and power are estimates.
