@@ -158,8 +158,11 @@ picture: $(FINAL_DEF)
 # netlist, and the edits go onto a copy of the routed database in the variant eco of the same layout folder.
 ECO_BUILD ?= build/eco/flow
 ECO_NETLIST = $(ECO_BUILD)/synth/$(DESIGN).v
-ECO_DIR = $(BUILD)/eco
-ECO_EDITS = $(ECO_DIR)/eco_edits.tcl
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
+ECO_DIR = build/eco
+ECO_DESIGN = $(ECO_DIR)/design.json
+ECO_WORK = $(BUILD)/eco
+ECO_EDITS = $(ECO_WORK)/eco_edits.tcl
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/$(DESIGN)/eco
 ECO_CELL_BUDGET ?= 300
 ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*) \
@@ -170,10 +173,17 @@ GRANT_LOOP_VARIANT ?= eco
 
 eco-edits: $(ECO_EDITS)
 
+# Synthesis of the patched RTL, by the base's script and settings. Inside that make, BUILD is ECO_BUILD and
+# the synthesis rule itself makes this netlist.
+ifneq ($(BUILD),$(ECO_BUILD))
+$(ECO_NETLIST): $(ECO_DESIGN) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+endif
+
 $(ECO_EDITS): $(SYNTH_NETLIST) $(ECO_NETLIST) $(RESULTS)/6_final.v scripts/eco_patch.py
-	mkdir -p $(ECO_DIR)
+	mkdir -p $(ECO_WORK)
 	python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --patched $(ECO_NETLIST) --layout $(RESULTS)/6_final.v \
-	  --liberty $(ECO_LIBERTY) --output $@.part --report $(ECO_DIR)/eco_patch.txt
+	  --liberty $(ECO_LIBERTY) --output $@.part --report $(ECO_WORK)/eco_patch.txt
 	mv $@.part $@
 
 eco: $(ECO_RESULTS)/6_final.gds
@@ -298,8 +308,6 @@ ci-early:
 # The patches in eco/ are applied to a copy of rtl/ and tb/ under build/eco, with its own design description,
 # so the base sources and everything built from them stay as they are. A patch that no longer applies exactly
 # stops the target.
-ECO_DIR = build/eco
-ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_SIGNOFF ?= build/so_eco
 ECO_JOBS ?= 3
 ECO_PATCHES = eco/rtl.patch eco/tb.patch

@@ -1,91 +1,62 @@
 diff --git a/rtl/bank_arbiter.sv b/rtl/bank_arbiter.sv
 --- a/rtl/bank_arbiter.sv
 +++ b/rtl/bank_arbiter.sv
-@@ -1,7 +1,10 @@
--// Per-bank grant of the combining and APP macros, straight from the request flops.
+@@ -1,4 +1,4 @@
+-// Per-bank grant of the combining and APP macros, from the request flops and the load-priority flag.
 +// Per-bank grant of the combining and APP macros, with priority for a long-refused load.
  module bank_arbiter
    import cobourg_pkg::*;
  (
-+  input  logic         clk,
-+  input  logic         rst_n,
-+
-   // combiner
-   input  logic [7:0]   comb_req,
-   input  logic [7:0]   comb_req_write,
-@@ -27,10 +30,8 @@
-   input  logic [7:0]   out_app_ce,
-   input  logic [7:0]   out_app_addr [BANKS],
+@@ -48,16 +48,35 @@
  
--  // The base rule does not look at the input buffer.
--  /* verilator lint_off UNUSEDSIGNAL */
-+  // free entries of the combiner's input buffer, from a register
-   input  logic [4:0]   free_entries,
--  /* verilator lint_on UNUSEDSIGNAL */
- 
-   // combining macros
-   output logic [7:0]   comb_ce,
-@@ -45,16 +46,43 @@
-   output logic [63:0]  app_wdata [BANKS]
- );
- 
-+  // REFUSAL COUNT
+   // LOAD PRIORITY
+   // A load wins a bank that the combiner also asks for only while this flag is set and the input
+-  // buffer has four free entries or more. The fairness rule of the ECO revision sets the flag after
+-  // three refusals of a load in a row; in this revision its next state is 0, so the combiner always
+-  // wins. The grants read the flag already, so that the ECO revision changes only the flag's next
+-  // state and adds the refusal count, both outside the one-cycle grant loop.
+-  logic load_priority;
+-  logic load_priority_n;
+-  logic load_priority_next;
+-  logic load_wins;
+-
+-  assign load_priority_next = 1'b0;
++  // buffer has four free entries or more. The fairness rule sets the flag after three refusals of a
++  // load in a row, and a cycle without a refused load clears the count and the flag. The flag equals
++  // refusals == 3 and has a flop of its own, so that the win term in every bank's grant comes from one
++  // flop and not from a decode of the count.
 +  logic [1:0] refusals;
-+  logic       load_priority;           // three refusals in a row
++  logic       load_priority;
++  logic       load_priority_n;
++  logic       load_priority_next;
 +  logic       load_wins;
 +  logic       refused;
 +
-+  assign load_wins = load_priority && (free_entries >= 5'd4);
-+  assign refused   = |(load_req & ~load_grant);
++  assign refused = |(load_req & ~load_grant);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n || !refused) begin
-+      refusals      <= 2'd0;
-+      load_priority <= 1'b0;
++      refusals <= 2'd0;
 +    end else begin
-+      refusals      <= (refusals == 2'd3) ? 2'd3 : refusals + 2'd1;
-+      load_priority <= (refusals >= 2'd2);
++      refusals <= (refusals == 2'd3) ? 2'd3 : refusals + 2'd1;
 +    end
 +  end
 +
-+  // The priority is a flop of its own, equal to refusals == 3, so that the win term in every bank's
-+  // grant comes from one flop and not from a decode of the count.
++  // Set with the count's step to 3, cleared with the count; reset synchronously like the count.
++  assign load_priority_next = rst_n && refused && (refusals >= 2'd2);
++
 +  always_ff @(posedge clk) begin
 +    if (rst_n) begin
 +      assert (load_priority == (refusals == 2'd3));
 +    end
 +  end
-+
-   // GRANTS
--  assign comb_grant = comb_req;
--  assign load_grant = load_req & ~comb_req;
-+  assign comb_grant = comb_req & ~(load_req & {8{load_wins}});
-+  assign load_grant = load_req & ~comb_grant;
  
-   // COMBINING MACROS
-   assign comb_ce = comb_req | load_req;
--  assign comb_we = comb_req & comb_req_write;
-+  assign comb_we = comb_grant & comb_req_write;
- 
-   for (genvar b = 0; b < BANKS; b++) begin : g_comb
--    assign comb_addr[b]  = comb_req[b] ? comb_req_addr[b] : load_comb_addr[b];
-+    assign comb_addr[b]  = comb_grant[b] ? comb_req_addr[b] : load_comb_addr[b];
-     assign comb_wdata[b] = comb_req_wdata[b];
-   end
- 
+   // The flag's flip-flop is a cell of the library: a register of the RTL with a constant next state
+   // would be folded by synthesis into the grants, and the ECO revision would then have to rebuild the
 diff --git a/rtl/cobourg_ldpc.sv b/rtl/cobourg_ldpc.sv
 --- a/rtl/cobourg_ldpc.sv
 +++ b/rtl/cobourg_ldpc.sv
-@@ -275,6 +275,8 @@
-   );
- 
-   bank_arbiter u_bank_arbiter (
-+    .clk            (clk),
-+    .rst_n          (rst_n_sync),
-     .comb_req       (comb_req),
-     .comb_req_write (comb_req_write),
-     .comb_req_addr  (comb_req_addr),
-@@ -305,6 +307,36 @@
+@@ -307,6 +307,36 @@
      .app_wdata      (app_wdata)
    );
  

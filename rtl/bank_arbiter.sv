@@ -1,7 +1,10 @@
-// Per-bank grant of the combining and APP macros, straight from the request flops.
+// Per-bank grant of the combining and APP macros, from the request flops and the load-priority flag.
 module bank_arbiter
   import cobourg_pkg::*;
 (
+  input  logic         clk,
+  input  logic         rst_n,
+
   // combiner
   input  logic [7:0]   comb_req,
   input  logic [7:0]   comb_req_write,
@@ -27,10 +30,8 @@ module bank_arbiter
   input  logic [7:0]   out_app_ce,
   input  logic [7:0]   out_app_addr [BANKS],
 
-  // The base rule does not look at the input buffer.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // free entries of the combiner's input buffer, from a register
   input  logic [4:0]   free_entries,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // combining macros
   output logic [7:0]   comb_ce,
@@ -45,16 +46,42 @@ module bank_arbiter
   output logic [63:0]  app_wdata [BANKS]
 );
 
+  // LOAD PRIORITY
+  // A load wins a bank that the combiner also asks for only while this flag is set and the input
+  // buffer has four free entries or more. The fairness rule of the ECO revision sets the flag after
+  // three refusals of a load in a row; in this revision its next state is 0, so the combiner always
+  // wins. The grants read the flag already, so that the ECO revision changes only the flag's next
+  // state and adds the refusal count, both outside the one-cycle grant loop.
+  logic load_priority;
+  logic load_priority_n;
+  logic load_priority_next;
+  logic load_wins;
+
+  assign load_priority_next = 1'b0;
+
+  // The flag's flip-flop is a cell of the library: a register of the RTL with a constant next state
+  // would be folded by synthesis into the grants, and the ECO revision would then have to rebuild the
+  // combiner's logic for a refused request.
+  DFFHQNx1_ASAP7_75t_R u_load_priority (
+    .CLK (clk),
+    .D   (load_priority_next),
+    .QN  (load_priority_n)
+  );
+
+  assign load_priority = ~load_priority_n;
+
+  assign load_wins = load_priority && (free_entries >= 5'd4);
+
   // GRANTS
-  assign comb_grant = comb_req;
-  assign load_grant = load_req & ~comb_req;
+  assign comb_grant = comb_req & ~(load_req & {8{load_wins}});
+  assign load_grant = load_req & ~comb_grant;
 
   // COMBINING MACROS
   assign comb_ce = comb_req | load_req;
-  assign comb_we = comb_req & comb_req_write;
+  assign comb_we = comb_grant & comb_req_write;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_comb
-    assign comb_addr[b]  = comb_req[b] ? comb_req_addr[b] : load_comb_addr[b];
+    assign comb_addr[b]  = comb_grant[b] ? comb_req_addr[b] : load_comb_addr[b];
     assign comb_wdata[b] = comb_req_wdata[b];
   end
 

@@ -275,6 +275,8 @@ module cobourg_ldpc
   );
 
   bank_arbiter u_bank_arbiter (
+    .clk            (clk),
+    .rst_n          (rst_n_sync),
     .comb_req       (comb_req),
     .comb_req_write (comb_req_write),
     .comb_req_addr  (comb_req_addr),

@@ -7,11 +7,29 @@ design = "$eco/design.json"
 # At 130,000 cells and 24 SRAMs every tool gets twice the usual time.
 patience = 2
 
+# The base's build folder; make passes its own with -D build=FOLDER. The ECO stage writes the variant eco
+# of the base's layout folder, and the patched RTL is synthesized under build/eco/flow.
 [vars]
 eco = "build/eco"
+build = "build/flow"
 
-# The ECO database, its netlists and GDS ([files]) and the [frozen] table with the base layout as its start
-# are added with the ECO script. Until then the layout checks of this configuration have nothing to read.
+[files]
+synth = "$eco/flow/synth/cobourg_ldpc.v"
+def = "$build/layout/results/asap7/cobourg_ldpc/eco/6_final.def"
+gds = "$build/layout/results/asap7/cobourg_ldpc/eco/6_final.gds"
+
+# The ECO starts from the base's routed layout and adds cells only at the spine.
+[frozen]
+start = "$build/layout/results/asap7/cobourg_ldpc/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_bank_arbiter.refusals*"]
+reason = "the two flops of the refusal count are new; each is clocked from the existing clock-tree leaf buffer nearest to it, so the tree gains two sinks and no cell"
+
+# The ECO's cell budget from the specification's ECO rule: at most 300 cells added or moved.
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
 
 [[mode]]
 name = "func"
