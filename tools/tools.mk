@@ -71,9 +71,10 @@ define run-gds
 $(ORFS) do-gds
 endef
 
-# One laypnr session a corner, each with that corner's libraries alone: $(1) is slow, typical or fast.
+# One laypnr session a corner, each with that corner's libraries alone: $(1) is slow, typical or fast, $(2) the
+# layout variant and $(3) the views folder.
 define run-views
-$(ORFS) CORNERS=$(1) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath $(VIEWS_SDC)) \
+$(ORFS) FLOW_VARIANT=$(2) CORNERS=$(1) VIEWS_DIR=$(abspath $(3)) VIEWS_SDC=$(abspath $(3)/$(DESIGN)_views.sdc) \
   RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$(1) run
 endef
 
