@@ -14,7 +14,6 @@ ROUTE_ODB := $(RESULTS)/5_route.odb
 FINAL_DEF := $(RESULTS)/6_final.def
 FINAL_GDS := $(RESULTS)/6_final.gds
 VIEWS_DIR := $(BUILD)/views
-VIEWS_SDC := $(VIEWS_DIR)/$(DESIGN)_views.sdc
 EARLY_DIR := $(BUILD)/early
 SIGNOFF_DIR := $(BUILD)/signoff
 # A whole sign-off run of this block took about three hours at four jobs, with 16 GB in the command itself.
@@ -111,15 +110,20 @@ $(FINAL_GDS): $(FINAL_DEF)
 # otherwise count into every arc.
 views: $(VIEWS_DIR)/$(DESIGN).gds
 
+# $(1) is the results folder, $(2) the layout variant and $(3) the views folder.
+define build-views
+mkdir -p $(3)
+grep -v '^set_driving_cell' $(FUNC_SDC) > $(3)/$(DESIGN)_views.sdc
+$(call run-views,slow,$(2),$(3))
+$(call run-views,typical,$(2),$(3))
+$(call run-views,fast,$(2),$(3))
+cp $(1)/6_final.v $(3)/$(DESIGN).v
+cp $(1)/6_final.spef $(3)/$(DESIGN).spef
+cp $(1)/6_final.gds $(3)/$(DESIGN).gds
+endef
+
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl
-	mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_SDC)
-	$(call run-views,slow)
-	$(call run-views,typical)
-	$(call run-views,fast)
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
-	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+	$(call build-views,$(RESULTS),base,$(VIEWS_DIR))
 
 FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/$(DESIGN)/base
 FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/$(DESIGN)/base
@@ -169,7 +173,7 @@ ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT
               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 GRANT_LOOP_VARIANT ?= eco
 
-.PHONY: eco-edits eco grant-loop
+.PHONY: eco-edits eco views-eco grant-loop
 
 eco-edits: $(ECO_EDITS)
 
@@ -191,6 +195,13 @@ eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_EDITS) $(RESULTS)/6_final.odb flow/eco.tcl flow/eco_scan.tcl flow/final_report.tcl
 	rm -f $(ECO_RESULTS)/5_route.odb
 	$(call run-eco,$(RESULTS),$(ECO_EDITS))
+
+ECO_VIEWS_DIR = $(BUILD)/views_eco
+
+views-eco: $(ECO_VIEWS_DIR)/$(DESIGN).gds
+
+$(ECO_VIEWS_DIR)/$(DESIGN).gds: $(ECO_RESULTS)/6_final.gds $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl
+	$(call build-views,$(ECO_RESULTS),eco,$(ECO_VIEWS_DIR))
 
 # Setup at the slow corner and hold at the fast one, each in a session of its own.
 grant-loop:
@@ -224,18 +235,45 @@ early: $(PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC)
 
 # SIGN-OFF
 # Everything from synthesis on is rebuilt, then the sign-off command and the project's own checks run.
+# Both revisions from a clean build: the base's layout and views, the ECO by its stage on the base's routed
+# database and its views, then the sign-off command and the project's own checks on each. The two sign-off
+# runs go one after the other, since each needs about 20 GB.
+OWN_CHECKS = check-targets scan-shift netlist-reset
+SIGNOFF_ECO_DIR := $(BUILD)/signoff_eco
+ECO_CHECK_VARS = FINAL_DEF=$(ECO_RESULTS)/6_final.def NETSIM_NETLIST=$(ECO_RESULTS)/6_final.v \
+  SCAN_CHAINS=$(FLOW_BUILD)/reports/asap7/$(DESIGN)/eco/scan_chains.txt NETSIM_DIR=$(BUILD)/netsim_eco \
+  -o $(ECO_RESULTS)/6_final.def -o $(ECO_RESULTS)/6_final.v
+
+.PHONY: signoff-build signoff-base signoff-eco
+
 signoff:
 	$(MAKE) clean-flow
+	$(MAKE) signoff-build
+	$(MAKE) -k signoff-base signoff-eco
+
+signoff-build:
 	$(MAKE) gds views
+	$(MAKE) eco views-eco
+
+signoff-base:
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR) || status=1; \
-	for check in check-targets scan-shift netlist-reset; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
+signoff-eco:
+	status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_ECO_DIR) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$check || { echo "signoff: $$check of the ECO failed"; status=1; }; \
+	done; \
+	exit $$status
+
 clean-flow:
-	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(EARLY_DIR) $(VIEWS_DIR)
+	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(EARLY_DIR) $(VIEWS_DIR) $(ECO_VIEWS_DIR) $(ECO_WORK) $(ECO_DIR) \
+	  $(BUILD)/netsim $(BUILD)/netsim_eco
 
 # EQUIVALENCE
 # The placed netlist, scan chains and repairs included, against the RTL.

@@ -357,8 +357,9 @@ differently.
      - 38,491
      - 152,165
 
-The bank arbiter, the row rotators and the base-graph table hold no
-register, and synthesis does not keep them apart. Their gates are counted
+The row rotators and the base-graph table hold no register, and the bank
+arbiter holds only the load-priority flip-flop. Synthesis does not keep them
+apart. Their gates are counted
 with the registers or macro pins that they feed, and in the unit report with
 the module that instantiates them (the arbiter's with the top level).
 
@@ -378,8 +379,11 @@ macros. Synthesis of the RTL gives 144,949 cells, so the die is
 425.6 x 267.5 um (113,848 um2), with the core 2 um inside it (run route-4).
 The first synthesis gave a die of 414.5 x 260.6 um. The RTL was frozen with
 the pin order at the tag ``rtl-freeze``; a later RTL change needs a reason
-from a report, a review or a failing test. One such change since, the reset
-bypass cell, added 1,024 cells and moved the die edges by 0.5 um.
+from a report, a review or a failing test. Two such changes came since. The reset
+bypass cell added 1,024 cells and moved the die edges by 0.5 um. The
+load-priority flip-flop, which makes room for the ECO revision (see "ECO
+revision"), left synthesis with 143,797 cells and the die at
+425.2 x 267.25 um (113,635 um2, run route-8), with the pin order unchanged.
 
 - The bank array stands at the north centre: eight columns, each a
   combining macro over an APP macro, in four facing pairs. The macros' pins
@@ -444,12 +448,18 @@ gives a contested combining bank to the combiner, and a load waits until the
 combiner lets the bank go. The ECO revision adds a fairness rule: a decoder
 load that has been refused three cycles running wins every bank it
 requests in the next cycle, unless the LLR input buffer has fewer than four
-free entries. The RTL change is the patch ``eco/rtl.patch`` on
-``bank_arbiter`` and its instance. It adds three flops, a few tens of gates
-in the grant loop and the ``clk`` and ``rst_n`` inputs of the arbiter, which
-take the core clock and the synchronized core reset. The flops reset
-synchronously, like every other register of the core domain. The patch also
-adds assertions at the top level, which are given with the rule below.
+free entries.
+
+The base revision already contains the rule's grant equations and its flag,
+``load_priority``, whose next state is 0 there. The flag is a flip-flop cell
+of the library (``u_load_priority``), because synthesis folds a register of
+the RTL with a constant next state into its readers, and the combiner's
+logic for a refused request would then be lost from the base netlist. The
+ECO patch ``eco/rtl.patch`` adds the two-bit refusal count and gives the
+flag its next state. Both are outside the one-cycle grant loop, so the ECO
+adds no gate to the loop. Its registers reset synchronously, like every
+other register of the core domain. The patch also adds assertions at the
+top level, which are given with the rule below.
 
 .. list-table::
    :header-rows: 1
@@ -458,21 +468,25 @@ adds assertions at the top level, which are given with the rule below.
    * - register
      - bits
      - function
-   * - ``refusals``
-     - 2
-     - refusals of the load in a row, held at 3
    * - ``load_priority``
      - 1
-     - equal to ``refusals == 3`` in every cycle
+     - next state 0 in the base revision; equal to ``refusals == 3`` in
+       every cycle in the ECO revision
+   * - ``refusals``
+     - 2
+     - ECO revision only, refusals of the load in a row, held at 3
    * - ``free_entries``
      - 5
-     - existing register of the LLR input, 16 less the beats in the buffer,
-       read by the arbiter in the ECO revision only
+     - existing register of the LLR input, 16 less the beats in the buffer
+
+The flag has no reset in the base revision. Its next state is 0, so it is
+low from the first clock edge, well inside the 40-cycle minimum of
+``rst_n``.
 
 Grant equations
 ~~~~~~~~~~~~~~~
 
-For each bank ``b``:
+For each bank ``b``, in both revisions:
 
 .. code-block:: text
 
@@ -486,14 +500,14 @@ For each bank ``b``:
 
 ``free_entries[4:2]`` is nonzero exactly when 4 or more entries are free.
 Every term comes from a flop: the request flops of the combiner and the load
-unit, ``load_priority`` and ``free_entries``. The rule therefore adds one
-gate input ahead of each bank's grant and, through the grant, ahead of its
-write enable and address select. ``free_entries`` is updated with the buffer
+unit, ``load_priority`` and ``free_entries``. The win term is one gate input
+ahead of each bank's grant and, through the grant, ahead of its write
+enable and address select. ``free_entries`` is updated with the buffer
 count at every edge, so a beat counts from the cycle after it enters the
 buffer, and a beat still in the port slice does not count. The register
 sits with the LLR input near the south edge, and its five wires run to the
-arbiter in the spine above the APP row. The slack of the grant loop with the
-rule has not been measured, because the ECO revision has no layout yet.
+arbiter in the spine above the APP row. In the ECO revision ``refused``
+feeds the count and the flag's next state, and nothing in the grant loop.
 
 Refusal count
 ~~~~~~~~~~~~~

@@ -1,10 +1,7 @@
 # SCAN
-# The new registers have an asynchronous reset, and no scan register of the library has one. Each gets
-# a scan multiplexer in front of its data pin (AO22 with scan_en and its complement), and the three
-# join the clk chain whose register lies nearest, behind that register. The chain keeps its ends, so
-# only its length changes in the chain report.
-set scan_mux_master [[ord::get_db] findMaster AO22x1_ASAP7_75t_R]
-set scan_inv_master [[ord::get_db] findMaster INVx1_ASAP7_75t_R]
+# The new registers become scan registers of the same drive and threshold, as the scan swap does in the
+# base flow, and join the clk chain whose register lies nearest, behind that register. The chain keeps
+# its ends, so only its length changes in the chain report.
 if {![llength $registers]} { error "eco scan: no new registers" }
 
 # The scan input or scan output that a register output reaches, through the buffers and inverters that
@@ -21,10 +18,10 @@ proc scan_reach {net} {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
       set master [[$load getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SI" || ([[$iterm getMTerm] getName] eq "A2" && [string match eco_scan_mux* [$load getName]])} {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
         return [list $iterm {}]
       }
-      if {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         foreach out [$load getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
         }
@@ -68,43 +65,47 @@ set chain [scan_chain_of $anchor]
 if {$chain eq "" || $chain > 14} { error "eco scan: [$anchor getName] is on no clk chain" }
 
 set enable [[$anchor findITerm SE] getNet]
-set enable_bar [odb::dbNet_create $block eco_scan_en_n]
-set inverter [odb::dbInst_create $block $scan_inv_master eco_scan_inv]
-[$inverter findITerm A] connect $enable
-[$inverter findITerm Y] connect $enable_bar
-lappend new_insts $inverter
+
+# The scan register has two more pins than the plain one, so each is made anew under the same name and
+# takes over the nets and the place.
+set scan_registers {}
+foreach register $registers {
+  if {![regexp {^DFFHQN(x\d)_ASAP7_75t_(\w+)$} [[$register getMaster] getName] -> drive vt]} {
+    error "eco scan: [$register getName] ([[$register getMaster] getName]) has no scan twin"
+  }
+  set scan_master [[ord::get_db] findMaster SDFH${drive}_ASAP7_75t_$vt]
+  set nets {}
+  foreach pin {CLK D QN} {
+    set net [[$register findITerm $pin] getNet]
+    if {$net ne "NULL"} { dict set nets $pin $net }
+  }
+  set name [$register getName]
+  set location [$register getLocation]
+  set position [lsearch -exact $new_insts $register]
+  odb::dbInst_destroy $register
+  set scan_register [odb::dbInst_create $block $scan_master $name]
+  dict for {pin net} $nets { [$scan_register findITerm $pin] connect $net }
+  [$scan_register findITerm SE] connect $enable
+  $scan_register setLocation {*}$location
+  $scan_register setPlacementStatus PLACED
+  set new_insts [lreplace $new_insts $position $position $scan_register]
+  lappend scan_registers $scan_register
+}
+set registers $scan_registers
 dict set touched [$enable getName] $enable
-dict set touched eco_scan_en_n $enable_bar
 
 # The first new register takes the net that fed the next scan input, behind any buffers on the way, and
 # the last one feeds that input.
 set next_si [scan_next [[$anchor findITerm QN] getNet]]
 set previous [$next_si getNet]
 dict set touched [$previous getName] $previous
-set index 0
 foreach register $registers {
-  set data [[$register findITerm D] getNet]
-  set mux_out [odb::dbNet_create $block eco_scan_d[incr index]]
-  set mux [odb::dbInst_create $block $scan_mux_master eco_scan_mux$index]
-  [$register findITerm D] disconnect
-  [$mux findITerm A1] connect $enable
-  [$mux findITerm A2] connect $previous
-  [$mux findITerm B1] connect $enable_bar
-  [$mux findITerm B2] connect $data
-  [$mux findITerm Y] connect $mux_out
-  [$register findITerm D] connect $mux_out
-  lappend new_insts $mux
-  dict set touched [$mux_out getName] $mux_out
+  [$register findITerm SI] connect $previous
   set previous [[$register findITerm QN] getNet]
   dict set touched [$previous getName] $previous
 }
 $next_si disconnect
 $next_si connect $previous
-foreach inst [list $inverter {*}[lrange $new_insts end-[expr {[llength $registers] - 1}] end]] {
-  lassign [$anchor getLocation] x y
-  $inst setLocation $x [expr {max($spine_bottom, min($spine_top - [[$inst getMaster] getHeight], $y))}]
-  $inst setPlacementStatus PLACED
-}
 note "scan: [llength $registers] registers join chain $chain behind [$anchor getName], before [[$next_si getInst] getName]"
 
 # CHAIN REPORT

@@ -288,7 +288,7 @@ def main():
             if master.startswith("SDFH"):
                 members.append(inst)
                 source = driver(net_of.get((inst, "SI")))
-            elif master.startswith(("BUF", "INV", "HB")):
+            elif master.startswith(("BUF", "INV", "CKINV", "HB")):
                 source = driver(through(inst))
             else:
                 faults.append(f"chain {chain} runs through {inst} ({master})")
