@@ -264,14 +264,15 @@ layout of the whole sign-off run signoff-3 (commit 31f7d37).
        array: 89.8 ps on route-4, 139.3 on route-5, 107.1 on route-6, all at
        SS, against the about 100 ps kept for the ECO rule.
      - moderate
-     - None in the base yet. The rule's own timing was measured on a copy
-       of route-4: with the ECO stage's edits, before any repair, the loop
-       misses by 629.2 ps at SS, and the edits take 549 cells against 300,
-       since synthesis folded the base's grant into the combiner and the
-       rule needs new logic there too.
-     - Final reports of route-4 to route-6 (ECO reserve); run eco-1.
-       **Open:** room made in the base (a grant copy by each bank column,
-       or the rule's flags from registers) and repair in the ECO stage.
+     - The rule's flag is now a library flip-flop in the base, with next
+       state 0, and the base's grants read it, so the win term is timed in
+       the base and the combiner keeps its logic for a refused request.
+       On a copy of route-4, before this, the ECO stage's edits took 549
+       cells and missed the loop by 629.2 ps at SS, since synthesis had
+       folded the base's grant into the combiner.
+     - Run eco-1 (before); route-8: the loop at 92.7 ps at SS with the win
+       term; eco-2: 15 cells added, none moved, the loop at 46.1 ps at SS
+       and 40.9 ps of hold at FF with the rule, no repair needed.
 
 Review of the ECO rule
 ----------------------

@@ -371,11 +371,24 @@ and the traces of both trees under ``trace_match/old`` and
      - PASS
      - ``687ae73_4fe0b7d``
    * - 31f7d37
-     - the current RTL, the same tree as 4fe0b7d
+     - the RTL of signoff-3, the same tree as 4fe0b7d
      - 8b85ca2
      - 66,822
      - PASS
      - ``8b85ca2_HEAD-31f7d37``
+   * - edbaa2c
+     - bank arbiter with the load-priority flip-flop (next state 0) and the
+       grant equations of both revisions
+     - 4fe0b7d
+     - 66,822
+     - PASS
+     - ``9e9d23e_hook`` (9e9d23e has the RTL of 4fe0b7d)
+   * - edbaa2c
+     - the current RTL
+     - 8b85ca2
+     - 66,822
+     - PASS
+     - ``8b85ca2_edbaa2c``
 
 Both trees of every run passed the workload with
 ``bg2_z192_iteration_cycles`` at 1,494. All twelve traces are byte for byte
@@ -593,3 +606,34 @@ bit 0 of the descriptor unit's scan size (``(zc == 8'd192) ? 7'd64 :
 7'd48``) stuck at 1, so 65 or 49. No test for it was written and no
 argument made; it is a listed miss. Mutants 97 and 113 did not survive
 that draw.
+
+With the load-priority flip-flop in the arbiter (commit edbaa2c), the
+mutation check on the RTL alone (run ``so_func``, ``--only
+lock,design,bench,coverage,mutants``) caught 25 of 30 (83.3%, short of 85)
+and 17 of 20 in control logic. The survivors are 4, 6, 11, 29, 94, 99 and
+109 as above, and a new one:
+
+- 12: ``free_entries >= 4`` stuck at 0 in the win term
+  ``load_priority && (free_entries >= 4)``. In the base revision the flag's
+  next state is 0, so the win term is 0 from the first clock edge and no
+  input moves a port. The check's proof cuts library cells out of the
+  design, so it takes the flag as a free input and cannot show this, and
+  no test of the base can set the flag. It is a listed miss, and the bar
+  is open in ``signoff/pending``.
+
+The same mutant survives in the ECO revision (run ``so_eco_func``, 26 of 30
+and 17 of 20 caught, both bars met), where the term is live. There it moves
+only cycles: a load that should win waits for the combiner as in the base
+revision, and every packet and sum stays the same, so the top-level bench
+passes. The arbiter's unit bench checks every grant and would fail, but
+the mutation check applies its mutants to the flattened top and compiles
+that bench, another top, from the unchanged sources. A top-level directed
+run that checks the cycle of a load's win is still to be written; it is a
+listed weakness of the ECO bench.
+
+A closer look at 29 shows the same kind. The changed size feeds only the
+region scan, and only BG1 at ``Zc`` = 192 gives a different region size
+(78 words for 102). A descriptor with BG1 above ``Zc`` = 176 fails the
+field check (error code 1) and goes to commit without reaching the tag
+state, where ``scan_size`` is loaded, so no scan ever uses that size. This
+was read from the RTL and was not run.

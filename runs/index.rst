@@ -209,3 +209,23 @@ figure that depends on them is an estimate.
      - 0 (router)
      - 57,336 with macros
      - :doc:`route-7`
+   * - route-8
+     - edbaa2c (RTL), ea90734 (flow)
+     - GDS; load-priority flip-flop in the base
+     - +23.2 (SS), +207.0 (FF)
+     - 0
+     - +15.8 (SS), +5.4 (FF)
+     - 318, 231 after repair
+     - 0 (router)
+     - 56,874 with macros
+     - :doc:`route-8`
+   * - eco-2
+     - ea90734 (route-8 with the ECO rule)
+     - ECO stage to GDS, 15 cells added
+     - +23.2 (SS), +207.0 (FF)
+     - 0
+     - +15.8 (SS), +5.4 (FF)
+     - not run
+     - 0 (router)
+     - not read
+     - :doc:`eco-2`
