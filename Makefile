@@ -108,7 +108,9 @@ $(FINAL_GDS): $(FINAL_DEF)
 # GDS, abstract LEF, netlist, SPEF, the constraints as written after the tree, and a Liberty model for
 # each corner. The models are written from constraints without the input driving cells, which would
 # otherwise count into every arc.
-views: $(VIEWS_DIR)/$(DESIGN).gds
+views: views-base views-eco
+
+views-base: $(VIEWS_DIR)/$(DESIGN).gds
 
 # $(1) is the results folder, $(2) the layout variant and $(3) the views folder.
 define build-views
@@ -173,7 +175,7 @@ ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT
               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 GRANT_LOOP_VARIANT ?= eco
 
-.PHONY: eco-edits eco views-eco grant-loop
+.PHONY: eco-edits eco views-base views-eco grant-loop
 
 eco-edits: $(ECO_EDITS)
 
@@ -252,7 +254,7 @@ signoff:
 	$(MAKE) -k signoff-base signoff-eco
 
 signoff-build:
-	$(MAKE) gds views
+	$(MAKE) gds views-base
 	$(MAKE) eco views-eco
 
 signoff-base:

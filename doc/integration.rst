@@ -5,20 +5,20 @@ Cobourg-LDPC is delivered as one flat hard block with 24 SRAM macros inside
 it. All signal pins lie on the south and west edges, the supply comes in on
 M9 straps over the whole block, and the block runs on two asynchronous
 clocks. These notes give what chip integration needs to place the block, to
-time it and to feed it. The figures are those of run route-4 (the RTL of
-commit 687ae73, laid out by the flow of commit ff4039a) unless a row says
-otherwise; the IR drop is that of the whole sign-off run signoff-3 (commit
-31f7d37, layout route-6), whose chains are as route-4's and which passed
-the same scan-shift simulation. The block is not signed off yet, and the project README lists
-what is open.
+time it and to feed it. The figures are those of the whole sign-off run
+signoff-4 (commit ea90734), whose layouts are route-8 for the base revision
+and eco-2 for the ECO revision, unless a row says otherwise. The block is
+not signed off yet, and the project README lists what is open.
 
 Hand-off views
 --------------
 
 The views are built from a checkout and none of them is committed. ``make
-views`` runs every stage that is stale, from synthesis to the GDS merge, and
-then writes the views into ``build/flow/views`` (``BUILD=FOLDER`` moves the
-whole build). The Liberty models and the abstract come from the routed
+views`` runs every stage that is stale, from synthesis to the GDS merge and
+the ECO stage, and then writes the base revision's views into
+``build/flow/views`` and the ECO revision's into ``build/flow/views_eco``,
+with the same file names (``BUILD=FOLDER`` moves the whole build).
+``make views-base`` and ``make views-eco`` write one revision each. The Liberty models and the abstract come from the routed
 database and its SPEF, one layout-tool session a corner
 (``flow/views.tcl``), because a session with several corners loaded writes
 the slow clock-to-output into every model.
@@ -68,17 +68,17 @@ exceptions that end at registers, which are the reset bounds and the bounds
 between the two clocks, and can only be tighter for it. The shift mode has
 no model, and its constraints are given for a flat run.
 
-The views were written from a copy of route-4's routed database with the
-second command, at commit 31f7d37. It took 2 minutes 10 seconds at two
-threads. Each model has the 327 signal pins, at 0.63 V and 100 C, 0.70 V and
-25 C, and 0.77 V and 0 C. The abstract is 425.57 x 267.481 um with 329 pins,
-the supply included. Nothing read these views afterwards, and a parent
-built on them has not been timed.
+Both revisions' views were written by signoff-4's build, about a minute
+for each revision at eight threads. Each model has the 327 signal pins, at
+0.63 V and 100 C, 0.70 V and 25 C, and 0.77 V and 0 C. The abstract is
+425.2 x 267.25 um with 329 pins, the supply included. Nothing read these
+views afterwards, and a parent built on them has not been timed.
 
 Outline and pins
 ----------------
 
-The die is 425.570 x 267.481 um with its origin at the south-west corner.
+The die is 425.2 x 267.25 um with its origin at the south-west corner, the
+same in both revisions.
 The core lies 2 um inside it. Signals are routed on M2 to M7, and M8 and M9
 carry the supply mesh alone.
 
@@ -94,14 +94,14 @@ carry the supply mesh alone.
      - order
    * - south
      - M5
-     - x = 59.196 to 366.396
-     - 1.484 um
+     - x = 59.196 to 366.012
+     - 1.488 um
      - 208
      - west to east
    * - west
      - M4
-     - y = 257.148 down to 178.332
-     - 0.668 um
+     - y = 256.908 down to 178.332
+     - 0.672 um
      - 119
      - north to south
 
@@ -112,8 +112,8 @@ does not change.
 
 The order is given by ``flow/pin_order.txt`` and has been held since RTL
 freeze (tag ``rtl-freeze``, commit d36c6ab). ``git diff rtl-freeze --
-flow/pin_order.txt`` gives no difference at commit 31f7d37, and the routed
-DEF of route-4 places all 327 signal ports in this order. Buses run from
+flow/pin_order.txt`` gives no difference at commit ea90734, and the routed
+DEFs of route-8 and eco-2 place all 327 signal ports in this order. Buses run from
 bit 0 up. On the LLR bus that is the demodulator's bit order, with LLR 0 in
 ``s_llr_tdata[5:0]`` at the west end.
 
@@ -159,8 +159,8 @@ lies inside the block, so the parent needs no relation between them. The
 constraints take 30 ps of setup and 8 ps of hold uncertainty on both.
 
 At SS the ``clk`` tree reaches the registers with a mean late latency of
-395 ps and at most 423 ps. The earliest early arrival over every scene is
-187 ps. The port budgets below count from the mean arrival at the
+374 ps and at most 423 ps (route-8's final report; the ECO adds two sinks
+and no buffer). The earliest early arrival over every scene is 183 ps. The port budgets below count from the mean arrival at the
 registers, so the parent should clock its own port registers near that
 mean. The Liberty models carry the block's insertion delay in their arcs.
 
@@ -256,14 +256,14 @@ that keeps the chain ends timed in the functional mode.
 
 Every input is timed behind a ``BUFx4_ASAP7_75t_R`` and every output into
 10 fF. Each port that switches has a buffer of its own inside the block,
-which the sign-off command's electrical check found on route-4.
+which the sign-off command's electrical check found in signoff-4.
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` are pins on M9, the top of the block's mesh. Each is 17
 vertical straps 1.6 um wide at a 25 um pitch, running the full core height
-from y = 2.151 to 265.419 um. The ``VDD`` straps are centred at x = 9.252 +
+from y = 2.151 to 265.149 um. The ``VDD`` straps are centred at x = 9.252 +
 25 n um and the ``VSS`` straps 3.2 um west of them, at x = 6.052 + 25 n um, for
 n from 0 to 16. The parent connects to the straps from above.
 
@@ -320,23 +320,24 @@ chains follow from each layout.
 
    * - chains
      - clock
-     - route-4
+     - route-8 (base) and eco-2 (ECO)
    * - 0 to 14
      - ``clk``
-     - 2,562 or 2,563 registers each (2,563 in chains 3, 7, 11 and 14)
+     - 2,562 or 2,563 registers each (2,563 in chains 2, 5, 8, 11 and 14);
+       in the ECO revision chain 11 has 2,565
    * - 15
      - ``pclk``
      - 41 registers
    * - inverting
      -
-     - chains 3, 7, 11, 14 and 15 give their input inverted at
-       ``scan_out``
+     - chains 2, 5, 8, 11, 14 and 15 give their input inverted at
+       ``scan_out``, in both revisions
 
 The flow writes each chain's clock, length and first and last register to
 ``build/flow/layout/reports/asap7/cobourg_ldpc/base/scan_chains.txt``. ``make
 scan-shift`` shifts a pseudo-random sequence through every chain of the
 routed netlist and finds the inversion of each (Cobourg-LDPC verification,
-Netlist simulations). On route-4 all 16 chains passed. Capture has not
+Netlist simulations). On both revisions all 16 chains passed. Capture has not
 been simulated, and no test patterns have been generated. In the RTL
 ``scan_out`` is tied to 0, so an RTL simulation of the parent sees 0 there.
 
@@ -352,7 +353,7 @@ estimates:
   and fast models of the block rest on it wherever such a path is timed.
 - The power and the IR drop above, which take the assumed macro power.
 - The GDS, in which the two macro cells hold no shapes (read from
-  route-4's GDS). The memory layout has to be merged in at chip level, and
+  route-8's GDS). The memory layout has to be merged in at chip level, and
   the block's DRC and LVS cover everything else.
 
 Whether any port arc of the models passes through a macro was not
@@ -395,6 +396,8 @@ cycles while the input buffer has fewer than four free entries
 ECO revision). A demodulator that can wait 95 cycles can take either
 revision. Otherwise the base revision is used.
 
-The ECO revision has no layout yet, so every view above is the base
-revision's. Its changes are three flops and a few tens of gates in the bank
-arbiter, with no new port.
+The ECO revision is the base layout with 15 cells added at the spine by the
+ECO stage (run eco-2): the two flops of the refusal count, both on scan
+chain 11, and 13 gates. No cell, pin or clock-tree buffer of the base moved.
+The ports, the outline, the supply straps and the clock insertion are the
+base's, so one floorplan serves both.
