@@ -627,9 +627,28 @@ only cycles: a load that should win waits for the combiner as in the base
 revision, and every packet and sum stays the same, so the top-level bench
 passes. The arbiter's unit bench checks every grant and would fail, but
 the mutation check applies its mutants to the flattened top and compiles
-that bench, another top, from the unchanged sources. A top-level directed
-run that checks the cycle of a load's win is still to be written; it is a
-listed weakness of the ECO bench.
+that bench, another top, from the unchanged sources.
+
+The ECO bench's ``combine_bg1`` run (``eco/tb.patch``) now checks the rule
+at the ports. On one reset it runs the case twice. In the first pass the
+first copy of tag 9 is held until the soft dump of tag 5's first checkpoint
+starts, so that load runs alone. In the second that descriptor is taken at
+once, so the clear of tag 9's region (102 words) runs against the load, and
+its copy's beats are held back, so the input buffer stays empty and every
+refused load may win. The start of the dump, counted from the last beat of
+the checkpoint's copy, gives the load's end. The clear's delay to it must
+be the reference model's within 3 cycles: the bench steps the model's
+``BankArbiter`` rule (a step asks for every bank and keeps refused ones,
+a capture cycle follows, the clear moves on when granted every bank), which
+gives 77 cycles with the rule and 102 without it. The ECO RTL gives 76; the
+RTL with mutant 12 made by hand (``free_entries >= 5'd4`` replaced by
+``1'b0`` in ``load_wins``) gives 101 and the run fails. Both passes then
+finish the case, and every packet is checked. The wins in this run all fall
+on the clear's writes of zeros. A win on a combiner write followed by a
+read of the same word is still not reached by a top-level run: a probe of
+the arbiter (a scratch copy, not kept) saw 25 winning cycles in the run,
+all in the clear, and none on a read-modify-write when the rest of the
+second pass ran with 5 to 50 percent gaps in the LLR stream.
 
 A closer look at 29 shows the same kind. The changed size feeds only the
 region scan, and only BG1 at ``Zc`` = 192 gives a different region size

@@ -9,7 +9,53 @@ diff --git a/tb/cobourg_ldpc_tb.sv b/tb/cobourg_ldpc_tb.sv
  
    localparam int READY_HIGH = 0;
    localparam int READY_RANDOM = 1;
-@@ -1041,6 +1042,9 @@
+@@ -505,6 +506,7 @@
+   bit engine_enabled = 1'b0;
+   int engine_seed = 1;
+   int desc_limit = DESC_DEPTH;
++  int llr_limit = LLR_DEPTH;                // no LLR beat from this one on is offered
+   int llr_gap_percent = 0;
+   int desc_gap_percent = 0;
+   int ready_mode = READY_HIGH;
+@@ -527,6 +529,8 @@
+   longint offered_cycles = 0;
+   longint first_offer_cycle = -1;
+   longint last_accept_cycle = 0;
++  int copies_sent = 0;
++  longint copy_end_cycle [DESC_DEPTH];      // cycle in which the last beat of each copy was taken
+ 
+   function automatic bit [31:0] next_random(input bit [31:0] state);
+     state = state ^ (state << 13);
+@@ -603,6 +607,7 @@
+       engine_random = engine_seed == 0 ? 32'h1 : engine_seed;
+       stall_run = 0;
+       longest_stall = 0;
++      copies_sent = 0;
+       offered_cycles = 0;
+       first_offer_cycle = -1;
+       last_accept_cycle = 0;
+@@ -615,6 +620,11 @@
+       if (llr_fire) begin
+         llr_sent++;
+         last_accept_cycle = cycle;
++        if (s_llr_tlast) begin
++          if (copies_sent < DESC_DEPTH)
++            copy_end_cycle[copies_sent] = cycle;
++          copies_sent++;
++        end
+       end
+       if (desc_fire)
+         desc_sent++;
+@@ -651,7 +661,7 @@
+ 
+       // LLR beats
+       if (!llr_holding) begin
+-        if (llr_sent < copy_start[input_gate] && !engine_chance(llr_gap_percent)) begin
++        if (llr_sent < copy_start[input_gate] && llr_sent < llr_limit && !engine_chance(llr_gap_percent)) begin
+           s_llr_tvalid <= 1'b1;
+           s_llr_tdata <= llr_mem[llr_sent][47:0];
+           s_llr_tlast <= llr_mem[llr_sent][48];
+@@ -1041,10 +1051,126 @@
        fail_now("backtoback: no LLR beat was offered");
      span = last_accept_cycle - first_offer_cycle + 1;
      $display("backtoback: longest LLR stall %0d cycles", longest_stall);
@@ -19,7 +65,124 @@ diff --git a/tb/cobourg_ldpc_tb.sv b/tb/cobourg_ldpc_tb.sv
      $display("backtoback: %0d LLR beats in %0d cycles, %0.3f beats a cycle, %0.3f a cycle offered",
               llr_count, span, real'(llr_count) / real'(span), real'(llr_count) / real'(offered_cycles));
    endtask
-@@ -1065,11 +1069,13 @@
+ 
++  // LOAD PRIORITY
++  // The ECO revision's rule, as the reference model's BankArbiter gives it
++  // (model/cobourg_model.py, load_priority on): a load refused three cycles
++  // running wins every bank it requests while four or more buffer entries
++  // are free. Returns the cycles of a load of the given steps that starts
++  // with the clear of another region of clear_words words, with the input
++  // buffer empty throughout. Each step asks for all eight banks, keeps its
++  // refused banks, and is followed by one cycle without a request (the
++  // capture); the clear asks for every bank each cycle and moves on when it
++  // is granted all of them. Only the difference between two calls is used,
++  // so the fixed latency of the load and the decode cancels.
++  function automatic int model_load_cycles(input int steps, input int clear_words, input bit load_priority);
++    int refusals;
++    int clear_left;
++    int done;
++    int cycles;
++    logic [7:0] pending;
++    refusals = 0;
++    clear_left = clear_words;
++    done = 0;
++    cycles = 0;
++    pending = 8'hFF;
++    forever begin
++      logic [7:0] comb_req;
++      logic [7:0] comb_grant;
++      logic [7:0] load_grant;
++      comb_req = clear_left > 0 ? 8'hFF : 8'h00;
++      comb_grant = (load_priority && refusals >= 3) ? comb_req & ~pending : comb_req;
++      load_grant = pending & ~comb_grant;
++      if ((pending & ~load_grant) != 8'h00)
++        refusals = refusals < 3 ? refusals + 1 : 3;
++      else
++        refusals = 0;
++      if (comb_req != 8'h00 && comb_grant == 8'hFF)
++        clear_left--;
++      if (pending != 8'h00) begin
++        pending = pending & ~load_grant;
++        if (pending == 8'h00)
++          done++;
++      end else if (done == steps) begin
++        return cycles + 1;
++      end else begin
++        pending = 8'hFF;
++      end
++      cycles++;
++    end
++  endfunction
++
++  task automatic wait_first_packet(input string what);
++    clk_cycles(2);
++    while (out_received == 0) begin
++      if (cycle - last_progress_cycle > INACTIVITY_CYCLES)
++        fail_now($sformatf("%s: no transfer for %0d cycles (%s)", what, INACTIVITY_CYCLES, progress_text()));
++      @(negedge clk);
++    end
++  endtask
++
++  // The first checkpoint of combine_bg1 (tag 5, a soft dump) is loaded
++  // twice on one reset. First alone: the next descriptor, the first copy of
++  // tag 9, is held until the dump starts. Then contested: that descriptor
++  // is taken at once, so the clear of tag 9's region runs against the load,
++  // and its copy is held back, so the input buffer stays empty and every
++  // refused load may win. A load's end shows at the ports as the start of
++  // the dump, so the delay that the clear adds to the dump, counted from
++  // the last beat of the checkpoint's copy, is the delay that it adds to the
++  // load. With the rule the load takes one step in five cycles of the clear
++  // (three refusals, the win, the capture) and the clear loses a cycle for
++  // each win; without it the load waits for the whole clear. Both passes
++  // then run the rest of the case, and every packet is checked.
++  localparam int PRIORITY_TOLERANCE = 3;
++
++  task automatic run_combine_bg1();
++    longint alone;
++    longint contested;
++    int steps;
++    int clear_words;
++    int model_rule;
++    int model_no_rule;
++    power_on_reset();
++    load_case("combine_bg1");
++    clear_words = region_words(desc_bg(desc_mem[1][63:0]), desc_zc(desc_mem[1][63:0]));
++    steps = 2 * region_words(desc_bg(desc_mem[0][63:0]), desc_zc(desc_mem[0][63:0])) + 1;
++    if (desc_count < 2 || !desc_first(desc_mem[1][63:0]) || !desc_decode(desc_mem[0][63:0])
++        || desc_tag(desc_mem[0][63:0]) == desc_tag(desc_mem[1][63:0]) || packet_desc[0] != 0)
++      fail_now("combine_bg1: a checkpoint followed by the first copy of another tag expected");
++
++    desc_limit = 1;
++    start_case();
++    wait_first_packet("load alone");
++    alone = packet_cycle[0] - copy_end_cycle[0];
++    desc_limit = DESC_DEPTH;
++    finish_case();
++
++    desc_limit = 2;
++    llr_limit = copy_start[1];
++    start_case();
++    wait_first_packet("load against a clear");
++    contested = packet_cycle[0] - copy_end_cycle[0];
++    desc_limit = DESC_DEPTH;
++    llr_limit = LLR_DEPTH;
++    finish_case();
++
++    model_rule = model_load_cycles(steps, clear_words, 1'b1) - model_load_cycles(steps, 0, 1'b1);
++    model_no_rule = model_load_cycles(steps, clear_words, 1'b0) - model_load_cycles(steps, 0, 1'b0);
++    $display("combine_bg1: dump %0d cycles after its copy alone, %0d against a clear of %0d words: %0d more",
++             alone, contested, clear_words, contested - alone);
++    $display("combine_bg1: the model gives %0d more with the load-priority rule, %0d without it",
++             model_rule, model_no_rule);
++    if (contested - alone < model_rule - PRIORITY_TOLERANCE || contested - alone > model_rule + PRIORITY_TOLERANCE)
++      note_error($sformatf("combine_bg1: a clear of %0d words delays the load %0d cycles, %0d +- %0d expected (%0d without the rule)",
++                           clear_words, contested - alone, model_rule, PRIORITY_TOLERANCE, model_no_rule));
++  endtask
++
+   // The filler boundaries follow on the same reset.
+   task automatic run_combine_bg2();
+     run_case("combine_bg2");
+@@ -1065,11 +1191,13 @@
      load_case("short");
      start_case();
      finish_case();
@@ -33,6 +196,17 @@ diff --git a/tb/cobourg_ldpc_tb.sv b/tb/cobourg_ldpc_tb.sv
    endtask
  
    // APB RUN
+@@ -1450,7 +1578,9 @@
+         run_workload();
+       "backtoback":
+         run_backtoback();
+-      "combine_bg1", "fail_then_pass", "desc_errors", "small_zc":
++      "combine_bg1":
++        run_combine_bg1();
++      "fail_then_pass", "desc_errors", "small_zc":
+         run_case(test_name);
+       "combine_bg2":
+         run_combine_bg2();
 diff --git a/tb/bank_arbiter_tb.sv b/tb/bank_arbiter_tb.sv
 new file mode 100644
 --- /dev/null
