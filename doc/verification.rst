@@ -642,8 +642,12 @@ be the reference model's within 3 cycles: the bench steps the model's
 a capture cycle follows, the clear moves on when granted every bank), which
 gives 77 cycles with the rule and 102 without it. The ECO RTL gives 76; the
 RTL with mutant 12 made by hand (``free_entries >= 5'd4`` replaced by
-``1'b0`` in ``load_wins``) gives 101 and the run fails. Both passes then
-finish the case, and every packet is checked. The wins in this run all fall
+``1'b0`` in ``load_wins``) gives 101 and the run fails. In the mutation
+check of the ECO revision (run ``so_eco_mut``, ``--only mutants`` on commit
+6590eca) ``combine_bg1`` catches mutant 12, and the check catches 27 of 30
+(90.0%) and 17 of 20 in control logic (85.0%); the survivors are 4, 6, 11,
+94, 99 and 109 as above. Both passes then finish the case, and every packet
+is checked. The wins in this run all fall
 on the clear's writes of zeros. A win on a combiner write followed by a
 read of the same word is still not reached by a top-level run: a probe of
 the arbiter (a scratch copy, not kept) saw 25 winning cycles in the run,
