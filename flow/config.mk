@@ -79,6 +79,7 @@ export CTS_BUF_LIST = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL B
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill_cells.tcl
 
 # FINAL REPORT
