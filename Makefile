@@ -83,10 +83,10 @@ $(CTS_ODB): $(PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC) flow/layer_rc.tcl flow/sram_c
 	$(run-cts)
 
 # ROUTING
-# Global routing with repair, then fill, detailed routing and the final report with extraction.
+# Global routing with repair and the port buffers that repair took away, then fill, detailed routing and the final report with extraction.
 grt: $(GRT_ODB)
 
-$(GRT_ODB): $(CTS_ODB) flow/global_route_pre.tcl flow/hold_margins.tcl
+$(GRT_ODB): $(CTS_ODB) flow/global_route_pre.tcl flow/hold_margins.tcl flow/port_buffers.tcl
 	$(run-global-route)
 
 route: $(ROUTE_ODB)
