@@ -229,3 +229,23 @@ figure that depends on them is an estimate.
      - 0 (router)
      - not read
      - :doc:`eco-2`
+   * - signoff-4
+     - ea90734, layout route-8
+     - whole sign-off of the base; the ECO's run ended twice by lack of memory
+     - +28.6 (SS)
+     - 0
+     - +3.8 (FF)
+     - as route-8
+     - 0 (judged rules), 0 (router)
+     - 56,874 with macros
+     - :doc:`signoff-4`
+   * - route-9
+     - edbaa2c (RTL), b73cb17 (flow)
+     - GDS; port buffers put back after repair
+     - +23.3 (SS), +216.3 (FF)
+     - 0
+     - +14.3 (SS), +2.4 (FF)
+     - as route-8
+     - 0 (router)
+     - not read
+     - :doc:`route-9`
