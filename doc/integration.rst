@@ -6,8 +6,9 @@ it. All signal pins lie on the south and west edges, the supply comes in on
 M9 straps over the whole block, and the block runs on two asynchronous
 clocks. These notes give what chip integration needs to place the block, to
 time it and to feed it. The figures are those of the whole sign-off run
-signoff-4 (commit ea90734), whose layouts are route-8 for the base revision
-and eco-2 for the ECO revision, unless a row says otherwise. The block is
+signoff-5 (commit b73cb17), whose layouts are route-9 for the base revision
+and route-9 with the ECO stage for the ECO revision, unless a row says
+otherwise. The block is
 not signed off yet, and the project README lists what is open.
 
 Hand-off views
@@ -68,7 +69,7 @@ exceptions that end at registers, which are the reset bounds and the bounds
 between the two clocks, and can only be tighter for it. The shift mode has
 no model, and its constraints are given for a flat run.
 
-Both revisions' views were written by signoff-4's build, about a minute
+Both revisions' views were written by signoff-5's build, about a minute
 for each revision at eight threads. Each model has the 327 signal pins, at
 0.63 V and 100 C, 0.70 V and 25 C, and 0.77 V and 0 C. The abstract is
 425.2 x 267.25 um with 329 pins, the supply included. Nothing read these
@@ -112,8 +113,8 @@ does not change.
 
 The order is given by ``flow/pin_order.txt`` and has been held since RTL
 freeze (tag ``rtl-freeze``, commit d36c6ab). ``git diff rtl-freeze --
-flow/pin_order.txt`` gives no difference at commit ea90734, and the routed
-DEFs of route-8 and eco-2 place all 327 signal ports in this order. Buses run from
+flow/pin_order.txt`` gives no difference at commit b73cb17, and the routed
+DEFs of route-9 and its ECO place all 327 signal ports in this order. Buses run from
 bit 0 up. On the LLR bus that is the demodulator's bit order, with LLR 0 in
 ``s_llr_tdata[5:0]`` at the west end.
 
@@ -159,7 +160,7 @@ lies inside the block, so the parent needs no relation between them. The
 constraints take 30 ps of setup and 8 ps of hold uncertainty on both.
 
 At SS the ``clk`` tree reaches the registers with a mean late latency of
-374 ps and at most 423 ps (route-8's final report; the ECO adds two sinks
+374 ps and at most 422 ps (route-9's final report; the ECO adds two sinks
 and no buffer). The earliest early arrival over every scene is 183 ps. The port budgets below count from the mean arrival at the
 registers, so the parent should clock its own port registers near that
 mean. The Liberty models carry the block's insertion delay in their arcs.
@@ -256,7 +257,9 @@ that keeps the chain ends timed in the functional mode.
 
 Every input is timed behind a ``BUFx4_ASAP7_75t_R`` and every output into
 10 fF. Each port that switches has a buffer of its own inside the block,
-which the sign-off command's electrical check found in signoff-4.
+which the sign-off command's electrical check found in signoff-5. The flow
+puts back, after its last timing repair, any port buffer that the repair
+took away.
 
 Supply
 ------
@@ -267,7 +270,7 @@ from y = 2.151 to 265.149 um. The ``VDD`` straps are centred at x = 9.252 +
 25 n um and the ``VSS`` straps 3.2 um west of them, at x = 6.052 + 25 n um, for
 n from 0 to 16. The parent connects to the straps from above.
 
-The power on the workload is 183.4 mW. It is an estimate, since each SRAM is
+The power on the workload is 182.8 mW (signoff-5). It is an estimate, since each SRAM is
 counted at the assumed 3 mW (256x128) or 2 mW (256x64).
 
 IR drop
@@ -284,22 +287,25 @@ keeps the rest, from its bumps to the straps.
 
    * - rail
      - limit
-     - block drop, signoff-3
+     - block drop, signoff-5
      - left to the parent
    * - ``VDD``
      - 2% (14.0 mV)
-     - 1.54% (10.8 mV)
-     - 0.46% (3.2 mV)
+     - 1.51% (10.6 mV)
+     - 0.49% (3.4 mV)
    * - ``VSS``
      - 2% (14.0 mV)
-     - 1.74% (12.2 mV)
-     - 0.26% (1.8 mV)
+     - 1.70% (11.9 mV)
+     - 0.30% (2.1 mV)
 
-These figures are from the whole sign-off run signoff-3 (commit 31f7d37,
-layout route-6), whose IR check gives the worst drop of each rail in
-volts at the typical supply of 0.7 V, with the SRAM power assumed as
-above. Route-4 gave 1.71% and 1.75%. A share of 0.26% leaves the parent's grid very little, so it must reach the
-straps along their length rather than at a few points.
+These figures are from the whole sign-off run signoff-5 (commit b73cb17,
+layout route-9), whose IR check gives the worst drop of each rail at the
+typical supply of 0.7 V, with the SRAM power assumed as above, at APP
+macro 5 in both rails. Signoff-3 on route-6 gave 1.54% and 1.74%. A share
+of 0.30% leaves the parent's grid very little, so it must reach the straps
+along their length rather than at a few points. The ECO revision's power
+and drop come from its own sign-off run, which had not ended when these
+notes were written.
 
 Scan
 ----
@@ -320,7 +326,7 @@ chains follow from each layout.
 
    * - chains
      - clock
-     - route-8 (base) and eco-2 (ECO)
+     - route-8 and route-9 (base), eco-2 (ECO)
    * - 0 to 14
      - ``clk``
      - 2,562 or 2,563 registers each (2,563 in chains 2, 5, 8, 11 and 14);
@@ -353,7 +359,7 @@ estimates:
   and fast models of the block rest on it wherever such a path is timed.
 - The power and the IR drop above, which take the assumed macro power.
 - The GDS, in which the two macro cells hold no shapes (read from
-  route-8's GDS). The memory layout has to be merged in at chip level, and
+  route-9's GDS). The memory layout has to be merged in at chip level, and
   the block's DRC and LVS cover everything else.
 
 Whether any port arc of the models passes through a macro was not
