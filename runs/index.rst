@@ -249,3 +249,13 @@ figure that depends on them is an estimate.
      - 0 (router)
      - not read
      - :doc:`route-9`
+   * - signoff-5
+     - b73cb17, layout route-9
+     - whole sign-off of the base: SIGNOFF OPEN (die aspect, mutation bar)
+     - +29.8 (SS)
+     - 0
+     - +0.9 (FF)
+     - as route-8
+     - 0 (judged rules), 0 (router)
+     - 56,874 with macros
+     - :doc:`signoff-5`
