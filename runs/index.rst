@@ -259,3 +259,13 @@ figure that depends on them is an estimate.
      - 0 (judged rules), 0 (router)
      - 56,874 with macros
      - :doc:`signoff-5`
+   * - ci-5a606ba
+     - 5a606ba
+     - CI on a clean clone, empty HOME
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`ci-5a606ba`

@@ -54,7 +54,7 @@ Base revision:
 | ECO reserve | about 100 ps in the grant loop, about 300 cells free in the spine | 97.6 ps in the base with the rule's win term already in it; 1,073 um2 free, about 6,700 cells | route-9 final report |
 | scan chains | 16 by location, none crossing clocks | all 16 flushed in the netlist simulation | signoff-5 (`make scan-shift`) |
 | control outputs after reset from X | known | all six known, handshakes low in reset | signoff-5 (`make netlist-reset`) |
-| CI time | about 20 minutes | 19.6 minutes at four cores (commit 6f6629e); 26.0 minutes at two and three beside signoff-4 (commit 9ec4724) | ci-6f6629e, ci-9ec4724 |
+| CI time | about 20 minutes | 19.6 minutes at four cores (commit 6f6629e); 28.1 minutes at two and three cores beside a sign-off run (commit 5a606ba, CI PASS) | ci-6f6629e, ci-5a606ba |
 
 ECO revision (the base layout with the ECO stage):
 
