@@ -82,7 +82,30 @@ its fault copy failing.
 ECO revision
 ------------
 
-The ECO's sign-off command started on the same build when the base's had
-ended, and had not ended when this record was written. The ECO layout of
-this build is route-9 with the 15 cells of the ECO stage (as eco-2 on
-route-8), and the project's own checks have not run on it yet.
+The ECO's sign-off command (``make -k signoff-eco SIGNOFF_JOBS=4``, with
+the sources of commit b73cb17) started on the same build when the base's
+had ended, and was still running at this landing, 45 minutes in. Its
+checks so far:
+
+.. code-block:: text
+
+   PASS  size, structure, placement, grid, design, coverage, equiv
+   PASS  frozen       7 of 7 items passed, 834 s
+   PASS  bench        16 of 16 items passed, 996 s
+   PASS  crossings, lvs, macros
+   PASS  electrical   13 of 13 items passed, 2360 s
+   FAIL  parasitics   0 of 3 items passed, 2365 s
+           fail SS: 7 of 184670 loaded nets have no or partial parasitics (unrouted or open?):
+                _019087_, clknet_leaf_116_clk, eco_net1, eco_net14, eco_net15 and 2 more
+   PASS  slack        36 of 36 items passed, 2403 s
+   PASS  corners      11 of 11 items passed, 2405 s
+
+The seven nets are nets that the ECO stage touched: the new flops' nets,
+the clock leaf that clocks them, and the scan input net of the chain.
+The ECO's routed DEF has their wires (``eco_net1`` runs on M2 to M4 to all
+four pins) and its SPEF has an entry for each, so the network stops short
+of some pin. The cause was not found before this landing; the next step is
+to read the nets' wires at the new scan registers' pins, which the stage
+made anew in place of the plain flops after global routing had started.
+The ECO revision is therefore not signed off, and its routing, IR, DRC and
+mutation checks had not reported.

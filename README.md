@@ -18,7 +18,8 @@ each under its row in `signoff/pending`. One is the locked die-aspect goal,
 whose formula names figures that the sign-off command does not measure
 (the die measures 1.591, inside 1.58 to 1.62). The other is the mutation
 bar, which one mutant misses that no input of the base revision can reach.
-The ECO revision's sign-off run had not ended when this was written.
+The ECO revision's sign-off run was still going at this landing; its
+parasitics check had failed on seven nets that the ECO stage touched.
 Release 1.0 is not made. See "Closed and open" below.
 
 ## Targets
@@ -68,7 +69,7 @@ ECO revision (the base layout with the ECO stage):
 | bench and coverage | pass, 90% | pass, 99.8% of lines, 99.2% of branches | eco-bench on 6590eca |
 | LLR backpressure | both revisions measured | longest stall 92 cycles in both (backtoback) | eco-bench-2 |
 | scan chains, reset from X, targets | pass | all pass, chain 11 at 2,565 | signoff-4 and eco-2 (`make signoff-eco`'s own checks) |
-| sign-off | SIGNOFF PASS | not ended when this was written | signoff-5 ECO run |
+| sign-off | SIGNOFF PASS | running at this landing: 14 checks passed (frozen, equiv, bench, slack, electrical among them), parasitics failed on 7 nets that the ECO stage touched | signoff-5 ECO run, b73cb17 |
 
 ## Closed and open
 
