@@ -69,7 +69,7 @@ ECO revision (the base layout with the ECO stage):
 | bench and coverage | pass, 90% | pass, 99.8% of lines, 99.2% of branches | eco-bench on 6590eca |
 | LLR backpressure | both revisions measured | longest stall 92 cycles in both (backtoback) | eco-bench-2 |
 | scan chains, reset from X, targets | pass | all pass, chain 11 at 2,565 | signoff-4 and eco-2 (`make signoff-eco`'s own checks) |
-| sign-off | SIGNOFF PASS | running at this landing: 14 checks passed (frozen, equiv, bench, slack, electrical among them), parasitics failed on 7 nets that the ECO stage touched | signoff-5 ECO run, b73cb17 |
+| sign-off | SIGNOFF PASS | running at this landing: 15 checks passed (frozen, equiv, bench, slack, electrical among them), parasitics failed on 7 nets that the ECO stage touched | signoff-5 ECO run, b73cb17 |
 
 ## Closed and open
 
