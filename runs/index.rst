@@ -269,3 +269,33 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`ci-5a606ba`
+   * - mutants-5
+     - edbaa2c
+     - function checks of both revisions; base mutation bar missed by one
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`mutants-5`
+   * - eco-bench-3
+     - 6590eca
+     - ECO bench checks the rule at the ports; ECO mutants 27 of 30
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`eco-bench-3`
+   * - signoff-5 (ECO)
+     - b73cb17, route-9 with the ECO stage
+     - ECO sign-off, running at landing; parasitics failed on 7 ECO nets
+     - slack check passed
+     - not read
+     - slack check passed
+     - not read
+     - not reported
+     - not read
+     - :doc:`signoff-5`

@@ -65,8 +65,8 @@ ECO revision (the base layout with the ECO stage):
 | macros, pins, outline, clock tree, placement | unchanged | unchanged (frozen check 7 of 7; the two new flops are new clock-tree sinks, listed) | signoff-4 ECO run, ea90734 |
 | grant loop with the rule | slack at least 0 at SS | +47.2 ps (flow, one session a corner: +46.1 ps on eco-2) | signoff-5 build, final report; eco-2 |
 | setup / hold | slack at least 0 | +23.3 ps at SS / +2.4 ps at FF in the flow, as the base | signoff-5 build, final report |
-| mutants | 85% of all, 70% in control logic | 27 of 30 (90%), 17 of 20 (85%), survivor 12 now caught at the ports | so_eco_mut, 6590eca |
-| bench and coverage | pass, 90% | pass, 99.8% of lines, 99.2% of branches | eco-bench on 6590eca |
+| mutants | 85% of all, 70% in control logic | 27 of 30 (90%), 17 of 20 (85%), survivor 12 now caught at the ports | eco-bench-3, 6590eca |
+| bench and coverage | pass, 90% | pass, 99.8% of lines, 99.2% of branches | eco-bench-3, 6590eca |
 | LLR backpressure | both revisions measured | longest stall 92 cycles in both (backtoback) | eco-bench-2 |
 | scan chains, reset from X, targets | pass | all pass, chain 11 at 2,565 | signoff-4 and eco-2 (`make signoff-eco`'s own checks) |
 | sign-off | SIGNOFF PASS | running at this landing: 15 checks passed (frozen, equiv, bench, slack, electrical among them), parasitics failed on 7 nets that the ECO stage touched | signoff-5 ECO run, b73cb17 |
@@ -94,7 +94,12 @@ Open, each in `signoff/pending`:
   not the design that misses. Goals that only rename figures were tried in
   an included file and are computed after the locked goal, so they cannot
   serve it.
-- `cobourg_ldpc:mutants:all`: 25 of 30 (83.3%, at least 85). The new
+- `cobourg_ldpc_eco:parasitics`: in the ECO revision's sign-off run
+  (signoff-5's build, b73cb17), 7 of 184,670 loaded nets have no or
+  partial parasitics at every corner. All seven are nets that the ECO stage
+  touched; the routed DEF has their wires. The cause is not found yet, and
+  the rest of that run had not reported at this landing.
+- `cobourg_ldpc:mutants:all` (run mutants-5 and signoff-5): 25 of 30 (83.3%, at least 85). The new
   survivor 12 is `free_entries >= 4` stuck at 0 in the base's win term,
   whose flag has next state 0 in the base revision, so no input reaches
   it. The check's proof cuts the flag's library flip-flop out and cannot
