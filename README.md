@@ -44,7 +44,7 @@ Base revision:
 | cells | 290,000 in the locked limits (twice the frozen RTL's 145,000) | 143,773 after synthesis; 179,403 logic cells with tree and repair buffers | signoff-5 (route-9), b73cb17 |
 | die area and aspect | 112,500 to 115,000 um2; 1.58 to 1.62 | 425.2 x 267.25 um = 113,635 um2 (goal passed); 1.591 (goal in error, see below) | signoff-5, b73cb17 |
 | SLVT share | at most 28% of cells | 5.3% (9,447 of 179,403) | signoff-5, `make check-targets` |
-| hold buffers | no target; class by class at the cause | 15,927 (8.9% of logic cells), against 31,520 on route-4 | route-8 and route-9, `make hold-classes` |
+| hold buffers | no target; class by class at the cause | 15,927 (8.9% of logic cells), against 31,520 on route-4 | route-8 (edbaa2c, ea90734), `make hold-classes`; route-9 the same |
 | signal layers | M1 to M7 | M2 to M7, supply pins on M9 | signoff-5, `make check-targets` |
 | pin order | demodulator bit order on the south edge; APB, clocks, resets and test west | 327 ports as `flow/pin_order.txt` gives, unchanged since RTL freeze | signoff-5, `make check-targets` |
 | port buffers | a buffer at every digital port | passed (three put back after repair by the flow) | signoff-5, b73cb17 |
@@ -52,7 +52,7 @@ Base revision:
 | crossings, RTL comparison, equivalence | pass, with no retimed entry | passed | signoff-5, b73cb17 |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | signoff-5, b73cb17 |
 | mutants | 85% of all, 70% in control logic | 25 of 30 (83.3%, open), 17 of 20 in control logic (85%) | signoff-5, b73cb17 |
-| ECO reserve | about 100 ps in the grant loop, about 300 cells free in the spine | 97.6 ps in the base with the rule's win term already in it; 1,073 um2 free, about 6,700 cells | route-9 final report |
+| ECO reserve | about 100 ps in the grant loop, about 300 cells free in the spine | 97.6 ps in the base with the rule's win term already in it; 1,073 um2 free, about 6,700 cells | route-9 final report, b73cb17 |
 | scan chains | 16 by location, none crossing clocks | all 16 flushed in the netlist simulation | signoff-5 (`make scan-shift`) |
 | control outputs after reset from X | known | all six known, handshakes low in reset | signoff-5 (`make netlist-reset`) |
 | CI time | about 20 minutes | 19.6 minutes at four cores (commit 6f6629e); 28.1 minutes at two and three cores beside a sign-off run (commit 5a606ba, CI PASS) | ci-6f6629e, ci-5a606ba |
@@ -62,13 +62,13 @@ ECO revision (the base layout with the ECO stage):
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cells added or moved | at most 300 | 15 added, none moved or removed | eco-2 (ea90734), and the same in signoff-5's build (b73cb17) |
-| macros, pins, outline, clock tree, placement | unchanged | unchanged (frozen check 7 of 7; the two new flops are new clock-tree sinks, listed) | signoff-4 ECO run, ea90734 |
-| grant loop with the rule | slack at least 0 at SS | +47.2 ps (flow, one session a corner: +46.1 ps on eco-2) | signoff-5 build, final report; eco-2 |
-| setup / hold | slack at least 0 | +23.3 ps at SS / +2.4 ps at FF in the flow, as the base | signoff-5 build, final report |
+| macros, pins, outline, clock tree, placement | unchanged | unchanged (frozen check 7 of 7; the two new flops are new clock-tree sinks, listed) | signoff-4 ECO run (ea90734) and signoff-5 ECO run (b73cb17) |
+| grant loop with the rule | slack at least 0 at SS | +47.2 ps (flow, one session a corner: +46.1 ps on eco-2) | signoff-5 build's final report, b73cb17; eco-2, ea90734 |
+| setup / hold | slack at least 0 | +23.3 ps at SS / +2.4 ps at FF in the flow, as the base | signoff-5 build's final report, b73cb17 |
 | mutants | 85% of all, 70% in control logic | 27 of 30 (90%), 17 of 20 (85%), survivor 12 now caught at the ports | eco-bench-3, 6590eca |
 | bench and coverage | pass, 90% | pass, 99.8% of lines, 99.2% of branches | eco-bench-3, 6590eca |
-| LLR backpressure | both revisions measured | longest stall 92 cycles in both (backtoback) | eco-bench-2 |
-| scan chains, reset from X, targets | pass | all pass, chain 11 at 2,565 | signoff-4 and eco-2 (`make signoff-eco`'s own checks) |
+| LLR backpressure | both revisions measured | longest stall 92 cycles in both (backtoback) | eco-bench-2, c82140b |
+| scan chains, reset from X, targets | pass | all pass, chain 11 at 2,565 | signoff-4's build, ea90734 (`make signoff-eco`'s own checks) |
 | sign-off | SIGNOFF PASS | running at this landing: 15 checks passed (frozen, equiv, bench, slack, electrical among them), parasitics failed on 7 nets that the ECO stage touched | signoff-5 ECO run, b73cb17 |
 
 ## Closed and open
