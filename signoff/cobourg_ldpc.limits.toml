@@ -70,6 +70,6 @@ max = 115000
 
 [[goal]]                       # 1.6:1, long edge south
 figure = "die_aspect"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 1.58
 max = 1.62
