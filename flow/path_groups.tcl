@@ -252,6 +252,24 @@ foreach {mode delay check} $checks {
   }
   puts $report $line
 }
+# RESET ARCS
+# The raw resets gate four handshake outputs without a register. Each arc has its own bound in the SDC.
+puts $report "\nreset arcs, setup (arrival at the port and slack against its bound)"
+foreach mode {func shift} {
+  foreach {reset ports} {rst_n {s_llr_tready desc_ready m_dec_tvalid} presetn {pready}} {
+    foreach port $ports {
+      set path [find_timing_paths -scenes [get_scenes ${mode}_$corner] -path_delay max -from [get_ports $reset] \
+                  -to [get_ports $port]]
+      if {![llength $path]} {
+        puts $report "  $mode $reset -> $port: no path found"
+        lappend failures "$mode $reset -> $port: no path found"
+        continue
+      }
+      puts $report [format "  %-5s %-7s -> %-12s arrival %7.1f  slack %+8.1f" $mode $reset $port \
+                      [get_property [lindex [get_property $path points] end] arrival] [get_property $path slack]]
+    }
+  }
+}
 close $report
 
 puts "path groups: $corner corner written to $report_file in [expr {[clock seconds] - $started}] s"
