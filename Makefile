@@ -91,7 +91,7 @@ $(GRT_ODB): $(CTS_ODB) flow/global_route_pre.tcl flow/hold_margins.tcl flow/port
 
 route: $(ROUTE_ODB)
 
-$(ROUTE_ODB): $(GRT_ODB) flow/fill_cells.tcl
+$(ROUTE_ODB): $(GRT_ODB) flow/fill_cells.tcl flow/hold_eco.tcl flow/modes.tcl
 	$(run-detailed-route)
 
 final: $(FINAL_DEF)

@@ -81,6 +81,10 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill_cells.tcl
+# Endpoints under 5 ps of hold on the extracted routed wires get delay buffers after detailed routing.
+# Sign-off read hold 1.5 ps below the flow's own extraction on route-9.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hold_eco.tcl
+export ROUTED_HOLD_MARGIN = 5
 
 # FINAL REPORT
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
