@@ -25,6 +25,13 @@ foreach list {eco_cells eco_pins eco_rewires} {
 foreach inst [$block getInsts] { set inst_by_name([string map {\\ {}} [$inst getName]]) $inst }
 foreach net [$block getNets] { set net_by_name([string map {\\ {}} [$net getName]]) $net }
 
+# New objects take the database's form of a name, with its bus brackets escaped. An instance named with bare
+# brackets is written to the DEF and the SPEF in another form than the timer looks for, so its pins lose
+# their parasitics.
+proc database_name {name} {
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
 # SPINE
 # Between the combining macros' lower edges and the APP macros' upper edges.
 set spine_left 1e12
@@ -76,7 +83,7 @@ foreach entry $eco_cells {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { error "eco: no master $master_name" }
   if {[info exists inst_by_name($name)]} { error "eco: $name already exists" }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [database_name $name]]
   set inst_by_name($name) $inst
   lappend new_insts $inst
   if {$register} { lappend registers $inst }
@@ -106,8 +113,8 @@ proc resolve_net {reference} {
   lassign $reference kind names
   if {$kind eq "new"} {
     set name [lindex $names 0]
-    if {![info exists net_by_name($name)]} { set net_by_name($name) [odb::dbNet_create $block $name] }
-    dict set touched $name $net_by_name($name)
+    if {![info exists net_by_name($name)]} { set net_by_name($name) [odb::dbNet_create $block [database_name $name]] }
+    dict set touched [database_name $name] $net_by_name($name)
     return $net_by_name($name)
   }
   if {$kind ne "existing"} { error "eco: reference $reference not understood" }
