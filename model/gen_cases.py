@@ -505,8 +505,26 @@ def short():
     return case
 
 
+def rmw_win():
+    case = Case("rmw_win", 1010)
+    large = case.source(BG1, 176, 3400)
+    small = case.source(BG1, 16, 192, crc24=0)
+    dump = dict(decode=1, max_iter=0, rows=46)
+
+    # The small block's long copy wraps about seven times over its 34 words
+    # a bank while the large block's dump loads, so the load meets banks in
+    # which the combiner writes a sum and soon reads the same word again.
+    # Random LLRs keep most sums away from saturation.
+    case.copy(small.descriptor(2, 0, 400, first=1))
+    case.copy(large.descriptor(1, 0, 2500, first=1, last=1, **dump), large.llrs(0, 2500, -2.5),
+              expect=kind_is(KIND_SOFT_DUMP, 0, 0))
+    case.copy(small.descriptor(2, 2, 6000))
+    case.copy(small.descriptor(2, 3, 400, last=1, **dump), expect=kind_is(KIND_SOFT_DUMP, 0, 0))
+    return case
+
+
 GENERATORS = (workload, combine_bg1, combine_bg2, backtoback, fail_then_pass, desc_errors,
-              small_zc, boundaries, short)
+              small_zc, boundaries, short, rmw_win)
 
 
 def main():
