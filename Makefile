@@ -364,7 +364,8 @@ $(ECO_DESIGN): $(ECO_PATCHES) design.json $(RTL_FILES) $(BASE_BENCH_FILES) scrip
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_DIR) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
-	python3 scripts/eco_design.py --root $(ECO_DIR) --extra-file tb/bank_arbiter_tb.sv --output $@
+	python3 scripts/eco_design.py --root $(ECO_DIR) --extra-file tb/bank_arbiter_tb.sv \
+	  --extra-file tb/rmw_win_probe.sv --output $@
 
 eco-bench: $(ECO_DESIGN)
 	signoff run signoff/$(DESIGN)_eco.toml --only bench,coverage -j $(ECO_JOBS) --out $(ECO_SIGNOFF) \

@@ -1,7 +1,22 @@
 diff --git a/tb/cobourg_ldpc_tb.sv b/tb/cobourg_ldpc_tb.sv
 --- a/tb/cobourg_ldpc_tb.sv
 +++ b/tb/cobourg_ldpc_tb.sv
-@@ -27,6 +27,7 @@
+@@ -1,5 +1,14 @@
+ `timescale 1ns/1ps
+ 
++// Filled by rmw_win_probe where a bench binds it into the arbiter.
++package cobourg_ldpc_tb_probe;
++  bit probe_bound = 1'b0;
++  int rmw_contests = 0;                       // cycles with the load refused by a read-modify-write
++  int rmw_longest_run = 0;                    // longest run of refusals with one of those cycles in it
++  int rmw_win_writes = 0;                     // load wins on the write of a read-modify-write
++  int rmw_win_reads = 0;                      // of these, followed by a read of the same word
++endpackage
++
+ module cobourg_ldpc_tb;
+ 
+   // SIZES AND CONSTANTS
+@@ -27,6 +36,7 @@
    localparam int COMBINING_WORDS = 256;
    localparam int INPUT_BUFFER_BEATS = 16;
    localparam longint ITERATION_CYCLES_GOAL = 2000;
@@ -9,7 +24,7 @@ diff --git a/tb/cobourg_ldpc_tb.sv b/tb/cobourg_ldpc_tb.sv
  
    localparam int READY_HIGH = 0;
    localparam int READY_RANDOM = 1;
-@@ -505,6 +506,7 @@
+@@ -505,6 +515,7 @@
    bit engine_enabled = 1'b0;
    int engine_seed = 1;
    int desc_limit = DESC_DEPTH;
@@ -17,7 +32,7 @@ diff --git a/tb/cobourg_ldpc_tb.sv b/tb/cobourg_ldpc_tb.sv
    int llr_gap_percent = 0;
    int desc_gap_percent = 0;
    int ready_mode = READY_HIGH;
-@@ -527,6 +529,8 @@
+@@ -527,6 +538,8 @@
    longint offered_cycles = 0;
    longint first_offer_cycle = -1;
    longint last_accept_cycle = 0;
@@ -26,7 +41,7 @@ diff --git a/tb/cobourg_ldpc_tb.sv b/tb/cobourg_ldpc_tb.sv
  
    function automatic bit [31:0] next_random(input bit [31:0] state);
      state = state ^ (state << 13);
-@@ -603,6 +607,7 @@
+@@ -603,6 +616,7 @@
        engine_random = engine_seed == 0 ? 32'h1 : engine_seed;
        stall_run = 0;
        longest_stall = 0;
@@ -34,7 +49,7 @@ diff --git a/tb/cobourg_ldpc_tb.sv b/tb/cobourg_ldpc_tb.sv
        offered_cycles = 0;
        first_offer_cycle = -1;
        last_accept_cycle = 0;
-@@ -615,6 +620,11 @@
+@@ -615,6 +629,11 @@
        if (llr_fire) begin
          llr_sent++;
          last_accept_cycle = cycle;
@@ -46,7 +61,7 @@ diff --git a/tb/cobourg_ldpc_tb.sv b/tb/cobourg_ldpc_tb.sv
        end
        if (desc_fire)
          desc_sent++;
-@@ -651,7 +661,7 @@
+@@ -651,7 +670,7 @@
  
        // LLR beats
        if (!llr_holding) begin
@@ -55,7 +70,7 @@ diff --git a/tb/cobourg_ldpc_tb.sv b/tb/cobourg_ldpc_tb.sv
            s_llr_tvalid <= 1'b1;
            s_llr_tdata <= llr_mem[llr_sent][47:0];
            s_llr_tlast <= llr_mem[llr_sent][48];
-@@ -1041,10 +1051,126 @@
+@@ -1041,10 +1060,126 @@
        fail_now("backtoback: no LLR beat was offered");
      span = last_accept_cycle - first_offer_cycle + 1;
      $display("backtoback: longest LLR stall %0d cycles", longest_stall);
@@ -182,7 +197,38 @@ diff --git a/tb/cobourg_ldpc_tb.sv b/tb/cobourg_ldpc_tb.sv
    // The filler boundaries follow on the same reset.
    task automatic run_combine_bg2();
      run_case("combine_bg2");
-@@ -1065,11 +1191,13 @@
+@@ -1053,6 +1188,30 @@
+     finish_case();
+   endtask
+ 
++  // The load of the large block's dump meets the read-modify-writes of a
++  // small block's long wrapping copy. The gaps keep four or more buffer
++  // entries free, so the load may win. The probe in the arbiter counts the
++  // load's meetings with read-modify-writes, and the dumps check every sum.
++  localparam int RMW_LLR_GAP_PERCENT = 50;
++
++  task automatic run_rmw_win();
++    power_on_reset();
++    llr_gap_percent = RMW_LLR_GAP_PERCENT;
++    void'($value$plusargs("llr_gap=%d", llr_gap_percent));
++    engine_seed = seed;
++    load_case("rmw_win");
++    start_case();
++    finish_case();
++    if (!cobourg_ldpc_tb_probe::probe_bound)
++      fail_now("rmw_win: no probe in the arbiter, the run needs tb/rmw_win_probe.sv");
++    $display("rmw_win: load refused by a read-modify-write in %0d cycles, at most %0d refusals in a row",
++             cobourg_ldpc_tb_probe::rmw_contests, cobourg_ldpc_tb_probe::rmw_longest_run);
++    $display("rmw_win: %0d load wins on a read-modify-write's write, %0d followed by a read of the same word",
++             cobourg_ldpc_tb_probe::rmw_win_writes, cobourg_ldpc_tb_probe::rmw_win_reads);
++    if (cobourg_ldpc_tb_probe::rmw_contests == 0)
++      note_error("rmw_win: the load never met a read-modify-write");
++  endtask
++
+   task automatic run_stalls();
+     $display("stalls seed %0d", seed);
+     power_on_reset();
+@@ -1065,11 +1224,13 @@
      load_case("short");
      start_case();
      finish_case();
@@ -196,7 +242,7 @@ diff --git a/tb/cobourg_ldpc_tb.sv b/tb/cobourg_ldpc_tb.sv
    endtask
  
    // APB RUN
-@@ -1450,7 +1578,9 @@
+@@ -1450,7 +1611,9 @@
          run_workload();
        "backtoback":
          run_backtoback();
@@ -207,6 +253,15 @@ diff --git a/tb/cobourg_ldpc_tb.sv b/tb/cobourg_ldpc_tb.sv
          run_case(test_name);
        "combine_bg2":
          run_combine_bg2();
+@@ -1460,6 +1623,8 @@
+         run_apb();
+       "stalls":
+         run_stalls();
++      "rmw_win":
++        run_rmw_win();
+       default:
+         fail_now({"unknown +test=", test_name});
+     endcase
 diff --git a/tb/bank_arbiter_tb.sv b/tb/bank_arbiter_tb.sv
 new file mode 100644
 --- /dev/null
@@ -616,3 +671,91 @@ new file mode 100644
 +  end
 +
 +endmodule
+diff --git a/tb/rmw_win_probe.sv b/tb/rmw_win_probe.sv
+new file mode 100644
+--- /dev/null
++++ b/tb/rmw_win_probe.sv
+@@ -0,0 +1,83 @@
++`timescale 1ns/1ps
++
++// Counts the load's meetings with read-modify-writes, bound into the arbiter by the rmw_win bench.
++module rmw_win_probe
++  import cobourg_pkg::*;
++(
++  input logic       clk,
++  input logic       rst_n,
++  input logic [7:0] comb_req,
++  input logic [7:0] comb_req_write,
++  input logic [7:0] comb_req_addr [BANKS],
++  input logic [7:0] comb_grant,
++  input logic [7:0] load_req,
++  input logic [7:0] load_grant
++);
++
++  // STATE OF EACH BANK
++  logic [7:0] read_open;                      // read of a read-modify-write granted, its write not yet
++  logic [7:0] read_address [BANKS];
++  logic [7:0] write_delayed;                  // that write lost a cycle to the load
++  logic [7:0] delayed_done;                   // the delayed write granted, the next read not yet
++  logic [7:0] delayed_address [BANKS];
++  logic [7:0] rmw_access;
++  logic [7:0] rmw_write;
++
++  initial cobourg_ldpc_tb_probe::probe_bound = 1'b1;
++
++  // The clear writes without a read, so a write counts only after a read of its word.
++  for (genvar b = 0; b < BANKS; b++) begin : g_access
++    assign rmw_write[b]  = comb_req[b] && comb_req_write[b] && read_open[b] && comb_req_addr[b] == read_address[b];
++    assign rmw_access[b] = (comb_req[b] && !comb_req_write[b]) || rmw_write[b];
++  end
++
++  // REFUSALS IN A ROW
++  int  refusal_run = 0;
++  bit  run_met_rmw = 1'b0;
++
++  always @(posedge clk) begin
++    if (rst_n && (load_req & ~load_grant) != 8'd0) begin
++      refusal_run++;
++      if ((load_req & ~load_grant & rmw_access) != 8'd0) begin
++        cobourg_ldpc_tb_probe::rmw_contests++;
++        run_met_rmw = 1'b1;
++      end
++      if (run_met_rmw && refusal_run > cobourg_ldpc_tb_probe::rmw_longest_run)
++        cobourg_ldpc_tb_probe::rmw_longest_run = refusal_run;
++    end else begin
++      refusal_run = 0;
++      run_met_rmw = 1'b0;
++    end
++  end
++
++  // WINS ON A WRITE
++  always @(posedge clk) begin
++    for (int b = 0; b < BANKS; b++) begin
++      if (!rst_n) begin
++        read_open[b] <= 1'b0;
++        write_delayed[b] <= 1'b0;
++        delayed_done[b] <= 1'b0;
++      end else if (comb_req[b] && !comb_req_write[b] && comb_grant[b]) begin
++        if (delayed_done[b] && comb_req_addr[b] == delayed_address[b])
++          cobourg_ldpc_tb_probe::rmw_win_reads++;
++        delayed_done[b] <= 1'b0;
++        read_open[b] <= 1'b1;
++        read_address[b] <= comb_req_addr[b];
++      end else if (rmw_write[b]) begin
++        if (load_grant[b] && !write_delayed[b])
++          cobourg_ldpc_tb_probe::rmw_win_writes++;
++        if (comb_grant[b]) begin
++          read_open[b] <= 1'b0;
++          write_delayed[b] <= 1'b0;
++          delayed_done[b] <= write_delayed[b] || load_grant[b];
++          delayed_address[b] <= comb_req_addr[b];
++        end else begin
++          write_delayed[b] <= write_delayed[b] || load_grant[b];
++        end
++      end
++    end
++  end
++
++endmodule
++
++bind bank_arbiter rmw_win_probe u_rmw_win_probe (.*);

@@ -104,3 +104,11 @@ top = "bank_arbiter_tb"
 files = ["$eco/tb/bank_arbiter_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=arbiter_directed", "+test=arbiter_random +seed=1", "+test=arbiter_random +seed=2"]
+
+# The top-level bench with a probe bound into the arbiter, which counts the load's meetings with the combiner's
+# read-modify-writes. The listed bench must also run on netlists, where the arbiter is gone, so it has no probe.
+[[extra_bench]]
+top = "cobourg_ldpc_tb"
+files = ["$eco/tb/cobourg_ldpc_port_monitor.sv", "$eco/tb/cobourg_ldpc_tb.sv", "$eco/tb/rmw_win_probe.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=rmw_win"]
