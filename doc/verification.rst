@@ -647,12 +647,17 @@ check of the ECO revision (run ``so_eco_mut``, ``--only mutants`` on commit
 6590eca) ``combine_bg1`` catches mutant 12, and the check catches 27 of 30
 (90.0%) and 17 of 20 in control logic (85.0%); the survivors are 4, 6, 11,
 94, 99 and 109 as above. Both passes then finish the case, and every packet
-is checked. The wins in this run all fall
-on the clear's writes of zeros. A win on a combiner write followed by a
-read of the same word is still not reached by a top-level run: a probe of
-the arbiter (a scratch copy, not kept) saw 25 winning cycles in the run,
-all in the clear, and none on a read-modify-write when the rest of the
-second pass ran with 5 to 50 percent gaps in the LLR stream.
+is checked. The wins in this run all fall on the clear's writes of zeros,
+and none can fall on a read-modify-write: outside a clear a bank is asked
+for at most two cycles running (a write, then the next read), and a load's
+request only shrinks within a step. The ``rmw_win`` run of the extra bench
+(case ``rmw_win``, a counter bound into the arbiter) saw the load refused
+by one in 140 cycles, at most 2 in a row, and no win. ECO copies that drop
+or reorder a delayed write pass all 13 runs, and coverage misses the bank
+engine's refused branches. A scratch arbiter that lets the load win every
+contested write gives 23 such wins, 14 before a same-word read, and the
+reordered or dropped write (held-request assertion off) then fails the
+last dump.
 
 A closer look at 29 shows the same kind. The changed size feeds only the
 region scan, and only BG1 at ``Zc`` = 192 gives a different region size
