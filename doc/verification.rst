@@ -601,11 +601,10 @@ runs miss.
 The draw moves with the RTL. On the RTL of commit 4fe0b7d (packed combiner
 arrays), the mutation check of CI on commit 712d6af caught 26 of 30 (86.7%,
 at least 85) and 17 of 20 in control logic (85%, at least 70). Its
-survivors were 4, 6, 11, 94, 99 and 109 as above, and a new one, 29:
-bit 0 of the descriptor unit's scan size (``(zc == 8'd192) ? 7'd64 :
-7'd48``) stuck at 1, so 65 or 49. No test for it was written and no
-argument made; it is a listed miss. Mutants 97 and 113 did not survive
-that draw.
+survivors were 4, 6, 11, 94, 99 and 109 as above, and a new one, 29, in
+the descriptor unit's scan size (``(zc == 8'd192) ? 7'd64 : 7'd48``),
+which is described with the other three below. Mutants 97 and 113 did not
+survive that draw.
 
 With the load-priority flip-flop in the arbiter (commit edbaa2c), the
 mutation check on the RTL alone (run ``so_func``, ``--only
@@ -654,9 +653,80 @@ the arbiter (a scratch copy, not kept) saw 25 winning cycles in the run,
 all in the clear, and none on a read-modify-write when the rest of the
 second pass ran with 5 to 50 percent gaps in the LLR stream.
 
-A closer look at 29 shows the same kind. The changed size feeds only the
-region scan, and only BG1 at ``Zc`` = 192 gives a different region size
-(78 words for 102). A descriptor with BG1 above ``Zc`` = 176 fails the
-field check (error code 1) and goes to commit without reaching the tag
-state, where ``scan_size`` is loaded, so no scan ever uses that size. This
-was read from the RTL and was not run.
+Attempts on survivors 4, 6, 11 and 29
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutation check on the RTL of commit 5cc6206 (run ``mutcheck``, ``--only
+lock,design,bench,coverage,mutants``) drew the same mutants as ``so_func``
+and gave the same survivors (run record mutants-6).
+We made three attempts on each of 4, 6, 11 and 29:
+
+- by hand, in a scratch copy of the RTL changed as the check changes it,
+  through all twelve runs of the bench, each from zeros and from a random
+  start (``+verilator+rand+reset+1``), 24 runs a mutant;
+- the same 24 runs on the check's own mutated design, chosen with
+  ``+signoff_mutant``;
+- a targeted input on both, with counters in a further scratch copy of the
+  RTL that show whether the input reaches the changed logic.
+
+The targeted cases were written with the generator's ``Case`` class at
+fixed seeds and run in place of ``small_zc``. ``sweep_a`` (seed 4141) and
+``sweep_b`` (4143) give a soft dump for every multiple of 8 of ``K'``
+across column 2, 85 blocks at BG2 ``Zc`` = 128, 192 and 60 and BG1
+``Zc`` = 176 and 64. ``fifo_sizes`` (4242) decodes every lifting size that
+uses lane group 7 (60, 64, 120 and 128 on both graphs, 192 on BG2), with
+all rows and with 4. The scratch copies, the counters and these cases are
+not kept in the repository.
+
+Every run passed on every copy, so none of the four can be caught, and the
+bench is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - mutant
+     - targeted input and counters
+     - why no port shows it
+   * - 4
+     - ``sweep_a`` and ``sweep_b`` give 587 captures of slot 7 of bank 6
+       in a filler column, 22 of them with the position within 8 of ``d``,
+       and none with a changed flag. The twelve runs give 1,180 such
+       captures, none changed.
+     - As argued above. A count over every legal ``bg``, ``Zc`` and
+       ``K'``, every column and word finds no slot 7 in any bank whose
+       flag the fault changes, and every other slot in every bank. The
+       same fault at slot 0 of bank 6 fails ``combine_bg2`` and both
+       sweeps.
+   * - 6
+     - ``fifo_sizes`` writes entry 12 of group 7 662 times. In it and the
+       twelve runs the head register never reads the entry at the edge
+       that writes it. A read comes at least 3 cycles after its write, and
+       the next write at least 20 cycles after the read.
+     - As argued above.
+   * - 11
+     - ``reset_core`` and ``reset_both`` assert ``rst_n`` for the minimum
+       40 cycles while beats stream. The slice takes a beat at the first
+       edge of the synchronized reset 2 and 1 times, and the next edge is in
+       reset every time.
+     - As argued above. The second edge of the reset clears the count, so
+       the beat is never read. With ``rst_n`` held for one cycle, below the
+       minimum, in a scratch bench, both runs still passed on the mutant.
+       There the slice took no beat at the one edge of the synchronized
+       reset.
+   * - 29
+     - ``desc_errors`` refuses a BG2 ``Zc`` = 192 first copy for lack of
+       room (52 free words), and ``small_zc`` allocates at ``Zc`` up to
+       64.
+     - The reader keeps a two-bit select of 64 and 48, which differ in
+       bits 6 to 4, and the check sets its low bit, so 192 gives 112 lanes.
+       It also inlines ``lanes`` once a call, and the changed
+       copy is the one that ``groups`` reaches from the ``k`` = 1 arm of
+       ``words``, within the scan size's ``region_size``. That arm is taken
+       only for ``Zc`` up to 64, and the changed constant only for 144 and
+       192, so no descriptor reaches it.
+
+A wider change, with 112 lanes in every inlined copy of the scan size, was
+also run. It fails ``desc_errors`` at descriptor 18, which it accepts
+instead of refusing with code 2, so that run catches the change wherever a
+descriptor can reach it.

@@ -289,6 +289,16 @@ figure that depends on them is an estimate.
      - not run
      - not run
      - :doc:`eco-bench-3`
+   * - mutants-6
+     - 5cc6206
+     - base survivors 4, 6, 11 and 29 by hand, through every run and with targeted inputs; none reachable
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`mutants-6`
    * - signoff-5 (ECO)
      - b73cb17, route-9 with the ECO stage
      - ECO sign-off, running at landing; parasitics failed on 7 ECO nets
