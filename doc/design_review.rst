@@ -273,6 +273,25 @@ layout of the whole sign-off run signoff-3 (commit 31f7d37).
      - Run eco-1 (before); route-8: the loop at 92.7 ps at SS with the win
        term; eco-2: 15 cells added, none moved, the loop at 46.1 ps at SS
        and 40.9 ps of hold at FF with the rule, no repair needed.
+   * - C7
+     - The plan gates ``s_llr_tready``, ``desc_ready`` and ``m_dec_tvalid``
+       with the raw ``rst_n`` and ``pready`` with ``presetn``, and gives
+       those arcs no bound. Untimed, the ``m_dec_tvalid`` arc read 539 ps on
+       route-9 against the port's 473 ps budget.
+     - moderate
+     - Each arc is bounded in both modes to one period of its port's clock,
+       which leaves the port's own output budget after the output delay.
+     - Path report of route-10 and route-12: the worst functional arc at
+       +103.2 ps at SS; sign-off's timing audits in signoff-6.
+   * - C8
+     - Repair fixes hold on estimated wires, and detailed routing took up
+       to 10 ps from scan inputs fed by the ``scan_in`` ports, more than
+       their 8 ps margin (route-10: -0.9 ps at FF).
+     - moderate
+     - A step after detailed routing extracts the wires and gives each
+       endpoint under 5 ps one delay buffer, placed and routed alone.
+     - Route-12: 2 buffers, hold at FF +5.7 ps in the final report;
+       signoff-6.
 
 Review of the ECO rule
 ----------------------
@@ -352,8 +371,11 @@ comparison. The model tests run in CI.
        one cycle. An RTL assertion checks that a refused combiner request is
        held with its write flag and address.
      - Every run of eco-bench-2 with the assertion. A copy whose clear drops
-       a refused request failed it in ``stalls``. **Open:** no directed
-       test puts a win on a write followed by a read of the same word. The
+       a refused request failed it in ``stalls``. No run can put a win on a
+       read-modify-write, since outside a clear a bank is never busy three
+       cycles running (specification, Meetings on one bank). The
+       ``rmw_win`` run of eco-bench-4 counts the load's refusals by
+       read-modify-writes (140, at most 2 in a row, no win). **Open:** the
        address and write-flag checks have not been seen to fail.
    * - 20
      - Whether the clear's other banks write zeros again in a win cycle.
@@ -418,8 +440,9 @@ comparison. The model tests run in CI.
      - serious
      - Equations, the source register and the one added gate input are
        stated.
-     - **Open:** the ECO revision has no layout, so no slack, wire, hold,
-       skew or cell count of the rule has been measured.
+     - Eco-2 and the ECO stage of each whole run since: 15 to 18 cells
+       added, none moved, the grant loop at +46 to +47 ps at SS; the ECO
+       revision's sign-off in signoff-6.
    * - 28
      - The section was said to end in an empty table.
      - none

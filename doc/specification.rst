@@ -601,6 +601,15 @@ in which both request one bank:
      - load reads
      - load reads
 
+The two read-modify-write rows of the ECO column never arise in this RTL.
+Outside a clear a bank engine is busy for at most two cycles in a row (a
+write and the next read), and then has its free cycle, in which the load
+reads. The refusal count restarts after any cycle without a load request,
+and each load step starts after one, so three refusals in a row come only
+from a clear. The rows state what the arbiter would do, and the ECO bench
+counts the load's meetings with read-modify-writes in the run ``rmw_win``
+(at most two refusals in a row).
+
 The combiner's own accesses cannot overtake a delayed one:
 
 - A delayed write is followed by the next read of the same bank only once

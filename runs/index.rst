@@ -309,3 +309,53 @@ figure that depends on them is an estimate.
      - not reported
      - not read
      - :doc:`signoff-5`
+   * - route-10
+     - bb6e3a9
+     - GDS; reset arcs bounded; hold at FF missed after detailed routing
+     - +7.4
+     - 0
+     - -0.9 (FF)
+     - 181 tracks after repair
+     - 0 (router)
+     - not read
+     - :doc:`route-10`
+   * - route-11
+     - bb6e3a9 with a trial hold step (not committed)
+     - GDS; hold repair after routing added 3,952 buffers, dropped
+     - +7.4
+     - 0
+     - +9.2 (FF)
+     - as route-10
+     - not read
+     - not read
+     - :doc:`route-11`
+   * - route-12
+     - 0006d53
+     - GDS; one delay buffer per endpoint after routing (2 buffers)
+     - +7.4
+     - 0
+     - +5.7 (FF)
+     - as route-10
+     - 0 (router)
+     - 57,329 with macros
+     - :doc:`route-12`
+   * - eco-bench-4
+     - 516637a
+     - ECO bench with the rmw_win run; no win on a read-modify-write can occur
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`eco-bench-4`
+   * - eco-3
+     - ee8ac39 (ECO stage on route-10)
+     - ECO stage and the parasitics check alone; all corners pass
+     - not read
+     - not read
+     - not read
+     - as route-10
+     - not read
+     - not read
+     - :doc:`eco-3`
