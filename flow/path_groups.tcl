@@ -20,6 +20,15 @@ define_scene shift_$corner -mode shift -liberty $libraries
 read_sdc $::env(SHIFT_SDC_FILE)
 set_mode func
 read_spef $::env(PATHS_SPEF)
+
+# The port budgets count from the mean clock arrival, so the constraints are read again once the wires
+# are in, as the final report and sign-off read them, and the parasitics after them.
+set_mode func
+read_sdc $::env(FUNC_SDC_FILE)
+set_mode shift
+read_sdc $::env(SHIFT_SDC_FILE)
+set_mode func
+read_spef $::env(PATHS_SPEF)
 puts "path groups: design, constraints and parasitics read in [expr {[clock seconds] - $started}] s"
 
 # GROUP MEMBERS

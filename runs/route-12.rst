@@ -29,9 +29,8 @@ router left no marker. The final report:
    shift_slow        177.4          0.0        0       12.9          0.0        0
    shift_fast        523.6          0.0        0        5.7          0.0        0
 
-Worst paths by group (``make path-report``, ps; the report reads the
-constraints before the parasitics, so its port paths read about 2 ps below
-the final report's):
+Worst paths by group (``make path-report`` with the reading order fixed as
+described below, ps):
 
 .. list-table::
    :header-rows: 1
@@ -50,17 +49,17 @@ the final report's):
      - +61.4
      - +12.9
      - +458.0
-     - +6.9
+     - +7.5
    * - (c) SRAM reads
      - +41.5
      - +75.1
      - +281.4
      - +108.8
    * - (d) ports
-     - +35.2
-     - +23.0
-     - +183.1
-     - +3.6
+     - +38.5
+     - +30.6
+     - +186.0
+     - +6.5
    * - (e) other register to register
      - +7.4
      - +18.3
@@ -73,6 +72,12 @@ The worst setup path is in the combiner's window drain:
 
    +7.4  u_combiner.window_head[1]$_SDFFE_PP0P_/QN -> u_combiner.bus_addr[15]$_DFFE_PP_/D
          stages: 64.1 _256285_ (OA33x2_L); 59.7 _203862_ (OA332x1_L); 55.6 window_head[1] (SDFHx1_SL)
+
+The path report first read the constraints before the parasitics, so its
+port budgets counted from a clock arrival without wires, and it gave
++3.6 ps for the worst port path at FF. It now reads the constraints again
+once the parasitics are in, as the final report does, and gives +6.5 ps;
+the final report gives +5.7 ps.
 
 This is the layout that the whole run signoff-6 rebuilds from a clean
 clone, since the flow repeats exactly at a fixed thread count.
