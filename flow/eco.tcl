@@ -78,8 +78,15 @@ global_route -start_incremental
 # NEW CELLS
 set new_insts {}
 set registers {}
+# New gates take the SLVT flavour of their cell, which has the same footprint and pins. The stage runs no
+# repair, and synthesis sized them for a netlist that was not placed: as RVT cells the refusal count's
+# next state missed setup at SS by 7.2 ps in signoff-6's build.
 foreach entry $eco_cells {
   lassign $entry name master_name register
+  if {!$register && [regsub {_ASAP7_75t_R$} $master_name {_ASAP7_75t_SL} fast_name]
+      && [[ord::get_db] findMaster $fast_name] ne "NULL"} {
+    set master_name $fast_name
+  }
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { error "eco: no master $master_name" }
   if {[info exists inst_by_name($name)]} { error "eco: $name already exists" }
