@@ -70,11 +70,11 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 # bounded to one core clock period and have no hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n presetn}]
-# s_llr_tready, desc_ready and m_dec_tvalid are gated by rst_n itself, and pready by presetn, so a reset
-# reaches them without a register. Each arc is held to one period of its port's clock, which after the output
-# delay leaves it the budget of a clocked output of that port (473 ps on clk, 5,500 ps on pclk).
+# s_llr_tready, desc_ready and m_dec_tvalid are gated by rst_n itself, so a reset reaches them without a
+# register. Each arc is held to one core period, which after the output delay leaves it the budget of a
+# clocked output of that port (473 ps). pready is gated by presetn in the same way, but its output delay of
+# 4,500 ps exceeds the specification's longest bound of one core period, so that arc takes no bound here.
 set_max_delay 943 -from [get_ports rst_n] -to [get_ports {s_llr_tready desc_ready m_dec_tvalid}]
-set_max_delay 10000 -from [get_ports presetn] -to [get_ports pready]
 
 # CLK TO PCLK AND BACK
 # clk and pclk are asynchronous. Every crossing goes through a synchronizer or a synchronized handshake, so

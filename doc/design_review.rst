@@ -279,10 +279,15 @@ layout of the whole sign-off run signoff-3 (commit 31f7d37).
        those arcs no bound. Untimed, the ``m_dec_tvalid`` arc read 539 ps on
        route-9 against the port's 473 ps budget.
      - moderate
-     - Each arc is bounded in both modes to one period of its port's clock,
-       which leaves the port's own output budget after the output delay.
-     - Path report of route-10 and route-12: the worst functional arc at
-       +103.2 ps at SS; sign-off's timing audits in signoff-6.
+     - The three arcs from ``rst_n`` are bounded in functional operation
+       to one core period, which leaves each port's own output budget after
+       the output delay. The ``pready`` arc and the shift mode's arcs have
+       output delays above the longest bound that the specification allows
+       (one core period), so they stay unbounded and the integration notes
+       say so. A first version bounded them to 10 ns and failed the
+       sign-off command's constraint audit (CI run ci-e32720a).
+     - Path report of route-13: the worst bounded arc at +103.2 ps at SS;
+       sign-off's timing audits in signoff-7.
    * - C8
      - Repair fixes hold on estimated wires, and detailed routing took up
        to 10 ps from scan inputs fed by the ``scan_in`` ports, more than
@@ -291,7 +296,7 @@ layout of the whole sign-off run signoff-3 (commit 31f7d37).
      - A step after detailed routing extracts the wires and gives each
        endpoint under 5 ps one delay buffer, placed and routed alone.
      - Route-12: 2 buffers, hold at FF +5.7 ps in the final report;
-       signoff-6.
+       signoff-7.
 
 Review of the ECO rule
 ----------------------
@@ -442,7 +447,7 @@ comparison. The model tests run in CI.
        stated.
      - Eco-2 and the ECO stage of each whole run since: 15 to 18 cells
        added, none moved, the grant loop at +46 to +47 ps at SS; the ECO
-       revision's sign-off in signoff-6.
+       revision's sign-off in signoff-7.
    * - 28
      - The section was said to end in an empty table.
      - none

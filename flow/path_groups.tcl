@@ -262,20 +262,27 @@ foreach {mode delay check} $checks {
   puts $report $line
 }
 # RESET ARCS
-# The raw resets gate four handshake outputs without a register. Each arc has its own bound in the SDC.
-puts $report "\nreset arcs, setup (arrival at the port and slack against its bound)"
+# The raw resets gate four handshake outputs without a register. The SDC bounds the three on clk in the
+# functional mode. The others are unbounded and are listed with their delay alone.
+puts $report "\nreset arcs, setup (delay from the reset pin to the port, and slack where bounded)"
 foreach mode {func shift} {
   foreach {reset ports} {rst_n {s_llr_tready desc_ready m_dec_tvalid} presetn {pready}} {
     foreach port $ports {
-      set path [find_timing_paths -scenes [get_scenes ${mode}_$corner] -path_delay max -from [get_ports $reset] \
-                  -to [get_ports $port]]
+      set scene [get_scenes ${mode}_$corner]
+      set path [find_timing_paths -scenes $scene -path_delay max -from [get_ports $reset] -to [get_ports $port]]
+      set bound [expr {[llength $path] > 0}]
+      if {!$bound} {
+        set path [find_timing_paths -scenes $scene -path_delay max -from [get_ports $reset] -to [get_ports $port] \
+                    -unconstrained]
+      }
       if {![llength $path]} {
         puts $report "  $mode $reset -> $port: no path found"
         lappend failures "$mode $reset -> $port: no path found"
         continue
       }
-      puts $report [format "  %-5s %-7s -> %-12s arrival %7.1f  slack %+8.1f" $mode $reset $port \
-                      [get_property [lindex [get_property $path points] end] arrival] [get_property $path slack]]
+      set delay [get_property [lindex [get_property $path points] end] arrival]
+      set slack [expr {$bound ? [format "slack %+8.1f" [get_property $path slack]] : "no bound"}]
+      puts $report [format "  %-5s %-7s -> %-12s delay %7.1f  %s" $mode $reset $port $delay $slack]
     }
   }
 }
