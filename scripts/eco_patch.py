@@ -625,6 +625,16 @@ def main():
         buffered = 1 if re.match(r"(BUF|HB|INV)", master) or (driver and driver[0].startswith("hold")) else 0
         return (buffered, len(layout.loads.get(candidate, [])), candidate)
 
+    # Nets of equal value in one draw can still differ on rare patterns, so every candidate must also match
+    # in a draw of its own. The ECO stage may take any candidate of a list.
+    confirm_seed = f"{args.seed} confirm"
+    layout_confirm, patched_confirm = {}, {}
+
+    def confirmed(net, candidates, complement=False):
+        wanted = patched.value(net, confirm_seed, patched_confirm) ^ (MASK if complement else 0)
+        return [candidate for candidate in candidates
+                if layout.value(candidate, confirm_seed, layout_confirm) == wanted]
+
     def map_net(net):
         net = patched.resolve(net)
         if net in net_map:
@@ -637,8 +647,9 @@ def main():
             return net_map[net]
         driver = patched.drivers.get(net)
         value = patched.value(net, args.seed)
-        if driver is not None and driver[0] not in new_registers and value in by_value:
-            net_map[net] = ("existing", sorted(by_value[value], key=candidate_rank))
+        candidates = confirmed(net, by_value.get(value, [])) if driver is not None and driver[0] not in new_registers else []
+        if candidates:
+            net_map[net] = ("existing", sorted(candidates, key=candidate_rank))
             return net_map[net]
         if driver is None:
             raise PatchError(f"net {net} has no driver in the patched netlist and no counterpart in the layout")
@@ -666,8 +677,9 @@ def main():
             target = map_net(net)
             if target[0] == "existing":
                 value = patched.value(net, args.seed) ^ MASK
-                if value in by_value:
-                    complements[net] = ("existing", sorted(by_value[value], key=candidate_rank))
+                candidates = confirmed(net, by_value.get(value, []), complement=True)
+                if candidates:
+                    complements[net] = ("existing", sorted(candidates, key=candidate_rank))
                     return complements[net]
             name = f"{args.prefix}inv{len(complements) + 1}"
             output = ("new", [new_net()])
@@ -752,6 +764,15 @@ def main():
     except PatchError as error:
         print(f"eco patch: the edited netlist: {error}", file=sys.stderr)
         return 1
+    # Any candidate of a list may be taken, so each must carry the value in the check's draw too.
+    candidate_lists = [(source, target, False) for source, target in net_map.items()]
+    candidate_lists += [(source, target, True) for source, target in complements.items()]
+    for source, (kind, nets), complement in candidate_lists:
+        if kind != "existing":
+            continue
+        wanted = patched.value(source, args.check_seed) ^ (MASK if complement else 0)
+        wrong.extend((candidate, f"candidate for {source}") for candidate in nets
+                     if edited.value(candidate, args.check_seed) != wanted)
     missing = [key for key in patched_ends if key not in edited_ends]
     lines.append(f"check with a second draw: {len(edited_ends)} endpoints, {len(wrong)} differ from the patched "
                  f"netlist, {len(missing)} missing")
