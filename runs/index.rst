@@ -359,3 +359,33 @@ figure that depends on them is an estimate.
      - not read
      - not read
      - :doc:`eco-3`
+   * - ci-e32720a
+     - e32720a
+     - CI FAIL: the 10 ns reset-arc bounds break the constraint audit
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`ci-e32720a`
+   * - signoff-6
+     - 06ff69d
+     - whole run stopped 35 minutes into the base's sign-off (11 checks passed)
+     - +7.4 (flow)
+     - 0
+     - +5.7 (FF, flow)
+     - 181 tracks
+     - not reported
+     - 57,329 with macros
+     - :doc:`signoff-6`
+   * - route-13
+     - c8ec7ba, ECO edit list of 3d8570d
+     - GDS and ECO; the layout of signoff-7
+     - +42.3
+     - 0
+     - +5.7 (FF)
+     - 123 tracks after repair
+     - 0 (router)
+     - 57,206 with macros
+     - :doc:`route-13`
