@@ -108,3 +108,13 @@ ECO revision's worst setup and hold are the base's.
    * - grant loop at SS, base / ECO
      - +121.7 / +117.4 ps
      - +80.4 / +43.7 ps
+
+The early sign-off on this placement (``make early NUM_CORES=3``) passed
+the constraint audit that ci-e32720a had failed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  exceptions   3 of 3 items passed, 791 s
+   PASS  constrained  19 of 19 items passed, 793 s
+   PASS  sdc          23 of 23 items passed, 793 s
