@@ -389,3 +389,13 @@ figure that depends on them is an estimate.
      - 0 (router)
      - 57,206 with macros
      - :doc:`route-13`
+   * - ci-01c5dd9
+     - 01c5dd9
+     - CI on a clean clone, empty HOME: CI PASS in 1,782 s
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`ci-01c5dd9`
