@@ -6,10 +6,10 @@ it. All signal pins lie on the south and west edges, the supply comes in on
 M9 straps over the whole block, and the block runs on two asynchronous
 clocks. These notes give what chip integration needs to place the block, to
 time it and to feed it. The figures are those of the whole sign-off run
-signoff-5 (commit b73cb17), whose layouts are route-9 for the base revision
-and route-9 with the ECO stage for the ECO revision, unless a row says
-otherwise. The block is
-not signed off yet, and the project README lists what is open.
+signoff-7 (commit 3d8570d), whose layouts are route-13 for the base
+revision and route-13 with the ECO stage for the ECO revision, unless a row
+says otherwise. The project README gives which revision is signed off and
+what is open.
 
 Hand-off views
 --------------
@@ -65,11 +65,12 @@ and rebuilds nothing before them.
 The models hold the functional mode only. They are written without the
 input driving cell, which the timer would otherwise count into every arc,
 so the parent's own drivers time the input pins. They leave out the
-exceptions that end at registers, which are the reset bounds and the bounds
-between the two clocks, and can only be tighter for it. The shift mode has
+exceptions with an end list: the reset bounds to the registers and to the
+four handshake outputs, and the bounds between the two clocks. The writer
+warns of this, and the models can only be tighter for it. The shift mode has
 no model, and its constraints are given for a flat run.
 
-Both revisions' views were written by signoff-5's build, about a minute
+Both revisions' views were written by signoff-7's build, about a minute
 for each revision at eight threads. Each model has the 327 signal pins, at
 0.63 V and 100 C, 0.70 V and 25 C, and 0.77 V and 0 C. The abstract is
 425.2 x 267.25 um with 329 pins, the supply included. Nothing read these
@@ -114,7 +115,7 @@ does not change.
 The order is given by ``flow/pin_order.txt`` and has been held since RTL
 freeze (tag ``rtl-freeze``, commit d36c6ab). ``git diff rtl-freeze --
 flow/pin_order.txt`` gives no difference at commit b73cb17, and the routed
-DEFs of route-9 and its ECO place all 327 signal ports in this order. Buses run from
+DEFs of route-13 and its ECO place all 327 signal ports in this order. Buses run from
 bit 0 up. On the LLR bus that is the demodulator's bit order, with LLR 0 in
 ``s_llr_tdata[5:0]`` at the west end.
 
@@ -160,8 +161,9 @@ lies inside the block, so the parent needs no relation between them. The
 constraints take 30 ps of setup and 8 ps of hold uncertainty on both.
 
 At SS the ``clk`` tree reaches the registers with a mean late latency of
-374 ps and at most 422 ps (route-9's final report; the ECO adds two sinks
-and no buffer). The earliest early arrival over every scene is 183 ps. The port budgets below count from the mean arrival at the
+380 ps and at most 429 ps (route-13's final report; the ECO adds two sinks
+and no buffer), and the sign-off command reads 358 ps of latency and 60 ps
+of skew (signoff-7). The earliest early arrival over every scene is 185 ps. The port budgets below count from the mean arrival at the
 registers, so the parent should clock its own port registers near that
 mean. The Liberty models carry the block's insertion delay in their arcs.
 
@@ -193,13 +195,51 @@ used alone. The minimum lengths are those of the interface note
      -
 
 Inside the block each reset is bounded to one core period (943 ps) from its
-pin to every register and has no hold check. ``s_llr_tready``,
-``desc_ready`` and ``m_dec_tvalid`` are gated by the ``rst_n`` pin itself,
-and ``pready`` by ``presetn``, so that they are 0 from the asserting edge
-on. These are combinational paths from a reset pin to an output. The
-constraints give the reset pins no input delay, which leaves the paths
-untimed inside the block. The models carry them as arcs from ``rst_n`` and
-``presetn``, and the parent should treat them as asynchronous.
+pin to every register and has no hold check.
+
+``s_llr_tready``, ``desc_ready`` and ``m_dec_tvalid`` are gated by the
+``rst_n`` pin itself, and ``pready`` by ``presetn``, so that they are 0 from
+the asserting edge on. These are combinational arcs from a reset pin to an
+output. In functional operation the three arcs from ``rst_n`` are bounded to
+one core period, which after the output delay leaves each the budget of a
+clocked output of the same port (473 ps). The arc to ``pready`` has no
+bound, since its output delay (4,500 ps) is longer than the longest bound
+that the specification allows (one core period), and neither has any arc in
+shift, where the output delay is 3,000 ps and both resets are held
+inactive. The path report (``make path-report``) lists every arc at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - arc at SS (route-13, the layout of signoff-7)
+     - delay (ps)
+     - bound after the output delay (ps)
+     - slack (ps)
+   * - ``rst_n`` to ``s_llr_tready``, functional
+     - 228.4
+     - 473
+     - +214.6
+   * - ``rst_n`` to ``desc_ready``, functional
+     - 276.3
+     - 473
+     - +166.7
+   * - ``rst_n`` to ``m_dec_tvalid``, functional
+     - 301.9
+     - 473
+     - +141.1
+   * - ``presetn`` to ``pready``, functional
+     - 138.7
+     - none
+     -
+   * - the same four arcs in shift
+     - 286.0, 302.5, 335.0 and 258.9
+     - none
+     -
+
+The Liberty models carry these arcs from ``rst_n`` and ``presetn``. The
+parent should still treat the reset pins as asynchronous, give the arcs no
+hold check, and time the ``pready`` arc against its own APB budget.
 
 ``test_mode`` and ``scan_en`` must be tied to 0 in functional operation. The
 functional constraints hold them at 0 by case analysis.
@@ -257,7 +297,7 @@ that keeps the chain ends timed in the functional mode.
 
 Every input is timed behind a ``BUFx4_ASAP7_75t_R`` and every output into
 10 fF. Each port that switches has a buffer of its own inside the block,
-which the sign-off command's electrical check found in signoff-5. The flow
+which the sign-off command's electrical check found in signoff-7. The flow
 puts back, after its last timing repair, any port buffer that the repair
 took away.
 
@@ -270,7 +310,7 @@ from y = 2.151 to 265.149 um. The ``VDD`` straps are centred at x = 9.252 +
 25 n um and the ``VSS`` straps 3.2 um west of them, at x = 6.052 + 25 n um, for
 n from 0 to 16. The parent connects to the straps from above.
 
-The power on the workload is 182.8 mW (signoff-5). It is an estimate, since each SRAM is
+The power on the workload is 183.0 mW, 136.1 mW of it in the macros (signoff-7). It is an estimate, since each SRAM is
 counted at the assumed 3 mW (256x128) or 2 mW (256x64).
 
 IR drop
@@ -287,22 +327,23 @@ keeps the rest, from its bumps to the straps.
 
    * - rail
      - limit
-     - block drop, signoff-5
+     - block drop, signoff-7
      - left to the parent
    * - ``VDD``
      - 2% (14.0 mV)
-     - 1.51% (10.6 mV)
-     - 0.49% (3.4 mV)
+     - 1.67% (11.7 mV)
+     - 0.33% (2.3 mV)
    * - ``VSS``
      - 2% (14.0 mV)
-     - 1.70% (11.9 mV)
-     - 0.30% (2.1 mV)
+     - 1.69% (11.9 mV)
+     - 0.31% (2.1 mV)
 
-These figures are from the whole sign-off run signoff-5 (commit b73cb17,
-layout route-9), whose IR check gives the worst drop of each rail at the
-typical supply of 0.7 V, with the SRAM power assumed as above, at APP
-macro 5 in both rails. Signoff-3 on route-6 gave 1.54% and 1.74%. A share
-of 0.30% leaves the parent's grid very little, so it must reach the straps
+These figures are from the whole sign-off run signoff-7 (commit 3d8570d,
+layout route-13), whose IR check gives the worst drop of each rail at the
+typical supply of 0.7 V, with the SRAM power assumed as above: on ``VDD``
+at an SRAM clock buffer beside the bank array (230.6, 173.1 um), on ``VSS``
+at APP macro 5. Signoff-5 on route-9 gave 1.51% and 1.70%. A share of
+0.31% leaves the parent's grid very little, so it must reach the straps
 along their length rather than at a few points. The ECO revision's power
 and drop come from its own sign-off run, which had not ended when these
 notes were written.
@@ -326,7 +367,7 @@ chains follow from each layout.
 
    * - chains
      - clock
-     - route-8 and route-9 (base), eco-2 (ECO)
+     - route-13 (base) and its ECO stage in signoff-7
    * - 0 to 14
      - ``clk``
      - 2,562 or 2,563 registers each (2,563 in chains 2, 5, 8, 11 and 14);
@@ -402,8 +443,56 @@ cycles while the input buffer has fewer than four free entries
 ECO revision). A demodulator that can wait 95 cycles can take either
 revision. Otherwise the base revision is used.
 
-The ECO revision is the base layout with 15 cells added at the spine by the
-ECO stage (run eco-2): the two flops of the refusal count, both on scan
-chain 11, and 13 gates. No cell, pin or clock-tree buffer of the base moved.
+The ECO revision is the base layout with 17 cells added at the spine by the
+ECO stage (signoff-7's build): the two flops of the refusal count, both on
+scan chain 11, and 15 gates. No cell, pin or clock-tree buffer of the base moved.
 The ports, the outline, the supply straps and the clock insertion are the
 base's, so one floorplan serves both.
+
+RTL changes since the first pass
+--------------------------------
+
+The RTL first passed the bench at the tag ``rtl-first-pass`` (commit
+8b85ca2) and was frozen at ``rtl-freeze`` (commit d36c6ab). Every later
+change of ``rtl/`` was matched against the RTL before it by the port trace
+of the full workload (Cobourg-LDPC verification, Trace match of each RTL
+change), and the current RTL once against the first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 14 16
+
+   * - commit
+     - change
+     - compared with
+     - result
+   * - 04b302b
+     - output gather buffer written by static slot index; load unit
+       addresses reset
+     - 8b85ca2
+     - 66,822 cycles equal
+   * - 2a3eb02
+     - decoder FIFO head select and table entry a cycle ahead; synchronous
+       reset distribution with the handshake outputs gated by the raw reset
+     - 04b302b
+     - 66,822 cycles equal
+   * - d36c6ab
+     - one reset synchronizer copy for each stream interface (RTL freeze)
+     - 2a3eb02
+     - 66,822 cycles equal
+   * - 687ae73
+     - test bypass of the reset synchronizer as one cell
+     - d36c6ab
+     - 66,822 cycles equal
+   * - 4fe0b7d
+     - combiner arrays as packed vectors
+     - 687ae73
+     - 66,822 cycles equal
+   * - edbaa2c
+     - bank arbiter with the load-priority flip-flop (next state 0)
+     - 4fe0b7d
+     - 66,822 cycles equal
+   * - edbaa2c
+     - the current RTL
+     - 8b85ca2
+     - 66,822 cycles equal
