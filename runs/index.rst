@@ -399,3 +399,23 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`ci-01c5dd9`
+   * - signoff-7
+     - 3d8570d, layout route-13
+     - whole run of both revisions: base SIGNOFF OPEN (mutation bar), ECO SIGNOFF FAIL (mutation check could not run rmw_win)
+     - +48.0 (SS)
+     - 0
+     - +5.6 (FF)
+     - 123 tracks
+     - 0 (judged rules), 0 (router)
+     - 57,206 with macros
+     - :doc:`signoff-7`
+   * - fn8
+     - f5e6ec8
+     - ECO function checks after the rmw_win fix: mutation check passes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`fn8`

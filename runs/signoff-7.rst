@@ -93,4 +93,75 @@ ECO revision
 ------------
 
 The ECO revision's sign-off command started on the same build at 09:17,
-once the base's own checks had passed.
+once the base's own checks had passed, and ended at 10:56:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 815 s
+   ERROR mutants      0 of 1 items passed, 1973 s
+           error run: with no mutant on, run test=rmw_win of cobourg_ldpc_tb does not pass on the
+           RTL as Yosys reads it: BENCH FAIL, after: ERROR 5598.300 ns, cycle 5937: rmw_win: no
+           probe in the arbiter, the run needs tb/rmw_win_probe.sv
+   PASS  parasitics   3 of 3 items passed, 2061 s
+   PASS  slack        36 of 36 items passed, 2076 s
+   PASS  routing      6 of 6 items passed, 5256 s
+   PASS  drc          3 of 3 items passed, 5940 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF FAIL cobourg_ldpc_eco (not signed off): 28 passed; failed: mutants;
+     not applicable: antenna, rebuilt, levels, faults, record
+
+Every check passed but the mutation check, which could not start its
+mutants. The parasitics check, which failed in signoff-5, passed at every
+corner. The ECO stage added 17 cells and moved none, and the frozen check
+found no change to ports, pins, pin order, outline, clock tree or
+placement.
+
+The mutation check runs every bench run, the extra bench's included, on a
+flattened copy of the design. The run ``rmw_win`` (eco-bench-4) needs its
+counter bound into the arbiter, which a flattened copy does not have, and
+it failed there on purpose. That failure was a fault of the bench, not of
+the design: eco-bench-4 had run the coverage check, where the hierarchy is
+kept, but not the mutation check. Commit f5e6ec8 lets the run check sums and
+packets without the counter where it cannot bind, and say so, while the
+coverage check's run still requires the meetings to be counted. The whole
+run was not repeated. The function checks of the ECO revision at that
+commit are run fn8, in which the mutation check passed both bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO, signoff-7
+     - base, signoff-7
+   * - setup slack, worst (func, SS)
+     - +48.1 ps
+     - +48.0 ps
+   * - hold slack, worst (FF)
+     - +5.6 ps
+     - +5.6 ps
+   * - IR drop, VDD / VSS
+     - 1.67% / 1.69%
+     - 1.67% / 1.69%
+   * - power on the workload
+     - 183.0 mW
+     - 183.0 mW
+   * - DRC judged, router markers
+     - 0, 0 (120,060 stock markers not judged)
+     - 0, 0
+   * - coverage, lines / branches
+     - 99.8% / 99.2%
+     - 99.8% / 98.9%
+   * - cells added and moved (at most 300)
+     - 17 and 0
+     -
+   * - placed cells
+     - 179,876
+     - 179,859
+
+The ECO's own checks passed after the command: the targets check (outline
+425.6 x 267.5 um), scan shift through all 16 chains (chain 11 at 2,565) and
+the reset from X, each with its fault copy failing. ``runs/signoff.csv``
+holds both revisions' figures from this run.
+
+Not run: ``signoff run ... --release`` on either revision, since neither
+gave SIGNOFF PASS.

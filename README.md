@@ -23,7 +23,7 @@ the whole sign-off run signoff-7: `make signoff` on a clean clone of commit
 | revision | verdict of signoff-7 | open |
 |---|---|---|
 | base | **SIGNOFF OPEN, not signed off**: 27 checks passed | `cobourg_ldpc:mutants:all`, 25 of 30 mutants caught (83.3%, at least 85) |
-| ECO | running at this commit | see the run record signoff-7 when it has ended |
+| ECO | **SIGNOFF FAIL, not signed off**: 28 checks passed, the mutation check failed to start | the mutation check: the extra bench's run `rmw_win` failed on the check's flattened copy, where its counter cannot bind (bench fault, fixed in commit f5e6ec8, see below) |
 
 The base revision is not signed off on the mutation bar alone. Of its five
 survivors, 12 sits in the load-priority term, whose flag has next state 0
@@ -32,6 +32,17 @@ twelve bench runs from two starts and given a targeted input (run
 mutants-6); no legal descriptor, traffic pattern or reset of at least the
 minimum length reaches any of them. The verification plan gives the reason
 for each, and the row in `signoff/pending` carries the figure.
+
+In the ECO revision every check passed but the mutation check, including
+the parasitics that failed in signoff-5 (cause: the ECO stage named its new
+registers with bare bus brackets, fixed in commit ee8ac39). The mutation
+check stopped before any mutant, because the run `rmw_win` needs a counter
+bound into the arbiter, which the check's flattened copy lacks. The bench
+now checks that run's sums and packets without the counter where it cannot
+bind (commit f5e6ec8). The ECO's function checks at that commit (run fn8)
+passed, the mutation check with both bars met; no whole run has been made since, so the ECO revision is not signed
+off. `signoff run ... --release` was not run, since neither revision gave
+SIGNOFF PASS.
 
 ## Targets
 
@@ -69,10 +80,29 @@ ECO revision (route-13 with the ECO stage):
 | target | specification | measured | run |
 |---|---|---|---|
 | cells added or moved | at most 300 | 17 added (2 flops, 15 SLVT gates), none moved or removed | signoff-7 build, route-13 |
+| macros, pins, outline, clock tree, placement | unchanged | unchanged (frozen check 7 of 7; the two new flops are listed new clock-tree sinks) | signoff-7 |
+| grant loop with the rule | slack at least 0 at SS | +117.4 ps in the flow | route-13 ECO final report |
+| setup / hold | slack at least 0 | +48.1 ps at SS / +5.6 ps at FF | signoff-7 |
+| parasitics | every loaded net annotated | passed at SS, TT and FF | signoff-7 (eco-3 before it) |
+| IR drop, power | at most 2% per rail | 1.67% / 1.69%, 183.0 mW | signoff-7 |
+| DRC, LVS, equivalence, RTL comparison, gate-level simulation | clean, pass | passed; 0 judged DRC violations | signoff-7 |
+| bench and coverage | pass, 90% | pass, 99.8% of lines, 99.2% of branches | signoff-7 |
+| mutants | 85% of all, 70% in control logic | **failed to run** in signoff-7; both bars met after the fix (fn8); 27 of 30 and 17 of 20 before the `rmw_win` run (eco-bench-3) | signoff-7, fn8 |
+| LLR backpressure | both revisions measured | longest stall 92 cycles (backtoback) | signoff-7 bench |
+| scan chains, reset from X, targets | pass | all pass, chain 11 at 2,565 | signoff-7 (`make signoff-eco`'s own checks) |
 
 ## Closed and open
 
-Closed in signoff-7 for the base revision: every check of the sign-off command but the mutation bar, and the project's own targets, scan-shift and reset-from-X checks. Open: `cobourg_ldpc:mutants:all` (25 of 30). The ECO revision's sign-off was running at this commit.
+Base revision (signoff-7): every check of the sign-off command passed but
+the mutation bar, and the project's own targets, scan-shift and
+reset-from-X checks passed. Open in `signoff/pending`:
+`cobourg_ldpc:mutants:all`, 25 of 30 (83.3%, at least 85), with the attempts
+above.
+
+ECO revision (signoff-7): every check passed but the mutation check, which
+failed to start on the bench fault above. The fix is committed, and run fn8
+passed the function checks on it, the mutation check included. A new whole run of the ECO revision is the
+next step, then `--release` on any revision that gives SIGNOFF PASS.
 
 Known weaknesses:
 
@@ -160,7 +190,7 @@ layout, simulation and equivalence tools and the step each runs are listed in
   `runs/signoff.csv`) and the targets check and the scan-shift and
   reset-from-X netlist simulations (`signoff-base`, then `signoff-eco`).
   In signoff-7 the build took 9 minutes, the base's sign-off command 107
-  minutes and the ECO's was running at this commit at `SIGNOFF_JOBS=4`. Each command's own process reaches about 17 GB beside its
+  minutes and the ECO's 99 minutes at `SIGNOFF_JOBS=4`. Each command's own process reaches about 17 GB beside its
   timing sessions, so the two run one after the other and nothing else
   large should run beside them.
 
