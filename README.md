@@ -18,7 +18,8 @@ placement density in 5 um bins.
 Release 1.0 is the commit that carries this README. Its figures come from
 the whole sign-off run signoff-7: `make signoff` on a clean clone of commit
 3d8570d beside the locked limits (`runs/signoff-7.rst`). The commits after
-3d8570d change documents, run records and `signoff/pending` only.
+3d8570d change documents, run records and `signoff/pending`, and, in
+commit f5e6ec8, the ECO bench's run `rmw_win` (see below).
 
 | revision | verdict of signoff-7 | open |
 |---|---|---|
@@ -87,7 +88,7 @@ ECO revision (route-13 with the ECO stage):
 | IR drop, power | at most 2% per rail | 1.67% / 1.69%, 183.0 mW | signoff-7 |
 | DRC, LVS, equivalence, RTL comparison, gate-level simulation | clean, pass | passed; 0 judged DRC violations | signoff-7 |
 | bench and coverage | pass, 90% | pass, 99.8% of lines, 99.2% of branches | signoff-7 |
-| mutants | 85% of all, 70% in control logic | **failed to run** in signoff-7; both bars met after the fix (fn8); 27 of 30 and 17 of 20 before the `rmw_win` run (eco-bench-3) | signoff-7, fn8 |
+| mutants | 85% of all, 70% in control logic | **failed to run** in signoff-7; 27 of 30 (90%) and 17 of 20 (85%) after the fix (fn8); 27 of 30 and 17 of 20 before the `rmw_win` run (eco-bench-3) | signoff-7, fn8 |
 | LLR backpressure | both revisions measured | longest stall 92 cycles (backtoback) | signoff-7 bench |
 | scan chains, reset from X, targets | pass | all pass, chain 11 at 2,565 | signoff-7 (`make signoff-eco`'s own checks) |
 
