@@ -52,45 +52,45 @@ and power are estimates.
 
 Base revision (layout route-13):
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| BG2, Zc = 192, 42 rows, cycles an iteration | at most 2,000 | 1,494 | signoff-7 bench |
-| setup at SS 0.63 V 100 C, 943 ps, 30 ps uncertainty, 5% OCV | slack at least 0 | +48.0 ps, worst of both modes and all corners (func, SS) | signoff-7 |
-| hold at FF, 8 ps uncertainty | slack at least 0 | +5.6 ps, worst of both modes and all corners (a scan hop at FF) | signoff-7 |
-| static IR drop, 3 mW per 256x128 and 2 mW per 256x64 | at most 2% per rail | 1.67% on VDD, 1.69% on VSS (11.9 mV) | signoff-7 |
-| power on the workload | none | 183.0 mW (macros 136.1 mW) | signoff-7 |
-| cells | 290,000 in the locked limits | 144,935 after synthesis; 179,859 placed with tree and repair buffers | signoff-7 |
-| die area and aspect | 112,500 to 115,000 um2; 1.58 to 1.62 | 425.572 x 267.483 um = 113,833 um2; 1.591 (both goals passed) | signoff-7 |
-| SLVT share | at most 28% of cells | 5.6% (10,025 of 179,859) | signoff-7, `make check-targets` |
-| hold buffers | no target; class by class at the cause | 15,117 (8.4% of placed cells), 2 of them from the step after routing | route-13 |
-| signal layers | M1 to M7 | M2 to M7, supply pins on M9 | signoff-7, `make check-targets` |
-| pin order | demodulator bit order on the south edge; APB, clocks, resets and test west | 327 ports as `flow/pin_order.txt` gives, unchanged since RTL freeze | signoff-7, `make check-targets` |
-| port buffers | a buffer at every digital port | passed | signoff-7 |
-| reset arcs to the handshake outputs | bounded where the limits allow | the three `rst_n` arcs at 943 ps (473 ps after the output delay), worst +141.1 ps at SS; `pready` and shift unbounded (integration notes, Resets) | route-13 path report, signoff-7 constraint audits |
-| DRC, LVS | clean | 0 violations in the judged rules (120,058 markers of the stock deck not judged); router 0 markers; LVS passed | signoff-7 |
-| crossings, RTL comparison, equivalence, gate-level simulation | pass, with no retimed entry | passed | signoff-7 |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | signoff-7 |
-| mutants | 85% of all, 70% in control logic | 25 of 30 (83.3%, open), 17 of 20 in control logic (85%) | signoff-7, mutants-6 |
-| ECO reserve | about 100 ps in the grant loop, about 300 cells free in the spine | 121.7 ps in the base with the rule's win term in it; 1,053 um2 free, about 6,600 cells | route-13 final report |
-| scan chains | 16 by location, none crossing clocks | all 16 flushed in the netlist simulation | signoff-7 (`make scan-shift`) |
-| control outputs after reset from X | known | all six known, handshakes low in reset | signoff-7 (`make netlist-reset`) |
-| CI time | about 20 minutes | 19.6 minutes at four cores (ci-6f6629e); 29.7 minutes at two and three cores beside a sign-off run (ci-01c5dd9, CI PASS) | ci-6f6629e, ci-01c5dd9 |
+| BG2, Zc = 192, 42 rows, cycles an iteration | at most 2,000 | 1,494 | signoff-7 (3d8570d) bench |
+| setup at SS 0.63 V 100 C, 943 ps, 30 ps uncertainty, 5% OCV | slack at least 0 | +48.0 ps, worst of both modes and all corners (func, SS) | signoff-7 (3d8570d) |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +5.6 ps, worst of both modes and all corners (a scan hop at FF) | signoff-7 (3d8570d) |
+| static IR drop, 3 mW per 256x128 and 2 mW per 256x64 | at most 2% per rail | 1.67% on VDD, 1.69% on VSS (11.9 mV) | signoff-7 (3d8570d) |
+| power on the workload | none | 183.0 mW (macros 136.1 mW) | signoff-7 (3d8570d) |
+| cells | 290,000 in the locked limits | 144,935 after synthesis; 179,859 placed with tree and repair buffers | signoff-7 (3d8570d) |
+| die area and aspect | 112,500 to 115,000 um2; 1.58 to 1.62 | 425.572 x 267.483 um = 113,833 um2; 1.591 (both goals passed) | signoff-7 (3d8570d) |
+| SLVT share | at most 28% of cells | 5.6% (10,025 of 179,859) | signoff-7 (3d8570d), `make check-targets` |
+| hold buffers | no target; class by class at the cause | 15,117 (8.4% of placed cells), 2 of them from the step after routing | route-13 (c8ec7ba) |
+| signal layers | M1 to M7 | M2 to M7, supply pins on M9 | signoff-7 (3d8570d), `make check-targets` |
+| pin order | demodulator bit order on the south edge; APB, clocks, resets and test west | 327 ports as `flow/pin_order.txt` gives, unchanged since RTL freeze | signoff-7 (3d8570d), `make check-targets` |
+| port buffers | a buffer at every digital port | passed | signoff-7 (3d8570d) |
+| reset arcs to the handshake outputs | bounded where the limits allow | the three `rst_n` arcs at 943 ps (473 ps after the output delay), worst +141.1 ps at SS; `pready` and shift unbounded (integration notes, Resets) | route-13 (c8ec7ba) path report, signoff-7 (3d8570d) constraint audits |
+| DRC, LVS | clean | 0 violations in the judged rules (120,058 markers of the stock deck not judged); router 0 markers; LVS passed | signoff-7 (3d8570d) |
+| crossings, RTL comparison, equivalence, gate-level simulation | pass, with no retimed entry | passed | signoff-7 (3d8570d) |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | signoff-7 (3d8570d) |
+| mutants | 85% of all, 70% in control logic | 25 of 30 (83.3%, open), 17 of 20 in control logic (85%) | signoff-7 (3d8570d), mutants-6 (5cc6206) |
+| ECO reserve | about 100 ps in the grant loop, about 300 cells free in the spine | 121.7 ps in the base with the rule's win term in it; 1,053 um2 free, about 6,600 cells | route-13 (c8ec7ba) final report |
+| scan chains | 16 by location, none crossing clocks | all 16 flushed in the netlist simulation | signoff-7 (3d8570d) (`make scan-shift`) |
+| control outputs after reset from X | known | all six known, handshakes low in reset | signoff-7 (3d8570d) (`make netlist-reset`) |
+| CI time | about 20 minutes | 19.6 minutes at four cores (ci-6f6629e); 29.7 minutes at two and three cores beside a sign-off run (ci-01c5dd9, CI PASS) | ci-6f6629e (6f6629e), ci-01c5dd9 (01c5dd9) |
 
 ECO revision (route-13 with the ECO stage):
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| cells added or moved | at most 300 | 17 added (2 flops, 15 SLVT gates), none moved or removed | signoff-7 build, route-13 |
-| macros, pins, outline, clock tree, placement | unchanged | unchanged (frozen check 7 of 7; the two new flops are listed new clock-tree sinks) | signoff-7 |
-| grant loop with the rule | slack at least 0 at SS | +117.4 ps in the flow | route-13 ECO final report |
-| setup / hold | slack at least 0 | +48.1 ps at SS / +5.6 ps at FF | signoff-7 |
-| parasitics | every loaded net annotated | passed at SS, TT and FF | signoff-7 (eco-3 before it) |
-| IR drop, power | at most 2% per rail | 1.67% / 1.69%, 183.0 mW | signoff-7 |
-| DRC, LVS, equivalence, RTL comparison, gate-level simulation | clean, pass | passed; 0 judged DRC violations | signoff-7 |
-| bench and coverage | pass, 90% | pass, 99.8% of lines, 99.2% of branches | signoff-7 |
-| mutants | 85% of all, 70% in control logic | **failed to run** in signoff-7; 27 of 30 (90%) and 17 of 20 (85%) after the fix (fn8); 27 of 30 and 17 of 20 before the `rmw_win` run (eco-bench-3) | signoff-7, fn8 |
-| LLR backpressure | both revisions measured | longest stall 92 cycles (backtoback) | signoff-7 bench |
-| scan chains, reset from X, targets | pass | all pass, chain 11 at 2,565 | signoff-7 (`make signoff-eco`'s own checks) |
+| cells added or moved | at most 300 | 17 added (2 flops, 15 SLVT gates), none moved or removed | signoff-7 (3d8570d) build, route-13 (c8ec7ba) |
+| macros, pins, outline, clock tree, placement | unchanged | unchanged (frozen check 7 of 7; the two new flops are listed new clock-tree sinks) | signoff-7 (3d8570d) |
+| grant loop with the rule | slack at least 0 at SS | +117.4 ps in the flow | route-13 ECO stage (3d8570d) final report |
+| setup / hold | slack at least 0 | +48.1 ps at SS / +5.6 ps at FF | signoff-7 (3d8570d) |
+| parasitics | every loaded net annotated | passed at SS, TT and FF | signoff-7 (3d8570d) (eco-3 (ee8ac39) before it) |
+| IR drop, power | at most 2% per rail | 1.67% / 1.69%, 183.0 mW | signoff-7 (3d8570d) |
+| DRC, LVS, equivalence, RTL comparison, gate-level simulation | clean, pass | passed; 0 judged DRC violations | signoff-7 (3d8570d) |
+| bench and coverage | pass, 90% | pass, 99.8% of lines, 99.2% of branches | signoff-7 (3d8570d) |
+| mutants | 85% of all, 70% in control logic | **failed to run** in signoff-7; 27 of 30 (90%) and 17 of 20 (85%) after the fix (fn8); 27 of 30 and 17 of 20 before the `rmw_win` run (eco-bench-3) | signoff-7 (3d8570d), fn8 (f5e6ec8) |
+| LLR backpressure | both revisions measured | longest stall 92 cycles (backtoback) | signoff-7 (3d8570d) bench |
+| scan chains, reset from X, targets | pass | all pass, chain 11 at 2,565 | signoff-7 (3d8570d) (`make signoff-eco`'s own checks) |
 
 ## Closed and open
 
