@@ -74,7 +74,8 @@ clock-to-output and 0.1 ps of wire). The reset arcs:
    func  rst_n   -> m_dec_tvalid delay   301.9  slack   +141.1
    func  presetn -> pready       delay   138.7  no bound
 
-The ECO stage on this base first failed to make its edit list: a layout
+A first start of the whole run signoff-7 on commit c8ec7ba was stopped
+during its layout for the same reason, before any sign-off. The ECO stage on this base first failed to make its edit list: a layout
 net that matched a patched net in the script's one random draw differed in
 the check's draw, and broke the refusal count's D. The script now confirms
 each candidate in a second draw (commit 3d8570d), and then added 17 cells
