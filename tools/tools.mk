@@ -160,6 +160,15 @@ $(ORFS) HOLD_CLASSES_DB=$(abspath $(1)) HOLD_CLASSES_SPEF=$(if $(2),$(abspath $(
   RUN_LOG_NAME_STEM=hold_classes_$(basename $(notdir $(1))) run > /dev/null
 endef
 
+# SCAN HOPS
+# One laypnr session: $(1) is the database, $(2) its SPEF or empty for placement estimates, $(3) the report
+# and $(4) 1 to take the scan hops' hold buffers out first.
+define run-scan-hops
+$(ORFS) SCAN_HOPS_DB=$(abspath $(1)) SCAN_HOPS_SPEF=$(if $(2),$(abspath $(2))) SCAN_HOPS_REPORT=$(abspath $(3)) \
+  SCAN_HOPS_STRIP=$(4) SCAN_HOPS_SAMPLES=$(SCAN_HOPS_SAMPLES) RUN_SCRIPT=$(abspath flow/scan_hops.tcl) \
+  RUN_LOG_NAME_STEM=scan_hops_$(basename $(notdir $(3))) run > /dev/null
+endef
+
 # ECO
 # The ECO stage runs flow/eco.tcl in laypnr on a copy of the base's routed database, in the FLOW_VARIANT eco
 # of the same layout folder, then the stock final report and GDS merge of that variant. $(1) is the base
