@@ -138,6 +138,16 @@ hold-classes:
 	  || { echo "hold-classes: the tree's and the final database are both needed under $(RESULTS)"; exit 1; }
 	$(call run-hold-classes,$(CTS_ODB),,$(FLOW_REPORTS)/hold_classes_cts.txt)
 	$(call run-hold-classes,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(FLOW_REPORTS)/hold_classes_final.txt)
+
+# Scan hops by clock leaf: what launches and captures each hop, its hold buffers and slack, on the routed
+# layout (extracted) and on the tree with the scan hops' hold buffers taken out (placement estimates).
+SCAN_HOPS_SAMPLES ?= 5
+.PHONY: scan-hops
+scan-hops:
+	@test -f $(CTS_ODB) -a -f $(RESULTS)/6_final.odb -a -f $(RESULTS)/6_final.spef \
+	  || { echo "scan-hops: the tree's and the final database are both needed under $(RESULTS)"; exit 1; }
+	$(call run-scan-hops,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(FLOW_REPORTS)/scan_hops_final.txt,0)
+	$(call run-scan-hops,$(CTS_ODB),,$(FLOW_REPORTS)/scan_hops_cts_stripped.txt,1)
 	cat $(FLOW_REPORTS)/hold_classes_cts.txt $(FLOW_REPORTS)/hold_classes_final.txt
 
 # PATHS AND CONGESTION BY GROUP
