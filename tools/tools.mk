@@ -26,6 +26,11 @@ env SYNTH_UNITS=1 SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(a
   || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
 endef
 
+# Hold repair in laypnr pads ends that already meet the hold margin while it has passes left; with few
+# ends missing, that took some 3,000 buffers after global routing. -hold_missed_only repairs the ends
+# under the margin alone. The layout scripts pass HOLD_REPAIR_ARGS to both hold repairs.
+export HOLD_REPAIR_ARGS ?= -hold_missed_only
+
 # Layout: the stock flow on laypnr, from the synthesized netlist. The do- targets run a stage
 # unconditionally; the project's Makefile decides which stages are stale.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -168,6 +173,11 @@ $(ORFS) SCAN_HOPS_DB=$(abspath $(1)) SCAN_HOPS_SPEF=$(if $(2),$(abspath $(2))) S
   SCAN_HOPS_STRIP=$(4) SCAN_HOPS_SAMPLES=$(SCAN_HOPS_SAMPLES) RUN_SCRIPT=$(abspath flow/scan_hops.tcl) \
   RUN_LOG_NAME_STEM=scan_hops_$(basename $(notdir $(3))) run > /dev/null
 endef
+
+# SCAN ORDER ALONE
+# One laypnr session that reads $(1) and runs the scan order script $(2), with its reports in $(3).
+run-scan-order = { mkdir -p $(3) && printf 'read_db %s\nsource %s\n' $(abspath $(1)) $(abspath $(2)) > $(3)/run.tcl \
+  && env REPORTS_DIR=$(abspath $(3)) $(LAYPNR) -no_init -exit $(3)/run.tcl > $(3)/run.log 2>&1; }
 
 # ECO
 # The ECO stage runs flow/eco.tcl in laypnr on a copy of the base's routed database, in the FLOW_VARIANT eco
