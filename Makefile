@@ -79,7 +79,7 @@ $(PLACED_DEF): $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 cts: $(CTS_ODB)
 
 $(CTS_ODB): $(PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC) flow/layer_rc.tcl flow/sram_clock_detach.tcl \
-            flow/sram_clock_attach.tcl flow/post_cts.tcl flow/modes.tcl flow/hold_margins.tcl
+            flow/sram_clock_attach.tcl flow/scan_order.tcl flow/post_cts.tcl flow/modes.tcl flow/hold_margins.tcl
 	$(run-cts)
 
 # ROUTING
@@ -103,6 +103,38 @@ gds: $(FINAL_GDS)
 
 $(FINAL_GDS): $(FINAL_DEF)
 	$(run-gds)
+
+# The scan order's own checks, on the placed database (one clock leaf then, as no tree exists): the script
+# must pass. The first fault copy searches for the scan_out joint as an earlier version did, stopping at
+# the first register, which on this database makes one chain's last register take over a buffer that
+# also drives functional loads: it must fail on the joint check. The second joins each register's data
+# input instead of its scan input into the chain: it must fail on changed drivers.
+SCAN_ORDER_TEST = $(BUILD)/scan_order_test
+SCAN_ORDER_OLD_JOINT = s/ || $$loads != 1 || !\[scan_order_is_repeater \[$$feeder getInst\]\]//
+.PHONY: scan-order-selftest
+scan-order-selftest: $(RESULTS)/3_place.odb flow/scan_order.tcl
+	rm -rf $(SCAN_ORDER_TEST)
+	mkdir -p $(SCAN_ORDER_TEST)/joint $(SCAN_ORDER_TEST)/drivers
+	sed '$(SCAN_ORDER_OLD_JOINT)' flow/scan_order.tcl > $(SCAN_ORDER_TEST)/joint/scan_order.tcl
+	sed 's/\[$$inst findITerm SI\] connect $$previous/[$$inst findITerm D] connect $$previous/' \
+	  flow/scan_order.tcl > $(SCAN_ORDER_TEST)/drivers/scan_order.tcl
+	! grep -q 'loads != 1' $(SCAN_ORDER_TEST)/joint/scan_order.tcl \
+	  || { echo "scan-order-selftest: the joint fault copy was not made"; exit 1; }
+	grep -q 'findITerm D\] connect' $(SCAN_ORDER_TEST)/drivers/scan_order.tcl \
+	  || { echo "scan-order-selftest: the drivers fault copy was not made"; exit 1; }
+	$(call run-scan-order,$(RESULTS)/3_place.odb,flow/scan_order.tcl,$(SCAN_ORDER_TEST)/script) \
+	  || { tail -5 $(SCAN_ORDER_TEST)/script/run.log; echo "scan-order-selftest: the script failed"; exit 1; }
+	grep -q 'changed: 0$$' $(SCAN_ORDER_TEST)/script/4_scan_order.txt \
+	  || { echo "scan-order-selftest: the script's check did not report"; exit 1; }
+	if $(call run-scan-order,$(RESULTS)/3_place.odb,$(SCAN_ORDER_TEST)/joint/scan_order.tcl,$(SCAN_ORDER_TEST)/joint); then \
+	  echo "scan-order-selftest: the joint fault copy passed"; exit 1; fi
+	grep -q 'before a scan_out port drives other loads too' $(SCAN_ORDER_TEST)/joint/run.log \
+	  || { tail -5 $(SCAN_ORDER_TEST)/joint/run.log; echo "scan-order-selftest: the joint fault copy failed otherwise"; exit 1; }
+	if $(call run-scan-order,$(RESULTS)/3_place.odb,$(SCAN_ORDER_TEST)/drivers/scan_order.tcl,$(SCAN_ORDER_TEST)/drivers); then \
+	  echo "scan-order-selftest: the drivers fault copy passed"; exit 1; fi
+	grep -q 'input pins changed driver' $(SCAN_ORDER_TEST)/drivers/run.log \
+	  || { tail -5 $(SCAN_ORDER_TEST)/drivers/run.log; echo "scan-order-selftest: the drivers fault copy failed otherwise"; exit 1; }
+	@echo "scan-order-selftest: PASS (the script passes; the fault copies fail on the joint check and on changed drivers)"
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, SPEF, the constraints as written after the tree, and a Liberty model for

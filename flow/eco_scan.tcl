@@ -1,6 +1,6 @@
 # SCAN
 # The new registers become scan registers of the same drive and threshold, as the scan swap does in the
-# base flow, and join the clk chain whose register lies nearest, behind that register. The chain keeps
+# base flow, and join the clk chain of the nearest register on their leaf, behind it. The chain keeps
 # its ends, so only its length changes in the chain report.
 if {![llength $registers]} { error "eco scan: no new registers" }
 
@@ -46,19 +46,28 @@ proc scan_chain_of {inst} {
   return ""
 }
 
-# Nearest scan register on clk whose output feeds another register's scan input.
+# Nearest scan register whose output feeds another register's scan input, on the new registers' own
+# clock leaf where one is there, else on any clk leaf. The chains run leaf by leaf, so joining behind a
+# register of the same leaf adds no step from one leaf to another.
 lassign [[lindex $registers 0] getLocation] centre_x centre_y
+set own_leaf [[[lindex $registers 0] findITerm CLK] getNet]
+set leaf_names [lmap net $leaf_nets {$net getName}]
 set anchor ""
-set anchor_distance 1e30
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {[[[$inst findITerm CLK] getNet] getName] ni [lmap net $leaf_nets {$net getName}]} continue
-  lassign [$inst getLocation] x y
-  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-  if {$distance < $anchor_distance && [scan_next [[$inst findITerm QN] getNet]] ne ""} {
-    set anchor $inst
-    set anchor_distance $distance
+foreach same_leaf {1 0} {
+  set anchor_distance 1e30
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[lsearch -exact $new_insts $inst] >= 0} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$same_leaf ? $leaf ne $own_leaf : [$leaf getName] ni $leaf_names} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$distance < $anchor_distance && [scan_next [[$inst findITerm QN] getNet]] ne ""} {
+      set anchor $inst
+      set anchor_distance $distance
+    }
   }
+  if {$anchor ne ""} break
 }
 if {$anchor eq ""} { error "eco scan: no scan register to join" }
 set chain [scan_chain_of $anchor]
@@ -106,7 +115,7 @@ foreach register $registers {
 }
 $next_si disconnect
 $next_si connect $previous
-note "scan: [llength $registers] registers join chain $chain behind [$anchor getName], before [[$next_si getInst] getName]"
+note "scan: [llength $registers] registers join chain $chain behind [$anchor getName] ([expr {$same_leaf ? {their own leaf} : {another leaf}}] [[[$anchor findITerm CLK] getNet] getName]), before [[$next_si getInst] getName]"
 
 # CHAIN REPORT
 # The base report with the new length of that chain.

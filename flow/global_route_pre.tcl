@@ -7,3 +7,13 @@ source [file dirname [file normalize [info script]]]/hold_margins.tcl
 # the functional mode, where neither port has a budget, so that the repair after global routing sees
 # their trees on routed wires and no path from them is timed.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# HOLD REPAIR OPTIONS
+# The repair after global routing takes the tool's options for hold repair, HOLD_REPAIR_ARGS, as the one
+# after the tree does.
+if {![llength [info procs stock_repair_timing_helper]]} {
+  rename repair_timing_helper stock_repair_timing_helper
+  proc repair_timing_helper {args} {
+    stock_repair_timing_helper {*}$args {*}$::env(HOLD_REPAIR_ARGS)
+  }
+}

@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/sram_clock_attach.tcl
+source $flow_dir/scan_order.tcl
 
 source $flow_dir/modes.tcl
 source $flow_dir/hold_margins.tcl
@@ -8,7 +9,7 @@ estimate_parasitics -placement
 # REPAIR
 # Setup and hold at the slow and fast corners of both modes.
 set buffers_before [llength [get_cells -quiet -hierarchical hold*]]
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
