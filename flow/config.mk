@@ -81,10 +81,11 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill_cells.tcl
-# Endpoints under 5 ps of hold on the extracted routed wires get delay buffers after detailed routing.
-# Sign-off read hold 1.5 ps below the flow's own extraction on route-9.
+# Endpoints under 6 ps of hold on the extracted routed wires get delay buffers after detailed routing.
+# Sign-off read hold 1.5 ps below the flow's own extraction on route-9 and 0.1 ps below on route-13. With
+# 5 ps, the floor that this step leaves set the worst hold of route-14 (5.3 ps, against 5.7 in route-13).
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hold_eco.tcl
-export ROUTED_HOLD_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 6
 
 # FINAL REPORT
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
