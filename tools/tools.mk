@@ -175,9 +175,9 @@ $(ORFS) SCAN_HOPS_DB=$(abspath $(1)) SCAN_HOPS_SPEF=$(if $(2),$(abspath $(2))) S
 endef
 
 # SCAN ORDER ALONE
-# One laypnr session that reads $(1) and runs the scan order script $(2), with its reports in $(3).
+# One laypnr session on one thread that reads $(1) and runs the scan order script $(2), with its reports in $(3).
 run-scan-order = { mkdir -p $(3) && printf 'read_db %s\nsource %s\n' $(abspath $(1)) $(abspath $(2)) > $(3)/run.tcl \
-  && env REPORTS_DIR=$(abspath $(3)) $(LAYPNR) -no_init -exit $(3)/run.tcl > $(3)/run.log 2>&1; }
+  && env REPORTS_DIR=$(abspath $(3)) $(LAYPNR) -threads 1 -no_init -exit $(3)/run.tcl > $(3)/run.log 2>&1; }
 
 # ECO
 # The ECO stage runs flow/eco.tcl in laypnr on a copy of the base's routed database, in the FLOW_VARIANT eco
