@@ -336,7 +336,7 @@ CI_SIGNOFF ?= build/signoff/ci
 CI_JOBS ?= 4
 CI_CORES ?= 15
 CASES ?= tests/cases
-CI_AFTER_PLACE = ci-place-checks check-floorplan check-floorplan-selftest ci-early equiv
+CI_AFTER_PLACE = ci-place-checks check-floorplan ci-selftests ci-early equiv
 CI_STEPS = ci-model ci-cases ci-function place $(CI_AFTER_PLACE)
 CI_STEP_TARGETS = $(addprefix ci-step-,$(CI_STEPS))
 
@@ -362,6 +362,11 @@ $(CI_STEP_TARGETS): ci-step-%:
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
+
+# The floorplan check's and the scan order's own checks on their fault copies, one after the other.
+ci-selftests:
+	$(MAKE) --no-print-directory -o $(PLACED_DEF) check-floorplan-selftest
+	$(MAKE) --no-print-directory -o $(PLACED_DEF) scan-order-selftest
 
 # The generator must give back the committed cases exactly. README.rst is written by hand.
 ci-cases:
