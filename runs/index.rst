@@ -419,3 +419,23 @@ figure that depends on them is an estimate.
      - not run
      - not run
      - :doc:`fn8`
+   * - scan-hops-1
+     - 96e214d on route-13 (release 1.0's layout)
+     - hold buffers by class and every scan hop by clock leaf: all 12,233 scan hold buffers on hops between two leaves
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`scan-hops-1`
+   * - route-14
+     - 9e74bb1
+     - GDS and ECO; scan chains ordered by clock leaf (three trials at global route first)
+     - +41.5 (flow)
+     - 0
+     - +6.7 (FF, flow)
+     - 196 tracks after repair
+     - 0 (router)
+     - 56,146 with macros
+     - :doc:`route-14`
