@@ -125,3 +125,97 @@ Each clk chain now passes through 114 to 177 leaves and steps between them
 only at their borders (113 to 176 times). What stays in the scan class is
 on those 2,153 steps (377 buffers) and on the 16 ``scan_in`` hops (24); on
 the tree, with the buffers taken out, 205 steps were short of the margin.
+
+Worst paths by group (``make path-report``, ps), route-14 against route-13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup SS
+     - hold FF
+   * - (a) grant loop
+     - +197.8 (+220.3)
+     - +20.9 (+26.3)
+   * - (b) write-back
+     - +72.6 (+54.6)
+     - +6.8 (+8.3)
+   * - (c) SRAM reads
+     - +72.3 (+46.6)
+     - +140.3 (+141.0)
+   * - (d) ports
+     - +73.2 (+81.1)
+     - +7.9 (+7.9)
+   * - (e) other register to register
+     - +41.5 (+42.3)
+     - +6.7 (+5.7)
+
+The ECO stage on this base added 17 cells and moved none; its two flops
+took the nearest leaf (``clknet_leaf_627_clk``) and joined chain 11 behind
+``u_decode_control.state[0]`` on that same leaf, so the chain gained no step
+between leaves (2,565 registers).
+
+Own checks, 4 threads, after the layout (each ``rc=0``):
+
+.. code-block:: text
+
+   base  make check-targets   19 passed, 0 failed (utilization 50.6%, SLVT 7.0%,
+                              scan:chains 16, scan:coverage 38476 of 38476)
+   base  make scan-shift      scan shift PASS: 16 chains; the fault copy fails
+   base  make netlist-reset   reset from X PASS: 6 outputs; the fault copy fails
+   ECO   make check-targets   19 passed, 0 failed
+   ECO   make scan-shift      scan shift PASS: 16 chains (chain 11 at 2,565); the fault copy fails
+   ECO   make netlist-reset   reset from X PASS: 6 outputs; the fault copy fails
+   grant loop at SS, base     +152.0 ps (route-13: +121.7)
+   grant loop at SS, ECO      +139.1 ps (route-13: +117.4)
+   grant loop at FF hold      +25.6 ps base, +25.7 ps ECO
+
+The check-targets step rebuilt the layout from synthesis at 4 threads (a
+tool-layer file it depends on had been copied in by date); the final report
+gave the same 1,948 hold buffers, 166,742 cells and slacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow)
+     - route-14
+     - route-13 (release 1.0)
+   * - hold buffers (scan class)
+     - 1,948 (397)
+     - 15,117 (11,835)
+   * - cells after routing (SLVT)
+     - 166,742 (7.0%)
+     - 179,859 (5.6%)
+   * - design area, with 28,090 um2 of macros
+     - 56,146 um2 (51%)
+     - 57,206 um2 (52%)
+   * - standard-cell area
+     - 28,056 um2
+     - 29,116 um2
+   * - global-route overflow after repair
+     - 196 tracks
+     - 123 tracks
+   * - routed wire
+     - 2,267,265 um
+     - 2,245,779 um
+   * - setup WNS SS / hold WNS FF (final report)
+     - +41.5 / +6.7 ps
+     - +42.3 / +5.7 ps
+   * - clock latency mean / latest (clk, SS)
+     - 380.5 / 430.8 ps
+     - 380 / 429 ps
+   * - power, final report, default activity (slow corner): standard cells / macros
+     - 257.0 / 72.1 mW
+     - 248.4 / 72.1 mW
+
+The final report's power takes one default activity on every net, not the
+workload's. By it the standard cells take 8.6 mW more, although 13,117
+cells fewer: combinational switching +5.4 mW, sequential +0.7 mW and
+combinational leakage +0.08 mW, with 1,603 more SLVT cells (11,628 against
+10,025). The scan wires that now run from each register straight to the
+next one's scan input carry that default activity, where the hold buffers
+of route-13 split them; whether the workload, where the scan inputs do not
+switch, sees the same has not been measured. The workload's power,
+standard cells and macros apart, comes from the sign-off command's power
+check, which has not run on this layout. Its setup, hold, power and IR
+figures at sign-off stay open until a whole run of it.
