@@ -5,10 +5,10 @@ Cobourg-LDPC is delivered as one flat hard block with 24 SRAM macros inside
 it. All signal pins lie on the south and west edges, the supply comes in on
 M9 straps over the whole block, and the block runs on two asynchronous
 clocks. These notes give what chip integration needs to place the block, to
-time it and to feed it. The figures are those of the whole sign-off run
-signoff-7 (commit 3d8570d), whose layouts are route-13 for the base
-revision and route-13 with the ECO stage for the ECO revision, unless a row
-says otherwise. The project README gives which revision is signed off and
+time it and to feed it. They hand off release 1.0, commit 4ca217a. The
+figures are those of its whole sign-off run signoff-8, whose layouts are
+route-13 for the base revision and route-13 with the ECO stage for the ECO
+revision, unless a row says otherwise. The project README gives which revision is signed off and
 what is open.
 
 Hand-off views
@@ -32,6 +32,12 @@ the slow clock-to-output into every model.
 The second form writes the views of a routed layout whose final
 database, SPEF, netlist and GDS have been copied into that build folder,
 and rebuilds nothing before them.
+
+Release 1.0's views of both revisions are those that signoff-8's build
+wrote (``make signoff-build``, which runs ``make views-base`` and ``make
+views-eco``), ten files in each folder as listed below. The views come from
+a checkout of commit 4ca217a: a later checkout builds the layout of the
+release in progress, whose scan chains run in another order.
 
 .. list-table::
    :header-rows: 1
@@ -70,17 +76,19 @@ four handshake outputs, and the bounds between the two clocks. The writer
 warns of this, and the models can only be tighter for it. The shift mode has
 no model, and its constraints are given for a flat run.
 
-Both revisions' views were written by signoff-7's build, about a minute
-for each revision at eight threads. Each model has the 327 signal pins, at
-0.63 V and 100 C, 0.70 V and 25 C, and 0.77 V and 0 C. The abstract is
-425.2 x 267.25 um with 329 pins, the supply included. Nothing read these
+Both revisions' views of release 1.0 were written by the build of the
+release run signoff-8 (commit 4ca217a), about a minute for each revision at
+eight threads. Each model has the 327 signal pins, at 0.63 V and 100 C,
+0.70 V and 25 C, and 0.77 V and 0 C. The abstract is 425.572 x 267.483 um
+with 329 pins, the supply included. Nothing read these
 views afterwards, and a parent built on them has not been timed.
 
 Outline and pins
 ----------------
 
-The die is 425.2 x 267.25 um with its origin at the south-west corner, the
-same in both revisions.
+The die is 425.572 x 267.483 um (113,833 um2) with its origin at the
+south-west corner, the same in both revisions (release run signoff-8's
+routed DEF).
 The core lies 2 um inside it. Signals are routed on M2 to M7, and M8 and M9
 carry the supply mesh alone.
 
@@ -96,14 +104,14 @@ carry the supply mesh alone.
      - order
    * - south
      - M5
-     - x = 59.196 to 366.012
-     - 1.488 um
+     - x = 59.196 to 366.396
+     - 1.44 to 1.488 um
      - 208
      - west to east
    * - west
      - M4
-     - y = 256.908 down to 178.332
-     - 0.672 um
+     - y = 257.148 down to 178.332
+     - 0.624 to 0.672 um
      - 119
      - north to south
 
@@ -163,7 +171,7 @@ constraints take 30 ps of setup and 8 ps of hold uncertainty on both.
 At SS the ``clk`` tree reaches the registers with a mean late latency of
 380 ps and at most 429 ps (route-13's final report; the ECO adds two sinks
 and no buffer), and the sign-off command reads 358 ps of latency and 60 ps
-of skew (signoff-7). The earliest early arrival over every scene is 185 ps. The port budgets below count from the mean arrival at the
+of skew (signoff-8). The earliest early arrival over every scene is 185 ps. The port budgets below count from the mean arrival at the
 registers, so the parent should clock its own port registers near that
 mean. The Liberty models carry the block's insertion delay in their arcs.
 
@@ -212,7 +220,7 @@ inactive. The path report (``make path-report``) lists every arc at SS:
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - arc at SS (route-13, the layout of signoff-7)
+   * - arc at SS (route-13, the layout of signoff-8)
      - delay (ps)
      - bound after the output delay (ps)
      - slack (ps)
@@ -297,7 +305,7 @@ that keeps the chain ends timed in the functional mode.
 
 Every input is timed behind a ``BUFx4_ASAP7_75t_R`` and every output into
 10 fF. Each port that switches has a buffer of its own inside the block,
-which the sign-off command's electrical check found in signoff-7. The flow
+which the sign-off command's electrical check found in signoff-8. The flow
 puts back, after its last timing repair, any port buffer that the repair
 took away.
 
@@ -310,7 +318,7 @@ from y = 2.151 to 265.149 um. The ``VDD`` straps are centred at x = 9.252 +
 25 n um and the ``VSS`` straps 3.2 um west of them, at x = 6.052 + 25 n um, for
 n from 0 to 16. The parent connects to the straps from above.
 
-The power on the workload is 183.0 mW, 136.1 mW of it in the macros (signoff-7). It is an estimate, since each SRAM is
+The power on the workload is 183.0 mW, 136.1 mW of it in the macros (signoff-8). It is an estimate, since each SRAM is
 counted at the assumed 3 mW (256x128) or 2 mW (256x64).
 
 IR drop
@@ -327,7 +335,7 @@ keeps the rest, from its bumps to the straps.
 
    * - rail
      - limit
-     - block drop, signoff-7
+     - block drop, signoff-8
      - left to the parent
    * - ``VDD``
      - 2% (14.0 mV)
@@ -338,7 +346,7 @@ keeps the rest, from its bumps to the straps.
      - 1.69% (11.9 mV)
      - 0.31% (2.1 mV)
 
-These figures are from the whole sign-off run signoff-7 (commit 3d8570d,
+These figures are from the whole sign-off run signoff-8 (commit 4ca217a,
 layout route-13), whose IR check gives the worst drop of each rail at the
 typical supply of 0.7 V, with the SRAM power assumed as above: on ``VDD``
 at an SRAM clock buffer beside the bank array (230.6, 173.1 um), on ``VSS``
@@ -366,7 +374,7 @@ chains follow from each layout.
 
    * - chains
      - clock
-     - route-13 (base) and its ECO stage in signoff-7
+     - route-13 (base) and its ECO stage in signoff-8
    * - 0 to 14
      - ``clk``
      - 2,562 or 2,563 registers each (2,563 in chains 2, 5, 8, 11 and 14);
@@ -401,6 +409,10 @@ estimates:
 - The GDS, in which the two macro cells hold no shapes (read from
   route-9's GDS). The memory layout has to be merged in at chip level, and
   the block's DRC and LVS cover everything else.
+- The DRC of the standard-cell layout: the sign-off command runs the deck
+  on a sample of the die's 10 um windows, 233 of 1,161 in each revision of
+  signoff-8, with 0 violations in the judged rules there. More draws had not run at this writing. The
+  rest of the die was not checked by the deck.
 
 Whether any port arc of the models passes through a macro was not
 checked.
@@ -443,7 +455,7 @@ ECO revision). A demodulator that can wait 95 cycles can take either
 revision. Otherwise the base revision is used.
 
 The ECO revision is the base layout with 17 cells added at the spine by the
-ECO stage (signoff-7's build): the two flops of the refusal count, both on
+ECO stage (signoff-8's build): the two flops of the refusal count, both on
 scan chain 11, and 15 gates. No cell, pin or clock-tree buffer of the base moved.
 The ports, the outline, the supply straps and the clock insertion are the
 base's, so one floorplan serves both.

@@ -384,6 +384,8 @@ bypass cell added 1,024 cells and moved the die edges by 0.5 um. The
 load-priority flip-flop, which makes room for the ECO revision (see "ECO
 revision"), left synthesis with 143,797 cells and the die at
 425.2 x 267.25 um (113,635 um2, run route-8), with the pin order unchanged.
+Release 1.0's die, from the constraints of its commit, is
+425.572 x 267.483 um (113,833 um2, aspect 1.591, release run signoff-8).
 
 - The bank array stands at the north centre: eight columns, each a
   combining macro over an APP macro, in four facing pairs. The macros' pins

@@ -439,3 +439,13 @@ figure that depends on them is an estimate.
      - 0 (router)
      - 56,146 with macros
      - :doc:`route-14`
+   * - signoff-8
+     - 4ca217a (release 1.0), layout route-13
+     - whole run of both revisions: base SIGNOFF OPEN (mutation bar alone)
+     - +48.0 (SS)
+     - 0
+     - +5.6 (FF)
+     - 123 tracks
+     - 0 (judged rules, 233 of 1,161 windows), 0 (router)
+     - 57,206 with macros
+     - :doc:`signoff-8`

@@ -9,22 +9,24 @@ decodes the sums with 64-lane layered offset min-sum on either NR base graph
 
 ![layout](doc/layout.png)
 
-The floorplan of route-13, the layout of signoff-7: combining macros green,
+The floorplan of route-13, release 1.0's layout: combining macros green,
 APP macros yellow, row-state macros cyan, and the standard cells as
 placement density in 5 um bins.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its figures come from
-the whole sign-off run signoff-7: `make signoff` on a clean clone of commit
-3d8570d beside the locked limits (`runs/signoff-7.rst`). The commits after
-3d8570d change documents, run records and `signoff/pending`, and, in
-commit f5e6ec8, the ECO bench's run `rmw_win` (see below).
+Release 1.0 is commit **4ca217a**. Its record is the whole sign-off run
+signoff-8: `make signoff NUM_CORES=8 SIGNOFF_JOBS=4` on a clean clone of
+4ca217a beside the locked limits, with `build/` on an empty folder, from
+20:22 (`runs/signoff-8.rst`). Both revisions' verdicts come from that run
+alone:
 
-| revision | verdict of signoff-7 | open |
+| revision | verdict of signoff-8 | open rows |
 |---|---|---|
-| base | **SIGNOFF OPEN, not signed off**: 27 checks passed | `cobourg_ldpc:mutants:all`, 25 of 30 mutants caught (83.3%, at least 85) |
-| ECO | **SIGNOFF FAIL, not signed off**: 28 checks passed, the mutation check failed to start | the mutation check: the extra bench's run `rmw_win` failed on the check's flattened copy, where its counter cannot bind (bench fault, fixed in commit f5e6ec8, see below) |
+| base | **SIGNOFF OPEN, not signed off**: 27 checks passed | `cobourg_ldpc:mutants:all`: 25 of 30 mutants caught (83.3%, at least 85) |
+| ECO | not yet given: its sign-off in signoff-8 was running at this commit | see signoff-7 (3d8570d): every check passed there but the mutation check, which could not start; fixed in f5e6ec8, before 4ca217a |
+
+`signoff run ... --release` runs on each revision that gives SIGNOFF PASS; at this commit it had not run.
 
 The base revision is not signed off on the mutation bar alone. Of its five
 survivors, 12 sits in the load-priority term, whose flag has next state 0
@@ -32,48 +34,84 @@ in the base, and 4, 6, 11 and 29 were each made by hand, run through all
 twelve bench runs from two starts and given a targeted input (run
 mutants-6); no legal descriptor, traffic pattern or reset of at least the
 minimum length reaches any of them. The verification plan gives the reason
-for each, and the row in `signoff/pending` carries the figure.
+for each, and the row in `signoff/pending` carries the figure and the
+attempts.
 
-In the ECO revision every check passed but the mutation check, including
-the parasitics that failed in signoff-5 (cause: the ECO stage named its new
-registers with bare bus brackets, fixed in commit ee8ac39). The mutation
-check stopped before any mutant, because the run `rmw_win` needs a counter
-bound into the arbiter, which the check's flattened copy lacks. The bench
-now checks that run's sums and packets without the counter where it cannot
-bind (commit f5e6ec8). The ECO's function checks at that commit (run fn8)
-passed, the mutation check with both bars met; no whole run has been made since, so the ECO revision is not signed
-off. `signoff run ... --release` was not run, since neither revision gave
-SIGNOFF PASS.
+DRC coverage: the sign-off command's DRC check runs the deck on a sample
+of the die's 10 um windows, 233 of 1,161 in each revision of signoff-8,
+and judges 0 violations in them (120,058 markers of the stock deck's 16
+rules that stock blocks break too are not judged). Four more draws of the check on the release build (`--seed`) had not run at this commit. The die is not
+shown clean beyond the windows checked.
+
+To rebuild release 1.0: clone the repository beside the locked limits,
+`git checkout 4ca217a`, and run `make signoff NUM_CORES=8 SIGNOFF_JOBS=4`
+with an empty build folder (about 4 hours; the layout is the same at any
+thread count tried).
+
+Commits after 4ca217a:
+
+| commit | what | documents only |
+|---|---|---|
+| 4a6780e, 96e214d | `make scan-hops`: scan hops by clock leaf | no (a report target) |
+| dc9e339, e1cb30f, 9e74bb1, 5add873 | scan chains ordered by clock leaf, hold repair of the ends under the margin alone, routed hold step at 6 ps | **no: the layout changes (release 1.1 work)** |
+| b1d97b9 | CI runs the scan order's own check | no (CI) |
+| d132c5a | `scripts/drc_windows.py` | no (a report script) |
+| the rest | run records, README, integration notes, specification | yes |
+
+## Release 1.1, in progress
+
+Release 1.1 orders the scan chains by clock leaf after the tree
+(`flow/scan_order.tcl`), so that the hold repair no longer buffers the
+scan hops that stitching before the tree left between two leaves
+(runs scan-hops-1 and route-14). Main builds this layout; release 1.0 is
+rebuilt from its commit as above. Release 1.1 has had no whole sign-off
+run, so none of its figures is signed off, and it is not released.
+
+| figure | release 1.0 (route-13, signoff-8) | route-14 (commit 9e74bb1, flow figures) |
+|---|---|---|
+| hold buffers (scan class) | 15,117 (11,835) | 1,948 (397) |
+| scan hops between two leaves | 29,820 of 38,476 | 2,153 of 38,476 |
+| placed cells (SLVT) | 179,859 (5.6%) | 166,742 (7.0%) |
+| standard-cell area (design area / utilization) | 29,116 um2 (57,206 um2, 52%) | 28,056 um2 (56,146 um2, 51%) |
+| global-route overflow after repair | 123 tracks | 196 tracks |
+| setup / hold, flow's final report | +42.3 ps SS / +5.7 ps FF | +41.5 ps SS / +6.7 ps FF |
+| setup / hold at sign-off | +48.0 ps / +5.6 ps | not run |
+| power on the workload (standard cells / macros) | 183.0 mW (46.9 / 136.1) | not run; the final report's default-activity estimate is 8.6 mW higher in the standard cells |
+| clock latency mean / latest (clk, SS) | 380 / 429 ps | 380.5 / 430.8 ps |
+| chains | 16, 2,562 or 2,563 on clk, 41 on pclk | the same |
+| grant loop at SS, base / with the ECO rule | +121.7 / +117.4 ps | +152.0 / +139.1 ps |
+| ECO cells added or moved | 17, 0 moved | 17, 0 moved; flops on the nearest leaf, joined behind a register of that leaf |
+| own checks, both revisions | pass | pass (targets 19 of 19, scan shift 16 chains, reset from X) |
 
 ## Targets
 
 Each figure names its run. The SRAM views are typical-only, so their timing
 and power are estimates.
 
-Base revision (layout route-13):
+Base revision of release 1.0 (layout route-13):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| BG2, Zc = 192, 42 rows, cycles an iteration | at most 2,000 | 1,494 | signoff-7 (3d8570d) bench |
-| setup at SS 0.63 V 100 C, 943 ps, 30 ps uncertainty, 5% OCV | slack at least 0 | +48.0 ps, worst of both modes and all corners (func, SS) | signoff-7 (3d8570d) |
-| hold at FF, 8 ps uncertainty | slack at least 0 | +5.6 ps, worst of both modes and all corners (a scan hop at FF) | signoff-7 (3d8570d) |
-| static IR drop, 3 mW per 256x128 and 2 mW per 256x64 | at most 2% per rail | 1.67% on VDD, 1.69% on VSS (11.9 mV) | signoff-7 (3d8570d) |
-| power on the workload | none | 183.0 mW (macros 136.1 mW) | signoff-7 (3d8570d) |
-| cells | 290,000 in the locked limits | 144,935 after synthesis; 179,859 placed with tree and repair buffers | signoff-7 (3d8570d) |
-| die area and aspect | 112,500 to 115,000 um2; 1.58 to 1.62 | 425.572 x 267.483 um = 113,833 um2; 1.591 (both goals passed) | signoff-7 (3d8570d) |
-| SLVT share | at most 28% of cells | 5.6% (10,025 of 179,859) | signoff-7 (3d8570d), `make check-targets` |
+| BG2, Zc = 192, 42 rows, cycles an iteration | at most 2,000 | 1,494 | signoff-8 (4ca217a) bench |
+| setup at SS 0.63 V 100 C, 943 ps, 30 ps uncertainty, 5% OCV | slack at least 0 | +48.0 ps, worst of both modes and all corners (func, SS) | signoff-8 (4ca217a) |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +5.6 ps, worst of both modes and all corners (a scan hop at FF) | signoff-8 (4ca217a) |
+| static IR drop, 3 mW per 256x128 and 2 mW per 256x64 | at most 2% per rail | 1.67% on VDD, 1.69% on VSS (11.9 mV) | signoff-8 (4ca217a) |
+| power on the workload | none | 183.0 mW (macros 136.1 mW) | signoff-8 (4ca217a) |
+| cells | 290,000 in the locked limits | 144,935 after synthesis; 179,859 placed with tree and repair buffers | signoff-8 (4ca217a) |
+| die area and aspect | 112,500 to 115,000 um2; 1.58 to 1.62 | 425.572 x 267.483 um = 113,833 um2; 1.591 (both goals passed) | signoff-8 (4ca217a) |
+| SLVT share | at most 28% of cells | 5.6% (10,025 of 179,859) | signoff-8 (4ca217a), `make check-targets` |
 | hold buffers | no target; class by class at the cause | 15,117 (8.4% of placed cells), 2 of them from the step after routing | route-13 (c8ec7ba) |
-| signal layers | M1 to M7 | M2 to M7, supply pins on M9 | signoff-7 (3d8570d), `make check-targets` |
-| pin order | demodulator bit order on the south edge; APB, clocks, resets and test west | 327 ports as `flow/pin_order.txt` gives, unchanged since RTL freeze | signoff-7 (3d8570d), `make check-targets` |
-| port buffers | a buffer at every digital port | passed | signoff-7 (3d8570d) |
-| reset arcs to the handshake outputs | bounded where the limits allow | the three `rst_n` arcs at 943 ps (473 ps after the output delay), worst +141.1 ps at SS; `pready` and shift unbounded (integration notes, Resets) | route-13 (c8ec7ba) path report, signoff-7 (3d8570d) constraint audits |
-| DRC, LVS | clean | 0 violations in the judged rules (120,058 markers of the stock deck not judged); router 0 markers; LVS passed | signoff-7 (3d8570d) |
-| crossings, RTL comparison, equivalence, gate-level simulation | pass, with no retimed entry | passed | signoff-7 (3d8570d) |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | signoff-7 (3d8570d) |
-| mutants | 85% of all, 70% in control logic | 25 of 30 (83.3%, open), 17 of 20 in control logic (85%) | signoff-7 (3d8570d), mutants-6 (5cc6206) |
+| signal layers | M1 to M7 | M2 to M7, supply pins on M9 | signoff-8 (4ca217a), `make check-targets` |
+| pin order | demodulator bit order on the south edge; APB, clocks, resets and test west | 327 ports as `flow/pin_order.txt` gives, unchanged since RTL freeze | signoff-8 (4ca217a), `make check-targets` |
+| port buffers | a buffer at every digital port | passed | signoff-8 (4ca217a) |
+| reset arcs to the handshake outputs | bounded where the limits allow | the three `rst_n` arcs at 943 ps (473 ps after the output delay), worst +141.1 ps at SS; `pready` and shift unbounded (integration notes, Resets) | route-13 (c8ec7ba) path report, signoff-8 (4ca217a) constraint audits |
+| DRC, LVS | clean | 0 violations in the judged rules, on the 233 of 1,161 windows that the check ran on (120,058 markers of the stock deck not judged); router 0 markers; LVS passed | signoff-8 (4ca217a) |
+| crossings, RTL comparison, equivalence, gate-level simulation | pass, with no retimed entry | passed | signoff-8 (4ca217a) |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | signoff-8 (4ca217a) |
+| mutants | 85% of all, 70% in control logic | 25 of 30 (83.3%, open), 17 of 20 in control logic (85%) | signoff-8 (4ca217a), mutants-6 (5cc6206) |
 | ECO reserve | about 100 ps in the grant loop, about 300 cells free in the spine | 121.7 ps in the base with the rule's win term in it; 1,053 um2 free, about 6,600 cells | route-13 (c8ec7ba) final report |
-| scan chains | 16 by location, none crossing clocks | all 16 flushed in the netlist simulation | signoff-7 (3d8570d) (`make scan-shift`) |
-| control outputs after reset from X | known | all six known, handshakes low in reset | signoff-7 (3d8570d) (`make netlist-reset`) |
+| scan chains | 16 by location, none crossing clocks | all 16 flushed in the netlist simulation | signoff-8 (4ca217a) (`make scan-shift`) |
+| control outputs after reset from X | known | all six known, handshakes low in reset | signoff-8 (4ca217a) (`make netlist-reset`) |
 | CI time | about 20 minutes | 19.6 minutes at four cores (ci-6f6629e); 29.7 minutes at two and three cores beside a sign-off run (ci-01c5dd9, CI PASS) | ci-6f6629e (6f6629e), ci-01c5dd9 (01c5dd9) |
 
 ECO revision (route-13 with the ECO stage):
@@ -94,16 +132,19 @@ ECO revision (route-13 with the ECO stage):
 
 ## Closed and open
 
-Base revision (signoff-7): every check of the sign-off command passed but
-the mutation bar, and the project's own targets, scan-shift and
-reset-from-X checks passed. Open in `signoff/pending`:
-`cobourg_ldpc:mutants:all`, 25 of 30 (83.3%, at least 85), with the attempts
-above.
+Release 1.0, base revision (signoff-8): every check of the sign-off
+command passed but the mutation bar, and the project's own targets,
+scan-shift and reset-from-X checks passed. Open in `signoff/pending`:
+`cobourg_ldpc:mutants:all`, 25 of 30 (83.3%, at least 85), with the
+attempts above.
 
-ECO revision (signoff-7): every check passed but the mutation check, which
-failed to start on the bench fault above. The fix is committed, and run fn8
-passed the function checks on it, the mutation check included. A new whole run of the ECO revision is the
-next step, then `--release` on any revision that gives SIGNOFF PASS.
+Release 1.0, ECO revision (signoff-8): its sign-off in signoff-8 was running at this commit; in signoff-7 every check passed but the mutation check, which could not start on a bench fault fixed before 4ca217a (fn8).
+
+Release 1.1 (main): scan chains ordered by clock leaf; layout route-14 and
+its ECO built, and the project's own checks of both revisions pass. Open:
+its whole sign-off run, so its sign-off figures (setup, hold, power on the
+workload, IR, DRC) and its verdicts; then `--release` on each revision that
+passes.
 
 Known weaknesses:
 
@@ -120,8 +161,15 @@ Known weaknesses:
   bound inside the block, because their output delays exceed the longest
   bound that the specification allows (one core period). The integration
   notes give their delays and ask the parent to treat them as asynchronous.
-- Hold at FF is +5.6 ps at sign-off. The scan stitch runs before the clock
-  tree, so most of the 15,117 hold buffers sit on scan paths.
+- Release 1.0's hold at FF is +5.6 ps at sign-off, and 11,835 of its
+  15,117 hold buffers sit on scan hops between two clock leaves, because
+  the chains are stitched before the tree (scan-hops-1). Release 1.1 orders
+  them by leaf (route-14: 397 scan buffers of 1,948), not yet signed off.
+- In route-14 the final report's default-activity power of the standard
+  cells is 8.6 mW above route-13's, with 1,603 more SLVT cells; the cause is
+  not found, and the workload's power has not been measured on it.
+- The DRC deck of the sign-off command runs on a sample of the die's
+  windows (see Release 1.0); the rest of the die is not checked by it.
 - The views of both revisions have not been read by a parent. The timing
   models leave out the exceptions with an end list, so they can only be
   tighter.
@@ -163,7 +211,8 @@ layout, simulation and equivalence tools and the step each runs are listed in
 - `make ci CI_JOBS=4 NUM_CORES=4` is the test command: model tests, case
   regeneration check, the sign-off command's lock, design, bench and
   mutation checks, synthesis and the flow through placement with its checks,
-  the early sign-off and the equivalence check. The steps run side by side
+  the floorplan check's and the scan order's self-tests, the early sign-off
+  and the equivalence check. The steps run side by side
   where they allow, each with its log in `build/flow/ci/steps`, and the run
   ends with a table of each step's result and time. It refuses thread counts
   that would take more than 15 cores together (`CI_CORES`).
@@ -178,6 +227,15 @@ layout, simulation and equivalence tools and the step each runs are listed in
   (Cobourg-LDPC integration notes).
 - `make hold-classes`: the hold buffers of the tree's and the routed database
   by endpoint class, with the slack of the endpoints they delay.
+- `make scan-hops`: every scan hop with the clock leaf of each end, its hold
+  buffers and its shift-mode hold slack, on the routed layout and on the
+  tree with the scan hops' buffers taken out.
+- `make scan-order-selftest`: the scan order step (`flow/scan_order.tcl`,
+  run after the clock tree) on the placed database, and two fault copies
+  that its own checks must stop; CI runs it.
+- `$PYTHON_EXE scripts/drc_windows.py FOLDER...`: how many distinct die
+  windows several `--only drc --seed N` runs of the sign-off command ran on,
+  and each run's markers.
 - `make picture`: the floorplan picture above, from the routed DEF.
 - `make eco-rtl`, `make eco-bench`: the ECO revision's sources (the patches
   in `eco/` applied to a copy under `build/eco`) and its bench and coverage.
@@ -208,8 +266,9 @@ list to a copy of the base's `6_final.odb` as the layout variant `eco`. New
 gates take the SLVT flavour of their cell, since the stage runs no repair. It
 places the new cells in the spine between the macro rows with every other
 cell locked, clocks the new flops from the nearest clock-tree leaf, makes
-them scan registers on the nearest chain, routes only the touched nets and
-fills. It fails when more than 300 cells are added or moved. The final
+them scan registers behind the nearest register of that leaf (since release
+1.1's chains run leaf by leaf; release 1.0 took the nearest register of any
+leaf), routes only the touched nets and fills. It fails when more than 300 cells are added or moved. The final
 report and the GDS of the variant follow, and `make views-eco` writes its
 views.
 
