@@ -79,7 +79,7 @@ $(PLACED_DEF): $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 cts: $(CTS_ODB)
 
 $(CTS_ODB): $(PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC) flow/layer_rc.tcl flow/sram_clock_detach.tcl \
-            flow/sram_clock_attach.tcl flow/scan_order.tcl flow/post_cts.tcl flow/modes.tcl flow/hold_margins.tcl
+            flow/sram_clock_attach.tcl flow/scan_order.tcl flow/netlist_walk.tcl flow/post_cts.tcl flow/modes.tcl flow/hold_margins.tcl
 	$(run-cts)
 
 # ROUTING
@@ -110,11 +110,13 @@ $(FINAL_GDS): $(FINAL_DEF)
 # also drives functional loads: it must fail on the joint check. The second joins each register's data
 # input instead of its scan input into the chain: it must fail on changed drivers.
 SCAN_ORDER_TEST = $(BUILD)/scan_order_test
-SCAN_ORDER_OLD_JOINT = s/ || $$loads != 1 || !\[scan_order_is_repeater \[$$feeder getInst\]\]//
+SCAN_ORDER_OLD_JOINT = s/ || $$loads != 1 || !\[walk::is_repeater \[$$feeder getInst\]\]//
 .PHONY: scan-order-selftest
-scan-order-selftest: $(RESULTS)/3_place.odb flow/scan_order.tcl
+scan-order-selftest: $(RESULTS)/3_place.odb flow/scan_order.tcl flow/netlist_walk.tcl
 	rm -rf $(SCAN_ORDER_TEST)
 	mkdir -p $(SCAN_ORDER_TEST)/joint $(SCAN_ORDER_TEST)/drivers
+	cp flow/netlist_walk.tcl $(SCAN_ORDER_TEST)/joint/
+	cp flow/netlist_walk.tcl $(SCAN_ORDER_TEST)/drivers/
 	sed '$(SCAN_ORDER_OLD_JOINT)' flow/scan_order.tcl > $(SCAN_ORDER_TEST)/joint/scan_order.tcl
 	sed 's/\[$$inst findITerm SI\] connect $$previous/[$$inst findITerm D] connect $$previous/' \
 	  flow/scan_order.tcl > $(SCAN_ORDER_TEST)/drivers/scan_order.tcl

@@ -24,23 +24,10 @@ if {$::env(HOLD_CLASSES_SPEF) ne ""} {
 }
 
 set block [ord::get_db_block]
+source [file dirname [file normalize [info script]]]/netlist_walk.tcl
 
 proc is_hold_buffer {inst} {
   return [string match hold* [$inst getName]]
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-  }
-  return "NULL"
-}
-
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { return [$iterm getNet] }
-  }
-  return "NULL"
 }
 
 # Whether the net is driven, through buffers, from an input port.
@@ -54,7 +41,7 @@ proc from_input_port {net} {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return 0 }
-    set net [input_net $driver]
+    set net [walk::input_net $driver]
   }
   return 0
 }
@@ -93,7 +80,7 @@ proc endpoint_classes {net source_net} {
             set class reg
           }
         } else {
-          set out [output_net $inst]
+          set out [walk::output_net $inst]
           if {$out ne "NULL"} { lappend next $out }
           continue
         }
@@ -113,16 +100,16 @@ set total 0
 foreach inst [$block getInsts] {
   if {![is_hold_buffer $inst]} continue
   incr total
-  set source [input_net $inst]
+  set source [walk::input_net $inst]
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver ""
     foreach iterm [$source getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq "" || ![is_hold_buffer $driver]} break
-    set source [input_net $driver]
+    set source [walk::input_net $driver]
   }
-  set key [join [endpoint_classes [output_net $inst] $source] +]
+  set key [join [endpoint_classes [walk::output_net $inst] $source] +]
   if {$key eq ""} { set key none }
   dict incr counts $key
 }

@@ -15,25 +15,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SCAN_HOPS_DB)
 set flow_dir [file dirname [file normalize [info script]]]
 set block [ord::get_db_block]
+source $flow_dir/netlist_walk.tcl
 set strip [expr {[info exists ::env(SCAN_HOPS_STRIP)] && $::env(SCAN_HOPS_STRIP)}]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { return [$iterm getNet] }
-  }
-  return "NULL"
-}
-
-proc is_scan_register {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
-}
 
 # Walks back from a scan input through hold buffers, port buffers and the buffers and inverters of
 # repair to what launches the hop:
@@ -45,15 +28,15 @@ proc hop_source {si} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $buffers $net] }
     }
-    set driver [driver_of $net]
+    set driver [walk::driver $net]
     if {$driver eq ""} { error "scan hops: [[$si getInst] getName]/SI has an undriven net [$net getName]" }
     set inst [$driver getInst]
-    if {[is_scan_register $inst]} { return [list $inst $buffers $net] }
-    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+    if {[walk::is_scan_register $inst]} { return [list $inst $buffers $net] }
+    if {![walk::is_repeater $inst]} {
       error "scan hops: [[$si getInst] getName]/SI is fed by [$inst getName] ([[$inst getMaster] getName])"
     }
     if {[string match hold* [$inst getName]]} { lappend buffers $inst }
-    set net [input_net $inst]
+    set net [walk::input_net $inst]
   }
   error "scan hops: no source within 64 cells of [[$si getInst] getName]/SI"
 }
@@ -61,7 +44,7 @@ proc hop_source {si} {
 # HOPS
 set hops {}
 foreach inst [$block getInsts] {
-  if {![is_scan_register $inst]} continue
+  if {![walk::is_scan_register $inst]} continue
   set si [$inst findITerm SI]
   lassign [hop_source $si] launch buffers source_net
   lappend hops [list $inst $launch $buffers $source_net $si]
@@ -74,7 +57,7 @@ if {$strip} {
   foreach hop $hops {
     lassign $hop inst launch buffers source_net si
     if {![llength $buffers]} continue
-    set feed [input_net [lindex $buffers end]]
+    set feed [walk::input_net [lindex $buffers end]]
     $si disconnect
     $si connect $feed
   }

@@ -12,27 +12,7 @@
 # Each chain keeps its scan_in and scan_out port and its length. The buffers and inverters that repair
 # had put on the old scan hops go when nothing is left behind them.
 set block [ord::get_db_block]
-
-proc scan_order_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
-proc scan_order_input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { return [$iterm getNet] }
-  }
-  return "NULL"
-}
-
-proc scan_order_output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-  }
-  return "NULL"
-}
+source [file dirname [file normalize [info script]]]/netlist_walk.tcl
 
 # The driver of every input pin but the scan inputs of the scan registers: {INST/PIN DRIVER}.
 proc scan_order_input_drivers {} {
@@ -54,19 +34,11 @@ proc scan_order_input_drivers {} {
     foreach iterm $loads {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI" && [scan_order_is_register $inst]} continue
+      if {$pin eq "SI" && [walk::is_scan_register $inst]} continue
       dict set drivers "[$inst getName]/$pin" $driver
     }
   }
   return $drivers
-}
-
-proc scan_order_is_register {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
-}
-
-proc scan_order_is_repeater {inst} {
-  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 # The register's output net, made if its output is unread.
@@ -87,13 +59,13 @@ proc scan_order_source {net} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $repeaters] }
     }
-    set driver [scan_order_driver $net]
+    set driver [walk::driver $net]
     if {$driver eq ""} { error "scan order: net [$net getName] has no driver" }
     set inst [$driver getInst]
-    if {[scan_order_is_register $inst]} { return [list $inst $repeaters] }
-    if {![scan_order_is_repeater $inst]} { error "scan order: [$inst getName] lies on a scan path" }
+    if {[walk::is_scan_register $inst]} { return [list $inst $repeaters] }
+    if {![walk::is_repeater $inst]} { error "scan order: [$inst getName] lies on a scan path" }
     lappend repeaters $inst
-    set net [scan_order_input_net $inst]
+    set net [walk::input_net $inst]
   }
   error "scan order: no source within 64 cells of net [$net getName]"
 }
@@ -104,7 +76,7 @@ set next_of [dict create]
 set first_of [dict create]
 set old_repeaters [dict create]
 foreach inst [$block getInsts] {
-  if {![scan_order_is_register $inst]} continue
+  if {![walk::is_scan_register $inst]} continue
   lassign [scan_order_source [[$inst findITerm SI] getNet]] source repeaters
   foreach repeater $repeaters { dict set old_repeaters [$repeater getName] $repeater }
   if {[string match {scan_in*} $source]} {
@@ -121,19 +93,19 @@ foreach inst [$block getInsts] {
 proc scan_order_tail {chain} {
   set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [scan_order_driver $net]
+    set driver [walk::driver $net]
     if {$driver eq ""} { error "scan order: scan_out\[$chain\] has no driver" }
     set inst [$driver getInst]
-    if {![scan_order_is_repeater $inst]} { error "scan order: scan_out\[$chain\] is driven by [$inst getName]" }
+    if {![walk::is_repeater $inst]} { error "scan order: scan_out\[$chain\] is driven by [$inst getName]" }
     set input ""
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} { set input $iterm }
     }
     set in [$input getNet]
-    set feeder [scan_order_driver $in]
+    set feeder [walk::driver $in]
     if {$feeder eq ""} { error "scan order: the path to scan_out\[$chain\] has an undriven net" }
     set loads [expr {[llength [$in getITerms]] - 1 + [llength [$in getBTerms]]}]
-    if {[scan_order_is_register [$feeder getInst]] || $loads != 1 || ![scan_order_is_repeater [$feeder getInst]]} {
+    if {[walk::is_scan_register [$feeder getInst]] || $loads != 1 || ![walk::is_repeater [$feeder getInst]]} {
       return $input
     }
     set net $in
@@ -163,7 +135,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set total 0
 foreach members $chains { incr total [llength $members] }
 set registers 0
-foreach inst [$block getInsts] { incr registers [scan_order_is_register $inst] }
+foreach inst [$block getInsts] { incr registers [walk::is_scan_register $inst] }
 if {$total != $registers} { error "scan order: the chains hold $total of $registers scan registers" }
 
 # NEW ORDER
@@ -281,7 +253,7 @@ lappend new_chains [scan_order_band [scan_order_entries [lindex $chains 15]]]
 # keeps its driver, as checked at the end.
 set drivers_before [scan_order_input_drivers]
 foreach inst [$block getInsts] {
-  if {[scan_order_is_register $inst]} { [$inst findITerm SI] disconnect }
+  if {[walk::is_scan_register $inst]} { [$inst findITerm SI] disconnect }
 }
 set chain 0
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
@@ -321,7 +293,7 @@ while {$again} {
   set again 0
   dict for {name inst} $old_repeaters {
     if {$inst eq ""} continue
-    set out [scan_order_output_net $inst]
+    set out [walk::output_net $inst]
     if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} continue
     odb::dbInst_destroy $inst
     if {$out ne "NULL"} { odb::dbNet_destroy $out }
@@ -338,7 +310,7 @@ set tail_pins {}
 foreach tail $tails {
   set inst [$tail getInst]
   lappend tail_pins "[$inst getName]/[[$tail getMTerm] getName]"
-  set out [scan_order_output_net $inst]
+  set out [walk::output_net $inst]
   if {[llength [$out getITerms]] + [llength [$out getBTerms]] != 2} {
     error "scan order: [$inst getName] before a scan_out port drives other loads too"
   }
