@@ -70,7 +70,7 @@ $(RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/pin
 # Global placement, scan stitching, repair and detailed placement, then a DEF for sign-off.
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(PLACED_DEF): $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/netlist_walk.tcl
 	$(run-place)
 
 # CLOCK TREE

@@ -35,3 +35,14 @@ proc walk::is_scan_register {inst} {
 proc walk::is_repeater {inst} {
   return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
+
+# The net on a scan register's output, made (named INSTANCE_scan) if the output is unread, so that the
+# chain can go on from it.
+proc walk::qn_net {inst} {
+  set iterm [$inst findITerm QN]
+  if {[$iterm getNet] eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return [$iterm getNet]
+}

@@ -41,16 +41,6 @@ proc scan_order_input_drivers {} {
   return $drivers
 }
 
-# The register's output net, made if its output is unread.
-proc scan_order_qn_net {inst} {
-  set iterm [$inst findITerm QN]
-  if {[$iterm getNet] eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
-    $iterm connect $net
-  }
-  return [$iterm getNet]
-}
-
 # Walks back from a net through repeaters to a scan register or an input port:
 # {REGISTER-OR-PORT-NAME REPEATERS}.
 proc scan_order_source {net} {
@@ -263,7 +253,7 @@ foreach members $new_chains {
   set previous [lindex $feeds $chain]
   foreach inst $members {
     [$inst findITerm SI] connect $previous
-    set previous [scan_order_qn_net $inst]
+    set previous [walk::qn_net $inst]
   }
   set tail [lindex $tails $chain]
   $tail disconnect

@@ -1,13 +1,8 @@
 set block [ord::get_db_block]
 
-# NETLIST WALKS
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
+source [file dirname [file normalize [info script]]]/netlist_walk.tcl
 
+# NETLIST WALKS
 proc input_of {inst} {
   set input [$inst findITerm CLK]
   if {$input ne "NULL"} { return $input }
@@ -22,7 +17,7 @@ proc clock_source {net} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
     }
-    set driver [driver_of $net]
+    set driver [walk::driver $net]
     if {$driver eq ""} { return "" }
     set net [[input_of [$driver getInst]] getNet]
   }
@@ -40,16 +35,6 @@ proc port_input_net {bterm} {
     }
   }
   return $net
-}
-
-# The net on a register's output, made if the output is unread.
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  if {[$iterm getNet] eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
-    $iterm connect $net
-  }
-  return [$iterm getNet]
 }
 
 # SCAN REGISTERS BY CLOCK
@@ -106,13 +91,13 @@ foreach members $chains {
   set previous [port_input_net [$block findBTerm "scan_in\[$chain\]"]]
   foreach inst $members {
     [$inst findITerm SI] connect $previous
-    set previous [output_net $inst]
+    set previous [walk::qn_net $inst]
   }
 
   # The RTL ties each scan output low. The chain's last register takes over the port, always behind a
   # port buffer: synthesis gives a tied port none, so one is added beside the port where it is missing.
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set driver [driver_of [$port getNet]]
+  set driver [walk::driver [$port getNet]]
   if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set load [input_of [$driver getInst]]
     set tie_net [$load getNet]
@@ -131,7 +116,7 @@ foreach members $chains {
     $buffer setPlacementStatus PLACED
     incr port_buffers
   }
-  set tie [[driver_of $tie_net] getInst]
+  set tie [[walk::driver $tie_net] getInst]
   if {![string match TIE* [[$tie getMaster] getName]]} { error "scan stitch: scan_out\[$chain\] is driven by [$tie getName]" }
   if {[llength [$tie_net getITerms]] == 1 && ![llength [$tie_net getBTerms]]} {
     odb::dbInst_destroy $tie
