@@ -449,3 +449,13 @@ figure that depends on them is an estimate.
      - 0 (judged rules, 233 of 1,161 windows), 0 (router)
      - 57,206 with macros
      - :doc:`signoff-8`
+   * - ci-592b5ea
+     - 592b5ea
+     - CI on a clean clone, empty HOME: CI PASS in 1,681 s, with the scan order's self-test
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`ci-592b5ea`

@@ -219,3 +219,10 @@ switch, sees the same has not been measured. The workload's power,
 standard cells and macros apart, comes from the sign-off command's power
 check, which has not run on this layout. Its setup, hold, power and IR
 figures at sign-off stay open until a whole run of it.
+
+Reproducibility: the scripts' shared walk steps were moved into
+``flow/netlist_walk.tcl`` after this run (commits 0b3c1d2 and 02443d0). The
+layout rebuilt at 4 threads, from the tree and again from placement, gave
+the same base and ECO ``6_final.def`` byte for byte (MD5 1725037d... and
+b97cb8e8...), and ``make hold-classes`` and ``make scan-hops`` gave the
+same reports on route-13.
