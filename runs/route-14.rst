@@ -215,7 +215,11 @@ combinational leakage +0.08 mW, with 1,603 more SLVT cells (11,628 against
 10,025). The scan wires that now run from each register straight to the
 next one's scan input carry that default activity, where the hold buffers
 of route-13 split them; whether the workload, where the scan inputs do not
-switch, sees the same has not been measured. The workload's power,
+switch, sees the same has not been measured. Counted by master in the two
+DEFs, the changes beside the 13,088 fewer RVT buffers are threshold swaps
+of setup repair (about 1,050 ``AO32`` cells from RVT to LVT, 541 more SLVT
+full adders) and the fill of the freed rows (2,351 more SLVT decap cells),
+which all weigh on the default-activity estimate. The workload's power,
 standard cells and macros apart, comes from the sign-off command's power
 check, which has not run on this layout. Its setup, hold, power and IR
 figures at sign-off stay open until a whole run of it.
