@@ -219,7 +219,7 @@ switch, sees the same has not been measured. Counted by master in the two
 DEFs, the changes beside the 13,088 fewer RVT buffers are threshold swaps
 of setup repair (about 1,050 ``AO32`` cells from RVT to LVT, 541 more SLVT
 full adders) and the fill of the freed rows (2,351 more SLVT decap cells),
-which all weigh on the default-activity estimate. The workload's power,
+whose share of the estimate was not split out. The workload's power,
 standard cells and macros apart, comes from the sign-off command's power
 check, which has not run on this layout. Its setup, hold, power and IR
 figures at sign-off stay open until a whole run of it.
