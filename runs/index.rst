@@ -459,3 +459,13 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`ci-592b5ea`
+   * - ci-02443d0
+     - 02443d0
+     - CI on a clean clone, empty HOME: CI PASS in 1,636 s after the walk-file refactor
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`ci-02443d0`
