@@ -411,7 +411,7 @@ estimates:
   the block's DRC and LVS cover everything else.
 - The DRC of the standard-cell layout: the sign-off command runs the deck
   on a sample of the die's 10 um windows, 233 of 1,161 in each revision of
-  signoff-8, with 0 violations in the judged rules there. More draws had not run at this writing. The
+  signoff-8, with 0 violations in the judged rules there. Four more draws (``--seed`` 2 to 5) also judged 0 violations; the five draws together covered 657 of the 1,161 windows (56.6%). The
   rest of the die was not checked by the deck.
 
 Whether any port arc of the models passes through a macro was not

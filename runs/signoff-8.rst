@@ -72,4 +72,77 @@ scan-shift`` PASS through 16 chains, the fault copy failing at chain 7;
 ECO revision
 ------------
 
-Running at this commit.
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  size         2 of 2 items passed, 90 s
+   PASS  structure    7 of 7 items passed, 173 s
+   PASS  placement    4 of 4 items passed, 232 s
+   PASS  design       14 of 14 items passed, 233 s
+   PASS  grid         7 of 7 items passed, 366 s
+   PASS  frozen       7 of 7 items passed, 851 s
+   PASS  equiv        6 of 6 items passed, 851 s
+   PASS  bench        16 of 16 items passed, 1259 s
+   PASS  coverage     3 of 3 items passed, 1430 s
+   PASS  crossings    8 of 8 items passed, 1618 s
+   PASS  macros       11 of 11 items passed, 1852 s
+   PASS  electrical   13 of 13 items passed, 2115 s
+   PASS  parasitics   3 of 3 items passed, 2128 s
+   PASS  slack        36 of 36 items passed, 2143 s
+   PASS  corners      11 of 11 items passed, 2144 s
+   PASS  rtl          7 of 7 items passed, 2417 s
+   PASS  power        4 of 4 items passed, 2643 s
+   PASS  lvs          7 of 7 items passed, 2758 s
+   PASS  ir           2 of 2 items passed, 3597 s
+   PASS  exceptions   3 of 3 items passed, 4093 s
+   PASS  constrained  19 of 19 items passed, 4094 s
+   PASS  clocks       16 of 16 items passed, 4095 s
+   PASS  sdc          23 of 23 items passed, 4095 s
+   PASS  gatesim      24 of 24 items passed, 4219 s
+   PASS  routing      6 of 6 items passed, 5241 s
+   PASS  drc          3 of 3 items passed, 6772 s
+           note: the deck ran on 233 of the die's 1161 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 6918 s
+           note: all: 90.0% by the design's own bench alone, which is what binds at a release
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS cobourg_ldpc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO revision is signed off. Against signoff-7 only the mutation check
+changed: it ran (27 of 30, 90%; 17 of 20 in control logic, 85%) where the
+``rmw_win`` bench fault had stopped it. Setup +48.1 ps (SS), hold +5.6 ps
+(FF), 183.0 mW (136.1 mW in the macros), IR 1.69%, 179,876 placed cells,
+coverage 99.8% of lines and 99.2% of branches, 0 judged DRC violations
+(120,060 stock markers). Own checks after it: targets 19 passed, 0 failed;
+scan shift PASS through 16 chains (chain 11 at 2,565), the fault copy
+failing; reset from X PASS on 6 outputs, the fault copy failing. The whole
+run ended at 00:24, 4 hours 2 minutes after its start.
+
+DRC draws
+---------
+
+The drc check alone on the base's build, ``--only drc --seed N -j 4`` with
+its own ``--out``, for seeds 2 to 5 (two side by side, beside the release
+run). A first start of seeds 2 and 3 at 23:17, beside the ECO sign-off,
+was ended by the kernel's out-of-memory killer after about 2 minutes
+(exit 137); the seed runs had been given the highest OOM score so that the
+sign-off would be spared, and it was. ``scripts/drc_windows.py`` then
+counted the windows (``runs/excerpts/signoff-8-drc-windows.txt``):
+
+.. code-block:: text
+
+   signoff (seed of the whole run)  pass, 233 windows (233 new), judged 0, stock markers 120058
+   drc_seed2                        pass, 233 windows (163 new), judged 0, stock markers 116901
+   drc_seed3                        pass, 233 windows (109 new), judged 0, stock markers 121965
+   drc_seed4                        pass, 233 windows (93 new),  judged 0, stock markers 118496
+   drc_seed5                        pass, 233 windows (59 new),  judged 0, stock markers 119594
+   distinct windows: 657 of 1161 (56.6%)
+
+The deck did not run on the other 504 windows, so the die is not shown
+clean there.
+
+Release run
+-----------
+
+``signoff run signoff/cobourg_ldpc_eco.toml -D build=build/flow -j 4
+--release --out build/flow/release_cobourg_ldpc_eco`` on the same build,
+from 00:24. It had not ended when this record was committed.

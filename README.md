@@ -18,15 +18,15 @@ placement density in 5 um bins.
 Release 1.0 is commit **4ca217a**. Its record is the whole sign-off run
 signoff-8: `make signoff NUM_CORES=8 SIGNOFF_JOBS=4` on a clean clone of
 4ca217a beside the locked limits, with `build/` on an empty folder, from
-20:22 (`runs/signoff-8.rst`). Both revisions' verdicts come from that run
+20:22 to 00:24, 4 hours 2 minutes (`runs/signoff-8.rst`). Both revisions' verdicts come from that run
 alone:
 
 | revision | verdict of signoff-8 | open rows |
 |---|---|---|
 | base | **SIGNOFF OPEN, not signed off**: 27 checks passed | `cobourg_ldpc:mutants:all`: 25 of 30 mutants caught (83.3%, at least 85) |
-| ECO | not yet given: its sign-off in signoff-8 was running at this commit | see signoff-7 (3d8570d): every check passed there but the mutation check, which could not start; fixed in f5e6ec8, before 4ca217a |
+| ECO | **SIGNOFF PASS**: 29 checks passed (mutants 27 of 30, 90%, by the design's own bench alone; 17 of 20 in control logic) | none |
 
-`signoff run ... --release` runs on each revision that gives SIGNOFF PASS; at this commit it had not run.
+`signoff run signoff/cobourg_ldpc_eco.toml --release` on the same build (its own `--out`) was still running when this commit was made; the base gave no SIGNOFF PASS, so it gets no release run.
 
 The base revision is not signed off on the mutation bar alone. Of its five
 survivors, 12 sits in the load-priority term, whose flag has next state 0
@@ -40,7 +40,7 @@ attempts.
 DRC coverage: the sign-off command's DRC check runs the deck on a sample
 of the die's 10 um windows, 233 of 1,161 in each revision of signoff-8,
 and judges 0 violations in them (120,058 markers of the stock deck's 16
-rules that stock blocks break too are not judged). Four more draws of the check on the release build (`--seed`) had not run at this commit. The die is not
+rules that stock blocks break too are not judged). Four more draws of the check alone on the base's release build (`--only drc --seed 2` to `5`, each with its own `--out`) passed with 0 judged violations each; the five draws together ran the deck on 657 distinct windows of 1,161 (56.6%, counted by `scripts/drc_windows.py`, `runs/excerpts/signoff-8-drc-windows.txt`), with 116,901 to 121,965 stock markers each, not judged. The ECO revision's DRC ran on the first draw alone. The die is not
 shown clean beyond the windows checked.
 
 To rebuild release 1.0: clone the repository beside the locked limits,
@@ -114,21 +114,21 @@ Base revision of release 1.0 (layout route-13):
 | control outputs after reset from X | known | all six known, handshakes low in reset | signoff-8 (4ca217a) (`make netlist-reset`) |
 | CI time | about 20 minutes | 19.6 minutes at four cores (ci-6f6629e); 29.7 minutes at two and three cores beside a sign-off run (ci-01c5dd9, CI PASS) | ci-6f6629e (6f6629e), ci-01c5dd9 (01c5dd9) |
 
-ECO revision (route-13 with the ECO stage):
+ECO revision of release 1.0 (route-13 with the ECO stage):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| cells added or moved | at most 300 | 17 added (2 flops, 15 SLVT gates), none moved or removed | signoff-7 (3d8570d) build, route-13 (c8ec7ba) |
-| macros, pins, outline, clock tree, placement | unchanged | unchanged (frozen check 7 of 7; the two new flops are listed new clock-tree sinks) | signoff-7 (3d8570d) |
+| cells added or moved | at most 300 | 17 added (2 flops, 15 SLVT gates), none moved or removed | signoff-8 (4ca217a) build, route-13 (c8ec7ba) |
+| macros, pins, outline, clock tree, placement | unchanged | unchanged (frozen check 7 of 7; the two new flops are listed new clock-tree sinks) | signoff-8 (4ca217a) |
 | grant loop with the rule | slack at least 0 at SS | +117.4 ps in the flow | route-13 ECO stage (3d8570d) final report |
-| setup / hold | slack at least 0 | +48.1 ps at SS / +5.6 ps at FF | signoff-7 (3d8570d) |
-| parasitics | every loaded net annotated | passed at SS, TT and FF | signoff-7 (3d8570d) (eco-3 (ee8ac39) before it) |
-| IR drop, power | at most 2% per rail | 1.67% / 1.69%, 183.0 mW | signoff-7 (3d8570d) |
-| DRC, LVS, equivalence, RTL comparison, gate-level simulation | clean, pass | passed; 0 judged DRC violations | signoff-7 (3d8570d) |
-| bench and coverage | pass, 90% | pass, 99.8% of lines, 99.2% of branches | signoff-7 (3d8570d) |
-| mutants | 85% of all, 70% in control logic | **failed to run** in signoff-7; 27 of 30 (90%) and 17 of 20 (85%) after the fix (fn8); 27 of 30 and 17 of 20 before the `rmw_win` run (eco-bench-3) | signoff-7 (3d8570d), fn8 (f5e6ec8) |
-| LLR backpressure | both revisions measured | longest stall 92 cycles (backtoback) | signoff-7 (3d8570d) bench |
-| scan chains, reset from X, targets | pass | all pass, chain 11 at 2,565 | signoff-7 (3d8570d) (`make signoff-eco`'s own checks) |
+| setup / hold | slack at least 0 | +48.1 ps at SS / +5.6 ps at FF | signoff-8 (4ca217a) |
+| parasitics | every loaded net annotated | passed at SS, TT and FF | signoff-8 (4ca217a) |
+| IR drop, power | at most 2% per rail | 1.67% / 1.69%, 183.0 mW | signoff-8 (4ca217a) |
+| DRC, LVS, equivalence, RTL comparison, gate-level simulation | clean, pass | passed; 0 judged DRC violations on the 233 of 1,161 windows checked (120,060 stock markers not judged) | signoff-8 (4ca217a) |
+| bench and coverage | pass, 90% | pass, 99.8% of lines, 99.2% of branches | signoff-8 (4ca217a) |
+| mutants | 85% of all, 70% in control logic | 27 of 30 (90%) by the design's own bench alone, 17 of 20 (85%) in control logic; in signoff-7 the check could not start on the `rmw_win` bench fault, fixed in f5e6ec8 (fn8) | signoff-8 (4ca217a) |
+| LLR backpressure | both revisions measured | longest stall 92 cycles (backtoback) | signoff-8 (4ca217a) bench |
+| scan chains, reset from X, targets | pass | all pass, chain 11 at 2,565 | signoff-8 (4ca217a) (`make signoff-eco`'s own checks) |
 
 ## Closed and open
 
@@ -138,7 +138,7 @@ scan-shift and reset-from-X checks passed. Open in `signoff/pending`:
 `cobourg_ldpc:mutants:all`, 25 of 30 (83.3%, at least 85), with the
 attempts above.
 
-Release 1.0, ECO revision (signoff-8): its sign-off in signoff-8 was running at this commit; in signoff-7 every check passed but the mutation check, which could not start on a bench fault fixed before 4ca217a (fn8).
+Release 1.0, ECO revision (signoff-8): SIGNOFF PASS, 29 checks passed, and the own checks passed (targets 19 of 19, scan shift through 16 chains with chain 11 at 2,565, reset from X on 6 outputs). Its `--release` run had not ended at this commit.
 
 Release 1.1 (main): scan chains ordered by clock leaf; layout route-14 and
 its ECO built, and the project's own checks of both revisions pass. Open:
