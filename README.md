@@ -55,6 +55,7 @@ Commits after 4ca217a:
 | 4a6780e, 96e214d | `make scan-hops`: scan hops by clock leaf | no (a report target) |
 | dc9e339, e1cb30f, 9e74bb1, 5add873 | scan chains ordered by clock leaf, hold repair of the ends under the margin alone, routed hold step at 6 ps | **no: the layout changes (release 1.1 work)** |
 | b1d97b9 | CI runs the scan order's own check | no (CI) |
+| 0b3c1d2, 652b128, 02443d0 | shared walk steps for the scan and hold scripts (`flow/netlist_walk.tcl`); route-14 rebuilt byte for byte | no (scripts; same layout) |
 | d132c5a | `scripts/drc_windows.py` | no (a report script) |
 | the rest | run records, README, integration notes, specification | yes |
 
