@@ -441,7 +441,7 @@ figure that depends on them is an estimate.
      - :doc:`route-14`
    * - signoff-8
      - 4ca217a (release 1.0), layout route-13
-     - whole run of both revisions: base SIGNOFF OPEN (mutation bar alone), ECO SIGNOFF PASS; DRC 657 of 1,161 windows over five draws
+     - whole run of both revisions: base SIGNOFF OPEN (mutation bar alone), ECO SIGNOFF PASS and --release SIGNOFF PASS; DRC 657 of 1,161 windows over five draws
      - +48.0 (SS)
      - 0
      - +5.6 (FF)

@@ -145,4 +145,15 @@ Release run
 
 ``signoff run signoff/cobourg_ldpc_eco.toml -D build=build/flow -j 4
 --release --out build/flow/release_cobourg_ldpc_eco`` on the same build,
-from 00:24. It had not ended when this record was committed.
+from 00:24. It ended at 02:16 (6,752 s):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6431 s
+   PASS  mutants      2 of 2 items passed, 6704 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cobourg_ldpc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every check passed under the release bars, and the record check found its
+19 figures equal to those of ``runs/signoff.csv``. The base revision gave
+SIGNOFF OPEN, so no release run was made of it.

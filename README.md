@@ -26,7 +26,7 @@ alone:
 | base | **SIGNOFF OPEN, not signed off**: 27 checks passed | `cobourg_ldpc:mutants:all`: 25 of 30 mutants caught (83.3%, at least 85) |
 | ECO | **SIGNOFF PASS**: 29 checks passed (mutants 27 of 30, 90%, by the design's own bench alone; 17 of 20 in control logic) | none |
 
-`signoff run signoff/cobourg_ldpc_eco.toml --release` on the same build (its own `--out`) was still running when this commit was made; the base gave no SIGNOFF PASS, so it gets no release run.
+`signoff run signoff/cobourg_ldpc_eco.toml --release` on the same build, with its own `--out` (00:24 to 02:16), gave **SIGNOFF PASS** under the release bars: 30 checks passed, the record check comparing 19 of 19 figures with `runs/signoff.csv`. The ECO revision of release 1.0 is released. The base gave no SIGNOFF PASS, so it had no release run.
 
 The base revision is not signed off on the mutation bar alone. Of its five
 survivors, 12 sits in the load-priority term, whose flag has next state 0
@@ -139,7 +139,7 @@ scan-shift and reset-from-X checks passed. Open in `signoff/pending`:
 `cobourg_ldpc:mutants:all`, 25 of 30 (83.3%, at least 85), with the
 attempts above.
 
-Release 1.0, ECO revision (signoff-8): SIGNOFF PASS, 29 checks passed, and the own checks passed (targets 19 of 19, scan shift through 16 chains with chain 11 at 2,565, reset from X on 6 outputs). Its `--release` run had not ended at this commit.
+Release 1.0, ECO revision (signoff-8): SIGNOFF PASS, 29 checks passed, and the own checks passed (targets 19 of 19, scan shift through 16 chains with chain 11 at 2,565, reset from X on 6 outputs). `--release`: SIGNOFF PASS, 30 checks passed.
 
 Release 1.1 (main): scan chains ordered by clock leaf; layout route-14 and
 its ECO built, and the project's own checks of both revisions pass. Open:
