@@ -249,10 +249,12 @@ layout, simulation and equivalence tools and the step each runs are listed in
   revision the whole sign-off with `--record` (which rewrites
   `runs/signoff.csv`) and the targets check and the scan-shift and
   reset-from-X netlist simulations (`signoff-base`, then `signoff-eco`).
-  In signoff-7 the build took 9 minutes, the base's sign-off command 107
-  minutes and the ECO's 99 minutes at `SIGNOFF_JOBS=4`. Each command's own process reaches about 17 GB beside its
-  timing sessions, so the two run one after the other and nothing else
-  large should run beside them.
+  In signoff-8 (release 1.0) the whole target took 4 hours 2 minutes: the
+  base's sign-off command 111 minutes and the ECO's 115 minutes at
+  `SIGNOFF_JOBS=4`, with layout trials and CI beside them. Each command's
+  own process reaches about 20 GB beside its timing sessions, so the two
+  run one after the other; runs beside them need a high OOM score, as the
+  out-of-memory killer ended two DRC draws started beside the ECO's.
 
 ### Making the ECO revision
 
