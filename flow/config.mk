@@ -85,7 +85,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/port_buffers.tcl
 # one of route-13's 338,311 fill cells; the kit's deck has no rule on implant width, so DRC does not show
 # it). The kit's Liberty has no fill cells; from its transistor models (scripts/fill_leakage.py) the whole
 # fill leaks 2.6 uW at 0.7 V 25 C, SLVT decaps 0.2 uW of it, against 46.9 mW of standard cells on the
-# workload: one flavour alone would save under 0.5 uW.
+# workload: one flavour alone would save under 0.2 uW.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill_cells.tcl
 # Endpoints under 6 ps of hold on the extracted routed wires get delay buffers after detailed routing.
 # Sign-off read hold 1.5 ps below the flow's own extraction on route-9 and 0.1 ps below on route-13. With

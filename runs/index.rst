@@ -469,3 +469,13 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`ci-02443d0`
+   * - power-1
+     - 62fd4e5 on route-14
+     - the sign-off command's power check alone: standard cells 46.76 mW on the workload (release 1.0 46.86), macros 136.15 mW; fill leaks 2.7 uW
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`power-1`

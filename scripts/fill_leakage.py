@@ -8,8 +8,8 @@ BSIM-CMG models in the circuit simulator, and prints the supply current and powe
 corner (0.7 V, 25 C, the power check's corner) and the slow corner (0.63 V, 100 C). INVx1 with its
 input low is simulated too and printed beside its Liberty leakage, as a check of the method.
 
-With --def, the cells placed in that DEF are counted by master and the leakage of the whole fill is
-added up by flavour.
+With --def, the cells placed in that DEF are counted by master, the leakage of the whole fill is added
+up by flavour, and the fill cells whose flavour is that of the cell on their left are counted.
 
 Usage: fill_leakage.py [--def 6_final.def] [--work DIR]
 Exit status 1 if a simulation fails or a cell can't be found.
@@ -82,14 +82,32 @@ def liberty_inv_leakage(vt, corner):
     return float(m.group(1)) * 1e-12 if m else None
 
 
-def count_def(path):
+def read_def(path):
+    """Fill, decap and tap cells by master, and how many fill cells take the flavour of the nearest
+    other cell on their left in the row (a tap counts as its own flavour, the row's start as RVT)."""
     counts = {}
+    rows = {}
+    placed = re.compile(r"\s*- \S+ (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
     with open(path) as f:
         for line in f:
-            m = re.match(r"\s*- \S+ ((?:FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_(\w+))\s", line)
-            if m:
-                counts[m.group(1)] = counts.get(m.group(1), 0) + 1
-    return counts
+            m = placed.match(line)
+            if not m:
+                continue
+            master = m.group(1)
+            if master.startswith(("FILLER", "DECAP", "TAPCELL")):
+                counts[master] = counts.get(master, 0) + 1
+            rows.setdefault(int(m.group(3)), []).append((int(m.group(2)), master))
+    same = total = 0
+    for cells in rows.values():
+        left = "R"
+        for _, master in sorted(cells):
+            tag = re.search(r"_ASAP7_75t_(R|L|SL)$", master)
+            if master.startswith(("FILLER", "DECAP")):
+                total += 1
+                same += tag is not None and tag.group(1) == left
+            elif tag:
+                left = tag.group(1)
+    return counts, same, total
 
 
 def main():
@@ -147,8 +165,8 @@ def main():
                                                              results[(name, corner)] * 1e9, lib * 1e9))
 
     if args.def_file:
-        counts = count_def(args.def_file)
-        if not counts:
+        counts, same, total = read_def(args.def_file)
+        if not counts or not total:
             sys.exit("fill_leakage: no fill, decap or tap cell in %s" % args.def_file)
         print("\nPlaced in %s" % args.def_file)
         print("%-8s %9s %9s %14s %14s" % ("flavour", "decaps", "fillers", "TT uW", "SS uW"))
@@ -158,6 +176,7 @@ def main():
             tt = sum(n * results[(c, "TT")] for c, n in counts.items() if c.endswith("_" + tag))
             ss = sum(n * results[(c, "SS")] for c, n in counts.items() if c.endswith("_" + tag))
             print("%-8s %9d %9d %14.3f %14.3f" % (tag, dec, fil, tt * 1e6, ss * 1e6))
+        print("fill cells with the flavour of the nearest cell on their left: %d of %d" % (same, total))
         unknown = [c for c in counts if (c, "TT") not in results]
         if unknown:
             sys.exit("fill_leakage: cells without a figure: %s" % " ".join(unknown))
