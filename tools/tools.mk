@@ -91,6 +91,13 @@ $(ORFS) PATHS_CORNER=$(1) PATHS_DATABASE=$(abspath $(RESULTS)/6_final.odb) PATHS
   RUN_SCRIPT=$(abspath flow/path_groups.tcl) RUN_LOG_NAME_STEM=path_groups_$(1) run
 endef
 
+# The same report on a placed database or one with its tree, with the wires estimated from the placement.
+define run-path-report-estimated
+$(ORFS) PATHS_CORNER=$(1) PATHS_DATABASE=$(abspath $(RESULTS)/$(3).odb) PATHS_SPEF= PATHS_TREE=$(4) \
+  PATHS_REPORT=$(abspath $(2)) PATHS_COUNT=$(PATH_COUNT) \
+  RUN_SCRIPT=$(abspath flow/path_groups.tcl) RUN_LOG_NAME_STEM=path_groups_$(3)_$(1) run
+endef
+
 # PLACED DESIGN CHECK
 # Legality, macros and supplies, read from the database.
 define run-place-checks
