@@ -28,7 +28,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/tools.mk
 
 .PHONY: synth synth-units unit-cells floorplan place cts grt route final gds views picture path-report \
-        congestion-report check-floorplan \
+        path-report-place path-report-cts congestion-report check-floorplan \
         check-floorplan-selftest check-targets centre-cut early signoff clean-flow
 
 # SYNTHESIS
@@ -192,6 +192,13 @@ PATH_COUNT ?= 3
 path-report: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/path_groups.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	$(call run-path-report,slow,$(FLOW_REPORTS)/path_groups_slow.txt)
 	$(call run-path-report,fast,$(FLOW_REPORTS)/path_groups_fast.txt)
+
+# The slow corner's setup paths by group after placement (ideal clocks) and after the tree, wires estimated.
+path-report-place: $(RESULTS)/3_place.odb flow/path_groups.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(call run-path-report-estimated,slow,$(FLOW_REPORTS)/path_groups_place_slow.txt,3_place,0)
+
+path-report-cts: $(CTS_ODB) flow/path_groups.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(call run-path-report-estimated,slow,$(FLOW_REPORTS)/path_groups_cts_slow.txt,4_cts,1)
 
 congestion-report: $(FLOW_LOGS)/5_1_grt.log scripts/congestion_summary.py
 	python3 scripts/congestion_summary.py --log $(FLOW_LOGS)/5_1_grt.log --reports $(FLOW_REPORTS) \

@@ -11,7 +11,18 @@ set started [clock seconds]
 foreach library $libraries { read_liberty $library }
 read_db $::env(PATHS_DATABASE)
 
-set ::clock_tree_built 1
+# Without a SPEF the wires are estimated from the placement, for judging a placed database (ideal clocks)
+# or one with its tree (PATHS_TREE=1).
+set spef $::env(PATHS_SPEF)
+set ::clock_tree_built [expr {$spef ne "" || ([info exists ::env(PATHS_TREE)] && $::env(PATHS_TREE) eq "1")}]
+proc read_parasitics {} {
+  if {$::spef ne ""} {
+    read_spef $::spef
+  } else {
+    source $::env(LAYER_PARASITICS_FILE)
+    estimate_parasitics -placement
+  }
+}
 set_mode func
 define_scene func_$corner -mode func -liberty $libraries
 read_sdc $::env(FUNC_SDC_FILE)
@@ -19,7 +30,7 @@ set_mode shift
 define_scene shift_$corner -mode shift -liberty $libraries
 read_sdc $::env(SHIFT_SDC_FILE)
 set_mode func
-read_spef $::env(PATHS_SPEF)
+read_parasitics
 
 # The port budgets count from the mean clock arrival, so the constraints are read again once the wires
 # are in, as the final report and sign-off read them, and the parasitics after them.
@@ -28,7 +39,7 @@ read_sdc $::env(FUNC_SDC_FILE)
 set_mode shift
 read_sdc $::env(SHIFT_SDC_FILE)
 set_mode func
-read_spef $::env(PATHS_SPEF)
+read_parasitics
 puts "path groups: design, constraints and parasitics read in [expr {[clock seconds] - $started}] s"
 
 # GROUP MEMBERS
@@ -214,7 +225,7 @@ proc design_worst {scene delay} {
 # REPORT
 set report [open $report_file w]
 puts $report "Worst $count setup and hold paths by group, $corner corner, one path an endpoint"
-puts $report "database [file tail $::env(PATHS_DATABASE)], parasitics [file tail $::env(PATHS_SPEF)]"
+puts $report "database [file tail $::env(PATHS_DATABASE)], parasitics [expr {$spef ne {} ? [file tail $spef] : {estimated from the placement}}], clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
 puts $report "libraries: [join [lmap library $libraries {file tail $library}] {, }]"
 puts $report "slack and delays in ps; stages: the three largest cell or net delays"
 
