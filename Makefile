@@ -21,6 +21,10 @@ SIGNOFF_JOBS ?= 4
 
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+# The core clock's period in ps for both modes' constraints; unset, they take the 1.06 GHz grade's 943.
+ifdef CORE_PERIOD
+export CORE_PERIOD
+endif
 
 # The RTL sources come from design.json, or from RTL_FILES on the command line.
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -334,6 +338,44 @@ clean-flow:
 equiv: $(PLACED_DEF)
 	$(run-equiv)
 
+# 1.15 GHZ GRADE
+# The base revision laid out again at 869 ps, in a build folder of its own. CORE_PERIOD sets the period in
+# both modes' constraints, and the grade's sign-off configuration passes the same value to the sign-off
+# command. Its ECO stage runs only as a check of the flow and is not signed off. The sign-off compares its
+# outline and pins with the base's routed layout, which signoff-fast therefore builds first.
+FAST_DIR = build/fast
+FAST_PERIOD = 869
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_DIR)/flow CORE_PERIOD=$(FAST_PERIOD) \
+  ECO_DIR=$(FAST_DIR)/eco ECO_BUILD=$(FAST_DIR)/eco/flow
+
+.PHONY: fast-design fast fast-eco signoff-fast
+
+fast-design: $(FAST_DIR)/design.json
+
+$(FAST_DIR)/design.json: design.json
+	mkdir -p $(FAST_DIR)
+	python3 scripts/design_grade.py --period-ps $(FAST_PERIOD) design.json > $@.part
+	mv $@.part $@
+
+fast: fast-design
+	$(FAST_MAKE) gds views-base
+
+fast-eco: fast
+	$(FAST_MAKE) eco grant-loop
+
+signoff-fast:
+	$(FAST_MAKE) clean-flow
+	rm -f $(FAST_DIR)/design.json
+	$(MAKE) gds
+	$(MAKE) fast
+	status=0; \
+	signoff run signoff/$(DESIGN)_fast.toml -D build=$(FAST_DIR)/flow -D fast=$(FAST_DIR) -D base=$(BUILD) \
+	  -j $(SIGNOFF_JOBS) --record --out $(FAST_DIR)/flow/signoff || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(FAST_MAKE) $$check || { echo "signoff: $$check of the 1.15 GHz grade failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # CI
 # The steps run side by side as far as they allow: the model, case and function checks need no layout, and
 # the checks of the placed design wait for placement alone. Every step runs to its end and writes its own
@@ -384,11 +426,17 @@ ci-cases:
 	python3 model/gen_cases.py --output $(CI_DIR)/cases > $(CI_DIR)/gen_cases.log
 	diff -r -x README.rst $(CI_DIR)/cases $(CASES)
 
+# The 1.15 GHz grade's configuration gets its lock and design checks after the base's function checks.
 ci-function:
 	mkdir -p $(CI_DIR)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_SIGNOFF) \
 	  > $(CI_DIR)/function.log 2>&1; status=$$?; \
 	  scripts/signoff_partial.sh $(CI_DIR)/function.log && \
+	  test $$status -eq 0
+	$(MAKE) --no-print-directory fast-design
+	signoff run signoff/$(DESIGN)_fast.toml --only lock,design -j 1 --out $(CI_SIGNOFF)_fast \
+	  > $(CI_DIR)/function_fast.log 2>&1; status=$$?; \
+	  scripts/signoff_partial.sh $(CI_DIR)/function_fast.log && \
 	  test $$status -eq 0
 
 ci-place-checks: $(PLACED_DEF)

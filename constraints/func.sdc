@@ -1,7 +1,16 @@
 # Times in ps, loads in fF.
 
 # CLOCKS
-create_clock -name clk -period 943 [get_ports clk]
+# CORE_PERIOD (ps) selects the speed grade: 943 (1.06 GHz) unless it is set, 869 for the 1.15 GHz grade.
+# The sign-off configuration sets it as a Tcl variable, the flow in the environment.
+if {[info exists CORE_PERIOD]} {
+  set core_period $CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 943
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
@@ -68,19 +77,20 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 # RESETS
 # rst_n and presetn assert asynchronously and are released through reset synchronizers. Their paths are
 # bounded to one core clock period and have no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 # s_llr_tready, desc_ready and m_dec_tvalid are gated by rst_n itself, so a reset reaches them without a
 # register. Each arc is held to one core period, which after the output delay leaves it the budget of a
-# clocked output of that port (473 ps). pready is gated by presetn in the same way, but its output delay of
-# 4,500 ps exceeds the specification's longest bound of one core period, so that arc takes no bound here.
-set_max_delay 943 -from [get_ports rst_n] -to [get_ports {s_llr_tready desc_ready m_dec_tvalid}]
+# clocked output of that port (the period less 470 ps). pready is gated by presetn in the same way, but
+# its output delay of 4,500 ps exceeds the specification's longest bound of one core period, so that arc
+# takes no bound here.
+set_max_delay $core_period -from [get_ports rst_n] -to [get_ports {s_llr_tready desc_ready m_dec_tvalid}]
 
 # CLK TO PCLK AND BACK
 # clk and pclk are asynchronous. Every crossing goes through a synchronizer or a synchronized handshake, so
 # each direction is bounded to one core clock period, which limits the skew between the bits of a held word.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The crossings have no hold relation between unrelated clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,6 +1,15 @@
 # Times in ps, loads in fF.
 
 # CLOCKS
+# CORE_PERIOD (ps) selects the speed grade: 943 (1.06 GHz) unless it is set, 869 for the 1.15 GHz grade.
+# The sign-off configuration sets it as a Tcl variable, the flow in the environment.
+if {[info exists CORE_PERIOD]} {
+  set core_period $CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 943
+}
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
@@ -55,7 +64,7 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 # RESETS
 # rst_n and presetn stay asynchronous inputs in shift. With the synchronizers bypassed they reach the
 # registers directly, so their paths are bounded to one core clock period and have no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 # The raw-reset arcs to s_llr_tready, desc_ready, m_dec_tvalid and pready take no bound in shift. Both
 # resets are held inactive while the chains shift, and the output delay of 3,000 ps exceeds the
@@ -64,8 +73,8 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # CLK TO PCLK AND BACK
 # The two shift clocks come from separate tester channels and are asynchronous. No chain crosses between
 # them, so the remaining crossings are the functional synchronizers, bounded as in functional mode.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The crossings have no hold relation between unrelated clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

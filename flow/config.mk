@@ -25,9 +25,16 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # FLOORPLAN
 # Macros and cells at 46% of a 1.6:1 core, long edge south.
+ifeq ($(CORE_PERIOD),)
 export CORE_UTILIZATION = 46
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 2
+else
+# Another speed grade keeps this outline, whatever the area of its own netlist, so that the parent's
+# floorplan and pin plan serve both.
+export DIE_AREA = 0 0 425.572 267.483
+export CORE_AREA = 2.052 2.160 423.522 265.410
+endif
 # Bank array: pin channel inside each facing pair, spine between the combining and APP rows.
 export BANK_PIN_CHANNEL = 15
 export BANK_SPINE = 8
