@@ -348,7 +348,7 @@ FAST_PERIOD = 869
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_DIR)/flow CORE_PERIOD=$(FAST_PERIOD) \
   ECO_DIR=$(FAST_DIR)/eco ECO_BUILD=$(FAST_DIR)/eco/flow
 
-.PHONY: fast-design fast fast-eco signoff-fast
+.PHONY: fast-design fast fast-eco fast-footprint signoff-fast
 
 fast-design: $(FAST_DIR)/design.json
 
@@ -363,6 +363,18 @@ fast: fast-design
 fast-eco: fast
 	$(FAST_MAKE) eco grant-loop
 
+# Outline, rows, macro placement, pins and supply grid equal to the base's. A copy with one macro moved by
+# one site must fail.
+FAST_DEF = $(FAST_DIR)/flow/layout/results/asap7/$(DESIGN)/base/6_final.def
+
+fast-footprint: $(FINAL_DEF) $(FAST_DEF) scripts/same_footprint.py
+	python3 scripts/same_footprint.py --reference $(FINAL_DEF) --layout $(FAST_DEF) \
+	  --fault-copy $(FAST_DIR)/footprint_fault.def
+	! python3 scripts/same_footprint.py --reference $(FINAL_DEF) --layout $(FAST_DIR)/footprint_fault.def \
+	  > $(FAST_DIR)/footprint_fault.log
+	grep -q 'FAIL macros' $(FAST_DIR)/footprint_fault.log
+	@echo "footprint: the copy with a moved macro fails, as it must"
+
 signoff-fast:
 	$(FAST_MAKE) clean-flow
 	rm -f $(FAST_DIR)/design.json
@@ -374,6 +386,7 @@ signoff-fast:
 	for check in $(OWN_CHECKS); do \
 	  $(FAST_MAKE) $$check || { echo "signoff: $$check of the 1.15 GHz grade failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory fast-footprint || { echo "signoff: the footprint check failed"; status=1; }; \
 	exit $$status
 
 # CI
