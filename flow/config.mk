@@ -63,6 +63,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 8
 export FUNC_HOLD_EXTRA_MARGIN = 7
 export SLEW_MARGIN = 25
+ifneq ($(CORE_PERIOD),)
+# At 869 ps the first layout missed setup by 24 ps at m_dec_tvalid, from an RVT scan flop of the smallest
+# size that repair could not touch, and the routed wires took 27 ps more than the estimate after global
+# routing. Repair there may size and swap the scan flops, and the repair after global routing aims 25 ps
+# above zero.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+export GRT_SETUP_SLACK_MARGIN = 25
+endif
 
 # CLOCK TREE
 # The SRAM clock pins come off the clock net for the tree and go back on it after, LEAD ps ahead of the
