@@ -479,3 +479,13 @@ figure that depends on them is an estimate.
      - not read
      - not read
      - :doc:`power-1`
+   * - fast-1
+     - b411621 (1.15 GHz grade, trial fast6)
+     - routed, flow figures at 869 ps
+     - +26.6
+     - 0
+     - +6.1
+     - 275 tracks
+     - router 0
+     - 56,178 (design area)
+     - :doc:`fast-1`

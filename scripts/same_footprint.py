@@ -30,7 +30,9 @@ def footprint(path):
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
         macros.append("%s %s %s" % (match.group(1), match.group(2), place.groups() if place else "unplaced"))
     parts["macros"] = "\n".join(sorted(macros))
-    pins = [" ".join(block.split()) for block in re.findall(r"^\s*- .*?;", section(text, "PINS"), re.M | re.S)]
+    # A pin's net may take another name where the port buffers differ; its shape and place may not.
+    pins = [re.sub(r" \+ NET \S+", "", " ".join(block.split()))
+            for block in re.findall(r"^\s*- .*?;", section(text, "PINS"), re.M | re.S)]
     parts["pins"] = "\n".join(sorted(pins))
     grid = [" ".join(block.split()) for block in re.findall(r"^\s*- .*?;", section(text, "SPECIALNETS"), re.M | re.S)]
     parts["supply grid"] = "\n".join(sorted(grid))

@@ -1,0 +1,73 @@
+fast-1: the 1.15 GHz grade, from the first layout to closure in the flow
+=========================================================================
+
+The base revision laid out at 869 ps (``CORE_PERIOD=869``) with the outline,
+macro placement, pins and supply grid of the 1.06 GHz base, each trial in a
+build folder of its own at four threads, beside the whole run signoff-9.
+Slacks are the flow's (``make path-report``, extracted wires, one corner a
+session), worst path of each group at SS 0.63 V 100 C; hold at FF.
+
+Synthesis for 869 ps gave 145,007 cells (144,959 for 943 ps), and its own
+estimate missed the clock by 140 ps before buffering. After placement with
+ideal clocks (``make path-report-place``) the groups read, at 943 and at
+869 ps: other register to register -82.1 and -100.0 ps, ports -56.3 and
+-114.4, SRAM reads +14.8 and -4.5, write-back +19.6 and +18.3, grant loop
++241.7 and +146.7. The placement estimate is this pessimistic at 943 ps
+too, so we judged the grade at the tree, at global routing and routed.
+
+Trials
+------
+
+.. code-block:: text
+
+   trial  settings of the grade                    GRT overflow  setup SS by group (ps)                 hold FF
+                                                    after repair  grant  wb    SRAM  ports  reg-reg
+   route-14 (943 ps, release 1.1)                       196       +197.8 +72.6 +72.3 +73.2  +41.5    +6.7
+   fast2  outline fixed, else the 943 settings          ~260      +183.8 +38.8 +71.7 -24.4   +9.9    +6.4
+   fast3  + scan flops sized, margin 20 at every repair 2,999     +166.1 +61.9 +77.5 +39.4  +42.1    +6.3
+   fast4  margin 20 at every repair, scan flops fixed   1,670     (global route only, not routed)
+   fast5  scan flops sized, no margin                     285     (global route only, not routed)
+   fast6  scan flops sized, margin 25 after GRT alone     275     +205.9 +44.3 +56.3 +26.6  +33.1    +6.1
+
+fast1 was the first synthesis and placement, on an outline from the
+utilization, and served only for the placement paths above.
+
+- fast2 missed at one path, ``u_output_unit.column_bits_left[4]`` to
+  ``m_dec_tvalid`` (-24.4 ps; the next port path +1.3 ps). Its launch flop
+  is ``SDFHx1`` in RVT (94 ps from clock to output), clocked 24 ps after
+  the mean arrival, and the scan flops were barred from repair with the
+  other scan cells. The repair after global routing left it at +2.9 ps by
+  its estimate, 27 ps better than the routed wires.
+- fast3 let repair size and swap the scan flops and set a setup margin of
+  20 ps. Setup closed with room, but global routing overflowed on M6
+  (2,999 tracks after repair, against 196 in route-14), mostly
+  horizontally in the middle of the die.
+- fast4 (the margin alone) overflowed as well (1,670), and fast5 (the flop
+  sizing alone) did not (285): the margin at the repair after the tree,
+  whose detailed placement moves many cells, made the congestion.
+- fast6 keeps the flop sizing and puts the margin, 25 ps, on the repair
+  after global routing alone (``GRT_SETUP_SLACK_MARGIN`` in
+  ``flow/global_route_pre.tcl``). Its repair ended at +24.7 ps against the
+  margin's zero, and the routed layout meets setup by +26.6 ps.
+
+fast6's worst path is again ``m_dec_tvalid``, from a flop now sized up.
+Cells 166,839 (route-14 166,742), SLVT 14,755 (8.8%, at most 28%), hold
+buffers 1,631 (1,948), design area 56,178 um2 (56,146), 51% utilization,
+2,694,235 um of global-route wire. ``make check-targets`` passes 19 of 19
+and ``make fast-footprint`` passes all six parts (outline, rows, 24
+macros, pins, supply grid, units); the check fails on a copy with one
+macro moved by one site.
+
+The sign-off command's timing checks alone (``--only
+slack,clocks,electrical``) ran on fast3 and are recorded in the grade's
+run record; the grade's whole sign-off run has not been made.
+
+ECO stage as a flow check
+-------------------------
+
+``make eco-rtl eco grant-loop`` on fast6 (``CORE_PERIOD=869``, the grade's
+own ECO folders): the edit list added 17 cells (2 registers), moved none
+and removed none (17 of 300), and the new flops were clocked from the
+nearest leaf. The grant loop at SS and 869 ps: +117.1 ps in the base and
++114.5 ps with the rule; hold at FF +21.9 and +22.0 ps (route-14 at
+943 ps: +152.0 and +139.1 ps). The grade's ECO revision is not signed off.
