@@ -489,3 +489,13 @@ figure that depends on them is an estimate.
      - router 0
      - 56,178 (design area)
      - :doc:`fast-1`
+   * - ci-541752f
+     - 541752f
+     - CI on a clean clone, empty HOME: CI PASS in 1,578 s with the 1.15 GHz configuration's lock and design checks
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`ci-541752f`
