@@ -58,9 +58,30 @@ and ``make fast-footprint`` passes all six parts (outline, rows, 24
 macros, pins, supply grid, units); the check fails on a copy with one
 macro moved by one site.
 
-The sign-off command's timing checks alone (``--only
-slack,clocks,electrical``) ran on fast3 and are recorded in the grade's
-run record; the grade's whole sign-off run has not been made.
+Sign-off timing alone
+---------------------
+
+The sign-off command's timing checks alone (``signoff run
+signoff/cobourg_ldpc_fast.toml --only slack,clocks,electrical -j 2``, own
+``--out``) ran on fast3 and on fast6, beside signoff-9, and passed all
+three checks on both (SIGNOFF PARTIAL, nothing failed):
+
+.. code-block:: text
+
+   figure at sign-off            fast3          fast6          route-14 in signoff-9 (943 ps)
+   setup func SS                 +46.3 ps       +43.0 ps       +48.7 ps
+   setup shift SS               +167.5 ps      +128.8 ps      +200.6 ps
+   hold func and shift FF         +5.6 ps        +3.8 ps        +5.9 ps
+   clock latency (SS)            365.5 ps       370.5 ps       359.6 ps
+   clock skew                     53.1 ps        66.5 ps        57.5 ps
+   port registers from the mean   33.7 ps        31.5 ps        16.7 ps   (at most 43.45 at 869 ps)
+   clock pin slew (TT)            58.8 ps        35.8 ps        (at most 60)
+
+fast6's worst setup path is ``u_combiner.e_left[12]`` to
+``ncb_left[13]``, and its worst hold a scan hop from lane 61 to lane 1 at
+FF, 2.3 ps below the flow's own figure. fast3's clock pin slew came within
+1.2 ps of its limit. These runs cover timing alone; the grade's whole
+sign-off run has not been made, so nothing of the grade is signed off.
 
 ECO stage as a flow check
 -------------------------
