@@ -150,10 +150,12 @@ views: views-base views-eco
 
 views-base: $(VIEWS_DIR)/$(DESIGN).gds
 
-# $(1) is the results folder, $(2) the layout variant and $(3) the views folder.
+# $(1) is the results folder, $(2) the layout variant and $(3) the views folder. A grade's views SDC sets
+# its own period, so that it reads the same without the flow's environment.
 define build-views
 mkdir -p $(3)
-grep -v '^set_driving_cell' $(FUNC_SDC) > $(3)/$(DESIGN)_views.sdc
+{ $(if $(CORE_PERIOD),echo 'set CORE_PERIOD $(CORE_PERIOD)';) grep -v '^set_driving_cell' $(FUNC_SDC); } \
+  > $(3)/$(DESIGN)_views.sdc
 $(call run-views,slow,$(2),$(3))
 $(call run-views,typical,$(2),$(3))
 $(call run-views,fast,$(2),$(3))
