@@ -5,10 +5,12 @@ Cobourg-LDPC is delivered as one flat hard block with 24 SRAM macros inside
 it. All signal pins lie on the south and west edges, the supply comes in on
 M9 straps over the whole block, and the block runs on two asynchronous
 clocks. These notes give what chip integration needs to place the block, to
-time it and to feed it. They hand off release 1.0, commit 4ca217a. The
-figures are those of its whole sign-off run signoff-8, whose layouts are
-route-13 for the base revision and route-13 with the ECO stage for the ECO
-revision, unless a row says otherwise. The project README gives which revision is signed off and
+time it and to feed it. They hand off release 1.1, commit 62fd4e5. The
+figures are those of its whole sign-off run signoff-9, whose layouts are
+route-14 for the base revision and route-14 with the ECO stage for the ECO
+revision, unless a row says otherwise. Release 1.0 (commit 4ca217a,
+signoff-8) has the same outline, pins, modes and supply straps; its scan
+chains run in another order. The project README gives which revision is signed off and
 what is open.
 
 Hand-off views
@@ -33,11 +35,11 @@ The second form writes the views of a routed layout whose final
 database, SPEF, netlist and GDS have been copied into that build folder,
 and rebuilds nothing before them.
 
-Release 1.0's views of both revisions are those that signoff-8's build
+Release 1.1's views of both revisions are those that signoff-9's build
 wrote (``make signoff-build``, which runs ``make views-base`` and ``make
-views-eco``), ten files in each folder as listed below. The views come from
-a checkout of commit 4ca217a: a later checkout builds the layout of the
-release in progress, whose scan chains run in another order.
+views-eco``), ten files in each folder as listed below. They come from a
+checkout of commit 62fd4e5; later commits leave both 1.06 GHz layouts the
+same byte for byte, so the views of a later checkout are the same.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +78,8 @@ four handshake outputs, and the bounds between the two clocks. The writer
 warns of this, and the models can only be tighter for it. The shift mode has
 no model, and its constraints are given for a flat run.
 
-Both revisions' views of release 1.0 were written by the build of the
-release run signoff-8 (commit 4ca217a), about a minute for each revision at
+Both revisions' views of release 1.1 were written by the build of the
+release run signoff-9 (commit 62fd4e5), about a minute for each revision at
 eight threads. Each model has the 327 signal pins, at 0.63 V and 100 C,
 0.70 V and 25 C, and 0.77 V and 0 C. The abstract is 425.572 x 267.483 um
 with 329 pins, the supply included. Nothing read these
@@ -87,7 +89,7 @@ Outline and pins
 ----------------
 
 The die is 425.572 x 267.483 um (113,833 um2) with its origin at the
-south-west corner, the same in both revisions (release run signoff-8's
+south-west corner, the same in both revisions (release run signoff-9's
 routed DEF).
 The core lies 2 um inside it. Signals are routed on M2 to M7, and M8 and M9
 carry the supply mesh alone.
@@ -123,7 +125,7 @@ does not change.
 The order is given by ``flow/pin_order.txt`` and has been held since RTL
 freeze (tag ``rtl-freeze``, commit d36c6ab). ``git diff rtl-freeze --
 flow/pin_order.txt`` gives no difference at commit b73cb17, and the routed
-DEFs of route-13 and its ECO place all 327 signal ports in this order. Buses run from
+DEFs of route-14 and its ECO place all 327 signal ports in this order. Buses run from
 bit 0 up. On the LLR bus that is the demodulator's bit order, with LLR 0 in
 ``s_llr_tdata[5:0]`` at the west end.
 
@@ -169,9 +171,9 @@ lies inside the block, so the parent needs no relation between them. The
 constraints take 30 ps of setup and 8 ps of hold uncertainty on both.
 
 At SS the ``clk`` tree reaches the registers with a mean late latency of
-380 ps and at most 429 ps (route-13's final report; the ECO adds two sinks
-and no buffer), and the sign-off command reads 358 ps of latency and 60 ps
-of skew (signoff-8). The earliest early arrival over every scene is 185 ps. The port budgets below count from the mean arrival at the
+380.5 ps and at most 430.8 ps (route-14's final report; the ECO adds two sinks
+and no buffer), and the sign-off command reads 360 ps of latency and 57 ps
+of skew (signoff-9). The earliest early arrival over every scene was 185 ps in release 1.0 and was not read again. The port budgets below count from the mean arrival at the
 registers, so the parent should clock its own port registers near that
 mean. The Liberty models carry the block's insertion delay in their arcs.
 
@@ -220,28 +222,28 @@ inactive. The path report (``make path-report``) lists every arc at SS:
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - arc at SS (route-13, the layout of signoff-8)
+   * - arc at SS (route-14, the layout of signoff-9)
      - delay (ps)
      - bound after the output delay (ps)
      - slack (ps)
    * - ``rst_n`` to ``s_llr_tready``, functional
-     - 228.4
+     - 252.4
      - 473
-     - +214.6
+     - +190.6
    * - ``rst_n`` to ``desc_ready``, functional
-     - 276.3
+     - 348.3
      - 473
-     - +166.7
+     - +94.7
    * - ``rst_n`` to ``m_dec_tvalid``, functional
-     - 301.9
+     - 291.7
      - 473
-     - +141.1
+     - +151.3
    * - ``presetn`` to ``pready``, functional
-     - 138.7
+     - 133.2
      - none
      -
    * - the same four arcs in shift
-     - 286.0, 302.5, 335.0 and 258.9
+     - 314.8, 348.3, 294.3 and 214.3
      - none
      -
 
@@ -305,7 +307,7 @@ that keeps the chain ends timed in the functional mode.
 
 Every input is timed behind a ``BUFx4_ASAP7_75t_R`` and every output into
 10 fF. Each port that switches has a buffer of its own inside the block,
-which the sign-off command's electrical check found in signoff-8. The flow
+which the sign-off command's electrical check found in signoff-9. The flow
 puts back, after its last timing repair, any port buffer that the repair
 took away.
 
@@ -318,7 +320,7 @@ from y = 2.151 to 265.149 um. The ``VDD`` straps are centred at x = 9.252 +
 25 n um and the ``VSS`` straps 3.2 um west of them, at x = 6.052 + 25 n um, for
 n from 0 to 16. The parent connects to the straps from above.
 
-The power on the workload is 183.0 mW, 136.1 mW of it in the macros (signoff-8). It is an estimate, since each SRAM is
+The power on the workload is 182.9 mW, 136.1 mW of it in the macros and 46.8 mW in the standard cells (signoff-9). It is an estimate, since each SRAM is
 counted at the assumed 3 mW (256x128) or 2 mW (256x64).
 
 IR drop
@@ -335,7 +337,7 @@ keeps the rest, from its bumps to the straps.
 
    * - rail
      - limit
-     - block drop, signoff-8
+     - block drop, signoff-9
      - left to the parent
    * - ``VDD``
      - 2% (14.0 mV)
@@ -346,20 +348,20 @@ keeps the rest, from its bumps to the straps.
      - 1.69% (11.9 mV)
      - 0.31% (2.1 mV)
 
-These figures are from the whole sign-off run signoff-8 (commit 4ca217a,
-layout route-13), whose IR check gives the worst drop of each rail at the
+These figures are from the whole sign-off run signoff-9 (commit 62fd4e5,
+layout route-14), whose IR check gives the worst drop of each rail at the
 typical supply of 0.7 V, with the SRAM power assumed as above: on ``VDD``
 at an SRAM clock buffer beside the bank array (230.6, 173.1 um), on ``VSS``
 at APP macro 5. Signoff-5 on route-9 gave 1.51% and 1.70%. A share of
 0.31% leaves the parent's grid very little, so it must reach the straps
 along their length rather than at a few points. The ECO revision gave the same
-drops and 183.0 mW in the same run.
+drops and 182.9 mW in the same run.
 
 Scan
 ----
 
 Scan is full. Every register but the synchronizers is a scan register,
-stitched by location into 16 chains. Chain ``i`` runs from ``scan_in[i]`` to
+stitched into 16 chains and ordered by clock leaf once the clock tree is built. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 are on ``clk`` and chain 15, the APB
 registers, is on ``pclk``, and no chain crosses between the clocks.
 
@@ -374,7 +376,7 @@ chains follow from each layout.
 
    * - chains
      - clock
-     - route-13 (base) and its ECO stage in signoff-8
+     - route-14 (base) and its ECO stage in signoff-9
    * - 0 to 14
      - ``clk``
      - 2,562 or 2,563 registers each (2,563 in chains 2, 5, 8, 11 and 14);
@@ -411,8 +413,9 @@ estimates:
   the block's DRC and LVS cover everything else.
 - The DRC of the standard-cell layout: the sign-off command runs the deck
   on a sample of the die's 10 um windows, 233 of 1,161 in each revision of
-  signoff-8, with 0 violations in the judged rules there. Four more draws (``--seed`` 2 to 5) also judged 0 violations; the five draws together covered 657 of the 1,161 windows (56.6%). The
-  rest of the die was not checked by the deck.
+  signoff-9, with 0 violations in the judged rules there. The rest of the
+  die was not checked by the deck. On release 1.0's layout, five draws
+  covered 657 of the 1,161 windows (56.6%), all with 0 judged violations.
 
 Whether any port arc of the models passes through a macro was not
 checked.
@@ -455,10 +458,30 @@ ECO revision). A demodulator that can wait 95 cycles can take either
 revision. Otherwise the base revision is used.
 
 The ECO revision is the base layout with 17 cells added at the spine by the
-ECO stage (signoff-8's build): the two flops of the refusal count, both on
+ECO stage (signoff-9's build): the two flops of the refusal count, both on
 scan chain 11, and 15 gates. No cell, pin or clock-tree buffer of the base moved.
 The ports, the outline, the supply straps and the clock insertion are the
 base's, so one floorplan serves both.
+
+1.15 GHz speed grade
+--------------------
+
+The base revision also comes as a 1.15 GHz grade: ``clk`` at 869 ps at SS
+0.63 V 100 C, with the same RTL, outline, macro placement, pin order,
+supply straps, modes, uncertainty, derates and port budgets (380 ps in,
+470 ps out, APB and scan as above). ``make fast`` builds it in
+``build/fast`` and writes its views into ``build/fast/flow/views``, the
+same ten files as above, with the period set in its views SDC. ``make
+fast-footprint`` compares its outline, rows, macros, pins and supply grid
+with the base's routed DEF. Its ECO revision is not offered.
+
+The grade has had no whole sign-off run, so it is not handed off yet. Its
+layout (run fast-1, commit b411621) meets setup by +43.0 ps at SS and hold
+by +3.8 ps at FF in the sign-off command's timing checks, with the port
+registers 31.5 ps from the mean clock arrival (at most 43.45 ps). Its
+power on the workload and its IR drop have not been measured. A BG2
+iteration at Zc = 192 takes 1,494 cycles, 1.30 us at 869 ps against
+1.41 us at 943 ps.
 
 RTL changes since the first pass
 --------------------------------

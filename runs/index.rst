@@ -499,3 +499,13 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`ci-541752f`
+   * - signoff-9
+     - 62fd4e5 (release 1.1)
+     - whole run of both revisions: base SIGNOFF OPEN (mutants 25 of 30), ECO SIGNOFF PASS; 182.9 mW, IR 1.69%
+     - +48.7
+     - 0
+     - +5.9
+     - not read
+     - 0 judged, 233 windows
+     - 27,651
+     - :doc:`signoff-9`

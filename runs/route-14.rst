@@ -230,3 +230,26 @@ layout rebuilt at 4 threads, from the tree and again from placement, gave
 the same base and ECO ``6_final.def`` byte for byte (MD5 1725037d... and
 b97cb8e8...), and ``make hold-classes`` and ``make scan-hops`` gave the
 same reports on route-13.
+
+At sign-off
+-----------
+
+The whole run signoff-9 (commit 62fd4e5, the same layout byte for byte)
+and the power check alone (power-1) give the sign-off column of the table
+above:
+
+.. code-block:: text
+
+   figure at sign-off                     route-14 (signoff-9)    route-13 (signoff-8)
+   setup func SS, base / ECO              +48.7 / +48.7 ps        +48.0 / +48.1 ps
+   setup shift SS                         +200.6 ps               +207.5 ps
+   hold func and shift FF, base / ECO     +5.9 / +5.9 ps          +5.6 / +5.6 ps
+   power on the workload                  182.9 mW                183.0 mW
+     standard cells / macros              46.8 / 136.1 mW         46.9 / 136.1 mW
+   IR drop VDD / VSS                      1.67% / 1.69%           1.67% / 1.69%
+   ECO frozen check, cells added / moved  7 of 7, 17 / 0          7 of 7, 17 / 0
+   verdict, base / ECO                    OPEN (mutants) / PASS   OPEN (mutants) / PASS
+
+On the workload the standard cells take 0.1 mW less than route-13's, not
+8.6 mW more: the default-activity figure above does not carry over (run
+power-1 splits the workload's figure by class).

@@ -1,33 +1,33 @@
 name,figure,value
 cobourg_ldpc,bench_bg2_z192_iteration_cycles,1494
-cobourg_ldpc,cell_area_um2,28711.8
+cobourg_ldpc,cell_area_um2,27651.2
 cobourg_ldpc,core_area_um2,110952
 cobourg_ldpc,die_area_um2,113833
 cobourg_ldpc,die_aspect,1.59102
 cobourg_ldpc,excepted_endpoints,4220
 cobourg_ldpc,exceptions,17
-cobourg_ldpc,hold_slack_ns,0.005617
+cobourg_ldpc,hold_slack_ns,0.005892
 cobourg_ldpc,max_delays_ns,0.943
 cobourg_ldpc,period_ns,0.943
-cobourg_ldpc,power_mw,182.997
-cobourg_ldpc,setup_slack_ns,0.04798
+cobourg_ldpc,power_mw,182.908
+cobourg_ldpc,setup_slack_ns,0.048696
 cobourg_ldpc,synth_cells,144935
 cobourg_ldpc,timed_endpoints,160374
-cobourg_ldpc,wire_length_um,2.24578e+06
+cobourg_ldpc,wire_length_um,2.26727e+06
 cobourg_ldpc_eco,bench_bg2_z192_iteration_cycles,1494
 cobourg_ldpc_eco,bench_llr_longest_stall_cycles,92
-cobourg_ldpc_eco,cell_area_um2,28713.9
+cobourg_ldpc_eco,cell_area_um2,27653.4
 cobourg_ldpc_eco,core_area_um2,110952
 cobourg_ldpc_eco,die_area_um2,113833
 cobourg_ldpc_eco,die_aspect,1.59102
 cobourg_ldpc_eco,eco_cells,17
 cobourg_ldpc_eco,excepted_endpoints,4226
 cobourg_ldpc_eco,exceptions,17
-cobourg_ldpc_eco,hold_slack_ns,0.005617
+cobourg_ldpc_eco,hold_slack_ns,0.005892
 cobourg_ldpc_eco,max_delays_ns,0.943
 cobourg_ldpc_eco,period_ns,0.943
-cobourg_ldpc_eco,power_mw,183.002
-cobourg_ldpc_eco,setup_slack_ns,0.048053
+cobourg_ldpc_eco,power_mw,182.913
+cobourg_ldpc_eco,setup_slack_ns,0.048696
 cobourg_ldpc_eco,synth_cells,144556
 cobourg_ldpc_eco,timed_endpoints,160384
-cobourg_ldpc_eco,wire_length_um,2.24641e+06
+cobourg_ldpc_eco,wire_length_um,2.26789e+06
