@@ -478,8 +478,11 @@ with the base's routed DEF. Its ECO revision is not offered.
 The grade has had no whole sign-off run, so it is not handed off yet. Its
 layout (run fast-1, commit b411621) meets setup by +43.0 ps at SS and hold
 by +3.8 ps at FF in the sign-off command's timing checks, with the port
-registers 31.5 ps from the mean clock arrival (at most 43.45 ps). Its
-power on the workload and its IR drop have not been measured. A BG2
+registers 31.5 ps from the mean clock arrival (at most 43.45 ps). The
+sign-off command's power and IR checks alone give 198.4 mW on the workload
+at 869 ps, 147.5 mW of it in the macros at their scaled 3.26 and 2.17 mW,
+and a block drop of 1.67% on VDD and 1.89% on VSS, which leaves the parent
+0.11% on ``VSS``. A BG2
 iteration at Zc = 192 takes 1,494 cycles, 1.30 us at 869 ps against
 1.41 us at 943 ps.
 

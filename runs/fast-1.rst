@@ -92,3 +92,27 @@ and removed none (17 of 300), and the new flops were clocked from the
 nearest leaf. The grant loop at SS and 869 ps: +117.1 ps in the base and
 +114.5 ps with the rule; hold at FF +21.9 and +22.0 ps (route-14 at
 943 ps: +152.0 and +139.1 ps). The grade's ECO revision is not signed off.
+
+Power and IR drop alone
+-----------------------
+
+The sign-off command's power and IR checks alone (``--only power,ir -j 2``,
+own ``--out``) on fast6, beside the release run of release 1.1, passed
+both (SIGNOFF PARTIAL, nothing failed). The workload runs ``clk`` at
+0.869 ns, the macros are counted at the grade's 3.26 and 2.17 mW.
+
+.. code-block:: text
+
+   figure (TT)                  route-14, 943 ps (power-1)   fast6, 869 ps
+   total                        182.9 mW                     198.4 mW
+   macros                       136.1 mW                     147.5 mW
+   standard cells               46.8 mW                      50.9 mW
+     clock tree                 11.68                        12.62
+     registers                  21.63                        23.91
+     other logic, buffers       13.45                        14.33
+   IR drop VDD / VSS            1.67% / 1.69%                1.67% / 1.89% (at most 2%)
+
+By ``scripts/power_classes.py`` the standard cells take 4.1 mW more, 8.7%,
+which is the clock's 8.5% and 0.05 mW of leakage from the added LVT and
+SLVT cells. The VSS drop, worst at APP macro 5, leaves the parent 0.11% of
+the supply on that rail.
