@@ -86,7 +86,9 @@ Open:
   progress. Its configuration (`signoff/cobourg_ldpc_fast.toml`,
   `make signoff-fast`), constraints and flow settings are in place, and its
   layout meets setup by +26.6 ps at SS and hold by +6.1 ps at FF in the
-  flow, with the base's outline, macros, pins and supply grid (run fast-1).
+  flow, with the base's outline, macros, pins and supply grid. The sign-off
+  command's timing, power and IR checks alone pass on it (setup +43.0 ps,
+  hold +3.8 ps, 198.4 mW, drop 1.89% on VSS; run fast-1, commit b411621).
   It has had no whole sign-off run and is not released.
 
 Known weaknesses:
