@@ -60,7 +60,7 @@ clone of 62fd4e5 beside the locked limits, from 02:53 to 06:28 (3 hours
        7 of 7)
      - none
 
-The ECO revision's ``--release`` run on the same build started at 06:28 and had not ended at this commit, so release 1.1 is not yet released.
+``signoff run signoff/cobourg_ldpc_eco.toml --release`` on the same build, with its own ``--out``, ran from 06:28 to 07:59 and gave SIGNOFF PASS under the release bars: 30 checks passed, and the record check found 19 of 19 figures within those of ``runs/signoff.csv``. The ECO revision of release 1.1 is released. The base gave no SIGNOFF PASS, so it had no release run.
 
 At sign-off, setup is +48.7 ps at SS and hold +5.9 ps at FF in both
 revisions (release 1.0: +48.0 and +5.6 ps), the workload draws 182.9 mW

@@ -154,5 +154,16 @@ Release run
 
 ``signoff run signoff/cobourg_ldpc_eco.toml -D build=build/flow -j 4
 --release --out build/flow/release_cobourg_ldpc_eco`` on the same build,
-from 06:28. The base revision gave SIGNOFF OPEN, so no release run was made
-of it.
+from 06:28. It ended at 07:59 (5,464 s):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5294 s
+   PASS  mutants      2 of 2 items passed, 5432 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cobourg_ldpc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every check passed under the release bars, and the record check found its
+19 figures within 2% of ``runs/signoff.csv``. The ECO revision of release
+1.1 is released. The base revision gave SIGNOFF OPEN, so no release run was
+made of it.

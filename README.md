@@ -33,7 +33,7 @@ so timing and power that depend on them are estimates.
 | base | **SIGNOFF OPEN, not signed off**: 27 checks passed | `cobourg_ldpc:mutants:all`: 25 of 30 mutants caught (83.3%, at least 85) |
 | ECO | **SIGNOFF PASS**: 29 checks passed (mutants 27 of 30, 90%; frozen 7 of 7) | none |
 
-The ECO revision's `--release` run on the same build started at 06:28 and had not ended at this commit, so release 1.1 is not yet released.
+`signoff run signoff/cobourg_ldpc_eco.toml --release` on the same build, with its own `--out` (06:28 to 07:59), gave **SIGNOFF PASS** under the release bars: 30 checks passed, the record check finding 19 of 19 figures within `runs/signoff.csv`. The ECO revision of release 1.1 is released. The base gave no SIGNOFF PASS, so it had no release run.
 
 Targets of the base revision:
 
@@ -72,9 +72,9 @@ Targets of the ECO revision, where they differ from the base's:
 
 Closed: release 1.0's ECO revision (commit 4ca217a) is released, and its
 base is signed off on every check but the mutation bar (Cobourg-LDPC
-release notes, Release 1.0). Release 1.1 (commit 62fd4e5): the ECO revision is signed off
-(SIGNOFF PASS in signoff-9), and the base on every check but the mutation
-bar.
+release notes, Release 1.0). Release 1.1 (commit 62fd4e5): the ECO revision is signed off and
+released (SIGNOFF PASS in signoff-9 and under `--release`), and the base
+is signed off on every check but the mutation bar.
 
 Open:
 
