@@ -509,3 +509,13 @@ figure that depends on them is an estimate.
      - 0 judged, 233 windows
      - 27,651
      - :doc:`signoff-9`
+   * - rebuild-1
+     - b411621
+     - both 1.06 GHz layouts rebuilt from synthesis after the grade's commits: base and ECO DEFs the same byte for byte
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - :doc:`rebuild-1`
