@@ -86,9 +86,9 @@ endef
 # Worst paths by group on the routed layout, one laypnr session a corner: $(1) is slow or fast, $(2) the
 # report.
 define run-path-report
-$(ORFS) PATHS_CORNER=$(1) PATHS_DATABASE=$(abspath $(RESULTS)/6_final.odb) PATHS_SPEF=$(abspath $(RESULTS)/6_final.spef) \
+$(ORFS) PATHS_CORNER=$(1) PATHS_DATABASE=$(abspath $(RESULTS)/6_final.odb) PATHS_SPEF=$(abspath $(or $(3),$(RESULTS)/6_final.spef)) \
   PATHS_REPORT=$(abspath $(2)) PATHS_COUNT=$(PATH_COUNT) \
-  RUN_SCRIPT=$(abspath flow/path_groups.tcl) RUN_LOG_NAME_STEM=path_groups_$(1) run
+  RUN_SCRIPT=$(abspath flow/path_groups.tcl) RUN_LOG_NAME_STEM=path_groups_$(1)$(if $(3),_spef) run
 endef
 
 # The same report on a placed database or one with its tree, with the wires estimated from the placement.
