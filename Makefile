@@ -32,7 +32,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/tools.mk
 
 .PHONY: synth synth-units unit-cells floorplan place cts grt route final gds views picture path-report \
-        path-report-place path-report-cts congestion-report check-floorplan \
+        path-report-place path-report-cts path-report-signoff congestion-report check-floorplan \
         check-floorplan-selftest check-targets centre-cut early signoff clean-flow
 
 # SYNTHESIS
@@ -198,6 +198,13 @@ PATH_COUNT ?= 3
 path-report: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/path_groups.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	$(call run-path-report,slow,$(FLOW_REPORTS)/path_groups_slow.txt)
 	$(call run-path-report,fast,$(FLOW_REPORTS)/path_groups_fast.txt)
+
+# The same report with the wires of the sign-off command's own extraction, after a sign-off run into
+# SIGNOFF_DIR. The groups' totals of negative slack are in both.
+path-report-signoff:
+	test -f $(RESULTS)/6_final.odb -a -f $(SIGNOFF_DIR)/parasitics/SS.spef -a -f $(SIGNOFF_DIR)/parasitics/FF.spef
+	$(call run-path-report,slow,$(FLOW_REPORTS)/path_groups_signoff_slow.txt,$(SIGNOFF_DIR)/parasitics/SS.spef)
+	$(call run-path-report,fast,$(FLOW_REPORTS)/path_groups_signoff_fast.txt,$(SIGNOFF_DIR)/parasitics/FF.spef)
 
 # The slow corner's setup paths by group after placement (ideal clocks) and after the tree, wires estimated.
 path-report-place: $(RESULTS)/3_place.odb flow/path_groups.tcl $(FUNC_SDC) $(SHIFT_SDC)

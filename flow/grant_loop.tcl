@@ -46,5 +46,27 @@ foreach path [lrange $paths 0 9] {
   puts $report [format "  %8.1f ps  %s -> %s" [get_property $path slack] \
                   [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+
+# RULE ENDS
+# The rule's count and flag lie outside the loop but read the grants: the same starts to the D pins of the
+# arbiter's own flops. The base ties the flag's D, so no path reaches them there.
+set rule_ends {}
+foreach inst [$block getInsts] {
+  if {[string match u_bank_arbiter.* [string map {\\ {}} [$inst getName]]] && [[$inst getMaster] isSequential]} {
+    lappend rule_ends {*}[get_pins -quiet [$inst getName]/D]
+  }
+}
+set rule_paths {}
+if {[llength $rule_ends]} {
+  set rule_paths [find_timing_paths -from $starts -to $rule_ends -path_delay $delay -group_path_count 100 \
+                    -endpoint_path_count 1 -sort_by_slack]
+}
+if {[llength $rule_paths]} {
+  puts $report [format "rule ends %s: worst slack %.1f ps at %s, %d of %d arbiter flops reached" \
+                  [dict get {max setup min hold} $delay] [get_property [lindex $rule_paths 0] slack] \
+                  [get_full_name [get_property [lindex $rule_paths 0] endpoint]] [llength $rule_paths] [llength $rule_ends]]
+} else {
+  puts $report "rule ends: no path from the loop's registers to the [llength $rule_ends] arbiter flops"
+}
 close $report
 report_checks -from $starts -to $ends -path_delay $delay -format full_clock_expanded -fields {slew cap fanout}

@@ -213,6 +213,23 @@ proc worst_paths {group scene delay} {
   return [lrange [lsort -real -index 0 [dict values $worst]] 0 [expr {$count - 1}]]
 }
 
+# Endpoints of the group below zero, and the sum of their worst slacks
+proc negative_total {group scene delay} {
+  global searches
+  set worst [dict create]
+  foreach search [dict get $searches $group] {
+    foreach path [find_timing_paths -scenes $scene -path_delay $delay {*}$search -group_path_count 1000000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+      set end [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $worst $end] || $slack < [dict get $worst $end]} { dict set worst $end $slack }
+    }
+  }
+  set total 0.0
+  foreach slack [dict values $worst] { set total [expr {$total + $slack}] }
+  return [list [dict size $worst] $total]
+}
+
 proc design_worst {scene delay} {
   set worst ""
   foreach path [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
@@ -229,7 +246,7 @@ puts $report "database [file tail $::env(PATHS_DATABASE)], parasitics [expr {$sp
 puts $report "libraries: [join [lmap library $libraries {file tail $library}] {, }]"
 puts $report "slack and delays in ps; stages: the three largest cell or net delays"
 
-set checks {func max setup func min hold shift min hold}
+set checks {func max setup shift max setup func min hold shift min hold}
 set failures {}
 set group_worst [dict create]
 foreach {group title} $groups {
@@ -243,6 +260,8 @@ foreach {group title} $groups {
       continue
     }
     set slack [lindex $paths 0 0]
+    lassign [negative_total $group [get_scenes ${mode}_$corner] $delay] below total
+    puts $report [format "    worst %+.1f, total negative %+.1f on %d endpoints" $slack $total $below]
     if {![dict exists $group_worst $mode$check] || $slack < [lindex [dict get $group_worst $mode$check] 0]} {
       dict set group_worst $mode$check [list $slack $group]
     }
