@@ -1,7 +1,8 @@
 include = ["signoff/cobourg_ldpc.limits.toml", "signoff/cobourg_ldpc.common.toml"]
 design = "design.json"
 
-# At 130,000 cells and 24 SRAMs every tool gets twice the usual time.
+# At 145,000 cells in synthesis, 166,742 placed (run signoff-9), and 24 SRAMs every tool gets twice the
+# usual time.
 patience = 2
 
 # The flow's build folder; make passes its own with -D build=FOLDER.

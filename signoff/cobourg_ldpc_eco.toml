@@ -4,7 +4,8 @@ name = "cobourg_ldpc_eco"
 # The ECO revision's sources are the base's with eco/rtl.patch and eco/tb.patch applied by make eco-rtl.
 design = "$eco/design.json"
 
-# At 130,000 cells and 24 SRAMs every tool gets twice the usual time.
+# At 145,000 cells in synthesis, 166,759 placed (run signoff-9), and 24 SRAMs every tool gets twice the
+# usual time.
 patience = 2
 
 # The base's build folder; make passes its own with -D build=FOLDER. The ECO stage writes the variant eco

@@ -5,7 +5,8 @@ name = "cobourg_ldpc_fast"
 # design description is design.json with that clock period, written by make fast-design.
 design = "$fast/design.json"
 
-# At 130,000 cells and 24 SRAMs every tool gets twice the usual time.
+# At 145,000 cells in synthesis, 166,839 placed (run signoff-10), and 24 SRAMs every tool gets twice the
+# usual time.
 patience = 2
 
 # The grade's build folder; make passes its own with -D build=FOLDER.
