@@ -475,16 +475,28 @@ same ten files as above, with the period set in its views SDC. ``make
 fast-footprint`` compares its outline, rows, macros, pins and supply grid
 with the base's routed DEF. Its ECO revision is not offered.
 
-The grade has had no whole sign-off run, so it is not handed off yet. Its
-layout (run fast-1, commit b411621) meets setup by +43.0 ps at SS and hold
-by +3.8 ps at FF in the sign-off command's timing checks, with the port
-registers 31.5 ps from the mean clock arrival (at most 43.45 ps). The
-sign-off command's power and IR checks alone give 198.4 mW on the workload
-at 869 ps, 147.5 mW of it in the macros at their scaled 3.26 and 2.17 mW,
-and a block drop of 1.67% on VDD and 1.89% on VSS, which leaves the parent
-0.11% on ``VSS``. A BG2
-iteration at Zc = 192 takes 1,494 cycles, 1.30 us at 869 ps against
-1.41 us at 943 ps.
+The grade's record is the whole sign-off run signoff-11 of release 1.2
+(commit bb36dac). It passes every check of the sign-off command but the
+mutation bar, which it shares with the base revision (25 of 30 mutants,
+the same survivors), so it is handed off on the same terms as the base. At
+sign-off it meets setup by +43.0 ps at SS in the functional mode and
++128.8 ps in shift, with no endpoint below zero, and hold by +3.8 ps at FF
+in both. The clock reaches the registers 370.5 ps after ``clk`` at SS, with
+66.5 ps of skew, and the port registers lie within 31.5 ps of the mean
+arrival (at most 43.45 ps). The parent should budget the grade's ports
+from its own views, whose clock-to-output and setup arcs differ from the
+1.06 GHz views by the grade's insertion delay and sizing.
+
+On the workload at 869 ps the grade draws 198.4 mW, 50.9 mW in the standard
+cells and 147.5 mW in the macros at their scaled 3.26 and 2.17 mW, for the
+same energy as the 1.06 GHz base (11.53 uJ) in 8% less time. The block's
+static drop is 1.67% on VDD and 1.89% on VSS, which leaves the parent
+0.11% on ``VSS``. A BG2 iteration at Zc = 192 takes 1,494 cycles, 1.30 us
+at 869 ps against 1.41 us at 943 ps.
+
+The views of the grade are written by ``make fast`` from the signed-off
+layout (one corner a session, from the constraints without a driving
+cell), into ``build/fast/flow/views``. The grade has no ECO revision.
 
 RTL changes since the first pass
 --------------------------------

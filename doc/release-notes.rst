@@ -8,6 +8,63 @@ of a clean clone of that commit (``make signoff``). A revision is signed
 off only where the sign-off command gives SIGNOFF PASS, and it is released
 once ``--release`` gives SIGNOFF PASS as well.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the 1.15 GHz speed grade of the base revision: the same
+RTL, outline, macro placement, pin order, supply straps, modes and port
+budgets, laid out again at 869 ps (``make fast``, Cobourg-LDPC integration
+notes, 1.15 GHz speed grade). The 1.06 GHz revisions are those of release
+1.1, and their layouts rebuild from release 1.2 byte for byte.
+
+Release 1.2 is commit bb36dac. Its record is the whole sign-off run
+signoff-11 of the grade's configuration ``signoff/cobourg_ldpc_fast.toml``
+(``make signoff-fast NUM_CORES=8 SIGNOFF_JOBS=4`` on a clean clone of
+bb36dac beside the locked limits). The first whole run, signoff-10 on
+ff82fcb, gave the same figures and failed on the mutation bar alone, since
+the pending list had no row for the grade's configuration then. The run
+record gives every check, the worst paths and the table against release
+1.1.
+
+signoff-11 ran from 10:24 to 12:38 and gave SIGNOFF OPEN: 28 checks passed,
+and the mutation bar is open on the grade's row in ``signoff/pending``
+(25 of 30 mutants, the base's survivors). The grade is not signed off, on
+the mutation bar alone, and had no release run. The own checks passed
+(targets 19 of 19, scan shift, reset from X, footprint equal to the
+base's).
+
+The grade's layout is trial fast6 of run fast-1, rebuilt byte for byte in
+both runs (``6_final.def`` MD5 d8e56046...). Against release 1.1 it
+trades 5.7 ps of setup and 2.1 ps of hold at sign-off for 74 ps of period:
+
+.. code-block:: text
+
+   figure (sign-off)                 1.06 GHz, signoff-9    1.15 GHz, signoff-11
+   setup SS func / shift             +48.7 / +200.6 ps      +43.0 / +128.8 ps
+   hold FF                           +5.9 ps                +3.8 ps
+   cells placed, SLVT share          166,742, 7.0%          166,839, 8.8%
+   hold buffers (flow)               1,948                  1,631
+   clock latency, skew at SS         359.6 ps, 57.5 ps      370.5 ps, 66.5 ps
+   workload power, cells / macros    182.9 mW, 46.8 / 136.1 198.4 mW, 50.9 / 147.5
+   IR drop VDD / VSS                 1.67% / 1.69%          1.67% / 1.89%
+   BG2 iteration at Zc = 192         1.41 us                1.30 us
+
+The grade's ECO stage runs as a flow check only. On the grade it adds the
+same 17 cells and its grant loop meets setup by +114.5 ps at SS, but its
+final report misses hold at FF by 5.3 ps on the scan hop between the two
+new count flops, which landed on two clock leaves. The grade has no ECO
+revision.
+
+Commits after release 1.1, up to release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table under release 1.1 lists the grade's commits up to ff82fcb. After
+it, aa803da and d77b18f add the path report on the sign-off command's
+extraction with each group's total negative slack, and the grant-loop
+report's rule ends (report scripts, layouts the same). bb36dac adds the
+grade's pending row and states the cell counts in the configurations'
+comments.
+
 Release 1.1
 -----------
 

@@ -519,3 +519,23 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`rebuild-1`
+   * - signoff-10
+     - ff82fcb
+     - whole run of the 1.15 GHz grade: SIGNOFF FAIL on the mutation bar alone (25 of 30, no pending row for the grade yet); 198.4 mW, IR 1.89%
+     - +43.0
+     - 0
+     - +3.8
+     - 275
+     - 0 judged, 233 windows
+     - 27,683
+     - :doc:`signoff-10`
+   * - signoff-11
+     - bb36dac (release 1.2)
+     - whole run of the 1.15 GHz grade with its pending row: SIGNOFF OPEN on the mutation bar alone; figures as signoff-10
+     - +43.0
+     - 0
+     - +3.8
+     - 275
+     - 0 judged, 233 windows
+     - 27,683
+     - :doc:`signoff-10`

@@ -31,3 +31,18 @@ cobourg_ldpc_eco,setup_slack_ns,0.048696
 cobourg_ldpc_eco,synth_cells,144556
 cobourg_ldpc_eco,timed_endpoints,160384
 cobourg_ldpc_eco,wire_length_um,2.26789e+06
+cobourg_ldpc_fast,bench_bg2_z192_iteration_cycles,1494
+cobourg_ldpc_fast,cell_area_um2,27683.2
+cobourg_ldpc_fast,core_area_um2,110952
+cobourg_ldpc_fast,die_area_um2,113833
+cobourg_ldpc_fast,die_aspect,1.59102
+cobourg_ldpc_fast,excepted_endpoints,4220
+cobourg_ldpc_fast,exceptions,17
+cobourg_ldpc_fast,hold_slack_ns,0.003792
+cobourg_ldpc_fast,max_delays_ns,0.869
+cobourg_ldpc_fast,period_ns,0.869
+cobourg_ldpc_fast,power_mw,198.401
+cobourg_ldpc_fast,setup_slack_ns,0.042969
+cobourg_ldpc_fast,synth_cells,144983
+cobourg_ldpc_fast,timed_endpoints,160374
+cobourg_ldpc_fast,wire_length_um,2.27876e+06

@@ -15,6 +15,39 @@ Release 1.1's base layout (route-14): combining macros green, APP macros
 yellow, row-state macros cyan, and the standard cells as placement density
 in 5 um bins.
 
+## Release 1.2
+
+Release 1.2 is commit **bb36dac**. It adds the 1.15 GHz grade of the base
+revision (`clk` at 869 ps, `signoff/cobourg_ldpc_fast.toml`, `make fast`):
+the same RTL, outline, macros, pins, supply straps and port budgets as the
+1.06 GHz base, laid out again. The 1.06 GHz revisions are release 1.1's,
+and both of their layouts rebuild from bb36dac byte for byte. The grade's
+record is the whole run signoff-11 (`make signoff-fast NUM_CORES=8
+SIGNOFF_JOBS=4` on a clean clone of bb36dac), and every figure of the
+grade below comes from it. The run record (runs/signoff-10.rst) has every
+check, the worst paths and the table against release 1.1.
+
+| configuration | verdict of signoff-11 | open rows |
+|---|---|---|
+| 1.15 GHz grade of the base | **SIGNOFF OPEN, not signed off**: 28 checks passed | `cobourg_ldpc_fast:mutants:all`: 25 of 30 mutants caught (83.3%, at least 85), the base's survivors |
+
+Targets of the grade, where they differ from the base's:
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| clock | 869 ps (1.15 GHz) | 869 ps in both modes | signoff-11 (bb36dac) |
+| BG2, Zc = 192, cycles an iteration | at most 2,000 | 1,494 (1.30 us at 869 ps) | signoff-11 (bb36dac) bench |
+| setup at SS | slack at least 0 | +43.0 ps (func; shift +128.8 ps), no endpoint below zero | signoff-11 (bb36dac) |
+| hold at FF | slack at least 0 | +3.8 ps (func and shift) | signoff-11 (bb36dac) |
+| port registers from the mean clock arrival | at most 43.45 ps (5% of 869) | 31.5 ps | signoff-11 (bb36dac) |
+| static IR drop | at most 2% per rail | 1.67% on VDD, 1.89% on VSS | signoff-11 (bb36dac) |
+| power on the workload | none | 198.4 mW: standard cells 50.9, macros 147.5 | signoff-11 (bb36dac) |
+| cells | 290,000 | 144,983 after synthesis, 166,839 placed | signoff-11 (bb36dac) |
+| SLVT share | at most 28% of cells | 8.8% (14,755 of 166,839) | signoff-11 (bb36dac), `make check-targets` |
+| hold buffers | none | 1,631 | fast-1 (b411621), the same layout |
+| outline, macros, pins, supply grid | the base's | equal (frozen 4 of 4, `make fast-footprint`) | signoff-11 (bb36dac) |
+| grant loop at SS | about 100 ps reserve | +117.1 ps; +114.5 ps with the ECO rule as a flow check | signoff-10 build (ff82fcb), the same layout |
+
 ## Release 1.1
 
 Release 1.1 is commit **62fd4e5**. Its scan chains are ordered by clock
@@ -82,14 +115,14 @@ Open:
   caught. No legal input reaches the five survivors (Cobourg-LDPC
   verification, Mutation survivors); the row in `signoff/pending` carries
   the figure and the attempts.
-- The 1.15 GHz speed grade of the base revision (release 1.2) is in
-  progress. Its configuration (`signoff/cobourg_ldpc_fast.toml`,
-  `make signoff-fast`), constraints and flow settings are in place, and its
-  layout meets setup by +26.6 ps at SS and hold by +6.1 ps at FF in the
-  flow, with the base's outline, macros, pins and supply grid. The sign-off
-  command's timing, power and IR checks alone pass on it (setup +43.0 ps,
-  hold +3.8 ps, 198.4 mW, drop 1.89% on VSS; run fast-1, commit b411621).
-  It has had no whole sign-off run and is not released.
+- The 1.15 GHz grade (release 1.2) is open on the same mutation bar, under
+  its own row `cobourg_ldpc_fast:mutants:all`; every other check passed in
+  signoff-11. A first whole run, signoff-10 at ff82fcb, gave the same
+  figures and SIGNOFF FAIL, because the grade's row was not in the pending
+  list yet.
+- The grade's ECO stage runs as a flow check only; on the grade it misses
+  hold at FF by 5.3 ps on the scan hop between its two new flops, which
+  landed on two clock leaves (run record signoff-10).
 
 Known weaknesses:
 
@@ -130,6 +163,9 @@ ends with a table of each step's result and time.
 - `make path-report`, `make path-report-place`, `make path-report-cts`,
   `make congestion-report`: worst paths by group, routed or with estimated
   wires, and global-route congestion
+- `make path-report-signoff`, `scripts/path_limits.py`: the paths by group
+  on the sign-off command's extracted wires, and what limits each worst
+  path of its setup report
 - `make hold-classes`, `make scan-hops`: hold buffers by endpoint class,
   and every scan hop by clock leaf
 - `make grant-loop`, `make picture`: the grant loop of a routed variant,
@@ -149,6 +185,11 @@ with SIGNOFF PASS is then run with `--release` on the same build, for
 example `signoff run signoff/cobourg_ldpc_eco.toml -D build=build/flow -j 4
 --release --out build/flow/release_cobourg_ldpc_eco`. `make signoff-fast`
 does the same for the 1.15 GHz grade.
+
+Release 1.2's grade is rebuilt by `make signoff-fast NUM_CORES=8
+SIGNOFF_JOBS=4` in a clean clone checked out at bb36dac, and release 1.1's
+revisions by `make signoff` at 62fd4e5 or at bb36dac, whose 1.06 GHz
+layouts are the same byte for byte.
 
 Release 1.0 is rebuilt by `make signoff NUM_CORES=8 SIGNOFF_JOBS=4` in a
 clean clone checked out at 4ca217a, with
