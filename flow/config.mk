@@ -54,7 +54,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.40
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 # REPAIR
 # Hold margins by class, from the slack that each class lost between the tree and the routed layout
