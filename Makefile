@@ -270,12 +270,14 @@ grant-loop:
 	cat $(FLOW_BUILD)/reports/asap7/$(DESIGN)/$(GRANT_LOOP_VARIANT)/grant_loop_*.txt
 
 # CHECKS
-FLOORPLAN_CHECK_ARGS = --config flow/config.mk --pin-order flow/pin_order.txt --netlist $(SYNTH_NETLIST)
+FLOORPLAN_CHECK_ARGS = --config flow/config.mk --pin-order flow/pin_order.txt --netlist $(SYNTH_NETLIST) \
+  --spares flow/spare_cells.txt --liberty $(SS_LIBERTY)
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(FLOORPLAN_CHECK_ARGS)
 
-# The same check must fail on a DEF with every cell SLVT and on one with a pin on the wrong edge.
+# The same check must fail on a DEF with every cell SLVT, on one with a pin on the wrong edge and on one
+# without a spare cluster.
 check-floorplan-selftest: $(PLACED_DEF)
 	scripts/check_floorplan_selftest.sh $(PLACED_DEF) $(FLOORPLAN_CHECK_ARGS)
 

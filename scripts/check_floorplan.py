@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import gzip
+import math
 import os
 import re
+import statistics
 import sys
 
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
+REPEATERS = ("BUF", "INV", "CKINV", "HB")
 MACRO_NAME = re.compile(r"^(g_bank|g_row)\\?\[(\d+)\\?\]\.(u_comb_ram|u_app_ram|u_row_ram)\.u_macro$")
 
 # Planned orientation of each macro, by kind, column (bank parity) and level in the row-state stack.
@@ -109,6 +113,70 @@ def read_def(path):
     return die, rows, components, pins, nets
 
 
+def read_spare_plan(path):
+    plan = {"kinds": {}, "regions": [], "settings": {}}
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "kind":
+            cells = dict(zip(words[3::2], (int(count) for count in words[4::2])))
+            plan["kinds"][words[1]] = (words[2], cells)
+        elif words[0] == "region":
+            plan["regions"].append((words[1], words[2], int(words[3]), re.compile(words[4])))
+        else:
+            plan["settings"][words[0]] = words[1:]
+    return plan
+
+
+def read_liberty_pins(paths, cells):
+    """Pin capacitance and max_capacitance of the named cells, by cell and pin."""
+    found = {}
+    for path in paths:
+        text = (gzip.open if path.endswith(".gz") else open)(path, "rt").read()
+        for cell in cells:
+            start = text.find(f"cell ({cell})")
+            if cell in found or start < 0:
+                continue
+            end = text.find("\n  cell (", start + 1)
+            body = text[start:end if end > 0 else len(text)]
+            pins = {}
+            for match in re.finditer(r"\n    pin \((\w+)\)", body):
+                stop = body.find("\n    pin (", match.end())
+                group = body[match.end():stop if stop > 0 else len(body)]
+                values = {}
+                for name in ("capacitance", "max_capacitance", "max_fanout"):
+                    value = re.search(rf"\b{name} : ([0-9.eE+-]+);", group)
+                    if value:
+                        values[name] = float(value.group(1))
+                pins[match.group(1)] = values
+            found[cell] = pins
+    return found
+
+
+def wire_capacitance(path):
+    """Signal wire capacitance per um that the platform's estimate uses."""
+    match = re.search(r"set_wire_rc -signal .*-capacitance (\S+)", open(path).read())
+    return float(match.group(1))
+
+
+def spanning_length(points):
+    """Rectilinear minimum spanning tree over the points, as a wire estimate."""
+    if len(points) < 2:
+        return 0.0
+    reached = [points[0]]
+    rest = list(points[1:])
+    distance = [abs(p[0] - reached[0][0]) + abs(p[1] - reached[0][1]) for p in rest]
+    length = 0.0
+    while rest:
+        index = min(range(len(rest)), key=distance.__getitem__)
+        length += distance[index]
+        point = rest.pop(index)
+        distance.pop(index)
+        distance = [min(d, abs(p[0] - point[0]) + abs(p[1] - point[1])) for d, p in zip(distance, rest)]
+    return length
+
+
 def synchronizers(netlist):
     found = []
     for line in open(netlist):
@@ -126,6 +194,10 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the synchronizer instances")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
+    parser.add_argument("--spares", required=True, help="the spare-cell plan")
+    parser.add_argument("--liberty", nargs="+", required=True, help="slow-corner Liberty files")
+    parser.add_argument("--wire-rc", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                          "platforms/asap7/setRC.tcl"))
     args = parser.parse_args()
     checks = Checks()
 
@@ -319,6 +391,218 @@ def main():
     checks.check("scan:synchronizers", prefixes and not in_sync and not plain,
                  f"{len(prefixes)} synchronizers, {len(in_sync)} of their registers scanned, "
                  f"{len(plain)} other registers without scan")
+
+    # SPARE CELLS
+    plan = read_spare_plan(args.spares)
+    settings = plan["settings"]
+    tie_low, tie_high = settings["ties"]
+    reference_cell, reference_pin = settings["tie_reference"]
+    spare_name = re.compile(r"^spare_(\w+)_(\d+)_(\d+)$")
+    clusters = {}
+    strays = []
+    for name, (master, place) in components.items():
+        match = spare_name.match(name)
+        if match:
+            clusters.setdefault((match.group(1), int(match.group(2))), []).append(name)
+        elif name.startswith("spare_"):
+            strays.append(name)
+
+    def flavour_of(kind):
+        return plan["kinds"][kind][0]
+
+    def cell(base, kind):
+        return f"{base}_ASAP7_75t_{flavour_of(kind)}"
+
+    wanted = {cell(base, kind) for kind, (_, cells) in plan["kinds"].items()
+              for base in list(cells) + [tie_low, tie_high, reference_cell]}
+    liberty = read_liberty_pins(args.liberty, wanted)
+    missing = sorted(wanted - set(liberty))
+    if missing:
+        checks.check("spares:liberty", False, f"no Liberty group for {', '.join(missing[:4])}")
+        return 1
+
+    kind_of = {}
+    faults = []
+    expected = set()
+    for region, kind, count, _ in plan["regions"]:
+        for index in range(count):
+            expected.add((region, index))
+            kind_of[(region, index)] = kind
+            members = clusters.get((region, index), [])
+            counts = {}
+            for name in members:
+                counts[components[name][0]] = counts.get(components[name][0], 0) + 1
+            want = {cell(base, kind): number for base, number in plan["kinds"][kind][1].items()}
+            want[cell(tie_high, kind)] = 1
+            lows = counts.pop(cell(tie_low, kind), 0)
+            if not members:
+                faults.append(f"spare_{region}_{index} missing")
+            elif counts != want or lows < 1:
+                wrong = sorted(set(counts) | set(want), key=str)
+                faults.append(f"spare_{region}_{index}: " + ", ".join(
+                    f"{master} {counts.get(master, 0)}/{want.get(master, 0)}" for master in wrong
+                    if counts.get(master, 0) != want.get(master, 0)) + (", no tie low" if lows < 1 else ""))
+    unplanned = sorted(f"spare_{region}_{index}" for region, index in set(clusters) - expected) + strays
+    if unplanned:
+        faults.append(f"not in the plan: {', '.join(unplanned[:4])}")
+    by_kind = {}
+    for key in expected & set(clusters):
+        by_kind[kind_of[key]] = by_kind.get(kind_of[key], 0) + 1
+    tie_lows = sum(1 for key in clusters for name in clusters[key] if components[name][0].startswith(tie_low + "_"))
+    checks.check("spares:count", not faults, "; ".join(faults[:4]) or
+                 f"{len(expected)} clusters as planned ({', '.join(f'{kind} {n}' for kind, n in sorted(by_kind.items()))}), "
+                 f"{tie_lows} tie low and {len(expected)} tie high cells")
+
+    # Ties, open outputs and the tie limit
+    spare_cells = {name: key for key, names in clusters.items() for name in names}
+
+    def is_tie(name, base):
+        return components[name][0].startswith(base + "_ASAP7_75t_")
+
+    faults = []
+    open_faults = []
+    loads = {}
+    for name, key in spare_cells.items():
+        if key not in kind_of:
+            continue
+        master = components[name][0]
+        pins = directions[master]
+        if is_tie(name, tie_low):
+            continue
+        if is_tie(name, tie_high):
+            if any((name, pin) in net_of for pin, kind in pins.items() if kind == "OUTPUT"):
+                open_faults.append(f"{name} output connected")
+            continue
+        register = master.startswith("SDFH")
+        tied = ["D"] if register else [pin for pin, kind in pins.items() if kind == "INPUT"]
+        for pin in tied:
+            net = net_of.get((name, pin))
+            source = driver(net) if net else None
+            if not source or source[0] == "PIN" or not is_tie(source[0], tie_low) or spare_cells.get(source[0]) != key:
+                faults.append(f"{name}/{pin} not on a tie low cell of its cluster")
+                continue
+            loads.setdefault(net, []).append((name, pin))
+        if not register:
+            driven = [pin for pin, kind in pins.items() if kind == "OUTPUT" and (name, pin) in net_of]
+            if driven:
+                open_faults.append(f"{name}/{driven[0]} connected")
+
+    wire_per_um = wire_capacitance(args.wire_rc)
+    worst_pins = worst_total = 0.0
+    for net, members in loads.items():
+        others = [member for member in nets[net] if member[0] != "PIN" and member[0] not in spare_cells]
+        if others or any(member[0] == "PIN" for member in nets[net]):
+            faults.append(f"tie net {net} also feeds {others[0][0] if others else 'a port'}")
+        tie = driver(net)[0]
+        kind = kind_of[spare_cells[tie]]
+        tie_pins = liberty[cell(tie_low, kind)]
+        own = [values.get("max_capacitance") for values in tie_pins.values() if "max_capacitance" in values]
+        limit = own[0] if own else liberty[cell(reference_cell, kind)][reference_pin]["max_capacitance"]
+        pin_load = sum(liberty[components[inst][0]][pin]["capacitance"] for inst, pin in members)
+        points = []
+        for inst in [tie] + [inst for inst, _ in members]:
+            master, place = components[inst]
+            points.append((place[0] + sizes[master][0] / 2, place[1] + sizes[master][1] / 2))
+        total = pin_load + wire_per_um * spanning_length(points)
+        worst_pins = max(worst_pins, pin_load / limit)
+        worst_total = max(worst_total, total / limit)
+        if pin_load > float(settings["tie_pin_share"][0]) * limit or total > float(settings["tie_net_share"][0]) * limit:
+            faults.append(f"tie net {net}: {pin_load:.1f} fF of pins, {total:.1f} fF with wire, limit {limit} fF")
+        fanout = [values["max_fanout"] for values in tie_pins.values() if "max_fanout" in values]
+        if fanout and len(members) > float(settings["tie_pin_share"][0]) * fanout[0]:
+            faults.append(f"tie net {net}: {len(members)} loads, max_fanout {fanout[0]}")
+    checks.check("spares:ties", not faults, "; ".join(faults[:4]) or
+                 f"{len(loads)} tie nets, every spare input on a tie low cell of its cluster; worst net "
+                 f"{100 * worst_pins:.0f}% of the tie limit in pins, {100 * worst_total:.0f}% with wire")
+    checks.check("spares:outputs", not open_faults, "; ".join(open_faults[:4]) or
+                 "every spare gate output and tie high output open")
+
+    # Spare registers: clock, scan enable and chain
+    def port_behind(net):
+        """The input port that a net comes from through buffers and inverters alone, and the inversion."""
+        inverted = False
+        for _ in range(64):
+            if net is None:
+                return None, inverted
+            ports = [pin for inst, pin in nets.get(net, []) if inst == "PIN"]
+            if ports:
+                return ports[0], inverted
+            source = driver(net)
+            if not source or source[0] == "PIN" or not components[source[0]][0].startswith(REPEATERS):
+                return None, inverted
+            inverted ^= components[source[0]][0].startswith(("INV", "CKINV"))
+            net = through(source[0])
+        return None, inverted
+
+    faults = []
+    registers = [name for name in spare_cells if components[name][0].startswith("SDFH")]
+    for name in registers:
+        if port_behind(net_of.get((name, "CLK"))) != ("clk", False):
+            faults.append(f"{name}/CLK not on the free clk tree")
+        if port_behind(net_of.get((name, "SE"))) != ("scan_en", False):
+            faults.append(f"{name}/SE not on scan_en")
+        source = driver(net_of.get((name, "SI")))
+        while source and source[0] != "PIN" and components[source[0]][0].startswith(REPEATERS):
+            source = driver(through(source[0]))
+        if not source or not (source[0] == "PIN" and source[1].startswith("scan_in")
+                              or source[0] != "PIN" and components[source[0]][0].startswith("SDFH")):
+            faults.append(f"{name}/SI not driven by a scan register or scan_in")
+        if name not in chained:
+            faults.append(f"{name} in no chain")
+    checks.check("spares:registers", registers and not faults, "; ".join(faults[:4]) or
+                 f"{len(registers)} spare registers on clk and scan_en, each in a chain")
+
+    # Places
+    def centre(name):
+        master, place = components[name]
+        return (place[0] + sizes[master][0] / 2, place[1] + sizes[master][1] / 2)
+
+    region_registers = {}
+    for name, (master, place) in components.items():
+        if place is None or not master.startswith(("SDFH", "DFF")) or name in spare_cells:
+            continue
+        plain = name.replace("\\", "")
+        for region, _, _, pattern in plan["regions"]:
+            if pattern.search(plain):
+                region_registers.setdefault(region, []).append(centre(name) + (plain,))
+
+    grant_reach = float(settings["grant_reach"][0])
+    region_reach = float(settings["region_reach"][0])
+    radius = float(settings["cluster_radius"][0])
+    faults = []
+    worst = {"grant": 0.0, "regional": 0.0, "radius": 0.0}
+    for region, kind, count, _ in plan["regions"]:
+        found = region_registers.get(region, [])
+        if not found:
+            faults.append(f"no register of region {region}")
+            continue
+        axis = 0 if statistics.pstdev(p[0] for p in found) >= statistics.pstdev(p[1] for p in found) else 1
+        found.sort(key=lambda p: (p[axis], p[2]))
+        for index in range(count):
+            members = clusters.get((region, index))
+            if not members:
+                continue
+            points = [centre(name) for name in members]
+            middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            spread = max(math.hypot(p[0] - middle[0], p[1] - middle[1]) for p in points)
+            worst["radius"] = max(worst["radius"], spread)
+            if spread > radius:
+                faults.append(f"spare_{region}_{index} spreads {spread:.1f} um")
+            if kind == "grant":
+                distance = min(math.hypot(p[0] - middle[0], p[1] - middle[1]) for p in found)
+                reach = grant_reach
+            else:
+                share = found[index * len(found) // count:(index + 1) * len(found) // count]
+                distance = math.hypot(sum(p[0] for p in share) / len(share) - middle[0],
+                                      sum(p[1] for p in share) / len(share) - middle[1])
+                reach = region_reach
+            worst[kind] = max(worst.get(kind, 0.0), distance)
+            if distance > reach:
+                faults.append(f"spare_{region}_{index} {distance:.1f} um away, at most {reach:g}")
+    checks.check("spares:places", not faults, "; ".join(faults[:4]) or
+                 f"grant clusters at most {worst['grant']:.1f} um from a start register ({grant_reach:g} allowed), "
+                 f"regional clusters {worst['regional']:.1f} um from their share's centroid ({region_reach:g}), "
+                 f"cells {worst['radius']:.1f} um from their cluster's centre ({radius:g})")
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0

@@ -32,7 +32,23 @@ open(sys.argv[2], "w").write(text[:start] + patched)
 PY
 [ $? -eq 0 ] || exit 1
 
-for case in slvt:slvt_share pin:pins:sides; do
+# ONE SPARE CLUSTER REMOVED
+python3 - "$def" "$work/spare.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+first = re.search(r"^\s*- (spare_(?!grant_)\w+?_\d+)_\d+ ", text, re.M)
+if not first:
+    sys.exit("selftest: the DEF has no regional spare cluster")
+cluster = re.escape(first.group(1))
+start, end = text.index("\nCOMPONENTS"), text.index("\nEND COMPONENTS")
+components, count = re.subn(rf"^\s*- {cluster}_\d+ .*?;\n", "", text[start:end], flags=re.M | re.S)
+rest = re.sub(rf" \( {cluster}_\d+ \w+ \)", "", text[end:])
+open(sys.argv[2], "w").write(text[:start] + components + rest)
+print(f"selftest spare: {first.group(1)} and its {count} cells removed")
+PY
+[ $? -eq 0 ] || exit 1
+
+for case in slvt:slvt_share pin:pins:sides spare:spares:count; do
   name=${case%%:*}
   item=${case#*:}
   if python3 scripts/check_floorplan.py --def "$work/$name.def" "$@" > "$work/$name.log" 2>&1; then
