@@ -79,12 +79,13 @@ $(PLACED_DEF): $(RESULTS)/2_floorplan.odb flow/global_place_post.tcl flow/spares
 	$(run-place)
 
 # CLOCK TREE
-# The SRAM clocks come off the clock net for the tree and are hung on the register tree after it. The
-# constraints are then read again and timing is repaired in both modes.
+# The SRAM clocks and the spare registers' clocks come off the clock net for the tree and are hung on the
+# register tree after it. The constraints are then read again and timing is repaired in both modes.
 cts: $(CTS_ODB)
 
-$(CTS_ODB): $(PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC) flow/layer_rc.tcl flow/sram_clock_detach.tcl \
-            flow/sram_clock_attach.tcl flow/scan_order.tcl flow/netlist_walk.tcl flow/post_cts.tcl flow/modes.tcl flow/hold_margins.tcl
+$(CTS_ODB): $(PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC) flow/layer_rc.tcl flow/cts_pre.tcl flow/sram_clock_detach.tcl \
+            flow/sram_clock_attach.tcl flow/spare_clock_detach.tcl flow/spare_clock_attach.tcl flow/scan_order.tcl \
+            flow/netlist_walk.tcl flow/post_cts.tcl flow/modes.tcl flow/hold_margins.tcl
 	$(run-cts)
 
 # ROUTING

@@ -74,12 +74,13 @@ endif
 
 # CLOCK TREE
 # The SRAM clock pins come off the clock net for the tree and go back on it after, LEAD ps ahead of the
-# registers that drive their inputs. The constraints are then read again with the tree built, and timing
+# registers that drive their inputs. The spare registers' clock pins come off too and go back on the leaf
+# of their nearest register. The constraints are then read again with the tree built, and timing
 # is repaired in both modes.
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/shift.sdc
-export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock_detach.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_LEAD = 60

@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/sram_clock_attach.tcl
+source $flow_dir/spare_clock_attach.tcl
 source $flow_dir/scan_order.tcl
 
 source $flow_dir/modes.tcl

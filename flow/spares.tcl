@@ -160,9 +160,8 @@ foreach inst [$block getInsts] {
 }
 
 # The window of two by two bins nearest to a point with room for AREA at half density, as its lower
-# left bin. A cluster with registers also needs two sinks of the free clock in the window. With spare
-# registers far from such sinks, the tree builder made a deeper tree in one trial, and hold repair
-# after it took 2,900 more buffers.
+# left bin. A cluster with registers also needs two sinks of the free clock in the window, since its
+# registers are hung on the leaf of the nearest one after the tree.
 proc spare_window {free_name sinks_name x y area clocked columns bin_rows bin core_x core_y} {
   upvar 1 $free_name free $sinks_name sinks
   set best ""
@@ -435,7 +434,8 @@ close $report
 
 # SUPPLIES AND DONT TOUCH
 # The supplies go on first, since a dont_touch cell's pins can no longer be connected. The spare
-# registers stay free, because the tree builder stops at a dont_touch register.
+# registers stay free: the clock steps and scan stitching reconnect their pins, and the tree builder
+# stops at a dont_touch register.
 global_connect
 foreach inst $new_insts {
   if {![[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
