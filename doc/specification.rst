@@ -516,7 +516,7 @@ sorted along the axis of their wider spread and cut into one share of
 equal count for each cluster, and each cluster aims at its share's
 centroid. A cluster takes the nearest window of 4.32 x 4.32 um with twice
 its area free, and where it has flip-flops, with at least two sinks of the
-free clock, so that the tree reaches them without a branch of their own.
+free clock, so that a leaf of the tree lies near.
 The check allows a grant cluster 20 um from the nearest start register, a
 regional cluster 30 um from its share's centroid, and any cell 6 um from
 its cluster's centre.
@@ -531,13 +531,16 @@ it (18.4 fF), and pins and estimated wire together 50%. A grant cluster's
 each. A regional cluster's 35 pins load 33.2 fF and take two, the larger
 at 18.1 fF.
 
-The spare flip-flops are clocked by ``clk`` ahead of the tree, on the free
-clock with no clock gate, and take the scan enable. Scan stitching puts
-them into the 15 chains of ``clk``. The spare gates, the tie cells and the
-tie nets are dont_touch, so that repair leaves them. The flip-flops are
-not, because the tree builder stops at a dont_touch register. On the free
-clock each spare flip-flop takes about 2 uW at TT by the timer's default
-activity, 57.6 uW for the 29 (run spares-1).
+The spare flip-flops run on the free clock, with no clock gate, and take
+the scan enable. They are placed on ``clk``, and scan stitching puts them
+into the 15 chains of ``clk``. Their clock pins come off the clock net
+while the tree is built and go back on it after, each on the leaf of the
+nearest register on the free clock, because left on they changed the
+tree's shape from one trial to the next (run spares-1). The spare gates,
+the tie cells and the tie nets are dont_touch, so that repair leaves them.
+The flip-flops are not, because the clock steps and scan stitching
+reconnect their pins. Each spare flip-flop takes about 2 uW at TT on the
+free clock by the timer's default activity.
 
 .. list-table::
    :header-rows: 1
