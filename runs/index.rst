@@ -519,3 +519,13 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`rebuild-1`
+   * - spares-1
+     - 2a2ad04 (trials from 4c5a199)
+     - routed, flow figures: base with the spare field, 576 cells in 25 clusters, and its ECO stage; own checks and equivalence pass
+     - +23.1
+     - 0
+     - +6.4
+     - 109 tracks
+     - router 0
+     - 56,319 (design area)
+     - :doc:`spares-1`

@@ -90,6 +90,15 @@ Open:
   command's timing, power and IR checks alone pass on it (setup +43.0 ps,
   hold +3.8 ps, 198.4 mW, drop 1.89% on VSS; run fast-1, commit b411621).
   It has had no whole sign-off run and is not released.
+- The base layout now carries a field of 576 spare cells in 25 clusters,
+  so that a late change can be made on the metal layers alone
+  (Cobourg-LDPC specification, Spare cells). Its trial layout (run
+  spares-1) meets setup by +23.1 ps and hold by +6.4 ps in the flow, and
+  passes the floorplan check, equivalence and the netlist scan shift. Its
+  setup is 18 ps under route-14's in the flow, and the trials did not
+  settle how much of that the field causes. The ECO stage on it adds the
+  same 17 cells, with the grant loop at +73.7 ps. Neither layout has had
+  a sign-off run.
 
 Known weaknesses:
 
@@ -167,7 +176,7 @@ release 1.0).
 | `model/` | bit-exact reference model, cycle model, case generator |
 | `tests/cases/` | test vectors written by the case generator |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, pins, power grid, scan, clock-tree and layout scripts |
+| `flow/` | floorplan, pins, power grid, spare cells, scan, clock-tree and layout scripts |
 | `tools/` | the tool layer: synthesis script, make include and tool notes |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `runs/` | run table and run records |
