@@ -71,11 +71,11 @@ $(RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/pin
 	$(run-floorplan)
 
 # PLACEMENT
-# Global placement, the spare cells, scan stitching, repair and detailed placement, then a DEF for sign-off.
+# Global placement, scan stitching, repair, detailed placement and the spare cells, then a DEF for sign-off.
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(RESULTS)/2_floorplan.odb flow/global_place_post.tcl flow/spares.tcl flow/spare_cells.txt \
-               flow/scan_stitch.tcl flow/netlist_walk.tcl
+$(PLACED_DEF): $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/detail_place_post.tcl flow/spares.tcl \
+               flow/spare_cells.txt flow/spare_chains.tcl flow/netlist_walk.tcl
 	$(run-place)
 
 # CLOCK TREE

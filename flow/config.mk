@@ -54,7 +54,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.40
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# The spare cells go into free sites once the logic is placed, and their flops into the chains.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_post.tcl
 
 # REPAIR
 # Hold margins by class, from the slack that each class lost between the tree and the routed layout
@@ -74,9 +76,9 @@ endif
 
 # CLOCK TREE
 # The SRAM clock pins come off the clock net for the tree and go back on it after, LEAD ps ahead of the
-# registers that drive their inputs. The spare registers' clock pins come off too and go back on the leaf
-# of their nearest register. The constraints are then read again with the tree built, and timing
-# is repaired in both modes.
+# registers that drive their inputs. The spare flops' clock pins come off too, and each cluster's pair goes
+# back on the leaf of the register nearest it. The constraints are then read again with the tree built,
+# and timing is repaired in both modes.
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/shift.sdc

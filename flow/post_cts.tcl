@@ -3,6 +3,10 @@ source $flow_dir/sram_clock_attach.tcl
 source $flow_dir/spare_clock_attach.tcl
 source $flow_dir/scan_order.tcl
 
+# SPARE FLOPS
+# Held from here on, like the other spare cells, now that the tree and the chain order have wired them.
+foreach entry $::spare_registers { [lindex $entry 0] setDoNotTouch 1 }
+
 source $flow_dir/modes.tcl
 source $flow_dir/hold_margins.tcl
 estimate_parasitics -placement

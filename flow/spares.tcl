@@ -2,9 +2,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set unit [$block getDbUnitsPerMicron]
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/netlist_walk.tcl
 
 # PLAN
 set kinds [dict create]
+set holds [dict create]
 set regions {}
 set settings [dict create]
 set plan [open $flow_dir/spare_cells.txt]
@@ -13,65 +15,40 @@ while {[gets $plan line] >= 0} {
   if {![llength $words] || [string index [lindex $words 0] 0] eq "#"} continue
   switch [lindex $words 0] {
     kind { dict set kinds [lindex $words 1] [lrange $words 2 end] }
+    hold { dict lappend holds [lindex $words 1] [lrange $words 2 end] }
     region { lappend regions [lrange $words 1 end] }
     default { dict set settings [lindex $words 0] [lrange $words 1 end] }
   }
 }
 close $plan
-foreach key {ties tie_reference tie_pin_share} {
+foreach key {ties tie_inputs grant_requests grant_captures grant_flag grant_depth cluster_spacing} {
   if {![dict exists $settings $key]} { error "spares: the plan has no $key" }
 }
-
-# SLOW LIBERTY
-# Cell groups of the slow corner's Liberty files, read once, by cell name.
-proc spare_liberty_cells {names} {
-  set found [dict create]
-  foreach path $::env(SLOW_LIB_FILES) {
-    set channel [open $path]
-    if {[string match *.gz $path]} { zlib push gunzip $channel }
-    set text [read $channel]
-    close $channel
-    foreach name $names {
-      if {[dict exists $found $name]} continue
-      set start [string first "cell ($name)" $text]
-      if {$start < 0} continue
-      set end [string first "\n  cell (" $text [expr {$start + 1}]]
-      if {$end < 0} { set end [string length $text] }
-      dict set found $name [string range $text $start $end]
-    }
-  }
-  foreach name $names {
-    if {![dict exists $found $name]} { error "spares: no Liberty group for $name in SLOW_LIB_FILES" }
-  }
-  return $found
-}
-
-# A number that a pin group of a cell gives, or "" where it gives none.
-proc spare_pin_value {cell_text pin attribute} {
-  set start [string first "pin ($pin)" $cell_text]
-  if {$start < 0} { error "spares: no pin $pin in [lindex [split $cell_text \n] 0]" }
-  set end [string first "\n    pin (" $cell_text [expr {$start + 1}]]
-  if {$end < 0} { set end [string length $cell_text] }
-  if {[regexp "\\m$attribute : (\[0-9.eE+-\]+);" [string range $cell_text $start $end] -> value]} {
-    return $value
-  }
-  return ""
-}
+lassign [dict get $settings ties] tie_low tie_high
 
 # MASTERS
-set cells_needed {}
+# Each kind's cells as {master count}, its hold buffers included, and its tie cells.
+set kind_cells [dict create]
 dict for {kind entry} $kinds {
   set flavour [lindex $entry 0]
-  foreach {cell count} [lrange $entry 1 end] { lappend cells_needed ${cell}_ASAP7_75t_$flavour }
-  foreach cell [concat [dict get $settings ties] [lindex [dict get $settings tie_reference] 0]] {
-    lappend cells_needed ${cell}_ASAP7_75t_$flavour
+  set cells {}
+  foreach {cell count} [lrange $entry 1 end] { lappend cells [list ${cell}_ASAP7_75t_$flavour $count] }
+  if {[dict exists $holds $kind]} {
+    foreach hold [dict get $holds $kind] {
+      foreach {cell count} [lrange $hold 1 end] { lappend cells [list ${cell}_ASAP7_75t_[lindex $hold 0] $count] }
+    }
   }
+  lappend cells [list ${tie_low}_ASAP7_75t_$flavour 0] [list ${tie_high}_ASAP7_75t_$flavour 0]
+  set masters {}
+  foreach entry $cells {
+    lassign $entry name count
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} { error "spares: no master $name" }
+    lappend masters [list $master $count]
+  }
+  dict set kind_cells $kind [lrange $masters 0 end-2]
+  dict set tie_masters $kind [lmap entry [lrange $masters end-1 end] { lindex $entry 0 }]
 }
-set cells_needed [lsort -unique $cells_needed]
-foreach name $cells_needed {
-  if {[$db findMaster $name] eq "NULL"} { error "spares: no master $name" }
-}
-set liberty [spare_liberty_cells $cells_needed]
 
 # Pins that take a tie: every input of a gate, and the data input of a register.
 proc spare_tied_pins {master} {
@@ -90,36 +67,46 @@ proc spare_output {master} {
   error "spares: [$master getName] has no output"
 }
 
-# TIE LIMITS
-# The tie cell's own max_capacitance and max_fanout where the Liberty gives them. Without a capacitance
-# limit the reference pin's stands in.
-lassign [dict get $settings ties] tie_low tie_high
-lassign [dict get $settings tie_reference] reference_cell reference_pin
-set tie_limits [dict create]
-dict for {kind entry} $kinds {
-  set tie_name ${tie_low}_ASAP7_75t_[lindex $entry 0]
-  set tie_text [dict get $liberty $tie_name]
-  set output [spare_output [$db findMaster $tie_name]]
-  set limit [spare_pin_value $tie_text $output max_capacitance]
-  set source $tie_name/$output
-  if {$limit eq ""} {
-    set source ${reference_cell}_ASAP7_75t_[lindex $entry 0]/$reference_pin
-    set limit [spare_pin_value [dict get $liberty [lindex [split $source /] 0]] $reference_pin max_capacitance]
-  }
-  if {$limit eq ""} { error "spares: neither $tie_name nor $source has a max_capacitance" }
-  dict set tie_limits $kind [list $limit $source [spare_pin_value $tie_text $output max_fanout]]
+proc spare_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set clock_net [[$block findBTerm clk] getNet]
-if {[llength [$clock_net getITerms]] < 1000} { error "spares: the clk port does not drive the register clock net" }
+# CLOCK ROOTS
+# Before the tree, a clock port's net reaches the ungated registers directly.
+set clock_roots [dict create]
+foreach port {clk pclk} {
+  set net [[$block findBTerm $port] getNet]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} { incr registers }
+  }
+  if {!$registers} { error "spares: the $port port drives no register directly" }
+  dict set clock_roots $port $net
+}
+
+# The clock port behind a register's clock pin, through buffers, inverters and clock gates.
+proc spare_clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [walk::driver $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    set net [expr {$input ne "NULL" ? [$input getNet] : [walk::input_net $inst]}]
+  }
+  return ""
+}
 
 # FREE AREA
-# Row area less cell area in square bins of eight rows, each cell counted in the bin of its centre.
+# Row area less cell area in square bins of eight rows, each cell counted in the bin of its centre, and
+# the registers on each clock root by bin.
 set core [$block getCoreArea]
 set core_x [$core xMin]
 set core_y [$core yMin]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set bin [expr {8 * $row_height}]
 set columns [expr {int(ceil(([$core xMax] - $core_x) / double($bin)))}]
 set bin_rows [expr {int(ceil(([$core yMax] - $core_y) / double($bin)))}]
@@ -128,7 +115,7 @@ array set sinks {}
 for {set i 0} {$i < $columns} {incr i} {
   for {set j 0} {$j < $bin_rows} {incr j} {
     set free($i,$j) 0.0
-    set sinks($i,$j) 0
+    foreach port [dict keys $clock_roots] { set sinks($port,$i,$j) 0 }
   }
 }
 set row_spans {}
@@ -146,69 +133,34 @@ set scan_registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$inst isPlaced]} continue
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [spare_centre $inst] x y
   set i [expr {($x - $core_x) / $bin}]
   set j [expr {($y - $core_y) / $bin}]
   if {[info exists free($i,$j)]} {
     set free($i,$j) [expr {$free($i,$j) - [$master getWidth] * double([$master getHeight])}]
     set clock_pin [$inst findITerm CLK]
-    if {$clock_pin ne "NULL" && [$clock_pin getNet] eq $clock_net} { incr sinks($i,$j) }
-  }
-  if {[string match SDFH* [$master getName]]} { lappend scan_registers [list $x $y [[$inst findITerm SE] getNet]] }
-}
-
-# The window of two by two bins nearest to a point with room for AREA at half density, as its lower
-# left bin. A cluster with registers also needs two sinks of the free clock in the window, since its
-# registers are hung on the leaf of the nearest one after the tree.
-proc spare_window {free_name sinks_name x y area clocked columns bin_rows bin core_x core_y} {
-  upvar 1 $free_name free $sinks_name sinks
-  set best ""
-  set best_distance 1e30
-  for {set i 0} {$i < $columns - 1} {incr i} {
-    set dx [expr {$core_x + ($i + 1) * $bin - $x}]
-    if {abs($dx) >= $best_distance} continue
-    for {set j 0} {$j < $bin_rows - 1} {incr j} {
-      set dy [expr {$core_y + ($j + 1) * $bin - $y}]
-      set distance [expr {hypot($dx, $dy)}]
-      if {$distance >= $best_distance} continue
-      set room [expr {$free($i,$j) + $free([expr {$i + 1}],$j) + $free($i,[expr {$j + 1}]) \
-                        + $free([expr {$i + 1}],[expr {$j + 1}])}]
-      if {$room < 2 * $area} continue
-      if {$clocked && $sinks($i,$j) + $sinks([expr {$i + 1}],$j) + $sinks($i,[expr {$j + 1}]) \
-                      + $sinks([expr {$i + 1}],[expr {$j + 1}]) < 2} continue
-      set best [list $i $j]
-      set best_distance $distance
+    if {$clock_pin ne "NULL"} {
+      dict for {port net} $clock_roots {
+        if {[$clock_pin getNet] eq $net} { incr sinks($port,$i,$j) }
+      }
     }
   }
-  if {$best eq ""} { error "spares: no free window for a cluster near ([expr {$x / 1000.0}], [expr {$y / 1000.0}])" }
-  return $best
+  if {[walk::is_scan_register $inst]} { lappend scan_registers [list $x $y [[$inst findITerm SE] getNet]] }
 }
 
-# REGISTERS OF EACH REGION
-set region_registers [dict create]
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![regexp {^(SDFH|DFF)} $master_name]} continue
-  set name [string map {\\ {}} [$inst getName]]
-  set box [$inst getBBox]
-  foreach region $regions {
-    if {[regexp [lindex $region 3] $name]} {
-      dict lappend region_registers [lindex $region 0] \
-        [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $name]
-    }
-  }
-}
-
-# SPINE
-# Between the combining macros' lower edges and the APP macros' upper edges.
+# KEEP-OUTS
+# The spine lies between the combining macros' lower edges and the APP macros' upper edges, and belongs
+# to the grant clusters. A pin channel is the gap between two macros that face each other across at most
+# BANK_PIN_CHANNEL um, and rows there carry the macros' pin wiring.
 set spine_left 1e12
 set spine_right -1e12
 set spine_bottom -1e12
 set spine_top 1e12
+set macros {}
 foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
+  lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   if {[string match {*u_comb_ram.u_macro} [$inst getName]]} {
     set spine_left [expr {min($spine_left, [$box xMin])}]
     set spine_right [expr {max($spine_right, [$box xMax])}]
@@ -218,11 +170,103 @@ foreach inst [$block getInsts] {
   }
 }
 if {$spine_left >= $spine_right || $spine_bottom >= $spine_top} { error "spares: no spine between the macro rows" }
+set keepouts [list [list $spine_left $spine_bottom $spine_right $spine_top]]
+set channel_width [expr {($::env(BANK_PIN_CHANNEL) + 1) * $unit}]
+foreach left $macros {
+  foreach right $macros {
+    lassign $left left_x0 left_y0 left_x1 left_y1
+    lassign $right right_x0 right_y0 right_x1 right_y1
+    set gap [expr {$right_x0 - $left_x1}]
+    set bottom [expr {max($left_y0, $right_y0)}]
+    set top [expr {min($left_y1, $right_y1)}]
+    if {$gap > 0 && $gap <= $channel_width && $top > $bottom} { lappend keepouts [list $left_x1 $bottom $right_x0 $top] }
+  }
+}
+puts "spares: spine and [expr {[llength $keepouts] - 1}] pin channels kept free of regional clusters"
+
+# REGISTERS OF EACH REGION
+# A region's spare flops take the clock of its registers that clocks the fewest registers of the block:
+# pclk for the APB registers, whose other registers are on clk.
+set prefix_counts [dict create]
+set region_registers [dict create]
+set clock_registers [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  set port [spare_clock_port [[$inst findITerm CLK] getNet]]
+  dict incr clock_registers $port
+  foreach region $regions {
+    foreach prefix [lrange $region 3 end] {
+      if {[string first $prefix $name] != 0} continue
+      dict incr prefix_counts $prefix
+      dict lappend region_registers [lindex $region 0] [concat [spare_centre $inst] [list $name $port]]
+    }
+  }
+}
+foreach region $regions {
+  foreach prefix [lrange $region 3 end] {
+    if {![dict exists $prefix_counts $prefix]} { error "spares: no register of region [lindex $region 0] begins with $prefix" }
+  }
+}
+
+# GRANTS
+# The pending flops drive the load requests. The load grants are the cells that lie both within
+# grant_depth cells after a pending flop and within grant_depth cells before a capture flop's data input.
+set depth [dict get $settings grant_depth]
+set requests {}
+set captures {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![[$inst getMaster] isSequential]} continue
+  if {[string first [dict get $settings grant_requests] $name] == 0} { lappend requests $inst }
+  if {[string first [dict get $settings grant_captures] $name] == 0} { lappend captures $inst }
+}
+set flag [$block findInst [dict get $settings grant_flag]]
+if {![llength $requests] || ![llength $captures] || $flag eq "NULL"} {
+  error "spares: [llength $requests] request flops, [llength $captures] capture flops, flag $flag"
+}
+
+set after [dict create]
+set front $requests
+for {set step 0} {$step < $depth} {incr step} {
+  set next {}
+  foreach inst $front {
+    set net [walk::output_net $inst]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$load getMaster] isSequential] || [dict exists $after $load]} continue
+      dict set after $load 1
+      lappend next $load
+    }
+  }
+  set front $next
+}
+set grant_cells {}
+set front [lmap inst $captures { $inst findITerm D }]
+set seen [dict create]
+for {set step 0} {$step < $depth} {incr step} {
+  set next {}
+  foreach iterm $front {
+    set driver [walk::driver [$iterm getNet]]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential] || [dict exists $seen $inst]} continue
+    dict set seen $inst 1
+    if {[dict exists $after $inst]} { lappend grant_cells $inst }
+    foreach input [$inst getITerms] { if {[$input isInputSignal]} { lappend next $input } }
+  }
+  set front $next
+}
+if {![llength $grant_cells]} { error "spares: no load grant cell between the request and capture flops" }
+set grant_points [lmap inst [concat $requests $grant_cells] { spare_centre $inst }]
 
 # TARGETS
-# Grant clusters are spread evenly over the part of the spine that the start registers span. A region's
-# registers are sorted along the axis of their wider spread and cut into shares of equal count, one for
-# each of its clusters, and a cluster aims at its share's centroid.
+# One grant cluster aims at the flag. The others share the grant points, cut along x into one group each,
+# and each aims at the point nearest its group's centroid. A region's registers are sorted along the
+# axis of their wider spread and cut into groups of equal count, and each cluster aims at its group's
+# centroid.
 proc spare_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -233,119 +277,154 @@ proc spare_spread {values} {
 
 set targets {}
 foreach region $regions {
-  lassign $region name kind count pattern
+  lassign $region name kind count
   if {![dict exists $kinds $kind]} { error "spares: region $name has no kind $kind" }
-  if {![dict exists $region_registers $name]} { error "spares: no register matches $pattern of region $name" }
-  set registers [dict get $region_registers $name]
   if {$kind eq "grant"} {
-    set xs [lmap entry $registers { lindex $entry 0 }]
-    set left [expr {max($spine_left, [tcl::mathfunc::min {*}$xs])}]
-    set right [expr {min($spine_right, [tcl::mathfunc::max {*}$xs])}]
-    if {$left >= $right} { error "spares: the grant loop's start registers do not span the spine" }
-    for {set index 0} {$index < $count} {incr index} {
-      lappend targets [list $name $index $kind [expr {$left + ($index + 0.5) * ($right - $left) / $count}] \
-                         [expr {($spine_bottom + $spine_top) / 2.0}]]
+    lappend targets [list $name 0 $kind {*}[spare_centre $flag] [spare_clock_port [[$flag findITerm CLK] getNet]]]
+    set port [spare_clock_port [[[lindex $requests 0] findITerm CLK] getNet]]
+    set points [lsort -integer -index 0 $grant_points]
+    set groups [expr {$count - 1}]
+    for {set index 0} {$index < $groups} {incr index} {
+      set group [lrange $points [expr {$index * [llength $points] / $groups}] \
+                   [expr {($index + 1) * [llength $points] / $groups - 1}]]
+      set mean_x [spare_mean [lmap point $group { lindex $point 0 }]]
+      set mean_y [spare_mean [lmap point $group { lindex $point 1 }]]
+      set nearest [lindex [lsort -real -index 2 [lmap point $group {
+        list {*}$point [expr {hypot([lindex $point 0] - $mean_x, [lindex $point 1] - $mean_y)}]
+      }]] 0]
+      lappend targets [list $name [expr {$index + 1}] $kind [lindex $nearest 0] [lindex $nearest 1] $port]
     }
     continue
   }
+  if {![dict exists $region_registers $name]} { error "spares: region $name names no register prefix" }
+  set registers [dict get $region_registers $name]
+  set port [lindex [lsort -integer -index 1 [lmap port [lsort -unique [lmap entry $registers { lindex $entry 3 }]] {
+    list $port [dict get $clock_registers $port]
+  }]] 0 0]
+  if {![dict exists $clock_roots $port]} { error "spares: the registers of region $name are clocked from '$port'" }
   set axis [expr {[spare_spread [lmap entry $registers { lindex $entry 0 }]] >= \
                   [spare_spread [lmap entry $registers { lindex $entry 1 }]] ? 0 : 1}]
   set registers [lsort -real -index $axis [lsort -index 2 $registers]]
   set total [llength $registers]
   for {set index 0} {$index < $count} {incr index} {
-    set share [lrange $registers [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
-    lappend targets [list $name $index $kind [spare_mean [lmap entry $share { lindex $entry 0 }]] \
-                       [spare_mean [lmap entry $share { lindex $entry 1 }]]]
+    set group [lrange $registers [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+    lappend targets [list $name $index $kind [spare_mean [lmap entry $group { lindex $entry 0 }]] \
+                       [spare_mean [lmap entry $group { lindex $entry 1 }]] $port]
   }
 }
 
+# WINDOWS
+# The window of two by two bins nearest to a target with room for a cluster at half density. A cluster's
+# flops need two registers of their clock root in the window, since they go on the leaf of the nearest one
+# after the tree. A regional cluster keeps off the spine and the pin channels, and every cluster keeps
+# cluster_spacing um from the clusters placed before it.
+set spacing [expr {[dict get $settings cluster_spacing] * $unit}]
+set placed_centres {}
+proc spare_window {x y area port keep_out} {
+  foreach name {free sinks columns bin_rows bin core_x core_y keepouts placed_centres spacing} { upvar 1 $name $name }
+  set best ""
+  set best_distance 1e30
+  for {set i 0} {$i < $columns - 1} {incr i} {
+    set dx [expr {$core_x + ($i + 1) * $bin - $x}]
+    if {abs($dx) >= $best_distance} continue
+    for {set j 0} {$j < $bin_rows - 1} {incr j} {
+      set centre_x [expr {$core_x + ($i + 1) * $bin}]
+      set centre_y [expr {$core_y + ($j + 1) * $bin}]
+      set distance [expr {hypot($centre_x - $x, $centre_y - $y)}]
+      if {$distance >= $best_distance} continue
+      set room 0.0
+      set clock_sinks 0
+      foreach {di dj} {0 0 1 0 0 1 1 1} {
+        set room [expr {$room + $free([expr {$i + $di}],[expr {$j + $dj}])}]
+        incr clock_sinks $sinks($port,[expr {$i + $di}],[expr {$j + $dj}])
+      }
+      if {$room < 2 * $area || $clock_sinks < 2} continue
+      set crowded 0
+      foreach centre $placed_centres {
+        if {hypot([lindex $centre 0] - $centre_x, [lindex $centre 1] - $centre_y) < $spacing} { set crowded 1 }
+      }
+      if {$keep_out} {
+        foreach box $keepouts {
+          lassign $box x0 y0 x1 y1
+          if {$centre_x - $bin < $x1 && $x0 < $centre_x + $bin && $centre_y - $bin < $y1 && $y0 < $centre_y + $bin} {
+            set crowded 1
+          }
+        }
+      }
+      if {$crowded} continue
+      set best [list $i $j]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "spares: no free window for a cluster near ([expr {$x / 1000.0}], [expr {$y / 1000.0}])" }
+  return $best
+}
+
 # CLUSTERS
-# A cluster's cells are cut into runs of about equal tied load, each run with its own tie cell in its
-# middle, and laid run by run along the row pieces of the window. Detailed placement legalizes them.
-set report [open $::env(REPORTS_DIR)/spares.txt w]
-puts $report [format "%-20s %-8s %-16s %-16s %6s %5s %5s %5s %4s %9s" cluster kind centre_um target_um moved \
-                cells gates flops ties worst_fF]
-set totals [dict create]
+# A cluster's cells are cut into runs of at most tie_inputs tied inputs, each run with its tie cell in
+# its middle, the two flops side by side at the head of the first run. The runs are laid along the row
+# pieces of the window, and the tie high cell ends the cluster.
+set tie_inputs [dict get $settings tie_inputs]
 set new_insts {}
 set tie_nets {}
+set flops {}
+set clusters {}
 foreach target $targets {
-  lassign $target name index kind target_x target_y
+  lassign $target name index kind target_x target_y port
+  if {![dict exists $clock_roots $port]} { error "spares: cluster $name $index aims at a register clocked from '$port'" }
   set prefix spare_${name}_$index
-  set flavour [lindex [dict get $kinds $kind] 0]
-  set tie_master [$db findMaster ${tie_low}_ASAP7_75t_$flavour]
-  set high_master [$db findMaster ${tie_high}_ASAP7_75t_$flavour]
-  lassign [dict get $tie_limits $kind] limit limit_source fanout_limit
-  set pin_share [dict get $settings tie_pin_share]
-  set budget [expr {$limit * $pin_share}]
-  set pin_budget [expr {$fanout_limit eq "" ? 1e9 : $fanout_limit * $pin_share}]
+  lassign [dict get $tie_masters $kind] tie_master high_master
 
-  # Cells and their tied load
   set cells {}
-  set total_load 0.0
-  set area 0.0
-  foreach {cell count} [lrange [dict get $kinds $kind] 1 end] {
-    set master [$db findMaster ${cell}_ASAP7_75t_$flavour]
-    set load 0.0
-    foreach pin [spare_tied_pins $master] {
-      set capacitance [spare_pin_value [dict get $liberty [$master getName]] $pin capacitance]
-      if {$capacitance eq ""} { error "spares: no capacitance for [$master getName]/$pin" }
-      set load [expr {$load + $capacitance}]
-    }
-    for {set n 0} {$n < $count} {incr n} { lappend cells [list $master $load [llength [spare_tied_pins $master]]] }
-    set total_load [expr {$total_load + $count * $load}]
-    set area [expr {$area + $count * [$master getWidth] * double([$master getHeight])}]
+  foreach entry [dict get $kind_cells $kind] {
+    lassign $entry master count
+    for {set n 0} {$n < $count} {incr n} { lappend cells $master }
   }
-
-  # Runs, as few as the limits allow
-  for {set ties [expr {max(1, int(ceil($total_load / $budget)))}]} {1} {incr ties} {
-    set runs {}
-    set run {}
-    set run_load 0.0
-    set run_pins 0
-    set done 0.0
-    foreach cell $cells {
-      lassign $cell master load pins
-      if {[llength $run] && $done + $load > ([llength $runs] + 1) * $total_load / $ties + 1e-6} {
-        lappend runs [list $run $run_load $run_pins]
-        set run {}
-        set run_load 0.0
-        set run_pins 0
-      }
-      lappend run $master
-      set run_load [expr {$run_load + $load}]
-      incr run_pins $pins
-      set done [expr {$done + $load}]
-    }
-    lappend runs [list $run $run_load $run_pins]
-    if {[tcl::mathfunc::max {*}[lmap entry $runs { lindex $entry 1 }]] <= $budget
-        && [tcl::mathfunc::max {*}[lmap entry $runs { lindex $entry 2 }]] <= $pin_budget} break
+  set head {}
+  set tail {}
+  foreach master $cells {
+    if {[$master isSequential]} { lappend head $master } else { lappend tail $master }
   }
-  set area [expr {$area + ([llength $runs] * [$tie_master getWidth] + [$high_master getWidth]) * double($row_height)}]
+  set cells [concat $head $tail]
+  set runs {}
+  set run {}
+  set pins 0
+  foreach master $cells {
+    set count [llength [spare_tied_pins $master]]
+    if {[llength $run] && $pins + $count > $tie_inputs} {
+      lappend runs $run
+      set run {}
+      set pins 0
+    }
+    lappend run $master
+    incr pins $count
+  }
+  lappend runs $run
 
-  # Order along the rows: each run with its tie net, the tie high cell last
   set order {}
+  set area [expr {[$high_master getWidth] * double($row_height)}]
   set run_index 0
-  foreach entry $runs {
-    set members [lindex $entry 0]
-    set middle [expr {[llength $members] / 2}]
+  foreach members $runs {
+    set middle [expr {max([llength $members] / 2, [llength [lsearch -all -exact $members [lindex $head 0]]])}]
     set net [odb::dbNet_create $block ${prefix}_low$run_index]
     lappend tie_nets $net
     foreach master [concat [lrange $members 0 [expr {$middle - 1}]] [list $tie_master] [lrange $members $middle end]] {
       lappend order [list $master $net]
+      set area [expr {$area + [$master getWidth] * double($row_height)}]
     }
     incr run_index
   }
   lappend order [list $high_master ""]
 
   # Window
-  set clocked [expr {[llength [lsearch -all -exact [lmap cell $cells { [lindex $cell 0] isSequential }] 1]] > 0}]
-  lassign [spare_window free sinks $target_x $target_y $area $clocked $columns $bin_rows $bin $core_x $core_y] \
-    window_i window_j
-  foreach i [list $window_i [expr {$window_i + 1}]] {
-    foreach j [list $window_j [expr {$window_j + 1}]] { set free($i,$j) [expr {$free($i,$j) - $area / 4}] }
+  lassign [spare_window $target_x $target_y $area $port [expr {$kind ne "grant"}]] window_i window_j
+  foreach {di dj} {0 0 1 0 0 1 1 1} {
+    set key [expr {$window_i + $di}],[expr {$window_j + $dj}]
+    set free($key) [expr {$free($key) - $area / 4}]
   }
   set window_left [expr {$core_x + $window_i * $bin}]
   set window_bottom [expr {$core_y + $window_j * $bin}]
+  lappend placed_centres [list [expr {$window_left + $bin}] [expr {$window_bottom + $bin}]]
   set spans {}
   foreach span $row_spans {
     lassign $span row_y row_left row_right
@@ -360,10 +439,7 @@ foreach target $targets {
   set span_index 0
   lassign [lindex $spans 0] y x right
   set n 0
-  set sum_x 0.0
-  set sum_y 0.0
-  set gates 0
-  set flops 0
+  set members {}
   foreach entry $order {
     lassign $entry master net
     while {$x + [$master getWidth] > $right} {
@@ -372,11 +448,10 @@ foreach target $targets {
       lassign [lindex $spans $span_index] y x right
     }
     set inst [odb::dbInst_create $block $master ${prefix}_$n]
-    $inst setLocation [expr {$core_x + (($x - $core_x) / $site_width) * $site_width}] $y
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend new_insts $inst
-    set sum_x [expr {$sum_x + $x + [$master getWidth] / 2.0}]
-    set sum_y [expr {$sum_y + $y + $row_height / 2.0}]
+    lappend members $inst
     incr x [$master getWidth]
     incr n
     if {$master eq $high_master} continue
@@ -385,15 +460,12 @@ foreach target $targets {
       continue
     }
     foreach pin [spare_tied_pins $master] { [$inst findITerm $pin] connect $net }
-    if {![$master isSequential]} {
-      incr gates
-      continue
-    }
+    if {![$master isSequential]} continue
 
-    # A register's clock is the core clock net ahead of the tree, and its scan enable the enable net of
-    # the nearest scan register. Its scan input and output are left to scan stitching.
-    incr flops
-    [$inst findITerm CLK] connect $clock_net
+    # A flop's clock is its region's clock root ahead of the tree, and its scan enable the enable net of
+    # the nearest scan register. Its scan input and output are left to the chain step.
+    lappend flops $inst
+    [$inst findITerm CLK] connect [dict get $clock_roots $port]
     set nearest ""
     set nearest_distance 1e30
     foreach register $scan_registers {
@@ -406,39 +478,109 @@ foreach target $targets {
     }
     [$inst findITerm SE] connect $nearest
   }
+  lappend clusters [list $prefix $kind $target_x $target_y $port $members [llength $runs]]
+}
 
-  set centre_x [expr {$sum_x / $n / $unit}]
-  set centre_y [expr {$sum_y / $n / $unit}]
-  set ties [expr {[llength $runs] + 1}]
-  puts $report [format "%-20s %-8s (%5.1f, %5.1f) (%5.1f, %5.1f) %6.1f %5d %5d %5d %4d %9.2f" $prefix $kind \
-                  $centre_x $centre_y [expr {$target_x / $unit}] [expr {$target_y / $unit}] \
-                  [expr {hypot($centre_x - $target_x / $unit, $centre_y - $target_y / $unit)}] $n $gates $flops \
-                  $ties [tcl::mathfunc::max {*}[lmap entry $runs { lindex $entry 1 }]]]
-  foreach {key value} [list clusters 1 cells $n gates $gates flops $flops ties $ties area [expr {$area / $unit / $unit}]] {
+# SUPPLIES AND DONT TOUCH
+# The supplies go on first, since a dont_touch cell's pins can no longer be connected. The flops stay free
+# until the tree is built, because the clock steps and the chain steps reconnect their pins.
+global_connect
+foreach inst $new_insts {
+  if {![[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
+}
+foreach net $tie_nets { $net setDoNotTouch 1 }
+
+# LEGALIZE
+# The logic keeps the places that detailed placement gave it: every other cell is locked while the spare
+# cells go to the free sites nearest their own. Moving the logic for them would change the clock tree and
+# every repair after it (run spares-2). The tie low cells go last, each to the free site nearest the
+# middle of its inputs as legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![string match spare_* [$inst getName]] || [string match ${tie_low}_* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $new_insts {
+  if {![string match ${tie_low}_* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    continue
+  }
+  set loads [lmap iterm [[[$inst findITerm [spare_output [$inst getMaster]]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    spare_centre [$iterm getInst]
+  }]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {round([spare_mean [lmap point $loads { lindex $point 0 }]] - [[$inst getMaster] getWidth] / 2.0)}] \
+    [expr {round([spare_mean [lmap point $loads { lindex $point 1 }]] - $row_height / 2.0)}]
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# The spare cells keep these places from here on. Legalization after repair pushed a tie cell of the
+# first trial 1 um further from its inputs.
+foreach inst $new_insts { $inst setPlacementStatus FIRM }
+
+# REPORT
+set report [open $::env(REPORTS_DIR)/spares.txt w]
+puts $report [format "%-20s %-8s %-16s %-16s %6s %5s %5s %5s %4s %-5s %6s %6s" cluster kind centre_um target_um \
+                away cells gates flops ties clock radius tie_um]
+set totals [dict create]
+foreach cluster $clusters {
+  lassign $cluster prefix kind target_x target_y port members runs
+  set points [lmap inst $members { spare_centre $inst }]
+  set centre_x [spare_mean [lmap point $points { lindex $point 0 }]]
+  set centre_y [spare_mean [lmap point $points { lindex $point 1 }]]
+  set radius [tcl::mathfunc::max {*}[lmap point $points {
+    expr {hypot([lindex $point 0] - $centre_x, [lindex $point 1] - $centre_y)}
+  }]]
+  set tie_distance 0
+  set gates 0
+  set cluster_flops 0
+  foreach inst $members {
+    set master [$inst getMaster]
+    if {[string match ${tie_low}_* [$master getName]]} {
+      lassign [spare_centre $inst] tie_x tie_y
+      foreach iterm [[[$inst findITerm [spare_output $master]] getNet] getITerms] {
+        lassign [spare_centre [$iterm getInst]] load_x load_y
+        set tie_distance [expr {max($tie_distance, abs($load_x - $tie_x) + abs($load_y - $tie_y))}]
+      }
+    } elseif {[$master isSequential]} {
+      incr cluster_flops
+    } elseif {![string match ${tie_high}_* [$master getName]]} {
+      incr gates
+    }
+  }
+  puts $report [format "%-20s %-8s (%5.1f, %5.1f) (%5.1f, %5.1f) %6.1f %5d %5d %5d %4d %-5s %6.1f %6.1f" $prefix $kind \
+                  [expr {$centre_x / $unit}] [expr {$centre_y / $unit}] [expr {$target_x / $unit}] \
+                  [expr {$target_y / $unit}] [expr {hypot($centre_x - $target_x, $centre_y - $target_y) / $unit}] \
+                  [llength $members] $gates $cluster_flops [expr {$runs + 1}] $port [expr {$radius / $unit}] \
+                  [expr {$tie_distance / double($unit)}]]
+  set area 0.0
+  foreach inst $members { set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}] }
+  foreach {key value} [list clusters 1 cells [llength $members] gates $gates flops $cluster_flops ties [expr {$runs + 1}] \
+                         area [expr {$area / $unit / $unit}]] {
     dict set totals $kind $key [expr {([dict exists $totals $kind $key] ? [dict get $totals $kind $key] : 0) + $value}]
   }
 }
-
-# TOTALS
 puts $report ""
 puts $report [format "%-8s %8s %6s %6s %6s %5s %9s" kind clusters cells gates flops ties area_um2]
 dict for {kind sums} $totals {
   puts $report [format "%-8s %8d %6d %6d %6d %5d %9.2f" $kind [dict get $sums clusters] [dict get $sums cells] \
                   [dict get $sums gates] [dict get $sums flops] [dict get $sums ties] [dict get $sums area]]
 }
-dict for {kind limit} $tie_limits {
-  puts $report [format "tie net limit, %s: %s fF of %s, pin load at most %.2f fF" $kind [lindex $limit 0] \
-                  [lindex $limit 1] [expr {[lindex $limit 0] * [dict get $settings tie_pin_share]}]]
+puts $report ""
+puts $report "grant points: [llength $requests] request flops and [llength $grant_cells] load grant cells, flag at\
+              ([join [lmap value [spare_centre $flag] { format %.1f [expr {$value / double($unit)}] }] {, }])"
+puts $report "region prefixes and their registers:"
+foreach region $regions {
+  foreach prefix [lrange $region 3 end] {
+    puts $report [format "  %-12s %-26s %6d" [lindex $region 0] $prefix [dict get $prefix_counts $prefix]]
+  }
 }
 close $report
-
-# SUPPLIES AND DONT TOUCH
-# The supplies go on first, since a dont_touch cell's pins can no longer be connected. The spare
-# registers stay free: the clock steps and scan stitching reconnect their pins, and the tree builder
-# stops at a dont_touch register.
-global_connect
-foreach inst $new_insts {
-  if {![[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
-}
-foreach net $tie_nets { $net setDoNotTouch 1 }
-puts "spares: [llength $new_insts] cells in [llength $targets] clusters, [llength $tie_nets] tie nets"
+puts "spares: [llength $new_insts] cells in [llength $clusters] clusters, [llength $tie_nets] tie nets"
