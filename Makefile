@@ -33,7 +33,7 @@ include tools/tools.mk
 
 .PHONY: synth synth-units unit-cells floorplan place cts grt route final gds views picture path-report \
         path-report-place path-report-cts congestion-report check-floorplan \
-        check-floorplan-selftest check-targets centre-cut early signoff clean-flow
+        check-floorplan-selftest check-targets check-targets-selftest centre-cut early signoff clean-flow
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -273,15 +273,20 @@ grant-loop:
 
 # CHECKS
 FLOORPLAN_CHECK_ARGS = --config flow/config.mk --pin-order flow/pin_order.txt --netlist $(SYNTH_NETLIST) \
-  --spares flow/spare_cells.txt --liberty $(SS_LIBERTY)
+  --spares flow/spare_cells.txt
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(FLOORPLAN_CHECK_ARGS)
 
-# The same check must fail on a DEF with every cell SLVT, on one with a pin on the wrong edge and on one
-# without a spare cluster.
+# The same check must fail on a DEF with every cell SLVT, on one with a pin on the wrong edge, and on
+# copies with a spare cluster removed, with a tie net over its inputs, with a regional cluster in the spine
+# and with the APB cluster's flop on clk.
 check-floorplan-selftest: $(PLACED_DEF)
 	scripts/check_floorplan_selftest.sh $(PLACED_DEF) $(FLOORPLAN_CHECK_ARGS)
+
+# The same fault copies of the routed DEF.
+check-targets-selftest: $(FINAL_DEF)
+	scripts/check_floorplan_selftest.sh $(FINAL_DEF) $(FLOORPLAN_CHECK_ARGS)
 
 # Routed wires across the vertical centre line, by band and layer, against the raw tracks there.
 centre-cut: $(FINAL_DEF)

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import glob
-import gzip
 import math
 import os
 import re
@@ -114,67 +113,22 @@ def read_def(path):
 
 
 def read_spare_plan(path):
-    plan = {"kinds": {}, "regions": [], "settings": {}}
+    plan = {"kinds": {}, "holds": {}, "regions": [], "settings": {}}
     for line in open(path):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if words[0] == "kind":
-            cells = dict(zip(words[3::2], (int(count) for count in words[4::2])))
-            plan["kinds"][words[1]] = (words[2], cells)
+        if words[0] in ("kind", "hold"):
+            cells = {f"{cell}_ASAP7_75t_{words[2]}": int(count) for cell, count in zip(words[3::2], words[4::2])}
+            if words[0] == "kind":
+                plan["kinds"][words[1]] = (words[2], cells)
+            else:
+                plan["holds"].setdefault(words[1], {}).update(cells)
         elif words[0] == "region":
-            plan["regions"].append((words[1], words[2], int(words[3]), re.compile(words[4])))
+            plan["regions"].append((words[1], words[2], int(words[3]), words[4:]))
         else:
             plan["settings"][words[0]] = words[1:]
     return plan
-
-
-def read_liberty_pins(paths, cells):
-    """Pin capacitance and max_capacitance of the named cells, by cell and pin."""
-    found = {}
-    for path in paths:
-        text = (gzip.open if path.endswith(".gz") else open)(path, "rt").read()
-        for cell in cells:
-            start = text.find(f"cell ({cell})")
-            if cell in found or start < 0:
-                continue
-            end = text.find("\n  cell (", start + 1)
-            body = text[start:end if end > 0 else len(text)]
-            pins = {}
-            for match in re.finditer(r"\n    pin \((\w+)\)", body):
-                stop = body.find("\n    pin (", match.end())
-                group = body[match.end():stop if stop > 0 else len(body)]
-                values = {}
-                for name in ("capacitance", "max_capacitance", "max_fanout"):
-                    value = re.search(rf"\b{name} : ([0-9.eE+-]+);", group)
-                    if value:
-                        values[name] = float(value.group(1))
-                pins[match.group(1)] = values
-            found[cell] = pins
-    return found
-
-
-def wire_capacitance(path):
-    """Signal wire capacitance per um that the platform's estimate uses."""
-    match = re.search(r"set_wire_rc -signal .*-capacitance (\S+)", open(path).read())
-    return float(match.group(1))
-
-
-def spanning_length(points):
-    """Rectilinear minimum spanning tree over the points, as a wire estimate."""
-    if len(points) < 2:
-        return 0.0
-    reached = [points[0]]
-    rest = list(points[1:])
-    distance = [abs(p[0] - reached[0][0]) + abs(p[1] - reached[0][1]) for p in rest]
-    length = 0.0
-    while rest:
-        index = min(range(len(rest)), key=distance.__getitem__)
-        length += distance[index]
-        point = rest.pop(index)
-        distance.pop(index)
-        distance = [min(d, abs(p[0] - point[0]) + abs(p[1] - point[1])) for d, p in zip(distance, rest)]
-    return length
 
 
 def synchronizers(netlist):
@@ -195,9 +149,6 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     parser.add_argument("--spares", required=True, help="the spare-cell plan")
-    parser.add_argument("--liberty", nargs="+", required=True, help="slow-corner Liberty files")
-    parser.add_argument("--wire-rc", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                                          "platforms/asap7/setRC.tcl"))
     args = parser.parse_args()
     checks = Checks()
 
@@ -394,37 +345,70 @@ def main():
 
     # SPARE CELLS
     plan = read_spare_plan(args.spares)
-    settings = plan["settings"]
-    tie_low, tie_high = settings["ties"]
-    reference_cell, reference_pin = settings["tie_reference"]
+    rules = plan["settings"]
+    tie_low, tie_high = rules["ties"]
+    tie_inputs = int(rules["tie_inputs"][0])
+    plain = {name.replace("\\", ""): name for name in components}
     spare_name = re.compile(r"^spare_(\w+)_(\d+)_(\d+)$")
     clusters = {}
     strays = []
-    for name, (master, place) in components.items():
+    for name in components:
         match = spare_name.match(name)
         if match:
             clusters.setdefault((match.group(1), int(match.group(2))), []).append(name)
         elif name.startswith("spare_"):
             strays.append(name)
+    spare_cells = {name: key for key, names in clusters.items() for name in names}
 
-    def flavour_of(kind):
-        return plan["kinds"][kind][0]
+    def centre(name):
+        master, place = components[name]
+        return (place[0] + sizes[master][0] / 2, place[1] + sizes[master][1] / 2)
 
-    def cell(base, kind):
-        return f"{base}_ASAP7_75t_{flavour_of(kind)}"
+    def is_master(name, base):
+        return components[name][0].startswith(base + "_ASAP7_75t_")
 
-    wanted = {cell(base, kind) for kind, (_, cells) in plan["kinds"].items()
-              for base in list(cells) + [tie_low, tie_high, reference_cell]}
-    liberty = read_liberty_pins(args.liberty, wanted)
-    missing = sorted(wanted - set(liberty))
-    if missing:
-        checks.check("spares:liberty", False, f"no Liberty group for {', '.join(missing[:4])}")
-        return 1
+    def is_register(master):
+        return master.startswith(("SDF", "DFF", "DHL", "DLL", "ASYNC"))
+
+    def tied_pins(master):
+        if master.startswith("SDFH"):
+            return ["D"]
+        return [pin for pin, kind in directions[master].items() if kind == "INPUT"]
 
     kind_of = {}
     faults = []
     expected = set()
+    # A region's spare flops take the clock of its registers that clocks the fewest registers of the block.
+    region_registers = {}
+    region_clocks = {}
+    clock_registers = {}
+    for name, (master, place) in components.items():
+        if place is None or not is_register(master) or name in spare_cells:
+            continue
+        clock = clock_of(name)
+        clock_registers[clock] = clock_registers.get(clock, 0) + 1
+        for region, _, _, prefixes in plan["regions"]:
+            if name.replace("\\", "").startswith(tuple(prefixes)):
+                region_registers.setdefault(region, []).append(centre(name) + (name.replace("\\", ""),))
+                region_clocks.setdefault(region, set()).add(clock)
+    for region, _, _, prefixes in plan["regions"]:
+        for prefix in prefixes:
+            if not any(name.startswith(prefix) for name in plain if is_register(components[plain[name]][0])):
+                faults.append(f"no register of region {region} begins with {prefix}")
+    flag = plain.get(rules["grant_flag"][0])
+    if flag is None:
+        faults.append(f"no flag {rules['grant_flag'][0]}")
+    else:
+        region_clocks["grant"] = {clock_of(flag)}
+    clock_wanted = {region: min(found, key=lambda clock: clock_registers.get(clock, 0))
+                    for region, found in region_clocks.items()}
+
     for region, kind, count, _ in plan["regions"]:
+        flavour, cells = plan["kinds"][kind]
+        want = dict(cells)
+        want.update(plan["holds"].get(kind, {}))
+        want[f"{tie_high}_ASAP7_75t_{flavour}"] = 1
+        least = -(-sum(number * len(tied_pins(master)) for master, number in want.items()) // tie_inputs)
         for index in range(count):
             expected.add((region, index))
             kind_of[(region, index)] = kind
@@ -432,88 +416,64 @@ def main():
             counts = {}
             for name in members:
                 counts[components[name][0]] = counts.get(components[name][0], 0) + 1
-            want = {cell(base, kind): number for base, number in plan["kinds"][kind][1].items()}
-            want[cell(tie_high, kind)] = 1
-            lows = counts.pop(cell(tie_low, kind), 0)
+            lows = counts.pop(f"{tie_low}_ASAP7_75t_{flavour}", 0)
             if not members:
                 faults.append(f"spare_{region}_{index} missing")
-            elif counts != want or lows < 1:
-                wrong = sorted(set(counts) | set(want), key=str)
+            elif counts != want or lows < least:
+                wrong = sorted(set(counts) | set(want))
                 faults.append(f"spare_{region}_{index}: " + ", ".join(
                     f"{master} {counts.get(master, 0)}/{want.get(master, 0)}" for master in wrong
-                    if counts.get(master, 0) != want.get(master, 0)) + (", no tie low" if lows < 1 else ""))
+                    if counts.get(master, 0) != want.get(master, 0)) + (f", {lows} tie low, at least {least}" if lows < least else ""))
     unplanned = sorted(f"spare_{region}_{index}" for region, index in set(clusters) - expected) + strays
     if unplanned:
         faults.append(f"not in the plan: {', '.join(unplanned[:4])}")
     by_kind = {}
     for key in expected & set(clusters):
         by_kind[kind_of[key]] = by_kind.get(kind_of[key], 0) + 1
-    tie_lows = sum(1 for key in clusters for name in clusters[key] if components[name][0].startswith(tie_low + "_"))
+    tie_lows = sum(1 for name in spare_cells if is_master(name, tie_low))
     checks.check("spares:count", not faults, "; ".join(faults[:4]) or
                  f"{len(expected)} clusters as planned ({', '.join(f'{kind} {n}' for kind, n in sorted(by_kind.items()))}), "
                  f"{tie_lows} tie low and {len(expected)} tie high cells")
 
-    # Ties, open outputs and the tie limit
-    spare_cells = {name: key for key, names in clusters.items() for name in names}
-
-    def is_tie(name, base):
-        return components[name][0].startswith(base + "_ASAP7_75t_")
-
+    # Ties and open outputs
+    tie_reach = float(rules["tie_reach"][0])
     faults = []
     open_faults = []
     loads = {}
     for name, key in spare_cells.items():
-        if key not in kind_of:
+        if key not in kind_of or is_master(name, tie_low):
             continue
         master = components[name][0]
-        pins = directions[master]
-        if is_tie(name, tie_low):
-            continue
-        if is_tie(name, tie_high):
-            if any((name, pin) in net_of for pin, kind in pins.items() if kind == "OUTPUT"):
+        outputs = [pin for pin, kind in directions[master].items() if kind == "OUTPUT" and (name, pin) in net_of]
+        if is_master(name, tie_high):
+            if outputs:
                 open_faults.append(f"{name} output connected")
             continue
-        register = master.startswith("SDFH")
-        tied = ["D"] if register else [pin for pin, kind in pins.items() if kind == "INPUT"]
-        for pin in tied:
+        for pin in tied_pins(master):
             net = net_of.get((name, pin))
             source = driver(net) if net else None
-            if not source or source[0] == "PIN" or not is_tie(source[0], tie_low) or spare_cells.get(source[0]) != key:
+            if not source or source[0] == "PIN" or not is_master(source[0], tie_low) or spare_cells.get(source[0]) != key:
                 faults.append(f"{name}/{pin} not on a tie low cell of its cluster")
                 continue
-            loads.setdefault(net, []).append((name, pin))
-        if not register:
-            driven = [pin for pin, kind in pins.items() if kind == "OUTPUT" and (name, pin) in net_of]
-            if driven:
-                open_faults.append(f"{name}/{driven[0]} connected")
-
-    wire_per_um = wire_capacitance(args.wire_rc)
-    worst_pins = worst_total = 0.0
+            loads.setdefault(net, []).append(name)
+        if not master.startswith("SDFH") and outputs:
+            open_faults.append(f"{name}/{outputs[0]} connected")
+    worst_count = worst_reach = 0
     for net, members in loads.items():
         others = [member for member in nets[net] if member[0] != "PIN" and member[0] not in spare_cells]
         if others or any(member[0] == "PIN" for member in nets[net]):
             faults.append(f"tie net {net} also feeds {others[0][0] if others else 'a port'}")
-        tie = driver(net)[0]
-        kind = kind_of[spare_cells[tie]]
-        tie_pins = liberty[cell(tie_low, kind)]
-        own = [values.get("max_capacitance") for values in tie_pins.values() if "max_capacitance" in values]
-        limit = own[0] if own else liberty[cell(reference_cell, kind)][reference_pin]["max_capacitance"]
-        pin_load = sum(liberty[components[inst][0]][pin]["capacitance"] for inst, pin in members)
-        points = []
-        for inst in [tie] + [inst for inst, _ in members]:
-            master, place = components[inst]
-            points.append((place[0] + sizes[master][0] / 2, place[1] + sizes[master][1] / 2))
-        total = pin_load + wire_per_um * spanning_length(points)
-        worst_pins = max(worst_pins, pin_load / limit)
-        worst_total = max(worst_total, total / limit)
-        if pin_load > float(settings["tie_pin_share"][0]) * limit or total > float(settings["tie_net_share"][0]) * limit:
-            faults.append(f"tie net {net}: {pin_load:.1f} fF of pins, {total:.1f} fF with wire, limit {limit} fF")
-        fanout = [values["max_fanout"] for values in tie_pins.values() if "max_fanout" in values]
-        if fanout and len(members) > float(settings["tie_pin_share"][0]) * fanout[0]:
-            faults.append(f"tie net {net}: {len(members)} loads, max_fanout {fanout[0]}")
+        if len(members) > tie_inputs:
+            faults.append(f"tie net {net} takes {len(members)} inputs, at most {tie_inputs}")
+        tie_x, tie_y = centre(driver(net)[0])
+        reach = max(abs(x - tie_x) + abs(y - tie_y) for x, y in map(centre, members))
+        if reach > tie_reach:
+            faults.append(f"tie net {net} reaches an input {reach:.1f} um away, at most {tie_reach:g}")
+        worst_count = max(worst_count, len(members))
+        worst_reach = max(worst_reach, reach)
     checks.check("spares:ties", not faults, "; ".join(faults[:4]) or
-                 f"{len(loads)} tie nets, every spare input on a tie low cell of its cluster; worst net "
-                 f"{100 * worst_pins:.0f}% of the tie limit in pins, {100 * worst_total:.0f}% with wire")
+                 f"{len(loads)} tie nets, every spare input on a tie low cell of its cluster, at most {worst_count} "
+                 f"inputs a tie cell ({tie_inputs} allowed), the farthest {worst_reach:.1f} um from it ({tie_reach:g})")
     checks.check("spares:outputs", not open_faults, "; ".join(open_faults[:4]) or
                  "every spare gate output and tie high output open")
 
@@ -536,9 +496,11 @@ def main():
 
     faults = []
     registers = [name for name in spare_cells if components[name][0].startswith("SDFH")]
+    pairs = {}
     for name in registers:
-        if port_behind(net_of.get((name, "CLK"))) != ("clk", False):
-            faults.append(f"{name}/CLK not on the free clk tree")
+        wanted = clock_wanted.get(spare_cells[name][0])
+        if port_behind(net_of.get((name, "CLK"))) != (wanted, False):
+            faults.append(f"{name}/CLK not on the free {wanted} tree")
         if port_behind(net_of.get((name, "SE"))) != ("scan_en", False):
             faults.append(f"{name}/SE not on scan_en")
         source = driver(net_of.get((name, "SI")))
@@ -549,34 +511,89 @@ def main():
             faults.append(f"{name}/SI not driven by a scan register or scan_in")
         if name not in chained:
             faults.append(f"{name} in no chain")
+        pairs.setdefault(spare_cells[name], []).append(name)
+    flop_pair = float(rules["flop_pair"][0])
+    worst_pair = 0.0
+    for (region, index), names in pairs.items():
+        if len({net_of.get((name, "CLK")) for name in names}) > 1:
+            faults.append(f"spare_{region}_{index} flops on different clock leaves")
+        points = [centre(name) for name in names]
+        apart = max(math.hypot(a[0] - b[0], a[1] - b[1]) for a in points for b in points)
+        worst_pair = max(worst_pair, apart)
+        if apart > flop_pair:
+            faults.append(f"spare_{region}_{index} flops {apart:.1f} um apart, at most {flop_pair:g}")
     checks.check("spares:registers", registers and not faults, "; ".join(faults[:4]) or
-                 f"{len(registers)} spare registers on clk and scan_en, each in a chain")
+                 f"{len(registers)} spare flops on scan_en and in the chains, each cluster's pair on one net of its "
+                 f"region's free clock tree and at most {worst_pair:.1f} um apart ({flop_pair:g} allowed)")
 
     # Places
-    def centre(name):
-        master, place = components[name]
-        return (place[0] + sizes[master][0] / 2, place[1] + sizes[master][1] / 2)
+    def sequential(master):
+        return is_register(master) or master.startswith(("ICG", "fakeram"))
 
-    region_registers = {}
-    for name, (master, place) in components.items():
-        if place is None or not master.startswith(("SDFH", "DFF")) or name in spare_cells:
-            continue
-        plain = name.replace("\\", "")
-        for region, _, _, pattern in plan["regions"]:
-            if pattern.search(plain):
-                region_registers.setdefault(region, []).append(centre(name) + (plain,))
+    def outputs_of(inst):
+        return [net_of.get((inst, pin)) for pin, kind in directions[components[inst][0]].items() if kind == "OUTPUT"]
 
-    grant_reach = float(settings["grant_reach"][0])
-    region_reach = float(settings["region_reach"][0])
-    radius = float(settings["cluster_radius"][0])
-    faults = []
-    worst = {"grant": 0.0, "regional": 0.0, "radius": 0.0}
+    depth = int(rules["grant_depth"][0])
+    requests = [plain[name] for name in plain if name.startswith(rules["grant_requests"][0])
+                and is_register(components[plain[name]][0])]
+    captures = [plain[name] for name in plain if name.startswith(rules["grant_captures"][0])
+                and is_register(components[plain[name]][0])]
+    after = set()
+    front = requests
+    for _ in range(depth):
+        following = []
+        for inst in front:
+            for net in outputs_of(inst):
+                for member, pin in nets.get(net, []):
+                    if member == "PIN" or member in after or sequential(components[member][0]) \
+                            or directions[components[member][0]].get(pin) != "INPUT":
+                        continue
+                    after.add(member)
+                    following.append(member)
+        front = following
+    grant_cells = []
+    seen = set()
+    front = [net_of.get((inst, "D")) for inst in captures]
+    for _ in range(depth):
+        following = []
+        for net in front:
+            source = driver(net) if net else None
+            if not source or source[0] == "PIN" or source[0] in seen or sequential(components[source[0]][0]):
+                continue
+            seen.add(source[0])
+            if source[0] in after:
+                grant_cells.append(source[0])
+            following += [net_of.get((source[0], pin)) for pin, kind in directions[components[source[0]][0]].items()
+                          if kind == "INPUT"]
+        front = following
+    grant_points = [centre(name) for name in requests + grant_cells]
+
+    comb = [box for box in boxes.values() if box[4] == "u_comb_ram"]
+    app = [box for box in boxes.values() if box[4] == "u_app_ram"]
+    keepouts = [("spine", (min(box[0] for box in comb), max(box[3] for box in app),
+                           max(box[2] for box in comb), min(box[1] for box in comb)))]
+    channel = float(settings.get("BANK_PIN_CHANNEL", "0")) + 1
+    for left in boxes.values():
+        for right in boxes.values():
+            bottom, top = max(left[1], right[1]), min(left[3], right[3])
+            if 0 < right[0] - left[2] <= channel and top > bottom:
+                keepouts.append(("pin channel", (left[2], bottom, right[0], top)))
+
+    bank = comb + app
+    array = (min(box[0] for box in bank), min(box[1] for box in bank), max(box[2] for box in bank), max(box[3] for box in bank))
+    grant_reach = float(rules["grant_reach"][0])
+    region_reach = float(rules["region_reach"][0])
+    array_reach = float(rules["array_reach"][0])
+    radius = float(rules["cluster_radius"][0])
+    if not grant_points or flag is None:
+        faults.append(f"{len(requests)} request flops, {len(grant_cells)} load grant cells, flag {flag}")
+    worst = {"grant": 0.0, "regional": 0.0, "array": 0.0, "radius": 0.0}
     for region, kind, count, _ in plan["regions"]:
         found = region_registers.get(region, [])
-        if not found:
+        if kind != "grant" and not found:
             faults.append(f"no register of region {region}")
             continue
-        axis = 0 if statistics.pstdev(p[0] for p in found) >= statistics.pstdev(p[1] for p in found) else 1
+        axis = 0 if found and statistics.pstdev(p[0] for p in found) >= statistics.pstdev(p[1] for p in found) else 1
         found.sort(key=lambda p: (p[axis], p[2]))
         for index in range(count):
             members = clusters.get((region, index))
@@ -589,19 +606,30 @@ def main():
             if spread > radius:
                 faults.append(f"spare_{region}_{index} spreads {spread:.1f} um")
             if kind == "grant":
-                distance = min(math.hypot(p[0] - middle[0], p[1] - middle[1]) for p in found)
+                if not grant_points or flag is None:
+                    continue
+                anchors = [centre(flag)] if index == 0 else grant_points
+                distance = min(math.hypot(p[0] - middle[0], p[1] - middle[1]) for p in anchors)
                 reach = grant_reach
             else:
-                share = found[index * len(found) // count:(index + 1) * len(found) // count]
-                distance = math.hypot(sum(p[0] for p in share) / len(share) - middle[0],
-                                      sum(p[1] for p in share) / len(share) - middle[1])
-                reach = region_reach
-            worst[kind] = max(worst.get(kind, 0.0), distance)
+                group = found[index * len(found) // count:(index + 1) * len(found) // count]
+                group_x = sum(p[0] for p in group) / len(group)
+                group_y = sum(p[1] for p in group) / len(group)
+                distance = math.hypot(group_x - middle[0], group_y - middle[1])
+                reach = array_reach if array[0] < group_x < array[2] and array[1] < group_y < array[3] else region_reach
+                inside = [label for label, box in keepouts
+                          if any(box[0] < x < box[2] and box[1] < y < box[3] for x, y in points)]
+                if inside:
+                    faults.append(f"spare_{region}_{index} in a {inside[0]}")
+            worst_key = "array" if kind != "grant" and reach == array_reach else kind
+            worst[worst_key] = max(worst.get(worst_key, 0.0), distance)
             if distance > reach:
                 faults.append(f"spare_{region}_{index} {distance:.1f} um away, at most {reach:g}")
     checks.check("spares:places", not faults, "; ".join(faults[:4]) or
-                 f"grant clusters at most {worst['grant']:.1f} um from a start register ({grant_reach:g} allowed), "
-                 f"regional clusters {worst['regional']:.1f} um from their share's centroid ({region_reach:g}), "
+                 f"grant clusters at most {worst['grant']:.1f} um from the flag or a load grant ({grant_reach:g} allowed, "
+                 f"{len(grant_cells)} grant cells found), regional clusters {worst['regional']:.1f} um from their "
+                 f"group's centre ({region_reach:g}), or {worst['array']:.1f} um where it lies in the bank array "
+                 f"({array_reach:g}), and clear of the spine and {len(keepouts) - 1} pin channels, "
                  f"cells {worst['radius']:.1f} um from their cluster's centre ({radius:g})")
 
     print(f"{checks.passed} passed, {checks.failed} failed")
