@@ -33,7 +33,7 @@ include tools/tools.mk
 
 .PHONY: synth synth-units unit-cells floorplan place cts grt route final gds views picture path-report \
         path-report-place path-report-cts congestion-report check-floorplan \
-        check-floorplan-selftest check-targets check-targets-selftest centre-cut early signoff clean-flow
+        check-floorplan-selftest check-targets check-targets-selftest spare-cost centre-cut early signoff clean-flow
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -287,6 +287,10 @@ check-floorplan-selftest: $(PLACED_DEF)
 # The same fault copies of the routed DEF.
 check-targets-selftest: $(FINAL_DEF)
 	scripts/check_floorplan_selftest.sh $(FINAL_DEF) $(FLOORPLAN_CHECK_ARGS)
+
+# Area, leakage and clock power of the spare field, from the Liberty.
+spare-cost: flow/spare_cells.txt scripts/spare_cost.py
+	python3 scripts/spare_cost.py --plan flow/spare_cells.txt --period-ps 943 869 10000
 
 # Routed wires across the vertical centre line, by band and layer, against the raw tracks there.
 centre-cut: $(FINAL_DEF)
