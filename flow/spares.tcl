@@ -521,10 +521,6 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
-# The spare cells keep these places from here on. Legalization after repair pushed a tie cell of the
-# first trial 1 um further from its inputs.
-foreach inst $new_insts { $inst setPlacementStatus FIRM }
-
 # REPORT
 set report [open $::env(REPORTS_DIR)/spares.txt w]
 puts $report [format "%-20s %-8s %-16s %-16s %6s %5s %5s %5s %4s %-5s %6s %6s" cluster kind centre_um target_um \
