@@ -518,7 +518,7 @@ foreach inst $new_insts {
     [expr {round([spare_mean [lmap point $loads { lindex $point 1 }]] - $row_height / 2.0)}]
 }
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst [concat $locked $new_insts] { $inst setPlacementStatus PLACED }
 check_placement
 
 # REPORT
