@@ -570,14 +570,14 @@ def main():
 
     comb = [box for box in boxes.values() if box[4] == "u_comb_ram"]
     app = [box for box in boxes.values() if box[4] == "u_app_ram"]
-    keepouts = [("spine", (min(box[0] for box in comb), max(box[3] for box in app),
+    keepouts = [("the spine", (min(box[0] for box in comb), max(box[3] for box in app),
                            max(box[2] for box in comb), min(box[1] for box in comb)))]
     channel = float(settings.get("BANK_PIN_CHANNEL", "0")) + 1
     for left in boxes.values():
         for right in boxes.values():
             bottom, top = max(left[1], right[1]), min(left[3], right[3])
             if 0 < right[0] - left[2] <= channel and top > bottom:
-                keepouts.append(("pin channel", (left[2], bottom, right[0], top)))
+                keepouts.append(("a pin channel", (left[2], bottom, right[0], top)))
 
     bank = comb + app
     array = (min(box[0] for box in bank), min(box[1] for box in bank), max(box[2] for box in bank), max(box[3] for box in bank))
@@ -620,7 +620,7 @@ def main():
                 inside = [label for label, box in keepouts
                           if any(box[0] < x < box[2] and box[1] < y < box[3] for x, y in points)]
                 if inside:
-                    faults.append(f"spare_{region}_{index} in a {inside[0]}")
+                    faults.append(f"spare_{region}_{index} in {inside[0]}")
             worst_key = "array" if kind != "grant" and reach == array_reach else kind
             worst[worst_key] = max(worst.get(worst_key, 0.0), distance)
             if distance > reach:
