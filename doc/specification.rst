@@ -412,43 +412,120 @@ straps are the block's supply pins. Signals use M1 to M7.
 Spare cells
 ~~~~~~~~~~~
 
-The base layout carries spare cells, so that a late change can be made on
-the metal layers alone. They are placed after global placement in clusters,
-and every cell is named ``spare_<region>_<cluster>_<n>``, by which the
-floorplan check and a metal-only ECO find them. The plan is kept in
-``flow/spare_cells.txt``, which the placement step and the check both read.
+The base layout carries a field of spare cells, so that a late change of
+the control logic can be made on the metal layers alone, with every cell,
+its place and the fill kept as taped out. The ECO revision's arbiter rule
+is the first such change, and we plan for changes of about 60 gates and
+three flip-flops. Every spare cell is named ``spare_<region>_<cluster>_<n>``,
+by which the floorplan check and a metal-only ECO find it. The plan is kept
+in ``flow/spare_cells.txt``, which the placement step and the check both
+read.
+
+The rule reads the grants (``refused`` is the OR of ``load_req &
+~load_grant`` over the eight banks) and ends at the two flip-flops of the
+refusal count and at the data input of the load-priority flag, so its path
+starts inside the grant loop and ends outside it. Synthesized, it is 15
+gates and two flip-flops. Mapped onto the spare kinds alone it is 27 gates:
+12 inverters, 5 NOR2, 4 OAI21, 3 NAND2 and 3 AOI21. The cluster mix follows
+that profile, with two-input AND and OR added so that a change needs fewer
+inverters.
 
 .. list-table::
    :header-rows: 1
 
-   * - kind
-     - threshold
-     - gates
-     - flip-flops
-     - tie cells
-   * - grant
-     - SLVT
-     - NAND2x1 6, NOR2x1 6, INVx2 6, AOI21x1 3, OAI21x1 3, AO22x1 3,
-       XOR2x1 2, BUFx4 3 (32)
-     - SDFHx1 2
-     - TIELOx1 4, TIEHIx1 1
-   * - regional
-     - LVT
-     - NAND2x1 3, NOR2x1 3, INVx2 3, AOI21x1 2, OAI21x1 2, AO22x1 1,
-       XOR2x1 1, BUFx4 1 (16)
-     - SDFHx1 1
-     - TIELOx1 2, TIEHIx1 1
+   * - cell
+     - grant cluster
+     - regional cluster
+   * - INVx2
+     - 12
+     - 6
+   * - NAND2x1
+     - 5
+     - 3
+   * - NOR2x1
+     - 5
+     - 3
+   * - AOI21x1
+     - 4
+     - 2
+   * - OAI21x1
+     - 4
+     - 2
+   * - AND2x2
+     - 2
+     - 1
+   * - OR2x2
+     - 2
+     - 1
+   * - AO22x1
+     - 2
+     - 1
+   * - XOR2x1
+     - 2
+     - 1
+   * - BUFx4
+     - 2
+     - 1
+   * - BUFx2, RVT (hold)
+     - 2
+     - 0
+   * - gates
+     - 42
+     - 21
+   * - SDFHx1 (scan flip-flop)
+     - 2
+     - 2
+   * - TIELOx1
+     - 11 (82 tied inputs)
+     - 6 (43 tied inputs)
+   * - TIEHIx1
+     - 1
+     - 1
 
-The kit has no two-input multiplexer, so AO22 with an inverter stands in
-for one. The grant clusters serve the arbiter and the grant loop. The
-arbiter's fairness rule took 2 flip-flops and about 15 gates as
-synthesized, and the four grant clusters hold 128 gates and 8 flip-flops,
-twice a change of about 60 gates and three flip-flops. Their flip-flops are
-SDFHx1, the scan form that the arbiter's registers map to.
+Grant clusters are SLVT except the hold buffers, and regional clusters
+LVT, the flavour that repair gives most control paths. The kit has no
+two-input multiplexer, so AO22 with an inverter makes one. The flip-flops
+are SDFHx1, the scan form that the arbiter's registers and the
+load-priority flag map to.
 
-The control units get one regional cluster per 4,000 cells of the Size
-table, rounded up. The lanes and the cyclic shifter get none, because a
-change there is 64 copies or a change of the datapath.
+The rule has one clock period from the start registers of the grant loop
+to the count and the flag. In the base layout at SS the last of the grant
+cells settles 856 ps after the clock edge at the ``clk`` port, and the
+flag's data is needed by 1,206 ps: the period, plus the flag's 315 ps of
+clock latency, less the 30 ps of uncertainty and the 23 ps setup of
+SDFHx1. The rule's gates and wires therefore have 350 ps at 943 ps and
+about 276 ps at 869 ps. The flag lies about 80 um from the grants, so much
+of that goes to wire.
+
+Size and place
+^^^^^^^^^^^^^^
+
+- Four grant clusters give 168 gates and 8 flip-flops, over twice a
+  change of the mission's size, and one cluster holds the whole rule. They
+  are anchored on the load requests and grants, found by query: the
+  requests are the outputs of the pending flops, and the grants are the
+  cells that lie within four cells after a pending flop and within four
+  cells before a capture flop's data input (33 cells). Three clusters
+  share these points, cut into groups along x, and the fourth stands
+  beside the flag. Each lies within 10 um of its flag or of a grant.
+- Every other control unit has one regional cluster per 4,000 cells of
+  its logic (Size), at least one. The lanes, the cyclic shifter and the
+  row-record registers have none, since a change there is 64 copies or a
+  change of the datapath. The decoder's own three clusters therefore serve
+  the row rotators and the pipeline around them.
+- A unit's registers are sorted along the axis of their wider spread and
+  cut into one group of equal count for each of its clusters. A cluster
+  aims at its group's centre and takes the nearest window of 4.32 x
+  4.32 um with twice its area free and two registers of its clock, at
+  least 10 um from every other cluster. A regional cluster keeps clear of
+  the spine, which belongs to the grant clusters, and of the 12 pin
+  channels.
+- A regional cluster lies within 20 um of its group's centre. The bank
+  array's only rows are its pin channels and its spine, so a group whose
+  centre lies in the array is served from outside it, within 100 um,
+  since every point of the array lies within 97 um of its open west,
+  south or east edge. Two combiner groups and the load unit's are placed
+  so, the farthest 82 um away.
 
 .. list-table::
    :header-rows: 1
@@ -457,90 +534,122 @@ change there is 64 copies or a change of the datapath.
      - unit
      - cells
      - clusters
+     - register prefixes
      - registers
    * - ``combiner``
      - combiner
      - 16,626
      - 5
-     - ``u_combiner.*``
+     - ``u_combiner.``
+     - 2,700
    * - ``sequencer``
      - decoder layer sequencer
      - 15,129
      - 4
-     - ``u_decoder.u_sequencer.*``
+     - ``u_decoder.u_sequencer.``
+     - 2,711
    * - ``decoder``
      - decoder, other
      - 11,873
      - 3
-     - ``u_decoder.*`` but lanes, shifter, sequencer and stop unit
+     - ``u_decoder.west_``, ``u_decoder.east_``
+     - 8
    * - ``descriptor``
      - descriptor unit
      - 6,765
      - 2
-     - ``u_desc_unit.*``
+     - ``u_desc_unit.``
+     - 1,443
    * - ``output``
      - output unit
      - 4,716
      - 2
-     - ``u_output_unit.*``
+     - ``u_output_unit.``
+     - 807
    * - ``load``
      - load unit
      - 3,777
      - 1
-     - ``u_load_unit.*``
+     - ``u_load_unit.``
+     - 626
    * - ``llr``
      - LLR input
      - 2,643
      - 1
-     - ``u_llr_input.*``
+     - ``u_llr_input.``
+     - 853
    * - ``apb``
      - APB registers
      - 1,023
      - 1
-     - ``u_apb_regs.*``
+     - ``u_apb_regs.``
+     - 209
    * - ``control``
      - decode control
      - 369
      - 1
-     - ``u_decode_control.*``
+     - ``u_decode_control.``
+     - 100
    * - ``stop``
      - decoder stop unit
      - 174
      - 1
-     - ``u_decoder.u_stop.*``
+     - ``u_decoder.u_stop.``
+     - 24
 
-The four grant clusters are spread evenly along the spine over the span of
-the grant loop's start registers (the combiner's request flops, the load
-unit's pending flops and the arbiter's flop). A region's registers are
-sorted along the axis of their wider spread and cut into one share of
-equal count for each cluster, and each cluster aims at its share's
-centroid. A cluster takes the nearest window of 4.32 x 4.32 um with twice
-its area free, and where it has flip-flops, with at least two sinks of the
-free clock, so that a leaf of the tree lies near.
-The check allows a grant cluster 20 um from the nearest start register, a
-regional cluster 30 um from its share's centroid, and any cell 6 um from
-its cluster's centre.
+The placement step writes the prefixes and their register counts into its
+report, ``spares.txt``, and stops on a prefix that matches no register.
 
-Every gate input and every flip-flop's data input is tied to a TIELOx1 of
-its own cluster, and one TIEHIx1 per cluster gives a constant 1 by metal.
-Outputs are left open. The kit's Liberty gives its tie cells no
-``max_capacitance`` and no ``max_fanout``, so the limit of INVx1's output
-in the slow Liberty, 46.08 fF, stands in. A tie net's pins may take 40% of
-it (18.4 fF), and pins and estimated wire together 50%. A grant cluster's
-69 tied pins load 64.3 fF at SS, so it takes four tie cells of 17.0 fF
-each. A regional cluster's 35 pins load 33.2 fF and take two, the larger
-at 18.1 fF.
+``flow/spares.tcl`` places the field once detailed placement is done, and
+finds the grants, the flag, the macro rows, the spine, the channels and the
+registers by query. The logic is locked while the spare cells go to the free
+sites nearest their places, and the tie cells go last, each to the middle
+of its inputs. A first version placed the field after global placement, and
+legalization and placement improvement then moved 144,955 cells of the logic
+by 0.25 um on average all over the die, so that the tree and every repair
+after it came out different (run spares-2). Now the logic keeps the base's
+placement exactly, and the tree's latency is within 1.2 ps of the base's.
+The spare cells stay movable afterwards, because held in place they made
+the tree builder put its buffers around them, and one such tree took 2,700
+more hold buffers.
 
-The spare flip-flops run on the free clock, with no clock gate, and take
-the scan enable. They are placed on ``clk``, and scan stitching puts them
-into the 15 chains of ``clk``. Their clock pins come off the clock net
-while the tree is built and go back on it after, each on the leaf of the
-nearest register on the free clock, because left on they changed the
-tree's shape from one trial to the next (run spares-1). The spare gates,
-the tie cells and the tie nets are dont_touch, so that repair leaves them.
-The flip-flops are not, because the clock steps and scan stitching
-reconnect their pins. Each spare flip-flop takes about 2 uW at TT on the
-free clock by the timer's default activity.
+Ties, clocks and scan
+^^^^^^^^^^^^^^^^^^^^^
+
+- Every gate input and every spare flip-flop's data input is tied low,
+  one TIELOx1 for at most 8 inputs, each within 5 um of it, so that a
+  change frees an input on metal. The kit's Liberty gives tie cells no
+  capacitance or fanout limit, hence the project's own rule. One TIEHIx1
+  per cluster gives a constant 1. Outputs are left open. Gates, tie cells
+  and tie nets are ``dont_touch``.
+- A cluster's flip-flops stand side by side, within 3 um, and are clocked
+  from their region's clock. A region takes the one of its registers'
+  clocks that clocks the fewest registers of the block, which is ``pclk``
+  for the APB registers (45 of their 209) and ``clk`` elsewhere.
+- The flip-flops come off the clock net while the tree is built, and each
+  cluster's pair then goes onto the leaf of the register of its clock
+  nearest to it. Left on the net, the extra sinks changed the tree's shape
+  from one trial to the next and repair after it took 1,093 to 4,369 hold
+  buffers (run spares-1). Off it, the tree is built for the sinks of the
+  base alone. Both flip-flops of a change then come from one cluster and
+  share one leaf, and hold at a changed path is fixed with the RVT hold
+  buffers or by routing.
+- SE goes to the scan enable. Each flip-flop is spliced into a shortest
+  chain of its clock, ahead of the register of that chain nearest to it,
+  so the clk chains hold 2,565 or 2,566 registers and the pclk chain 43.
+  The chain order after the tree takes them in with the rest, so a change
+  that takes one needs no clock or scan wire. They are made ``dont_touch``
+  after that, since before the tree a ``dont_touch`` flip-flop stops the
+  tree builder. They run on the free clock, with no clock gate.
+
+Cost
+^^^^
+
+``make spare-cost`` sums the field from the kit's Liberty. The leakage is
+the value without a state condition, and the tied figure the mean over the
+states that low inputs allow. The clock power of a flip-flop is the
+internal energy of its clock pin in the functional mode at a 40 ps slew,
+and the charge of the pin itself, without the leaf's wire.
 
 .. list-table::
    :header-rows: 1
@@ -553,25 +662,37 @@ free clock by the timer's default activity.
      - leakage, TT 0.7 V 25 C
    * - grant (SLVT)
      - 4
-     - 156
-     - 16.39 um2
-     - 10.76 uW
-     - 1.77 uW
+     - 224
+     - 20.30 um2
+     - 13.09 uW (10.01 tied)
+     - 2.15 uW (1.87 tied)
    * - regional (LVT)
      - 21
-     - 420
-     - 43.48 um2
-     - 4.36 uW
-     - 0.45 uW
+     - 630
+     - 62.15 um2
+     - 6.09 uW (4.62 tied)
+     - 0.63 uW (0.56 tied)
    * - total
      - 25
-     - 576 (464 gates, 29 flip-flops, 83 tie cells)
-     - 59.87 um2
-     - 15.13 uW
-     - 2.22 uW
+     - 854 (609 gates, 50 flip-flops, 195 tie cells)
+     - 82.45 um2 (0.07% of the die)
+     - 19.18 uW
+     - 2.78 uW
 
-The leakage is the Liberty's value without a state condition. With every
-input low, as tied, it is 11.6 uW at SS and 1.9 uW at TT.
+A spare flip-flop on ``clk`` takes 1.92 uW at TT (SLVT) or 1.62 uW (LVT)
+at 943 ps, and 2.08 or 1.76 uW at 869 ps. The two on ``pclk`` take
+0.15 uW each. The 48 on ``clk`` thus add about 80 uW at 943 ps, 0.7% of
+the clock network's 11.7 mW on the workload (run power-1). The run record
+gives the figures that the timer measured on the routed layout.
+
+The CI floorplan check holds the field to this plan on the placed and on
+the routed layout: count by kind and region, the tie rule, open outputs,
+flip-flops on the free tree of their region's clock, a cluster's pair on
+one clock net, SE on the scan enable and the flip-flops in the chains,
+and each cluster within its distance and, if regional, clear of the spine
+and the pin channels. Its self-test must fail on copies with a cluster
+removed, with a tie net of 16 inputs, with a regional cluster moved into
+the spine and with the APB cluster's flip-flop moved onto ``clk``.
 
 Clocks, resets and test
 -----------------------
