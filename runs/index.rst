@@ -529,3 +529,13 @@ figure that depends on them is an estimate.
      - router 0
      - 56,319 (design area)
      - :doc:`spares-1`
+   * - spares-2
+     - bac9248 (trials from 4c72ded to bac9248)
+     - routed, flow figures: base with the revised spare field, 854 cells in 25 clusters placed after detailed placement; own checks, self-tests and equivalence pass; setup traced to repair's choices over seven trials
+     - +26.6
+     - 0
+     - +6.7
+     - 204 tracks
+     - router 0
+     - 56,182 (design area)
+     - :doc:`spares-2`

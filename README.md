@@ -90,15 +90,17 @@ Open:
   command's timing, power and IR checks alone pass on it (setup +43.0 ps,
   hold +3.8 ps, 198.4 mW, drop 1.89% on VSS; run fast-1, commit b411621).
   It has had no whole sign-off run and is not released.
-- The base layout now carries a field of 576 spare cells in 25 clusters,
+- The base layout now carries a field of 854 spare cells in 25 clusters,
   so that a late change can be made on the metal layers alone
-  (Cobourg-LDPC specification, Spare cells). Its trial layout (run
-  spares-1) meets setup by +23.1 ps and hold by +6.4 ps in the flow, and
-  passes the floorplan check, equivalence and the netlist scan shift. Its
-  setup is 18 ps under route-14's in the flow, and the trials did not
-  settle how much of that the field causes. The ECO stage on it adds the
-  same 17 cells, with the grant loop at +73.7 ps. Neither layout has had
-  a sign-off run.
+  (Cobourg-LDPC specification, Spare cells). The field is placed after
+  detailed placement, so the logic keeps route-14's placement and tree.
+  Its layout (run spares-2) meets setup by +26.6 ps and hold by +6.7 ps in
+  the flow, with 1,637 hold buffers, and passes the floorplan check and
+  its fault copies, equivalence, the netlist scan shift and the reset from
+  X. Its setup is 14.9 ps under route-14's in the flow, traced to repair's
+  sizing on paths whose cells stand where route-14 has them: one cell with
+  no connection moves the same layout by 12.6 ps. Neither it nor its ECO
+  stage has had a sign-off run.
 
 Known weaknesses:
 
@@ -136,6 +138,9 @@ ends with a table of each step's result and time.
   its bench and coverage, and its layout from the base's routed database
 - `make check-targets`, `make scan-shift`, `make netlist-reset`: the
   targets check, scan shift and reset from X on the netlist
+- `make check-targets-selftest`, `make spare-cost`: the targets check on its
+  fault copies of the routed DEF, and the spare field's area, leakage and
+  clock power from the Liberty
 - `make path-report`, `make path-report-place`, `make path-report-cts`,
   `make congestion-report`: worst paths by group, routed or with estimated
   wires, and global-route congestion
