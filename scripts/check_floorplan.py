@@ -500,7 +500,7 @@ def main():
     for name in registers:
         wanted = clock_wanted.get(spare_cells[name][0])
         if port_behind(net_of.get((name, "CLK"))) != (wanted, False):
-            faults.append(f"{name}/CLK not on the free {wanted} tree")
+            faults.append(f"{name}/CLK not on the free {wanted or 'region clock'} tree")
         if port_behind(net_of.get((name, "SE"))) != ("scan_en", False):
             faults.append(f"{name}/SE not on scan_en")
         source = driver(net_of.get((name, "SI")))
@@ -527,6 +527,8 @@ def main():
                  f"region's free clock tree and at most {worst_pair:.1f} um apart ({flop_pair:g} allowed)")
 
     # Places
+    faults = []
+
     def sequential(master):
         return is_register(master) or master.startswith(("ICG", "fakeram"))
 
