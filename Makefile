@@ -33,7 +33,7 @@ include tools/tools.mk
 
 .PHONY: synth synth-units unit-cells floorplan place cts grt route final gds views picture path-report \
         path-report-place path-report-cts path-report-signoff congestion-report check-floorplan \
-        check-floorplan-selftest check-targets centre-cut early signoff clean-flow
+        check-floorplan-selftest check-targets check-targets-selftest spare-cost centre-cut early signoff clean-flow
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -71,19 +71,21 @@ $(RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/pin
 	$(run-floorplan)
 
 # PLACEMENT
-# Global placement, scan stitching, repair and detailed placement, then a DEF for sign-off.
+# Global placement, scan stitching, repair, detailed placement and the spare cells, then a DEF for sign-off.
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/netlist_walk.tcl
+$(PLACED_DEF): $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/detail_place_post.tcl flow/spares.tcl \
+               flow/spare_cells.txt flow/spare_chains.tcl flow/netlist_walk.tcl
 	$(run-place)
 
 # CLOCK TREE
-# The SRAM clocks come off the clock net for the tree and are hung on the register tree after it. The
-# constraints are then read again and timing is repaired in both modes.
+# The SRAM clocks and the spare registers' clocks come off the clock net for the tree and are hung on the
+# register tree after it. The constraints are then read again and timing is repaired in both modes.
 cts: $(CTS_ODB)
 
-$(CTS_ODB): $(PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC) flow/layer_rc.tcl flow/sram_clock_detach.tcl \
-            flow/sram_clock_attach.tcl flow/scan_order.tcl flow/netlist_walk.tcl flow/post_cts.tcl flow/modes.tcl flow/hold_margins.tcl
+$(CTS_ODB): $(PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC) flow/layer_rc.tcl flow/cts_pre.tcl flow/sram_clock_detach.tcl \
+            flow/sram_clock_attach.tcl flow/spare_clock_detach.tcl flow/spare_clock_attach.tcl flow/scan_order.tcl \
+            flow/netlist_walk.tcl flow/post_cts.tcl flow/modes.tcl flow/hold_margins.tcl
 	$(run-cts)
 
 # ROUTING
@@ -112,7 +114,8 @@ $(FINAL_GDS): $(FINAL_DEF)
 # must pass. The first fault copy searches for the scan_out joint as an earlier version did, stopping at
 # the first register, which on this database makes one chain's last register take over a buffer that
 # also drives functional loads: it must fail on the joint check. The second joins each register's data
-# input instead of its scan input into the chain: it must fail on changed drivers.
+# input instead of its scan input into the chain: it must fail on changed drivers. It passes by the spare
+# registers, whose data inputs sit on dont_touch tie nets that the database does not let go.
 SCAN_ORDER_TEST = $(BUILD)/scan_order_test
 SCAN_ORDER_OLD_JOINT = s/ || $$loads != 1 || !\[walk::is_repeater \[$$feeder getInst\]\]//
 .PHONY: scan-order-selftest
@@ -122,7 +125,7 @@ scan-order-selftest: $(RESULTS)/3_place.odb flow/scan_order.tcl flow/netlist_wal
 	cp flow/netlist_walk.tcl $(SCAN_ORDER_TEST)/joint/
 	cp flow/netlist_walk.tcl $(SCAN_ORDER_TEST)/drivers/
 	sed '$(SCAN_ORDER_OLD_JOINT)' flow/scan_order.tcl > $(SCAN_ORDER_TEST)/joint/scan_order.tcl
-	sed 's/\[$$inst findITerm SI\] connect $$previous/[$$inst findITerm D] connect $$previous/' \
+	sed 's/\[$$inst findITerm SI\] connect $$previous/if {![[[$$inst findITerm D] getNet] isDoNotTouch]} { [$$inst findITerm D] connect $$previous }/' \
 	  flow/scan_order.tcl > $(SCAN_ORDER_TEST)/drivers/scan_order.tcl
 	! grep -q 'loads != 1' $(SCAN_ORDER_TEST)/joint/scan_order.tcl \
 	  || { echo "scan-order-selftest: the joint fault copy was not made"; exit 1; }
@@ -276,14 +279,25 @@ grant-loop:
 	cat $(FLOW_BUILD)/reports/asap7/$(DESIGN)/$(GRANT_LOOP_VARIANT)/grant_loop_*.txt
 
 # CHECKS
-FLOORPLAN_CHECK_ARGS = --config flow/config.mk --pin-order flow/pin_order.txt --netlist $(SYNTH_NETLIST)
+FLOORPLAN_CHECK_ARGS = --config flow/config.mk --pin-order flow/pin_order.txt --netlist $(SYNTH_NETLIST) \
+  --spares flow/spare_cells.txt
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(FLOORPLAN_CHECK_ARGS)
 
-# The same check must fail on a DEF with every cell SLVT and on one with a pin on the wrong edge.
+# The same check must fail on a DEF with every cell SLVT, on one with a pin on the wrong edge, and on
+# copies with a spare cluster removed, with a tie net over its inputs, with a regional cluster in the spine
+# and with the APB cluster's flop on clk.
 check-floorplan-selftest: $(PLACED_DEF)
 	scripts/check_floorplan_selftest.sh $(PLACED_DEF) $(FLOORPLAN_CHECK_ARGS)
+
+# The same fault copies of the routed DEF.
+check-targets-selftest: $(FINAL_DEF)
+	scripts/check_floorplan_selftest.sh $(FINAL_DEF) $(FLOORPLAN_CHECK_ARGS)
+
+# Area, leakage and clock power of the spare field, from the Liberty.
+spare-cost: flow/spare_cells.txt scripts/spare_cost.py
+	python3 scripts/spare_cost.py --plan flow/spare_cells.txt --period-ps 943 869 10000
 
 # Routed wires across the vertical centre line, by band and layer, against the raw tracks there.
 centre-cut: $(FINAL_DEF)
@@ -291,7 +305,7 @@ centre-cut: $(FINAL_DEF)
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # Targets that the sign-off command does not measure, on the routed layout: SLVT share, utilization,
-# outline, pin sides and order, signal layers and chains.
+# outline, pin sides and order, signal layers, chains and the spare cells.
 check-targets: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) $(FLOORPLAN_CHECK_ARGS)
 

@@ -519,3 +519,23 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`rebuild-1`
+   * - spares-1
+     - 2a2ad04 (trials from 4c5a199)
+     - routed, flow figures: base with the spare field, 576 cells in 25 clusters, and its ECO stage; own checks and equivalence pass
+     - +23.1
+     - 0
+     - +6.4
+     - 109 tracks
+     - router 0
+     - 56,319 (design area)
+     - :doc:`spares-1`
+   * - spares-2
+     - bac9248 (trials from 4c72ded to bac9248)
+     - routed, flow figures: base with the revised spare field, 854 cells in 25 clusters placed after detailed placement; own checks, self-tests and equivalence pass; setup traced to repair's choices over seven trials
+     - +26.6
+     - 0
+     - +6.7
+     - 204 tracks
+     - router 0
+     - 56,182 (design area)
+     - :doc:`spares-2`
