@@ -200,6 +200,25 @@ $(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 $(ECO_ORFS) do-gds
 endef
 
+# METAL-ONLY ECO
+# The stage script in laypnr on the base's routed database, in a variant of the same layout folder: $(1) is
+# the base results folder, $(2) the mapped edit list, $(3) the variant and $(4) the script. The stock run
+# target pipes laypnr into tee, so the caller judges by the files written.
+define run-eco-metal-stage
+$(ORFS) FLOW_VARIANT=$(3) ECO_BASE_RESULTS=$(abspath $(1)) \
+  ECO_BASE_REPORTS=$(abspath $(subst /results/,/reports/,$(1))) ECO_SPARE_EDITS=$(abspath $(2)) \
+  RUN_SCRIPT=$(abspath $(4)) RUN_LOG_NAME_STEM=6_eco_metal run
+endef
+
+# flow/eco_metal.tcl writes 6_1_fill.odb last, after its checks, and the stock final report and GDS merge of
+# the variant ECO_METAL_VARIANT follow.
+define run-eco-metal
+$(call run-eco-metal-stage,$(1),$(2),$(ECO_METAL_VARIANT),flow/eco_metal.tcl)
+test -f $(ECO_METAL_RESULTS)/6_1_fill.odb || { echo "eco-metal: no 6_1_fill.odb written, see the eco_metal log"; exit 1; }
+$(ORFS) FLOW_VARIANT=$(ECO_METAL_VARIANT) do-6_report
+$(ORFS) FLOW_VARIANT=$(ECO_METAL_VARIANT) do-gds
+endef
+
 # Grant-loop timing of a routed variant, one laypnr session a corner: $(1) is slow or fast, $(2) the variant.
 define run-grant-loop
 $(ORFS) FLOW_VARIANT=$(2) CORNERS=$(1) RUN_SCRIPT=$(abspath flow/grant_loop.tcl) RUN_LOG_NAME_STEM=grant_loop_$(1) run
