@@ -256,6 +256,60 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_EDITS) $(RESULTS)/6_final.odb flow/eco.tcl flo
 	rm -f $(ECO_RESULTS)/5_route.odb
 	$(call run-eco,$(RESULTS),$(ECO_EDITS))
 
+# METAL-ONLY ECO
+# The same change on the base's spare cells. The edit list's gates are mapped onto the spare kinds of
+# flow/spare_cells.txt and checked against the edit list on every input combination of the cone; a copy of
+# the mapping with one gate bypassed must fail that check. The stage then takes the nearest free spares,
+# wires them and routes only the changed nets, in the variant eco_metal of the base's layout folder. Nothing
+# is added, moved or removed, so the ECO revision is a change of the metal layers alone.
+ECO_METAL_VARIANT = eco_metal
+ECO_METAL_RESULTS = $(FLOW_BUILD)/results/asap7/$(DESIGN)/$(ECO_METAL_VARIANT)
+ECO_SPARE_EDITS = $(ECO_WORK)/eco_spare_edits.tcl
+ECO_SPARE_MAP = python3 scripts/eco_spare_map.py --edits $(ECO_EDITS) --spares flow/spare_cells.txt --liberty $(ECO_LIBERTY)
+
+.PHONY: eco-spare-map eco-metal
+
+eco-spare-map: $(ECO_SPARE_EDITS)
+
+$(ECO_SPARE_EDITS): $(ECO_EDITS) flow/spare_cells.txt scripts/eco_spare_map.py scripts/eco_patch.py
+	$(ECO_SPARE_MAP) --output $@.part --report $(ECO_WORK)/eco_spare_map.txt
+	if $(ECO_SPARE_MAP) --fault --output $(ECO_WORK)/eco_spare_fault.tcl --report $(ECO_WORK)/eco_spare_fault.txt \
+	  > $(ECO_WORK)/eco_spare_fault.log 2>&1; then echo "eco-spare-map: the copy with a bypassed gate passed"; exit 1; fi
+	grep -q 'roots differ from the edit list' $(ECO_WORK)/eco_spare_fault.txt \
+	  || { cat $(ECO_WORK)/eco_spare_fault.log; echo "eco-spare-map: the fault copy failed otherwise"; exit 1; }
+	@echo "eco-spare-map: the mapping passes and the copy with a bypassed gate fails"
+	mv $@.part $@
+
+eco-metal: $(ECO_METAL_RESULTS)/6_final.gds
+
+$(ECO_METAL_RESULTS)/6_final.gds: $(ECO_SPARE_EDITS) $(RESULTS)/6_final.odb flow/eco_metal.tcl flow/final_report.tcl
+	rm -f $(ECO_METAL_RESULTS)/6_1_fill.odb
+	$(call run-eco-metal,$(RESULTS),$(ECO_SPARE_EDITS))
+
+# The stage's checks on a copy of it that moves one taken spare by its own width just before them: the
+# copy must stop on the cell check and write no database.
+ECO_METAL_FAULT = $(ECO_WORK)/eco_metal_fault
+ECO_METAL_FAULT_VARIANT = eco_metal_fault
+ECO_METAL_FAULT_MOVE = s/^set changed 0$$/set moved [lindex [dict get $$place [lindex $$gates 0]] 0]; $$moved setDoNotTouch 0; \
+  $$moved setLocation [expr {[lindex [$$moved getLocation] 0] + [[$$moved getMaster] getWidth]}] [lindex [$$moved getLocation] 1]; \
+  set changed 0/
+
+.PHONY: eco-metal-selftest
+eco-metal-selftest: $(ECO_SPARE_EDITS) $(RESULTS)/6_final.odb flow/eco_metal.tcl flow/modes.tcl
+	rm -rf $(ECO_METAL_FAULT) $(FLOW_BUILD)/results/asap7/$(DESIGN)/$(ECO_METAL_FAULT_VARIANT)
+	mkdir -p $(ECO_METAL_FAULT)
+	cp flow/modes.tcl $(ECO_METAL_FAULT)/
+	sed '$(ECO_METAL_FAULT_MOVE)' flow/eco_metal.tcl > $(ECO_METAL_FAULT)/eco_metal.tcl
+	grep -q 'moved setLocation' $(ECO_METAL_FAULT)/eco_metal.tcl || { echo "eco-metal-selftest: the fault copy was not made"; exit 1; }
+	$(call run-eco-metal-stage,$(RESULTS),$(ECO_SPARE_EDITS),$(ECO_METAL_FAULT_VARIANT),$(ECO_METAL_FAULT)/eco_metal.tcl) \
+	  > $(ECO_METAL_FAULT)/run.log 2>&1 || true
+	test ! -f $(FLOW_BUILD)/results/asap7/$(DESIGN)/$(ECO_METAL_FAULT_VARIANT)/6_1_fill.odb \
+	  || { echo "eco-metal-selftest: the fault copy wrote a database"; exit 1; }
+	grep 'eco metal: cells added' $(ECO_METAL_FAULT)/run.log
+	grep -q 'the edit changed 1 cells' $(ECO_METAL_FAULT)/run.log \
+	  || { tail -5 $(ECO_METAL_FAULT)/run.log; echo "eco-metal-selftest: the fault copy failed otherwise"; exit 1; }
+	@echo "eco-metal-selftest: the copy with a moved spare stops on the cell check"
+
 ECO_VIEWS_DIR = $(BUILD)/views_eco
 
 views-eco: $(ECO_VIEWS_DIR)/$(DESIGN).gds
