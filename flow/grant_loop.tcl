@@ -46,5 +46,53 @@ foreach path [lrange $paths 0 9] {
   puts $report [format "  %8.1f ps  %s -> %s" [get_property $path slack] \
                   [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+
+# RULE ENDS
+# The refusal count and the flag lie outside the loop but read the grants: the same starts to the data
+# pins of the arbiter's registers. A metal-only ECO builds the count on spare registers, which keep their
+# spare names, so the registers that its report names count too. The base ties the flag's data input, so
+# no path reaches the rule ends there.
+set rule_registers {}
+foreach inst [$block getInsts] {
+  if {[string match u_bank_arbiter.* [string map {\\ {}} [$inst getName]]] && [[$inst getMaster] isSequential]} {
+    lappend rule_registers [$inst getName]
+  }
+}
+set eco_report $::env(REPORTS_DIR)/eco_metal.txt
+if {[file exists $eco_report]} {
+  set channel [open $eco_report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s+(\S+)\s+\S+\s+\(.*\) um\s+register } $line -> name]} {
+      if {[$block findInst $name] eq "NULL"} { error "grant loop: $name of the ECO report is not in the layout" }
+      lappend rule_registers $name
+    }
+  }
+  close $channel
+}
+set rule_ends [lmap name $rule_registers { get_pins $name/D }]
+set rule_paths {}
+if {[llength $rule_ends]} {
+  set rule_paths [find_timing_paths -from $starts -to $rule_ends -path_delay $delay -group_path_count 100 \
+                    -endpoint_path_count 1 -sort_by_slack]
+}
+if {[llength $rule_paths]} {
+  set rule_worst [lindex $rule_paths 0]
+  puts $report [format "rule ends %s: worst slack %.1f ps at %s, %d of %d rule ends reached" \
+                  [dict get {max setup min hold} $delay] [get_property $rule_worst slack] \
+                  [get_full_name [get_property $rule_worst endpoint]] [llength $rule_paths] [llength $rule_ends]]
+  set spares {}
+  foreach point [get_property $rule_worst points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set cell [get_name [get_cells -of_objects $pin]]
+    if {[string match spare_* $cell] && [lsearch -exact $spares $cell] < 0} { lappend spares $cell }
+  }
+  puts $report "rule ends' worst path through spares: [expr {[llength $spares] ? [join $spares {, }] : {none}}]"
+} else {
+  puts $report "rule ends: no path from the loop's registers to the [llength $rule_ends] rule ends"
+}
 close $report
 report_checks -from $starts -to $ends -path_delay $delay -format full_clock_expanded -fields {slew cap fanout}
+if {[llength $rule_paths]} {
+  report_checks -from $starts -to $rule_ends -path_delay $delay -format full_clock_expanded -fields {slew cap fanout}
+}
