@@ -220,6 +220,8 @@ picture: $(FINAL_DEF)
 # ECO
 # The patched RTL is synthesized on its own (ECO_BUILD), compared with the base synthesis and the routed
 # netlist, and the edits go onto a copy of the routed database in the variant eco of the same layout folder.
+# That stage adds and places cells and routes them on every layer; the ECO revision itself is the
+# metal-only stage below, and this one stays for comparison and as a fallback.
 ECO_BUILD ?= build/eco/flow
 ECO_NETLIST = $(ECO_BUILD)/synth/$(DESIGN).v
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
@@ -231,7 +233,7 @@ ECO_RESULTS = $(FLOW_BUILD)/results/asap7/$(DESIGN)/eco
 ECO_CELL_BUDGET ?= 300
 ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*) \
               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
-GRANT_LOOP_VARIANT ?= eco
+GRANT_LOOP_VARIANT ?= $(ECO_METAL_VARIANT)
 
 .PHONY: eco-edits eco views-base views-eco grant-loop
 
@@ -314,8 +316,8 @@ ECO_VIEWS_DIR = $(BUILD)/views_eco
 
 views-eco: $(ECO_VIEWS_DIR)/$(DESIGN).gds
 
-$(ECO_VIEWS_DIR)/$(DESIGN).gds: $(ECO_RESULTS)/6_final.gds $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl
-	$(call build-views,$(ECO_RESULTS),eco,$(ECO_VIEWS_DIR))
+$(ECO_VIEWS_DIR)/$(DESIGN).gds: $(ECO_METAL_RESULTS)/6_final.gds $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl
+	$(call build-views,$(ECO_METAL_RESULTS),$(ECO_METAL_VARIANT),$(ECO_VIEWS_DIR))
 
 # Setup at the slow corner and hold at the fast one, each in a session of its own.
 grant-loop:
@@ -356,9 +358,9 @@ early: $(PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC)
 # runs go one after the other, since each needs about 20 GB.
 OWN_CHECKS = check-targets scan-shift netlist-reset
 SIGNOFF_ECO_DIR := $(BUILD)/signoff_eco
-ECO_CHECK_VARS = FINAL_DEF=$(ECO_RESULTS)/6_final.def NETSIM_NETLIST=$(ECO_RESULTS)/6_final.v \
-  SCAN_CHAINS=$(FLOW_BUILD)/reports/asap7/$(DESIGN)/eco/scan_chains.txt NETSIM_DIR=$(BUILD)/netsim_eco \
-  -o $(ECO_RESULTS)/6_final.def -o $(ECO_RESULTS)/6_final.v
+ECO_CHECK_VARS = FINAL_DEF=$(ECO_METAL_RESULTS)/6_final.def NETSIM_NETLIST=$(ECO_METAL_RESULTS)/6_final.v \
+  SCAN_CHAINS=$(FLOW_BUILD)/reports/asap7/$(DESIGN)/$(ECO_METAL_VARIANT)/scan_chains.txt NETSIM_DIR=$(BUILD)/netsim_eco \
+  -o $(ECO_METAL_RESULTS)/6_final.def -o $(ECO_METAL_RESULTS)/6_final.v
 
 .PHONY: signoff-build signoff-base signoff-eco
 
@@ -369,7 +371,7 @@ signoff:
 
 signoff-build:
 	$(MAKE) gds views-base
-	$(MAKE) eco views-eco
+	$(MAKE) eco-metal views-eco
 
 signoff-base:
 	status=0; \
@@ -420,7 +422,7 @@ fast: fast-design
 	$(FAST_MAKE) gds views-base
 
 fast-eco: fast
-	$(FAST_MAKE) eco grant-loop
+	$(FAST_MAKE) eco-metal grant-loop
 
 # Outline, rows, macro placement, pins and supply grid equal to the base's. A copy with one macro moved by
 # one site must fail.

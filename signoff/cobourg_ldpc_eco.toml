@@ -7,23 +7,22 @@ design = "$eco/design.json"
 # At 130,000 cells and 24 SRAMs every tool gets twice the usual time.
 patience = 2
 
-# The base's build folder; make passes its own with -D build=FOLDER. The ECO stage writes the variant eco
-# of the base's layout folder, and the patched RTL is synthesized under build/eco/flow.
+# The base's build folder; make passes its own with -D build=FOLDER. The metal-only ECO stage writes the
+# variant eco_metal of the base's layout folder, and the patched RTL is synthesized under build/eco/flow.
 [vars]
 eco = "build/eco"
 build = "build/flow"
 
 [files]
 synth = "$eco/flow/synth/cobourg_ldpc.v"
-def = "$build/layout/results/asap7/cobourg_ldpc/eco/6_final.def"
-gds = "$build/layout/results/asap7/cobourg_ldpc/eco/6_final.gds"
+def = "$build/layout/results/asap7/cobourg_ldpc/eco_metal/6_final.def"
+gds = "$build/layout/results/asap7/cobourg_ldpc/eco_metal/6_final.gds"
 
-# The ECO starts from the base's routed layout and adds cells only at the spine.
+# The ECO is wired on the base's spare cells, so it changes the metal layers alone: every cell, fill
+# included, stays as it is in the base's routed layout.
 [frozen]
 start = "$build/layout/results/asap7/cobourg_ldpc/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_bank_arbiter.refusals*"]
-reason = "the two flops of the refusal count are new; each is clocked from the existing clock-tree leaf buffer nearest to it, so the tree gains two sinks and no cell"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 # The ECO's cell budget from the specification's ECO rule: at most 300 cells added or moved.
 [[goal]]
