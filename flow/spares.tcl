@@ -110,6 +110,9 @@ dict for {kind entry} $kinds {
   dict set tie_limits $kind [list $limit $source [spare_pin_value $tie_text $output max_fanout]]
 }
 
+set clock_net [[$block findBTerm clk] getNet]
+if {[llength [$clock_net getITerms]] < 1000} { error "spares: the clk port does not drive the register clock net" }
+
 # FREE AREA
 # Row area less cell area in square bins of eight rows, each cell counted in the bin of its centre.
 set core [$block getCoreArea]
@@ -121,8 +124,12 @@ set bin [expr {8 * $row_height}]
 set columns [expr {int(ceil(([$core xMax] - $core_x) / double($bin)))}]
 set bin_rows [expr {int(ceil(([$core yMax] - $core_y) / double($bin)))}]
 array set free {}
+array set sinks {}
 for {set i 0} {$i < $columns} {incr i} {
-  for {set j 0} {$j < $bin_rows} {incr j} { set free($i,$j) 0.0 }
+  for {set j 0} {$j < $bin_rows} {incr j} {
+    set free($i,$j) 0.0
+    set sinks($i,$j) 0
+  }
 }
 set row_spans {}
 foreach row [$block getRows] {
@@ -146,14 +153,18 @@ foreach inst [$block getInsts] {
   set j [expr {($y - $core_y) / $bin}]
   if {[info exists free($i,$j)]} {
     set free($i,$j) [expr {$free($i,$j) - [$master getWidth] * double([$master getHeight])}]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] eq $clock_net} { incr sinks($i,$j) }
   }
   if {[string match SDFH* [$master getName]]} { lappend scan_registers [list $x $y [[$inst findITerm SE] getNet]] }
 }
 
-# The free window of two by two bins nearest to a point with room for AREA at half density, as its
-# lower left bin and centre.
-proc spare_window {free_name x y area columns bin_rows bin core_x core_y} {
-  upvar 1 $free_name free
+# The window of two by two bins nearest to a point with room for AREA at half density, as its lower
+# left bin. A cluster with registers also needs two sinks of the free clock in the window. With spare
+# registers far from such sinks, the tree builder made a deeper tree in one trial, and hold repair
+# after it took 2,900 more buffers.
+proc spare_window {free_name sinks_name x y area clocked columns bin_rows bin core_x core_y} {
+  upvar 1 $free_name free $sinks_name sinks
   set best ""
   set best_distance 1e30
   for {set i 0} {$i < $columns - 1} {incr i} {
@@ -166,6 +177,8 @@ proc spare_window {free_name x y area columns bin_rows bin core_x core_y} {
       set room [expr {$free($i,$j) + $free([expr {$i + 1}],$j) + $free($i,[expr {$j + 1}]) \
                         + $free([expr {$i + 1}],[expr {$j + 1}])}]
       if {$room < 2 * $area} continue
+      if {$clocked && $sinks($i,$j) + $sinks([expr {$i + 1}],$j) + $sinks($i,[expr {$j + 1}]) \
+                      + $sinks([expr {$i + 1}],[expr {$j + 1}]) < 2} continue
       set best [list $i $j]
       set best_distance $distance
     }
@@ -250,8 +263,6 @@ foreach region $regions {
 # CLUSTERS
 # A cluster's cells are cut into runs of about equal tied load, each run with its own tie cell in its
 # middle, and laid run by run along the row pieces of the window. Detailed placement legalizes them.
-set clock_net [[$block findBTerm clk] getNet]
-if {[llength [$clock_net getITerms]] < 1000} { error "spares: the clk port does not drive the register clock net" }
 set report [open $::env(REPORTS_DIR)/spares.txt w]
 puts $report [format "%-20s %-8s %-16s %-16s %6s %5s %5s %5s %4s %9s" cluster kind centre_um target_um moved \
                 cells gates flops ties worst_fF]
@@ -328,7 +339,9 @@ foreach target $targets {
   lappend order [list $high_master ""]
 
   # Window
-  lassign [spare_window free $target_x $target_y $area $columns $bin_rows $bin $core_x $core_y] window_i window_j
+  set clocked [expr {[llength [lsearch -all -exact [lmap cell $cells { [lindex $cell 0] isSequential }] 1]] > 0}]
+  lassign [spare_window free sinks $target_x $target_y $area $clocked $columns $bin_rows $bin $core_x $core_y] \
+    window_i window_j
   foreach i [list $window_i [expr {$window_i + 1}]] {
     foreach j [list $window_j [expr {$window_j + 1}]] { set free($i,$j) [expr {$free($i,$j) - $area / 4}] }
   }
