@@ -287,7 +287,7 @@ centre-cut: $(FINAL_DEF)
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # Targets that the sign-off command does not measure, on the routed layout: SLVT share, utilization,
-# outline, pin sides and order, signal layers and chains.
+# outline, pin sides and order, signal layers, chains and the spare cells.
 check-targets: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) $(FLOORPLAN_CHECK_ARGS)
 

@@ -409,6 +409,167 @@ Power uses M1 and M2 rails, M5 and M6 straps (M5 over every macro to reach
 its M4 supply stripes), sparse M7 straps and an M8 and M9 mesh whose M9
 straps are the block's supply pins. Signals use M1 to M7.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layout carries spare cells, so that a late change can be made on
+the metal layers alone. They are placed after global placement in clusters,
+and every cell is named ``spare_<region>_<cluster>_<n>``, by which the
+floorplan check and a metal-only ECO find them. The plan is kept in
+``flow/spare_cells.txt``, which the placement step and the check both read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - threshold
+     - gates
+     - flip-flops
+     - tie cells
+   * - grant
+     - SLVT
+     - NAND2x1 6, NOR2x1 6, INVx2 6, AOI21x1 3, OAI21x1 3, AO22x1 3,
+       XOR2x1 2, BUFx4 3 (32)
+     - SDFHx1 2
+     - TIELOx1 4, TIEHIx1 1
+   * - regional
+     - LVT
+     - NAND2x1 3, NOR2x1 3, INVx2 3, AOI21x1 2, OAI21x1 2, AO22x1 1,
+       XOR2x1 1, BUFx4 1 (16)
+     - SDFHx1 1
+     - TIELOx1 2, TIEHIx1 1
+
+The kit has no two-input multiplexer, so AO22 with an inverter stands in
+for one. The grant clusters serve the arbiter and the grant loop. The
+arbiter's fairness rule took 2 flip-flops and about 15 gates as
+synthesized, and the four grant clusters hold 128 gates and 8 flip-flops,
+twice a change of about 60 gates and three flip-flops. Their flip-flops are
+SDFHx1, the scan form that the arbiter's registers map to.
+
+The control units get one regional cluster per 4,000 cells of the Size
+table, rounded up. The lanes and the cyclic shifter get none, because a
+change there is 64 copies or a change of the datapath.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - unit
+     - cells
+     - clusters
+     - registers
+   * - ``combiner``
+     - combiner
+     - 16,626
+     - 5
+     - ``u_combiner.*``
+   * - ``sequencer``
+     - decoder layer sequencer
+     - 15,129
+     - 4
+     - ``u_decoder.u_sequencer.*``
+   * - ``decoder``
+     - decoder, other
+     - 11,873
+     - 3
+     - ``u_decoder.*`` but lanes, shifter, sequencer and stop unit
+   * - ``descriptor``
+     - descriptor unit
+     - 6,765
+     - 2
+     - ``u_desc_unit.*``
+   * - ``output``
+     - output unit
+     - 4,716
+     - 2
+     - ``u_output_unit.*``
+   * - ``load``
+     - load unit
+     - 3,777
+     - 1
+     - ``u_load_unit.*``
+   * - ``llr``
+     - LLR input
+     - 2,643
+     - 1
+     - ``u_llr_input.*``
+   * - ``apb``
+     - APB registers
+     - 1,023
+     - 1
+     - ``u_apb_regs.*``
+   * - ``control``
+     - decode control
+     - 369
+     - 1
+     - ``u_decode_control.*``
+   * - ``stop``
+     - decoder stop unit
+     - 174
+     - 1
+     - ``u_decoder.u_stop.*``
+
+The four grant clusters are spread evenly along the spine over the span of
+the grant loop's start registers (the combiner's request flops, the load
+unit's pending flops and the arbiter's flop). A region's registers are
+sorted along the axis of their wider spread and cut into one share of
+equal count for each cluster, and each cluster aims at its share's
+centroid. A cluster takes the nearest window of 4.32 x 4.32 um with twice
+its area free, and where it has flip-flops, with at least two sinks of the
+free clock, so that the tree reaches them without a branch of their own.
+The check allows a grant cluster 20 um from the nearest start register, a
+regional cluster 30 um from its share's centroid, and any cell 6 um from
+its cluster's centre.
+
+Every gate input and every flip-flop's data input is tied to a TIELOx1 of
+its own cluster, and one TIEHIx1 per cluster gives a constant 1 by metal.
+Outputs are left open. The kit's Liberty gives its tie cells no
+``max_capacitance`` and no ``max_fanout``, so the limit of INVx1's output
+in the slow Liberty, 46.08 fF, stands in. A tie net's pins may take 40% of
+it (18.4 fF), and pins and estimated wire together 50%. A grant cluster's
+69 tied pins load 64.3 fF at SS, so it takes four tie cells of 17.0 fF
+each. A regional cluster's 35 pins load 33.2 fF and take two, the larger
+at 18.1 fF.
+
+The spare flip-flops are clocked by ``clk`` ahead of the tree, on the free
+clock with no clock gate, and take the scan enable. Scan stitching puts
+them into the 15 chains of ``clk``. The spare gates, the tie cells and the
+tie nets are dont_touch, so that repair leaves them. The flip-flops are
+not, because the tree builder stops at a dont_touch register. On the free
+clock each spare flip-flop takes about 2 uW at TT by the timer's default
+activity, 57.6 uW for the 29 (run spares-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - clusters
+     - cells
+     - area
+     - leakage, SS 0.63 V 100 C
+     - leakage, TT 0.7 V 25 C
+   * - grant (SLVT)
+     - 4
+     - 156
+     - 16.39 um2
+     - 10.76 uW
+     - 1.77 uW
+   * - regional (LVT)
+     - 21
+     - 420
+     - 43.48 um2
+     - 4.36 uW
+     - 0.45 uW
+   * - total
+     - 25
+     - 576 (464 gates, 29 flip-flops, 83 tie cells)
+     - 59.87 um2
+     - 15.13 uW
+     - 2.22 uW
+
+The leakage is the Liberty's value without a state condition. With every
+input low, as tied, it is 11.6 uW at SS and 1.9 uW at TT.
+
 Clocks, resets and test
 -----------------------
 
