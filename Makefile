@@ -113,7 +113,8 @@ $(FINAL_GDS): $(FINAL_DEF)
 # must pass. The first fault copy searches for the scan_out joint as an earlier version did, stopping at
 # the first register, which on this database makes one chain's last register take over a buffer that
 # also drives functional loads: it must fail on the joint check. The second joins each register's data
-# input instead of its scan input into the chain: it must fail on changed drivers.
+# input instead of its scan input into the chain: it must fail on changed drivers. It passes by the spare
+# registers, whose data inputs sit on dont_touch tie nets that the database does not let go.
 SCAN_ORDER_TEST = $(BUILD)/scan_order_test
 SCAN_ORDER_OLD_JOINT = s/ || $$loads != 1 || !\[walk::is_repeater \[$$feeder getInst\]\]//
 .PHONY: scan-order-selftest
@@ -123,7 +124,7 @@ scan-order-selftest: $(RESULTS)/3_place.odb flow/scan_order.tcl flow/netlist_wal
 	cp flow/netlist_walk.tcl $(SCAN_ORDER_TEST)/joint/
 	cp flow/netlist_walk.tcl $(SCAN_ORDER_TEST)/drivers/
 	sed '$(SCAN_ORDER_OLD_JOINT)' flow/scan_order.tcl > $(SCAN_ORDER_TEST)/joint/scan_order.tcl
-	sed 's/\[$$inst findITerm SI\] connect $$previous/[$$inst findITerm D] connect $$previous/' \
+	sed 's/\[$$inst findITerm SI\] connect $$previous/if {![[[$$inst findITerm D] getNet] isDoNotTouch]} { [$$inst findITerm D] connect $$previous }/' \
 	  flow/scan_order.tcl > $(SCAN_ORDER_TEST)/drivers/scan_order.tcl
 	! grep -q 'loads != 1' $(SCAN_ORDER_TEST)/joint/scan_order.tcl \
 	  || { echo "scan-order-selftest: the joint fault copy was not made"; exit 1; }
