@@ -222,8 +222,8 @@ if {$spine_left >= $spine_right || $spine_bottom >= $spine_top} { error "spares:
 
 # TARGETS
 # Grant clusters are spread evenly over the part of the spine that the start registers span. A region's
-# registers are sorted along the axis of their wider spread and cut into one share of equal count for
-# each of its clusters; a cluster aims at its share's centroid.
+# registers are sorted along the axis of their wider spread and cut into shares of equal count, one for
+# each of its clusters, and a cluster aims at its share's centroid.
 proc spare_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
