@@ -230,6 +230,7 @@ ECO_DIR = build/eco
 ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_WORK = $(BUILD)/eco
 ECO_EDITS = $(ECO_WORK)/eco_edits.tcl
+ECO_OPPOSITES = $(ECO_WORK)/eco_opposites.txt
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/$(DESIGN)/eco
 ECO_CELL_BUDGET ?= 300
 ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*) \
@@ -250,7 +251,7 @@ endif
 $(ECO_EDITS): $(SYNTH_NETLIST) $(ECO_NETLIST) $(RESULTS)/6_final.v scripts/eco_patch.py
 	mkdir -p $(ECO_WORK)
 	python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --patched $(ECO_NETLIST) --layout $(RESULTS)/6_final.v \
-	  --liberty $(ECO_LIBERTY) --output $@.part --report $(ECO_WORK)/eco_patch.txt
+	  --liberty $(ECO_LIBERTY) --output $@.part --report $(ECO_WORK)/eco_patch.txt --opposites $(ECO_OPPOSITES)
 	mv $@.part $@
 
 eco: $(ECO_RESULTS)/6_final.gds

@@ -486,6 +486,8 @@ def main():
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R", help="cell for a complemented signal")
     parser.add_argument("--output", required=True, help="Tcl edit list for the layout")
     parser.add_argument("--report", required=True, help="text report of the changed endpoints and the edits")
+    parser.add_argument("--opposites", help="for each existing net that the edits read, the layout nets of the "
+                        "opposite value (Tcl list), for a stage that maps the cone again")
     parser.add_argument("--passes", type=int, default=1, help="rounds of rewiring over the layout nets")
     parser.add_argument("--seed", default="cobourg")
     parser.add_argument("--check-seed", default="second draw")
@@ -781,8 +783,31 @@ def main():
     if wrong or missing:
         status = 1
 
+    # OPPOSITES
+    # Layout nets that carry the complement of an existing net of the edits, confirmed in both draws.
+    # The patched netlist's own cache holds the check's draw by now, so each draw gets a cache of its own.
+    opposites = []
+    if args.opposites:
+        seed_values, check_values = {}, {}
+        for source, (kind, nets) in net_map.items():
+            if kind != "existing":
+                continue
+            value = patched.value(source, args.seed, seed_values) ^ MASK
+            wanted = patched.value(source, args.check_seed, check_values) ^ MASK
+            found = [candidate for candidate in confirmed(source, by_value.get(value, []), complement=True)
+                     if edited.value(candidate, args.check_seed) == wanted]
+            opposites.append((nets, sorted(found, key=candidate_rank)))
+        lines.append(f"opposites: {sum(bool(found) for _, found in opposites)} of {len(opposites)} existing nets "
+                     f"have nets of the opposite value")
+
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+
+    if args.opposites:
+        with open(args.opposites, "w") as handle:
+            for nets, found in opposites:
+                handle.write("{{" + " ".join(tcl_word(net) for net in nets[:400]) + "} {"
+                             + " ".join(tcl_word(net) for net in found[:400]) + "}}\n")
 
     def reference(target):
         kind, nets = target
