@@ -227,6 +227,7 @@ class Graph:
         self.origins = [set()]
         self.table = {}
         self.inputs = {}
+        self.candidates = {}
 
     def input(self, key):
         if key not in self.inputs:
@@ -242,6 +243,17 @@ class Graph:
             return b
         if b == 1 or a == b:
             return a
+        # Against an AND node that reads the other operand: a & (a & x) = a & x, a & (~a & x) = 0,
+        # a & ~(a & x) = a & ~x and a & ~(~a & x) = a.
+        for first, second in ((a, b), (b, a)):
+            node = self.nodes[second >> 1]
+            if node[0] != "and" or first not in (node[1], node[2], node[1] ^ 1, node[2] ^ 1):
+                continue
+            other = node[2] if first in (node[1], node[1] ^ 1) else node[1]
+            shared = node[1] if other == node[2] else node[2]
+            if not second & 1:
+                return second if shared == first else 0
+            return self.conjunction(first, other ^ 1, origin) if shared == first else first
         key = (min(a, b), max(a, b))
         if key not in self.table:
             self.nodes.append(("and", key[0], key[1]))
@@ -343,6 +355,15 @@ def reference_of(text):
     return kind, tcl_list(names)
 
 
+def read_opposites(path):
+    found = {}
+    for line in open(path):
+        for entry in tcl_list(line):
+            nets, opposite = (tcl_list(part) for part in tcl_list(entry))
+            found[tuple(nets)] = opposite
+    return found
+
+
 def read_kinds(path):
     kinds = []
     for line in open(path):
@@ -408,7 +429,7 @@ class Mapper:
     def leaf_cost(self, edge):
         node = edge >> 1
         if self.graph.nodes[node][0] == "input":
-            return (1, 1) if edge & 1 else (0, 0)
+            return (1, 1) if edge & 1 and not self.graph.candidates[edge] else (0, 0)
         if node in self.boundary:
             cells, depth = self.best[2 * node + self.preferred[node]][:2]
             return (0, depth) if edge & 1 == self.preferred[node] else (1, depth + 1)
@@ -451,6 +472,7 @@ def main():
     parser = argparse.ArgumentParser(description="Map the new gates of an ECO edit list onto the spare cells' kinds.")
     parser.add_argument("--edits", required=True, help="edit list of scripts/eco_patch.py")
     parser.add_argument("--spares", required=True, help="spare field plan (kinds and counts)")
+    parser.add_argument("--opposites", help="layout nets of the opposite value to each existing net of the edit list")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files, one corner")
     parser.add_argument("--output", required=True, help="Tcl list of the mapped cells, pins and reconnections")
     parser.add_argument("--report", required=True)
@@ -464,6 +486,7 @@ def main():
         library = Library(args.liberty)
         cells = Cells(library)
         edits = read_edits(args.edits)
+        opposites = read_opposites(args.opposites) if args.opposites else {}
         plan = read_kinds(args.spares)
         kind_master = {}
         for kind in plan:
@@ -473,7 +496,7 @@ def main():
             kind_master[kind] = matches[0]
         gate_kinds = [(kind, master) for kind, master in kind_master.items() if not library.cells[master]["sequential"]]
         register_kinds = [kind for kind, master in kind_master.items() if library.cells[master]["sequential"]]
-        result = map_edits(edits, cells, gate_kinds, register_kinds, kind_master, args.objective, args.fault)
+        result = map_edits(edits, opposites, cells, gate_kinds, register_kinds, kind_master, args.objective, args.fault)
     except (MapError, OSError) as error:
         print(f"eco spare map: {error}", file=sys.stderr)
         return 1
@@ -483,6 +506,8 @@ def main():
     if status:
         print(f"eco spare map: {lines[-1]}", file=sys.stderr)
         return 1
+    buffers = [[kind, cells.inputs(master)[0], cells.output(master)] for kind, master in gate_kinds
+               if cells.form(master) == ("var", cells.inputs(master)[0])]
     with open(args.output, "w") as handle:
         handle.write(f"# Written by scripts/eco_spare_map.py from {args.edits} and {args.spares}.\n")
         for name, items in (("spare_cells", cells_out), ("spare_pins", pins_out), ("spare_rewires", rewires_out)):
@@ -490,11 +515,12 @@ def main():
             for item in items:
                 handle.write("  {" + " ".join(item) + "}\n")
             handle.write("}\n")
+        handle.write(f"set spare_buffer {{{' '.join(buffers[0]) if buffers else ''}}}\n")
     print(f"eco spare map: {lines[-1]}")
     return 0
 
 
-def map_edits(edits, cells, gate_kinds, register_kinds, kind_master, objective, fault):
+def map_edits(edits, opposites, cells, gate_kinds, register_kinds, kind_master, objective, fault):
     lines = []
     masters = {entry[0]: entry[1] for entry in edits["eco_cells"]}
     registers = [entry[0] for entry in edits["eco_cells"] if entry[2] == "1"]
@@ -523,6 +549,7 @@ def map_edits(edits, cells, gate_kinds, register_kinds, kind_master, objective, 
         if kind != "new":
             raise MapError(f"register {name} drives {kind} {nets}")
         net_edge[nets[0]] = graph.input(("register", name))
+        graph.candidates[net_edge[nets[0]]], graph.candidates[net_edge[nets[0]] ^ 1] = [], []
         register_outputs[nets[0]] = (name, output)
 
     drivers = {}
@@ -533,10 +560,36 @@ def map_edits(edits, cells, gate_kinds, register_kinds, kind_master, objective, 
         drivers[nets[0]] = name
     building = set()
 
+    # Existing nets of one value, or of opposite values, are one leaf of the cone. Each polarity of a leaf
+    # keeps the layout nets that carry it, so a leaf read inverted needs no inverter where a net of the
+    # opposite value exists.
+    key_edge = {}
+
+    def existing_edge(nets):
+        key = tuple(nets)
+        if key in key_edge:
+            return key_edge[key]
+        opposite = opposites.get(key, [])
+        edge = None
+        for known, candidates in graph.candidates.items():
+            if set(nets) & set(candidates):
+                edge = known
+            elif set(opposite) & set(candidates):
+                edge = known ^ 1
+            if edge is not None:
+                break
+        if edge is None:
+            edge = graph.input(("existing", key))
+            graph.candidates[edge], graph.candidates[edge ^ 1] = [], []
+        for polarity, names in ((edge, nets), (edge ^ 1, opposite)):
+            graph.candidates[polarity] += [name for name in names if name not in graph.candidates[polarity]]
+        key_edge[key] = edge
+        return edge
+
     def edge_of(reference):
         kind, nets = reference
         if kind == "existing":
-            return graph.input(("existing", tuple(nets)))
+            return existing_edge(nets)
         if kind != "new":
             raise MapError(f"reference {kind} {nets} not understood")
         net = nets[0]
@@ -565,6 +618,8 @@ def map_edits(edits, cells, gate_kinds, register_kinds, kind_master, objective, 
     if unused:
         raise MapError(f"gates that reach no register or reconnected pin: {unused[:5]}")
     leaves = list(graph.inputs)
+    lines.append(f"existing nets read by the edit list: {len(key_edge)}, {sum(bool(opposites.get(key)) for key in key_edge)} "
+                 f"of them with nets of the opposite value; one leaf for a value and its complement")
     lines.append(f"cone: {len(leaves)} leaves ({sum(key[0] == 'existing' for key in leaves)} existing nets, "
                  f"{sum(key[0] == 'register' for key in leaves)} register outputs), "
                  f"{sum(node[0] == 'and' for node in graph.nodes)} two-input AND nodes, {len(roots)} roots")
@@ -614,12 +669,15 @@ def map_edits(edits, cells, gate_kinds, register_kinds, kind_master, objective, 
         node = edge >> 1
         entry = graph.nodes[node]
         if entry[0] == "input":
-            if entry[1][0] == "existing":
-                reference = ("existing", list(entry[1][1]))
+            if graph.candidates[edge]:
+                reference = ("existing", graph.candidates[edge])
+                key_edge.setdefault(tuple(graph.candidates[edge]), edge)
+            elif entry[1][0] == "existing":
+                reference = invert(("existing", graph.candidates[edge ^ 1]), edge)
             else:
                 reference = ("new", [next(net for net, (name, _) in register_outputs.items() if name == entry[1][1])])
-            if edge & 1:
-                reference = invert(reference, edge)
+                if edge & 1:
+                    reference = invert(reference, edge)
         elif entry[0] == "const":
             raise MapError("a root of the cone is constant")
         elif node in mapper.boundary and edge & 1 != mapper.preferred[node]:
@@ -652,6 +710,9 @@ def map_edits(edits, cells, gate_kinds, register_kinds, kind_master, objective, 
         raise MapError(f"{len(leaves)} leaves, more than the {MAX_LEAVES} of an exhaustive check")
     patterns, mask = exhaustive(len(leaves))
     leaf_value = dict(zip(leaves, patterns))
+
+    def edge_value(edge):
+        return leaf_value[graph.nodes[edge >> 1][1]] ^ (mask if edge & 1 else 0)
     mapped_driver = {cell["net"][1][0]: cell for cell in mapped}
 
     def liberty_value(master, inputs):
@@ -661,7 +722,7 @@ def map_edits(edits, cells, gate_kinds, register_kinds, kind_master, objective, 
     def value(reference, cache, source):
         kind, nets = reference
         if kind == "existing":
-            return leaf_value[("existing", tuple(nets))]
+            return edge_value(key_edge[tuple(nets)])
         net = nets[0]
         if net not in cache:
             if net in register_outputs:
