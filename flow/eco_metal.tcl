@@ -25,7 +25,7 @@ proc microns {value} {
 # MAPPED EDIT LIST
 # Gates on the spare kinds, the registers and the reconnections, from scripts/eco_spare_map.py.
 source $::env(ECO_SPARE_EDITS)
-foreach list {spare_cells spare_pins spare_rewires} {
+foreach list {spare_cells spare_pins spare_rewires spare_buffer} {
   if {![info exists $list]} { error "eco metal: the mapped edit list has no $list" }
 }
 
@@ -245,9 +245,12 @@ proc position_of {name} {
   return [dict get $::aim $name]
 }
 
-# A tap loads a net of the base, where the new logic has slack to spare, so each tap counts as much as
-# tap_weight new wires in a gate's aim and cost.
-set tap_weight 4
+# A tap loads a net of the base, and the less setup slack that net has, the harder it pulls its gate. It
+# weighs 400 ps over the net's slack in new wires, one at the least and four at the most.
+proc tap_weight {net} {
+  return [expr {max(1, min(4, int(round(400.0 / max([driver_slack $net], 1.0)))))}]
+}
+
 proc neighbours {name} {
   set points {}
   set here [position_of $name]
@@ -255,7 +258,8 @@ proc neighbours {name} {
     lassign $entry pin reference
     lassign $reference kind nets
     if {$kind eq "existing"} {
-      lappend points {*}[lrepeat $::tap_weight [lindex [best_tap $nets $here] 1]]
+      lassign [best_tap $nets $here] net location
+      lappend points {*}[lrepeat [tap_weight $net] $location]
       continue
     }
     set net [lindex $nets 0]
@@ -326,6 +330,67 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
   }
   if {!$moves} break
+}
+
+# LONG NETS
+# A new net that reaches a pin more than buffer_reach from its gate takes the free spare buffer nearest to
+# that gate, and the buffer drives the far pins. The flag lies far from the spine (146 um on this base), and
+# a NOR2x1 alone drove its data input with 221 ps of slew at SS.
+set buffer_reach [expr {60 * $unit}]
+set buffers [dict create]
+if {[llength $spare_buffer]} {
+  lassign $spare_buffer buffer_kind buffer_input buffer_output
+  foreach net_name [dict keys $driver_of] {
+    set driver [dict get $driver_of $net_name]
+    if {[lsearch -exact $registers $driver] >= 0 || ![dict exists $readers_of $net_name]} continue
+    set from [position_of $driver]
+    set far {}
+    set near {}
+    set reach 0
+    foreach reader [dict get $readers_of $net_name] {
+      set length [distance [position_of $reader] $from]
+      if {$length > $buffer_reach} { lappend far $reader } else { lappend near $reader }
+      set reach [expr {max($reach, $length)}]
+    }
+    if {![llength $far]} continue
+    set spare [nearest_free $buffer_kind $from]
+    if {$spare eq ""} {
+      note "no free $buffer_kind left for the far pins of $net_name"
+      continue
+    }
+    take_spare [lindex $spare 0]
+    set name b[expr {[dict size $buffers] + 1}]
+    set far_net ${net_name}_far
+    dict set place $name $spare
+    dict set kind_of $name $buffer_kind
+    dict set source_of $name {}
+    dict set output_of $name $buffer_output
+    dict set pins_of $name [list [list $buffer_input [list new [list $net_name]]] [list $buffer_output [list new [list $far_net]]]]
+    foreach reader $far {
+      if {[string index $reader 0] eq "="} {
+        set spare_rewires [lmap entry $spare_rewires {
+          if {[lindex $entry 0] eq [string range $reader 1 end] && [lindex $entry 2 1 0] eq $net_name} {
+            list [lindex $entry 0] [lindex $entry 1] [list new [list $far_net]]
+          } else {
+            set entry
+          }
+        }]
+      } else {
+        dict set pins_of $reader [lmap entry [dict get $pins_of $reader] {
+          if {[lindex $entry 1 0] eq "new" && [lindex $entry 1 1 0] eq $net_name} {
+            list [lindex $entry 0] [list new [list $far_net]]
+          } else {
+            set entry
+          }
+        }]
+      }
+    }
+    dict set readers_of $net_name [concat $near [list $name]]
+    dict set readers_of $far_net $far
+    dict set driver_of $far_net $name
+    dict set buffers $name $net_name
+    note "$name on [[lindex $spare 0] getName] drives the far pins of $net_name ([llength $far], up to [microns $reach] um from its gate)"
+  }
 }
 
 # EDITS
@@ -422,6 +487,8 @@ dict for {name spare} $place {
   set source [dict get $source_of $name]
   if {[lsearch -exact $registers $name] >= 0} {
     set what "register $name (for $source)"
+  } elseif {[dict exists $buffers $name]} {
+    set what "$name [dict get $kind_of $name], the far pins of [dict get $buffers $name]"
   } elseif {[llength $source]} {
     set what "$name [dict get $kind_of $name], part of [join $source {, }]"
   } else {
