@@ -331,7 +331,7 @@ grant-loop:
 
 # CHECKS
 FLOORPLAN_CHECK_ARGS = --config flow/config.mk --pin-order flow/pin_order.txt --netlist $(SYNTH_NETLIST) \
-  --spares flow/spare_cells.txt --liberty $(SS_LIBERTY)
+  --spares flow/spare_cells.txt $(if $(SPARES_TAKEN),--spares-taken $(SPARES_TAKEN)) --liberty $(SS_LIBERTY)
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(FLOORPLAN_CHECK_ARGS)
@@ -347,7 +347,8 @@ centre-cut: $(FINAL_DEF)
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # Targets that the sign-off command does not measure, on the routed layout: SLVT share, utilization,
-# outline, pin sides and order, signal layers, chains and the spare cells.
+# outline, pin sides and order, signal layers, chains and the spare cells. On the metal-only ECO's layout
+# (SPARES_TAKEN, in ECO_CHECK_VARS) the spares that its report names are logic and need no tie.
 check-targets: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) $(FLOORPLAN_CHECK_ARGS)
 
@@ -362,8 +363,9 @@ early: $(PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC)
 # runs go one after the other, since each needs about 20 GB.
 OWN_CHECKS = check-targets scan-shift netlist-reset
 SIGNOFF_ECO_DIR := $(BUILD)/signoff_eco
+ECO_METAL_REPORTS = $(FLOW_BUILD)/reports/asap7/$(DESIGN)/$(ECO_METAL_VARIANT)
 ECO_CHECK_VARS = FINAL_DEF=$(ECO_METAL_RESULTS)/6_final.def NETSIM_NETLIST=$(ECO_METAL_RESULTS)/6_final.v \
-  SCAN_CHAINS=$(FLOW_BUILD)/reports/asap7/$(DESIGN)/$(ECO_METAL_VARIANT)/scan_chains.txt NETSIM_DIR=$(BUILD)/netsim_eco \
+  SCAN_CHAINS=$(ECO_METAL_REPORTS)/scan_chains.txt SPARES_TAKEN=$(ECO_METAL_REPORTS)/eco_metal.txt NETSIM_DIR=$(BUILD)/netsim_eco \
   -o $(ECO_METAL_RESULTS)/6_final.def -o $(ECO_METAL_RESULTS)/6_final.v
 
 .PHONY: signoff-build signoff-base signoff-eco

@@ -195,6 +195,7 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     parser.add_argument("--spares", required=True, help="the spare-cell plan")
+    parser.add_argument("--spares-taken", help="report of a metal-only ECO, whose spares are wired as logic")
     parser.add_argument("--liberty", nargs="+", required=True, help="slow-corner Liberty files")
     parser.add_argument("--wire-rc", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/setRC.tcl"))
@@ -454,7 +455,16 @@ def main():
                  f"{tie_lows} tie low and {len(expected)} tie high cells")
 
     # Ties, open outputs and the tie limit
+    # The spares that a metal-only ECO took are logic now; they are counted above and held to nothing here.
     spare_cells = {name: key for key, names in clusters.items() for name in names}
+    taken = set()
+    if args.spares_taken:
+        with open(args.spares_taken) as handle:
+            taken = {match.group(1) for match in re.finditer(r"^\s+(spare_\S+)\s+\S+\s+\(", handle.read(), re.M)}
+        unknown = sorted(taken - set(spare_cells))
+        checks.check("spares:taken", taken and not unknown,
+                     f"not spare cells of the layout: {', '.join(unknown[:4])}" if unknown else
+                     f"{len(taken)} spares taken by the ECO" if taken else f"no spare named in {args.spares_taken}")
 
     def is_tie(name, base):
         return components[name][0].startswith(base + "_ASAP7_75t_")
@@ -463,7 +473,7 @@ def main():
     open_faults = []
     loads = {}
     for name, key in spare_cells.items():
-        if key not in kind_of:
+        if key not in kind_of or name in taken:
             continue
         master = components[name][0]
         pins = directions[master]
