@@ -882,3 +882,29 @@ hold below four free entries and the clearing of the count are covered cycle
 by cycle by the arbiter's unit runs (``bank_arbiter_tb``). The sustained
 workload gives ``bg2_z192_iteration_cycles`` = 1,494 in both revisions,
 since a decode does not meet the combiner.
+
+Metal-only layout
+~~~~~~~~~~~~~~~~~
+
+The ECO revision is wired on the spare cells of the base layout (see
+Floorplan, Spare cells), so that it differs from the base in the metal
+layers alone. Every cell of the base, fill included, keeps its master,
+place and orientation, no cell is added, and only the nets that the change
+touches are routed again.
+
+The synthesized change is a cone of gates ending at the count's two data
+inputs and at the flag's. Its gates are re-expressed with the kinds of the
+spare field, and the re-expressed cone must equal the synthesized one on
+every combination of its inputs. The count's two flip-flops are spare
+SDFHx1 of one grant cluster on one clock leaf. They keep their spare names
+and their places in the scan chains, and their data inputs leave their tie
+cell, as the flag's does.
+
+The layout of the ECO revision must meet these rules:
+
+- Ports, pins, pin order, outline, clock tree, placement and the base
+  layers are those of the base's routed layout.
+- The final netlist is proved equal to the synthesized netlist of the
+  patched RTL.
+- Setup at SS and hold at FF are met, the rule's data inputs included,
+  which are timed from the grant loop's start registers.

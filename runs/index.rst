@@ -519,3 +519,13 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`rebuild-1`
+   * - eco-metal-1
+     - c8a4657, with the targets check of 532cec5
+     - ECO revision wired on the spare field of a rebuilt base (metal layers only): 18 spares, 0 cells added or moved, 49 nets rerouted; frozen 7 of 7, equiv 6 of 6
+     - +23.3
+     - 0
+     - +6.1
+     - not read
+     - 0 (router)
+     - as the base
+     - :doc:`eco-metal-1`

@@ -7,7 +7,8 @@ block into combining memory, each from its own redundancy version. At
 checkpoints it decodes the sums with 64-lane layered offset min-sum on
 either NR base graph (lifting sizes up to 176 on BG1 and 192 on BG2) and
 checks the CRC. The ECO revision shares the base's floorplan and adds the
-arbiter's refusal rule (Cobourg-LDPC specification, ECO revision).
+arbiter's refusal rule (Cobourg-LDPC specification, ECO revision). It is
+wired on the base's spare cells and changes the metal layers alone.
 
 ![layout](doc/layout.png)
 
@@ -82,6 +83,9 @@ Open:
   caught. No legal input reaches the five survivors (Cobourg-LDPC
   verification, Mutation survivors); the row in `signoff/pending` carries
   the figure and the attempts.
+- The ECO revision wired on the base's spare cells (run eco-metal-1) has
+  passed the sign-off command's frozen and equiv checks and the own checks,
+  on a base rebuilt with the spare field. It has had no whole sign-off run.
 - The 1.15 GHz speed grade of the base revision (release 1.2) is in
   progress. Its configuration (`signoff/cobourg_ldpc_fast.toml`,
   `make signoff-fast`), constraints and flow settings are in place, and its
@@ -123,8 +127,13 @@ ends with a table of each step's result and time.
 - `make place`, `make route`, `make gds`: the layout stages in `build/flow`
 - `make views`: the hand-off views of both revisions (Cobourg-LDPC
   integration notes, Hand-off views)
-- `make eco-rtl`, `make eco-bench`, `make eco`: the ECO revision's sources,
-  its bench and coverage, and its layout from the base's routed database
+- `make eco-rtl`, `make eco-bench`: the ECO revision's sources, its bench
+  and coverage
+- `make eco-metal`: the ECO revision's layout on the base's spare cells,
+  from the base's routed database; `make eco-spare-map` maps the change's
+  gates onto the spare kinds and `make eco-metal-selftest` tests the stage's
+  cell check. `make eco` is the earlier stage, which adds cells and routes
+  on every layer, kept for comparison and as a fallback
 - `make check-targets`, `make scan-shift`, `make netlist-reset`: the
   targets check, scan shift and reset from X on the netlist
 - `make path-report`, `make path-report-place`, `make path-report-cts`,
