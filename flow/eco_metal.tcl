@@ -197,10 +197,6 @@ if {[llength $registers]} {
   note "registers: [llength $registers] from [lindex $best 0] on [lindex $best 1], [microns $best_distance] um from the centre"
 }
 
-# GATES
-# Each gate aims at the mean of what it connects to: the drivers of its inputs and the pins it drives.
-# The aims settle over a few rounds, and each gate then takes the free spare of its kind nearest to its
-# aim. A second pass moves a gate to a nearer free spare once its neighbours have their places.
 # TAPS
 # Where the edit list offers several nets of one value, the tap goes on the one whose driver has the most
 # setup slack in the base, less 1 ps for each micron of new wire: an AO21x1 of the grant loop lost 14 ps
@@ -279,6 +275,10 @@ proc wire_cost {name location} {
   return $cost
 }
 
+# GATES
+# Each gate aims at the mean of what it connects to: the drivers of its inputs and the pins it drives.
+# The aims settle over a few rounds, and each gate then takes the free spare of its kind nearest to its
+# aim. A second pass moves a gate to a nearer free spare once its neighbours have their places.
 set aim [dict create]
 foreach name $gates { dict set aim $name $anchor }
 for {set round 0} {$round < 12} {incr round} {

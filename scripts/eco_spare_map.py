@@ -378,6 +378,8 @@ def read_kinds(path):
 
 
 # MAPPING
+# A cover of the graph by the spare kinds, node by node from the leaves, with the fewest cells (or levels)
+# first. A node with several loads ends the trees that read it.
 class Mapper:
     def __init__(self, graph, kinds, cells, roots, objective):
         self.rank = (lambda cells, depth: (cells, depth)) if objective == "cells" else (lambda cells, depth: (depth, cells))
