@@ -519,6 +519,16 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`rebuild-1`
+   * - spares-1
+     - 2a2ad04 (trials from 4c5a199)
+     - routed, flow figures: base with the spare field, 576 cells in 25 clusters, and its ECO stage; own checks and equivalence pass
+     - +23.1
+     - 0
+     - +6.4
+     - 109 tracks
+     - router 0
+     - 56,319 (design area)
+     - :doc:`spares-1`
    * - eco-metal-1
      - c8a4657, with the targets check of 532cec5
      - ECO revision wired on the spare field of a rebuilt base (metal layers only): 18 spares, 0 cells added or moved, 49 nets rerouted; frozen 7 of 7, equiv 6 of 6
