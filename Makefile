@@ -222,7 +222,7 @@ picture: $(FINAL_DEF)
 # ECO
 # The patched RTL is synthesized on its own (ECO_BUILD), compared with the base synthesis and the routed
 # netlist, and the edits go onto a copy of the routed database in the variant eco of the same layout folder.
-# That stage adds and places cells and routes them on every layer; the ECO revision itself is the
+# That stage adds and places cells and routes them on every layer. The ECO revision itself is the
 # metal-only stage below, and this one stays for comparison and as a fallback.
 ECO_BUILD ?= build/eco/flow
 ECO_NETLIST = $(ECO_BUILD)/synth/$(DESIGN).v
@@ -293,7 +293,7 @@ $(ECO_METAL_RESULTS)/6_final.gds: $(ECO_SPARE_EDITS) $(RESULTS)/6_final.odb flow
 	rm -f $(ECO_METAL_RESULTS)/6_1_fill.odb
 	$(call run-eco-metal,$(RESULTS),$(ECO_SPARE_EDITS))
 
-# The stage's checks on a copy of it that moves one taken spare by its own width just before them: the
+# The stage's checks on a copy of it that moves one taken spare by its own width just before them. The
 # copy must stop on the cell check and write no database.
 ECO_METAL_FAULT = $(ECO_WORK)/eco_metal_fault
 ECO_METAL_FAULT_VARIANT = eco_metal_fault

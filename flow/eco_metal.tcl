@@ -70,8 +70,8 @@ proc tie_net {net} {
 }
 
 # SPARE FIELD
-# A spare gate is free while its output is open and every input is tied; a spare register while its data
-# input is tied. Its cluster is its name without the last number.
+# A spare gate is free while its output is open and every input is tied, and a spare register while its
+# data input is tied. Its cluster is its name without the last number.
 set free_spares {}
 set spare_count 0
 foreach inst [$block getInsts] {
@@ -149,8 +149,8 @@ foreach entry $spare_rewires {
 }
 
 # REGISTERS
-# All from one cluster and one clock net, the group nearest to the fixed ends of the cone: the
-# reconnected pins and the existing nets of a single candidate.
+# All come from one cluster and one clock net, the group nearest to the fixed ends of the cone (the
+# reconnected pins and the existing nets of a single candidate).
 set fixed_points {}
 foreach entry $spare_rewires {
   lappend fixed_points [centre $inst_by_name([lindex $entry 0])]
@@ -199,7 +199,7 @@ if {[llength $registers]} {
 
 # TAPS
 # Where the edit list offers several nets of one value, the tap goes on the one whose driver has the most
-# setup slack in the base, less 1 ps for each micron of new wire: an AO21x1 of the grant loop lost 14 ps
+# setup slack in the base, less 1 ps for each micron of new wire. An AO21x1 of the grant loop lost 14 ps
 # to a tap 18 um away.
 set tap_cost_per_micron 1.0
 set tap_slack [dict create]
@@ -276,7 +276,7 @@ proc wire_cost {name location} {
 }
 
 # GATES
-# Each gate aims at the mean of what it connects to: the drivers of its inputs and the pins it drives.
+# Each gate aims at the mean of what it connects to, the drivers of its inputs and the pins it drives.
 # The aims settle over a few rounds, and each gate then takes the free spare of its kind nearest to its
 # aim. A second pass moves a gate to a nearer free spare once its neighbours have their places.
 set aim [dict create]
@@ -394,8 +394,12 @@ if {[llength $spare_buffer]} {
 }
 
 # EDITS
-# The taken spares and their tie nets are held dont_touch in the base; that is lifted for the edit and set
-# again after it.
+# The base holds the taken spares and their tie nets dont_touch. That is lifted for the edit and set again
+# after it. The masters, places and orientations of every cell are kept for the check at the end.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
 global_route -start_incremental
 
 set touched [dict create]
@@ -410,7 +414,7 @@ proc release {object} {
   }
 }
 
-# Output nets first: a register keeps the net that its output already drives into the scan chain.
+# Output nets come first. A register keeps the net that its output already drives into the scan chain.
 set new_nets [dict create]
 set new_nets_created [dict create]
 dict for {name spare} $place {
@@ -515,11 +519,7 @@ note "existing nets tapped, with their drivers' setup slack in the base:"
 foreach name [lsort [dict keys $taps]] { note [format "  %-16s %7.1f ps" $name [dict get $taps $name]] }
 
 # ROUTING
-# Only the touched nets lose their wires and are routed again; every other net keeps its wiring.
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+# Only the touched nets lose their wires and are routed again, and every other net keeps its wiring.
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -577,9 +577,8 @@ foreach net [dict values $touched] {
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
       set via [$shape getTechVia]
-      if {$via ne "NULL"} {
-        dict incr layers "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName] vias"
-      }
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      dict incr layers "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName] vias"
     } else {
       dict incr layers "[[$shape getTechLayer] getName] wires"
     }
@@ -590,7 +589,8 @@ note "layers of the changed wiring (shapes): [join [lmap {layer count} [lsort -s
 close $eco_report
 
 # RESULTS
-# The metal edit goes straight to 6_1_fill: the fill stays as it is, and the final report and GDS follow.
+# The edit is written as 6_1_fill, so the fill is not placed again, and the final report and the GDS merge
+# follow.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(ECO_BASE_RESULTS)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(ECO_BASE_RESULTS)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc

@@ -130,8 +130,8 @@ def exhaustive(count):
 
 # FACTORED FORMS
 # Liberty gives the kit's complex gates as sums of products (OA332 as 18 terms), which map badly. The cell
-# name gives the factored form (AO, OA, their inverting forms, and the plain gates); it is used only where
-# it equals the Liberty function on every input combination.
+# name gives the factored form (AO, OA, their inverting forms, and the plain gates), which is used only
+# where it equals the Liberty function on every input combination.
 GROUPED = re.compile(r"^(AO|OA)(I?)(\d+)x")
 PLAIN = re.compile(r"^(INV|BUF|HB\d|NAND|NOR|AND|OR|XNOR|XOR)(\d*)x")
 
@@ -220,7 +220,7 @@ class Cells:
 
 
 # AND-INVERTER GRAPH
-# An edge is 2 * node + complement; node 0 is the constant 0.
+# An edge is 2 * node + complement, and node 0 is the constant 0.
 class Graph:
     def __init__(self):
         self.nodes = [("const",)]
@@ -540,7 +540,7 @@ def map_edits(edits, opposites, cells, gate_kinds, register_kinds, kind_master, 
     cells.log.clear()
 
     # CONE
-    # Leaves are the existing nets and the new registers' outputs; roots are the register inputs and the
+    # Leaves are the existing nets and the new registers' outputs, and roots are the register inputs and the
     # reconnected pins.
     graph = Graph()
     net_edge = {}
@@ -702,8 +702,8 @@ def map_edits(edits, opposites, cells, gate_kinds, register_kinds, kind_master, 
                                            for reference in cell["inputs"].values())
 
     # CHECK
-    # Both cones on every combination of the leaves: the edit list's gates with their Liberty functions, the
-    # mapped cells with theirs.
+    # Both cones are evaluated on every combination of the leaves, the edit list's gates with their Liberty
+    # functions and the mapped cells with theirs.
     if fault:
         first = next(cell for cell in mapped if len(cell["inputs"]) > 1)
         first["bypass"] = True

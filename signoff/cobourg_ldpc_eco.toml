@@ -18,7 +18,7 @@ synth = "$eco/flow/synth/cobourg_ldpc.v"
 def = "$build/layout/results/asap7/cobourg_ldpc/eco_metal/6_final.def"
 gds = "$build/layout/results/asap7/cobourg_ldpc/eco_metal/6_final.gds"
 
-# The ECO is wired on the base's spare cells, so it changes the metal layers alone: every cell, fill
+# The ECO is wired on the base's spare cells and changes the metal layers alone. Every cell, fill
 # included, stays as it is in the base's routed layout.
 [frozen]
 start = "$build/layout/results/asap7/cobourg_ldpc/base/6_final.def"
