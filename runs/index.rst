@@ -539,3 +539,13 @@ figure that depends on them is an estimate.
      - 0 (router)
      - as the base
      - :doc:`eco-metal-1`
+   * - eco-metal-2
+     - 43fcd4c, with the spare line at 975a99e
+     - base rebuilt after the spare flip-flops' clock change, metal-only ECO on it: 18 spares, 0 cells added or moved, 49 nets rerouted; grant loop +105.9 ps (base +107.0), rule ends +163.5 ps; frozen 7 of 7, equiv 6 of 6
+     - +23.1
+     - 0
+     - +6.4
+     - not read
+     - 0 (router)
+     - as the base
+     - :doc:`eco-metal-2`
