@@ -33,7 +33,7 @@ include tools/tools.mk
 
 .PHONY: synth synth-units unit-cells floorplan place cts grt route final gds views picture path-report \
         path-report-place path-report-cts congestion-report check-floorplan \
-        check-floorplan-selftest check-targets centre-cut early signoff clean-flow
+        check-floorplan-selftest check-targets check-targets-selftest spare-cost centre-cut early signoff clean-flow
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -71,11 +71,11 @@ $(RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/pin
 	$(run-floorplan)
 
 # PLACEMENT
-# Global placement, the spare cells, scan stitching, repair and detailed placement, then a DEF for sign-off.
+# Global placement, scan stitching, repair, detailed placement and the spare cells, then a DEF for sign-off.
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(RESULTS)/2_floorplan.odb flow/global_place_post.tcl flow/spares.tcl flow/spare_cells.txt \
-               flow/scan_stitch.tcl flow/netlist_walk.tcl
+$(PLACED_DEF): $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/detail_place_post.tcl flow/spares.tcl \
+               flow/spare_cells.txt flow/spare_chains.tcl flow/netlist_walk.tcl
 	$(run-place)
 
 # CLOCK TREE
@@ -332,15 +332,24 @@ grant-loop:
 
 # CHECKS
 FLOORPLAN_CHECK_ARGS = --config flow/config.mk --pin-order flow/pin_order.txt --netlist $(SYNTH_NETLIST) \
-  --spares flow/spare_cells.txt $(if $(SPARES_TAKEN),--spares-taken $(SPARES_TAKEN)) --liberty $(SS_LIBERTY)
+  --spares flow/spare_cells.txt $(if $(SPARES_TAKEN),--spares-taken $(SPARES_TAKEN))
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(FLOORPLAN_CHECK_ARGS)
 
-# The same check must fail on a DEF with every cell SLVT, on one with a pin on the wrong edge and on one
-# without a spare cluster.
+# The same check must fail on a DEF with every cell SLVT, on one with a pin on the wrong edge, and on
+# copies with a spare cluster removed, with a tie net over its inputs, with a regional cluster in the spine
+# and with the APB cluster's flop on clk.
 check-floorplan-selftest: $(PLACED_DEF)
 	scripts/check_floorplan_selftest.sh $(PLACED_DEF) $(FLOORPLAN_CHECK_ARGS)
+
+# The same fault copies of the routed DEF.
+check-targets-selftest: $(FINAL_DEF)
+	scripts/check_floorplan_selftest.sh $(FINAL_DEF) $(FLOORPLAN_CHECK_ARGS)
+
+# Area, leakage and clock power of the spare field, from the Liberty.
+spare-cost: flow/spare_cells.txt scripts/spare_cost.py
+	python3 scripts/spare_cost.py --plan flow/spare_cells.txt --period-ps 943 869 10000
 
 # Routed wires across the vertical centre line, by band and layer, against the raw tracks there.
 centre-cut: $(FINAL_DEF)
