@@ -168,6 +168,24 @@ set anchor_y [expr {[tcl::mathop::+ {*}[lmap point $fixed_points { lindex $point
 set anchor [list $anchor_x $anchor_y]
 note "fixed ends of the cone: [llength $fixed_points], centre ([microns $anchor_x], [microns $anchor_y]) um"
 
+# The new registers take the clock of the reconnected registers, so a field with spare flops on other
+# clocks (pclk for the APB registers) offers only its clk flops here.
+proc clocks_of {inst} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin is_register_clock]} {
+      lappend found {*}[lmap clock [get_property $pin clocks] { get_name $clock }]
+    }
+  }
+  return [lsort -unique $found]
+}
+set wanted_clocks {}
+foreach entry $spare_rewires {
+  set inst $inst_by_name([lindex $entry 0])
+  if {[[$inst getMaster] isSequential]} { lappend wanted_clocks {*}[clocks_of $inst] }
+}
+set wanted_clocks [lsort -unique $wanted_clocks]
+
 set place [dict create]
 if {[llength $registers]} {
   set register_kind [dict get $kind_of [lindex $registers 0]]
@@ -180,6 +198,7 @@ if {[llength $registers]} {
   set best_distance 1e30
   dict for {key members} $groups {
     if {[llength $members] < [llength $registers]} continue
+    if {[llength $wanted_clocks] && [clocks_of [lindex $members 0 0]] ne $wanted_clocks} continue
     set x [expr {[tcl::mathop::+ {*}[lmap spare $members { lindex $spare 3 0 }]] / [llength $members]}]
     set y [expr {[tcl::mathop::+ {*}[lmap spare $members { lindex $spare 3 1 }]] / [llength $members]}]
     if {[distance [list $x $y] $anchor] < $best_distance} {
@@ -194,7 +213,8 @@ if {[llength $registers]} {
     dict set place $name $spare
     take_spare [lindex $spare 0]
   }
-  note "registers: [llength $registers] from [lindex $best 0] on [lindex $best 1], [microns $best_distance] um from the centre"
+  note "registers: [llength $registers] from [lindex $best 0] on [lindex $best 1] ([join $wanted_clocks]),\
+    [microns $best_distance] um from the centre"
 }
 
 # TAPS
