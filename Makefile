@@ -298,6 +298,7 @@ $(ECO_METAL_RESULTS)/6_final.gds: $(ECO_SPARE_EDITS) $(RESULTS)/6_final.odb flow
 ECO_METAL_FAULT = $(ECO_WORK)/eco_metal_fault
 ECO_METAL_FAULT_VARIANT = eco_metal_fault
 ECO_METAL_FAULT_MOVE = s/^set changed 0$$/set moved [lindex [dict get $$place [lindex $$gates 0]] 0]; $$moved setDoNotTouch 0; \
+  $$moved setPlacementStatus PLACED; \
   $$moved setLocation [expr {[lindex [$$moved getLocation] 0] + [[$$moved getMaster] getWidth]}] [lindex [$$moved getLocation] 1]; \
   set changed 0/
 

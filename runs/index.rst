@@ -549,3 +549,13 @@ figure that depends on them is an estimate.
      - 0 (router)
      - as the base
      - :doc:`eco-metal-2`
+   * - eco-metal-3
+     - d79da67, with the spare line at d7ea2ec
+     - revised spare field, base rebuilt, metal-only ECO: 17 spares, 0 cells added or moved, 50 nets rerouted; grant loop +127.6 ps (base +127.9), rule ends +188.3 ps; frozen 7 of 7, equiv 6 of 6; the same stage on the 1.15 GHz grade's base as a flow check
+     - +43.2
+     - 0
+     - +6.6
+     - not read
+     - 0 (router)
+     - as the base
+     - :doc:`eco-metal-3`
