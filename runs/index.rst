@@ -529,6 +529,16 @@ figure that depends on them is an estimate.
      - router 0
      - 56,319 (design area)
      - :doc:`spares-1`
+   * - spares-2
+     - bac9248 (trials from 4c72ded to bac9248)
+     - routed, flow figures: base with the revised spare field, 854 cells in 25 clusters placed after detailed placement; own checks, self-tests and equivalence pass; setup traced to repair's choices over seven trials
+     - +26.6
+     - 0
+     - +6.7
+     - 204 tracks
+     - router 0
+     - 56,182 (design area)
+     - :doc:`spares-2`
    * - eco-metal-1
      - c8a4657, with the targets check of 532cec5
      - ECO revision wired on the spare field of a rebuilt base (metal layers only): 18 spares, 0 cells added or moved, 49 nets rerouted; frozen 7 of 7, equiv 6 of 6
