@@ -264,10 +264,10 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_EDITS) $(RESULTS)/6_final.odb flow/eco.tcl flo
 # METAL-ONLY ECO
 # The same change on the base's spare cells. The edit list's gates are mapped onto the spare kinds of
 # flow/spare_cells.txt, with the existing nets of opposite value that the edit list's rule also writes, and
-# checked against the edit list on every input combination of the cone; a copy of the mapping with one gate
-# bypassed must fail that check. The stage then takes the nearest free spares,
-# wires them and routes only the changed nets, in the variant eco_metal of the base's layout folder. Nothing
-# is added, moved or removed, so the ECO revision is a change of the metal layers alone.
+# checked against the edit list on every input combination of the cone. A copy of the mapping with one gate
+# bypassed must fail that check. The stage then takes the nearest free spares, wires them and routes only
+# the changed nets, in the variant eco_metal of the base's layout folder. Nothing is added, moved or
+# removed, so the ECO revision is a change of the metal layers alone.
 ECO_METAL_VARIANT = eco_metal
 ECO_METAL_RESULTS = $(FLOW_BUILD)/results/asap7/$(DESIGN)/$(ECO_METAL_VARIANT)
 ECO_SPARE_EDITS = $(ECO_WORK)/eco_spare_edits.tcl
