@@ -229,6 +229,8 @@ picture: $(FINAL_DEF)
 # ECO
 # The patched RTL is synthesized on its own (ECO_BUILD), compared with the base synthesis and the routed
 # netlist, and the edits go onto a copy of the routed database in the variant eco of the same layout folder.
+# That stage adds and places cells and routes them on every layer. The ECO revision itself is the
+# metal-only stage below, and this one stays for comparison and as a fallback.
 ECO_BUILD ?= build/eco/flow
 ECO_NETLIST = $(ECO_BUILD)/synth/$(DESIGN).v
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
@@ -236,11 +238,12 @@ ECO_DIR = build/eco
 ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_WORK = $(BUILD)/eco
 ECO_EDITS = $(ECO_WORK)/eco_edits.tcl
+ECO_OPPOSITES = $(ECO_WORK)/eco_opposites.txt
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/$(DESIGN)/eco
 ECO_CELL_BUDGET ?= 300
 ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*) \
               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
-GRANT_LOOP_VARIANT ?= eco
+GRANT_LOOP_VARIANT ?= $(ECO_METAL_VARIANT)
 
 .PHONY: eco-edits eco views-base views-eco grant-loop
 
@@ -256,7 +259,7 @@ endif
 $(ECO_EDITS): $(SYNTH_NETLIST) $(ECO_NETLIST) $(RESULTS)/6_final.v scripts/eco_patch.py
 	mkdir -p $(ECO_WORK)
 	python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --patched $(ECO_NETLIST) --layout $(RESULTS)/6_final.v \
-	  --liberty $(ECO_LIBERTY) --output $@.part --report $(ECO_WORK)/eco_patch.txt
+	  --liberty $(ECO_LIBERTY) --output $@.part --report $(ECO_WORK)/eco_patch.txt --opposites $(ECO_OPPOSITES)
 	mv $@.part $@
 
 eco: $(ECO_RESULTS)/6_final.gds
@@ -265,12 +268,69 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_EDITS) $(RESULTS)/6_final.odb flow/eco.tcl flo
 	rm -f $(ECO_RESULTS)/5_route.odb
 	$(call run-eco,$(RESULTS),$(ECO_EDITS))
 
+# METAL-ONLY ECO
+# The same change on the base's spare cells. The edit list's gates are mapped onto the spare kinds of
+# flow/spare_cells.txt, with the existing nets of opposite value that the edit list's rule also writes, and
+# checked against the edit list on every input combination of the cone. A copy of the mapping with one gate
+# bypassed must fail that check. The stage then takes the nearest free spares, wires them and routes only
+# the changed nets, in the variant eco_metal of the base's layout folder. Nothing is added, moved or
+# removed, so the ECO revision is a change of the metal layers alone.
+ECO_METAL_VARIANT = eco_metal
+ECO_METAL_RESULTS = $(FLOW_BUILD)/results/asap7/$(DESIGN)/$(ECO_METAL_VARIANT)
+ECO_SPARE_EDITS = $(ECO_WORK)/eco_spare_edits.tcl
+ECO_SPARE_MAP = python3 scripts/eco_spare_map.py --edits $(ECO_EDITS) --opposites $(ECO_OPPOSITES) \
+  --spares flow/spare_cells.txt --liberty $(ECO_LIBERTY)
+
+.PHONY: eco-spare-map eco-metal
+
+eco-spare-map: $(ECO_SPARE_EDITS)
+
+$(ECO_SPARE_EDITS): $(ECO_EDITS) flow/spare_cells.txt scripts/eco_spare_map.py scripts/eco_patch.py
+	$(ECO_SPARE_MAP) --output $@.part --report $(ECO_WORK)/eco_spare_map.txt
+	if $(ECO_SPARE_MAP) --fault --output $(ECO_WORK)/eco_spare_fault.tcl --report $(ECO_WORK)/eco_spare_fault.txt \
+	  > $(ECO_WORK)/eco_spare_fault.log 2>&1; then echo "eco-spare-map: the copy with a bypassed gate passed"; exit 1; fi
+	grep -q 'roots differ from the edit list' $(ECO_WORK)/eco_spare_fault.txt \
+	  || { cat $(ECO_WORK)/eco_spare_fault.log; echo "eco-spare-map: the fault copy failed otherwise"; exit 1; }
+	@echo "eco-spare-map: the mapping passes and the copy with a bypassed gate fails"
+	mv $@.part $@
+
+eco-metal: $(ECO_METAL_RESULTS)/6_final.gds
+
+$(ECO_METAL_RESULTS)/6_final.gds: $(ECO_SPARE_EDITS) $(RESULTS)/6_final.odb flow/eco_metal.tcl flow/final_report.tcl
+	rm -f $(ECO_METAL_RESULTS)/6_1_fill.odb
+	$(call run-eco-metal,$(RESULTS),$(ECO_SPARE_EDITS))
+
+# The stage's checks on a copy of it that moves one taken spare by its own width just before them. The
+# copy must stop on the cell check and write no database.
+ECO_METAL_FAULT = $(ECO_WORK)/eco_metal_fault
+ECO_METAL_FAULT_VARIANT = eco_metal_fault
+ECO_METAL_FAULT_MOVE = s/^set changed 0$$/set moved [lindex [dict get $$place [lindex $$gates 0]] 0]; $$moved setDoNotTouch 0; \
+  $$moved setPlacementStatus PLACED; \
+  $$moved setLocation [expr {[lindex [$$moved getLocation] 0] + [[$$moved getMaster] getWidth]}] [lindex [$$moved getLocation] 1]; \
+  set changed 0/
+
+.PHONY: eco-metal-selftest
+eco-metal-selftest: $(ECO_SPARE_EDITS) $(RESULTS)/6_final.odb flow/eco_metal.tcl flow/modes.tcl
+	rm -rf $(ECO_METAL_FAULT) $(FLOW_BUILD)/results/asap7/$(DESIGN)/$(ECO_METAL_FAULT_VARIANT)
+	mkdir -p $(ECO_METAL_FAULT)
+	cp flow/modes.tcl $(ECO_METAL_FAULT)/
+	sed '$(ECO_METAL_FAULT_MOVE)' flow/eco_metal.tcl > $(ECO_METAL_FAULT)/eco_metal.tcl
+	grep -q 'moved setLocation' $(ECO_METAL_FAULT)/eco_metal.tcl || { echo "eco-metal-selftest: the fault copy was not made"; exit 1; }
+	$(call run-eco-metal-stage,$(RESULTS),$(ECO_SPARE_EDITS),$(ECO_METAL_FAULT_VARIANT),$(ECO_METAL_FAULT)/eco_metal.tcl) \
+	  > $(ECO_METAL_FAULT)/run.log 2>&1 || true
+	test ! -f $(FLOW_BUILD)/results/asap7/$(DESIGN)/$(ECO_METAL_FAULT_VARIANT)/6_1_fill.odb \
+	  || { echo "eco-metal-selftest: the fault copy wrote a database"; exit 1; }
+	grep 'eco metal: cells added' $(ECO_METAL_FAULT)/run.log
+	grep -q 'the edit changed 1 cells' $(ECO_METAL_FAULT)/run.log \
+	  || { tail -5 $(ECO_METAL_FAULT)/run.log; echo "eco-metal-selftest: the fault copy failed otherwise"; exit 1; }
+	@echo "eco-metal-selftest: the copy with a moved spare stops on the cell check"
+
 ECO_VIEWS_DIR = $(BUILD)/views_eco
 
 views-eco: $(ECO_VIEWS_DIR)/$(DESIGN).gds
 
-$(ECO_VIEWS_DIR)/$(DESIGN).gds: $(ECO_RESULTS)/6_final.gds $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl
-	$(call build-views,$(ECO_RESULTS),eco,$(ECO_VIEWS_DIR))
+$(ECO_VIEWS_DIR)/$(DESIGN).gds: $(ECO_METAL_RESULTS)/6_final.gds $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl
+	$(call build-views,$(ECO_METAL_RESULTS),$(ECO_METAL_VARIANT),$(ECO_VIEWS_DIR))
 
 # Setup at the slow corner and hold at the fast one, each in a session of its own.
 grant-loop:
@@ -280,7 +340,7 @@ grant-loop:
 
 # CHECKS
 FLOORPLAN_CHECK_ARGS = --config flow/config.mk --pin-order flow/pin_order.txt --netlist $(SYNTH_NETLIST) \
-  --spares flow/spare_cells.txt
+  --spares flow/spare_cells.txt $(if $(SPARES_TAKEN),--spares-taken $(SPARES_TAKEN))
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(FLOORPLAN_CHECK_ARGS)
@@ -305,7 +365,8 @@ centre-cut: $(FINAL_DEF)
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # Targets that the sign-off command does not measure, on the routed layout: SLVT share, utilization,
-# outline, pin sides and order, signal layers, chains and the spare cells.
+# outline, pin sides and order, signal layers, chains and the spare cells. On the metal-only ECO's layout
+# (SPARES_TAKEN, in ECO_CHECK_VARS) the spares that its report names are logic and need no tie.
 check-targets: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) $(FLOORPLAN_CHECK_ARGS)
 
@@ -320,9 +381,10 @@ early: $(PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC)
 # runs go one after the other, since each needs about 20 GB.
 OWN_CHECKS = check-targets scan-shift netlist-reset
 SIGNOFF_ECO_DIR := $(BUILD)/signoff_eco
-ECO_CHECK_VARS = FINAL_DEF=$(ECO_RESULTS)/6_final.def NETSIM_NETLIST=$(ECO_RESULTS)/6_final.v \
-  SCAN_CHAINS=$(FLOW_BUILD)/reports/asap7/$(DESIGN)/eco/scan_chains.txt NETSIM_DIR=$(BUILD)/netsim_eco \
-  -o $(ECO_RESULTS)/6_final.def -o $(ECO_RESULTS)/6_final.v
+ECO_METAL_REPORTS = $(FLOW_BUILD)/reports/asap7/$(DESIGN)/$(ECO_METAL_VARIANT)
+ECO_CHECK_VARS = FINAL_DEF=$(ECO_METAL_RESULTS)/6_final.def NETSIM_NETLIST=$(ECO_METAL_RESULTS)/6_final.v \
+  SCAN_CHAINS=$(ECO_METAL_REPORTS)/scan_chains.txt SPARES_TAKEN=$(ECO_METAL_REPORTS)/eco_metal.txt NETSIM_DIR=$(BUILD)/netsim_eco \
+  -o $(ECO_METAL_RESULTS)/6_final.def -o $(ECO_METAL_RESULTS)/6_final.v
 
 .PHONY: signoff-build signoff-base signoff-eco
 
@@ -333,7 +395,7 @@ signoff:
 
 signoff-build:
 	$(MAKE) gds views-base
-	$(MAKE) eco views-eco
+	$(MAKE) eco-metal views-eco
 
 signoff-base:
 	status=0; \
@@ -384,7 +446,7 @@ fast: fast-design
 	$(FAST_MAKE) gds views-base
 
 fast-eco: fast
-	$(FAST_MAKE) eco grant-loop
+	$(FAST_MAKE) eco-metal grant-loop
 
 # Outline, rows, macro placement, pins and supply grid equal to the base's. A copy with one macro moved by
 # one site must fail.

@@ -539,3 +539,33 @@ figure that depends on them is an estimate.
      - router 0
      - 56,182 (design area)
      - :doc:`spares-2`
+   * - eco-metal-1
+     - c8a4657, with the targets check of 532cec5
+     - ECO revision wired on the spare field of a rebuilt base (metal layers only): 18 spares, 0 cells added or moved, 49 nets rerouted; frozen 7 of 7, equiv 6 of 6
+     - +23.3
+     - 0
+     - +6.1
+     - not read
+     - 0 (router)
+     - as the base
+     - :doc:`eco-metal-1`
+   * - eco-metal-2
+     - 43fcd4c, with the spare line at 975a99e
+     - base rebuilt after the spare flip-flops' clock change, metal-only ECO on it: 18 spares, 0 cells added or moved, 49 nets rerouted; grant loop +105.9 ps (base +107.0), rule ends +163.5 ps; frozen 7 of 7, equiv 6 of 6
+     - +23.1
+     - 0
+     - +6.4
+     - not read
+     - 0 (router)
+     - as the base
+     - :doc:`eco-metal-2`
+   * - eco-metal-3
+     - d79da67, with the spare line at d7ea2ec
+     - revised spare field, base rebuilt, metal-only ECO: 17 spares, 0 cells added or moved, 50 nets rerouted; grant loop +127.6 ps (base +127.9), rule ends +188.3 ps; frozen 7 of 7, equiv 6 of 6; the same stage on the 1.15 GHz grade's base as a flow check
+     - +43.2
+     - 0
+     - +6.6
+     - not read
+     - 0 (router)
+     - as the base
+     - :doc:`eco-metal-3`

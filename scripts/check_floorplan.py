@@ -149,6 +149,7 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     parser.add_argument("--spares", required=True, help="the spare-cell plan")
+    parser.add_argument("--spares-taken", help="report of a metal-only ECO, whose spares are wired as logic")
     args = parser.parse_args()
     checks = Checks()
 
@@ -436,12 +437,21 @@ def main():
                  f"{tie_lows} tie low and {len(expected)} tie high cells")
 
     # Ties and open outputs
+    # The spares that a metal-only ECO took are logic now. They are counted above and held to no tie here.
     tie_reach = float(rules["tie_reach"][0])
+    taken = set()
+    if args.spares_taken:
+        with open(args.spares_taken) as handle:
+            taken = {match.group(1) for match in re.finditer(r"^\s+(spare_\S+)\s+\S+\s+\(", handle.read(), re.M)}
+        unknown = sorted(taken - set(spare_cells))
+        checks.check("spares:taken", taken and not unknown,
+                     f"not spare cells of the layout: {', '.join(unknown[:4])}" if unknown else
+                     f"{len(taken)} spares taken by the ECO" if taken else f"no spare named in {args.spares_taken}")
     faults = []
     open_faults = []
     loads = {}
     for name, key in spare_cells.items():
-        if key not in kind_of or is_master(name, tie_low):
+        if key not in kind_of or is_master(name, tie_low) or name in taken:
             continue
         master = components[name][0]
         outputs = [pin for pin, kind in directions[master].items() if kind == "OUTPUT" and (name, pin) in net_of]
