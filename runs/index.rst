@@ -569,3 +569,13 @@ figure that depends on them is an estimate.
      - 0 (router)
      - as the base
      - :doc:`eco-metal-3`
+   * - eco-metal-4
+     - ef2c757, with the spare line at ce675b8
+     - field as reviewed, base rebuilt (as spares-2), metal-only ECO: 17 spares, 0 cells added or moved, 47 nets rerouted; grant loop +116.1 ps (base +118.9), rule ends +198.8 ps; frozen 7 of 7, equiv 6 of 6; 1.15 GHz grade as a flow check
+     - +26.6
+     - 0
+     - +6.7
+     - not read
+     - 0 (router)
+     - as the base
+     - :doc:`eco-metal-4`

@@ -84,7 +84,7 @@ Open:
   verification, Mutation survivors); the row in `signoff/pending` carries
   the figure and the attempts.
 - The ECO revision wired on the base's spare cells (runs eco-metal-1 to
-  eco-metal-3, the last on the revised field) has passed the sign-off
+  eco-metal-4, the last on the field as reviewed) has passed the sign-off
   command's frozen and equiv checks and the own checks, on a base rebuilt
   with the spare field. It has had no whole sign-off run.
 - The 1.15 GHz speed grade of the base revision (release 1.2) is in
