@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import math
 import os
 import re
+import statistics
 import sys
 
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
+REPEATERS = ("BUF", "INV", "CKINV", "HB")
 MACRO_NAME = re.compile(r"^(g_bank|g_row)\\?\[(\d+)\\?\]\.(u_comb_ram|u_app_ram|u_row_ram)\.u_macro$")
 
 # Planned orientation of each macro, by kind, column (bank parity) and level in the row-state stack.
@@ -109,6 +112,25 @@ def read_def(path):
     return die, rows, components, pins, nets
 
 
+def read_spare_plan(path):
+    plan = {"kinds": {}, "holds": {}, "regions": [], "settings": {}}
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] in ("kind", "hold"):
+            cells = {f"{cell}_ASAP7_75t_{words[2]}": int(count) for cell, count in zip(words[3::2], words[4::2])}
+            if words[0] == "kind":
+                plan["kinds"][words[1]] = (words[2], cells)
+            else:
+                plan["holds"].setdefault(words[1], {}).update(cells)
+        elif words[0] == "region":
+            plan["regions"].append((words[1], words[2], int(words[3]), words[4:]))
+        else:
+            plan["settings"][words[0]] = words[1:]
+    return plan
+
+
 def synchronizers(netlist):
     found = []
     for line in open(netlist):
@@ -126,6 +148,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the synchronizer instances")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
+    parser.add_argument("--spares", required=True, help="the spare-cell plan")
+    parser.add_argument("--spares-taken", help="report of a metal-only ECO, whose spares are wired as logic")
     args = parser.parse_args()
     checks = Checks()
 
@@ -319,6 +343,306 @@ def main():
     checks.check("scan:synchronizers", prefixes and not in_sync and not plain,
                  f"{len(prefixes)} synchronizers, {len(in_sync)} of their registers scanned, "
                  f"{len(plain)} other registers without scan")
+
+    # SPARE CELLS
+    plan = read_spare_plan(args.spares)
+    rules = plan["settings"]
+    tie_low, tie_high = rules["ties"]
+    tie_inputs = int(rules["tie_inputs"][0])
+    plain = {name.replace("\\", ""): name for name in components}
+    spare_name = re.compile(r"^spare_(\w+)_(\d+)_(\d+)$")
+    clusters = {}
+    strays = []
+    for name in components:
+        match = spare_name.match(name)
+        if match:
+            clusters.setdefault((match.group(1), int(match.group(2))), []).append(name)
+        elif name.startswith("spare_"):
+            strays.append(name)
+    spare_cells = {name: key for key, names in clusters.items() for name in names}
+
+    def centre(name):
+        master, place = components[name]
+        return (place[0] + sizes[master][0] / 2, place[1] + sizes[master][1] / 2)
+
+    def is_master(name, base):
+        return components[name][0].startswith(base + "_ASAP7_75t_")
+
+    def is_register(master):
+        return master.startswith(("SDF", "DFF", "DHL", "DLL", "ASYNC"))
+
+    def tied_pins(master):
+        if master.startswith("SDFH"):
+            return ["D"]
+        return [pin for pin, kind in directions[master].items() if kind == "INPUT"]
+
+    kind_of = {}
+    faults = []
+    expected = set()
+    # A region's spare flops take the clock of its registers that clocks the fewest registers of the block.
+    region_registers = {}
+    region_clocks = {}
+    clock_registers = {}
+    for name, (master, place) in components.items():
+        if place is None or not is_register(master) or name in spare_cells:
+            continue
+        clock = clock_of(name)
+        clock_registers[clock] = clock_registers.get(clock, 0) + 1
+        for region, _, _, prefixes in plan["regions"]:
+            if name.replace("\\", "").startswith(tuple(prefixes)):
+                region_registers.setdefault(region, []).append(centre(name) + (name.replace("\\", ""),))
+                region_clocks.setdefault(region, set()).add(clock)
+    for region, _, _, prefixes in plan["regions"]:
+        for prefix in prefixes:
+            if not any(name.startswith(prefix) for name in plain if is_register(components[plain[name]][0])):
+                faults.append(f"no register of region {region} begins with {prefix}")
+    flag = plain.get(rules["grant_flag"][0])
+    if flag is None:
+        faults.append(f"no flag {rules['grant_flag'][0]}")
+    else:
+        region_clocks["grant"] = {clock_of(flag)}
+    clock_wanted = {region: min(found, key=lambda clock: clock_registers.get(clock, 0))
+                    for region, found in region_clocks.items()}
+
+    for region, kind, count, _ in plan["regions"]:
+        flavour, cells = plan["kinds"][kind]
+        want = dict(cells)
+        want.update(plan["holds"].get(kind, {}))
+        want[f"{tie_high}_ASAP7_75t_{flavour}"] = 1
+        least = -(-sum(number * len(tied_pins(master)) for master, number in want.items()) // tie_inputs)
+        for index in range(count):
+            expected.add((region, index))
+            kind_of[(region, index)] = kind
+            members = clusters.get((region, index), [])
+            counts = {}
+            for name in members:
+                counts[components[name][0]] = counts.get(components[name][0], 0) + 1
+            lows = counts.pop(f"{tie_low}_ASAP7_75t_{flavour}", 0)
+            if not members:
+                faults.append(f"spare_{region}_{index} missing")
+            elif counts != want or lows < least:
+                wrong = sorted(set(counts) | set(want))
+                faults.append(f"spare_{region}_{index}: " + ", ".join(
+                    f"{master} {counts.get(master, 0)}/{want.get(master, 0)}" for master in wrong
+                    if counts.get(master, 0) != want.get(master, 0)) + (f", {lows} tie low, at least {least}" if lows < least else ""))
+    unplanned = sorted(f"spare_{region}_{index}" for region, index in set(clusters) - expected) + strays
+    if unplanned:
+        faults.append(f"not in the plan: {', '.join(unplanned[:4])}")
+    by_kind = {}
+    for key in expected & set(clusters):
+        by_kind[kind_of[key]] = by_kind.get(kind_of[key], 0) + 1
+    tie_lows = sum(1 for name in spare_cells if is_master(name, tie_low))
+    checks.check("spares:count", not faults, "; ".join(faults[:4]) or
+                 f"{len(expected)} clusters as planned ({', '.join(f'{kind} {n}' for kind, n in sorted(by_kind.items()))}), "
+                 f"{tie_lows} tie low and {len(expected)} tie high cells")
+
+    # Ties and open outputs
+    # The spares that a metal-only ECO took are logic now. They are counted above and held to no tie here.
+    tie_reach = float(rules["tie_reach"][0])
+    taken = set()
+    if args.spares_taken:
+        with open(args.spares_taken) as handle:
+            taken = {match.group(1) for match in re.finditer(r"^\s+(spare_\S+)\s+\S+\s+\(", handle.read(), re.M)}
+        unknown = sorted(taken - set(spare_cells))
+        checks.check("spares:taken", taken and not unknown,
+                     f"not spare cells of the layout: {', '.join(unknown[:4])}" if unknown else
+                     f"{len(taken)} spares taken by the ECO" if taken else f"no spare named in {args.spares_taken}")
+    faults = []
+    open_faults = []
+    loads = {}
+    for name, key in spare_cells.items():
+        if key not in kind_of or is_master(name, tie_low) or name in taken:
+            continue
+        master = components[name][0]
+        outputs = [pin for pin, kind in directions[master].items() if kind == "OUTPUT" and (name, pin) in net_of]
+        if is_master(name, tie_high):
+            if outputs:
+                open_faults.append(f"{name} output connected")
+            continue
+        for pin in tied_pins(master):
+            net = net_of.get((name, pin))
+            source = driver(net) if net else None
+            if not source or source[0] == "PIN" or not is_master(source[0], tie_low) or spare_cells.get(source[0]) != key:
+                faults.append(f"{name}/{pin} not on a tie low cell of its cluster")
+                continue
+            loads.setdefault(net, []).append(name)
+        if not master.startswith("SDFH") and outputs:
+            open_faults.append(f"{name}/{outputs[0]} connected")
+    worst_count = worst_reach = 0
+    for net, members in loads.items():
+        others = [member for member in nets[net] if member[0] != "PIN" and member[0] not in spare_cells]
+        if others or any(member[0] == "PIN" for member in nets[net]):
+            faults.append(f"tie net {net} also feeds {others[0][0] if others else 'a port'}")
+        if len(members) > tie_inputs:
+            faults.append(f"tie net {net} takes {len(members)} inputs, at most {tie_inputs}")
+        tie_x, tie_y = centre(driver(net)[0])
+        reach = max(abs(x - tie_x) + abs(y - tie_y) for x, y in map(centre, members))
+        if reach > tie_reach:
+            faults.append(f"tie net {net} reaches an input {reach:.1f} um away, at most {tie_reach:g}")
+        worst_count = max(worst_count, len(members))
+        worst_reach = max(worst_reach, reach)
+    checks.check("spares:ties", not faults, "; ".join(faults[:4]) or
+                 f"{len(loads)} tie nets, every spare input on a tie low cell of its cluster, at most {worst_count} "
+                 f"inputs a tie cell ({tie_inputs} allowed), the farthest {worst_reach:.1f} um from it ({tie_reach:g})")
+    checks.check("spares:outputs", not open_faults, "; ".join(open_faults[:4]) or
+                 "every spare gate output and tie high output open")
+
+    # Spare registers: clock, scan enable and chain
+    def port_behind(net):
+        """The input port that a net comes from through buffers and inverters alone, and the inversion."""
+        inverted = False
+        for _ in range(64):
+            if net is None:
+                return None, inverted
+            ports = [pin for inst, pin in nets.get(net, []) if inst == "PIN"]
+            if ports:
+                return ports[0], inverted
+            source = driver(net)
+            if not source or source[0] == "PIN" or not components[source[0]][0].startswith(REPEATERS):
+                return None, inverted
+            inverted ^= components[source[0]][0].startswith(("INV", "CKINV"))
+            net = through(source[0])
+        return None, inverted
+
+    faults = []
+    registers = [name for name in spare_cells if components[name][0].startswith("SDFH")]
+    pairs = {}
+    for name in registers:
+        wanted = clock_wanted.get(spare_cells[name][0])
+        if port_behind(net_of.get((name, "CLK"))) != (wanted, False):
+            faults.append(f"{name}/CLK not on the free {wanted or 'region clock'} tree")
+        if port_behind(net_of.get((name, "SE"))) != ("scan_en", False):
+            faults.append(f"{name}/SE not on scan_en")
+        source = driver(net_of.get((name, "SI")))
+        while source and source[0] != "PIN" and components[source[0]][0].startswith(REPEATERS):
+            source = driver(through(source[0]))
+        if not source or not (source[0] == "PIN" and source[1].startswith("scan_in")
+                              or source[0] != "PIN" and components[source[0]][0].startswith("SDFH")):
+            faults.append(f"{name}/SI not driven by a scan register or scan_in")
+        if name not in chained:
+            faults.append(f"{name} in no chain")
+        pairs.setdefault(spare_cells[name], []).append(name)
+    flop_pair = float(rules["flop_pair"][0])
+    worst_pair = 0.0
+    for (region, index), names in pairs.items():
+        if len({net_of.get((name, "CLK")) for name in names}) > 1:
+            faults.append(f"spare_{region}_{index} flops on different clock leaves")
+        points = [centre(name) for name in names]
+        apart = max(math.hypot(a[0] - b[0], a[1] - b[1]) for a in points for b in points)
+        worst_pair = max(worst_pair, apart)
+        if apart > flop_pair:
+            faults.append(f"spare_{region}_{index} flops {apart:.1f} um apart, at most {flop_pair:g}")
+    checks.check("spares:registers", registers and not faults, "; ".join(faults[:4]) or
+                 f"{len(registers)} spare flops on scan_en and in the chains, each cluster's pair on one net of its "
+                 f"region's free clock tree and at most {worst_pair:.1f} um apart ({flop_pair:g} allowed)")
+
+    # Places
+    faults = []
+
+    def sequential(master):
+        return is_register(master) or master.startswith(("ICG", "fakeram"))
+
+    def outputs_of(inst):
+        return [net_of.get((inst, pin)) for pin, kind in directions[components[inst][0]].items() if kind == "OUTPUT"]
+
+    depth = int(rules["grant_depth"][0])
+    requests = [plain[name] for name in plain if name.startswith(rules["grant_requests"][0])
+                and is_register(components[plain[name]][0])]
+    captures = [plain[name] for name in plain if name.startswith(rules["grant_captures"][0])
+                and is_register(components[plain[name]][0])]
+    after = set()
+    front = requests
+    for _ in range(depth):
+        following = []
+        for inst in front:
+            for net in outputs_of(inst):
+                for member, pin in nets.get(net, []):
+                    if member == "PIN" or member in after or sequential(components[member][0]) \
+                            or directions[components[member][0]].get(pin) != "INPUT":
+                        continue
+                    after.add(member)
+                    following.append(member)
+        front = following
+    grant_cells = []
+    seen = set()
+    front = [net_of.get((inst, "D")) for inst in captures]
+    for _ in range(depth):
+        following = []
+        for net in front:
+            source = driver(net) if net else None
+            if not source or source[0] == "PIN" or source[0] in seen or sequential(components[source[0]][0]):
+                continue
+            seen.add(source[0])
+            if source[0] in after:
+                grant_cells.append(source[0])
+            following += [net_of.get((source[0], pin)) for pin, kind in directions[components[source[0]][0]].items()
+                          if kind == "INPUT"]
+        front = following
+    grant_points = [centre(name) for name in requests + grant_cells]
+
+    comb = [box for box in boxes.values() if box[4] == "u_comb_ram"]
+    app = [box for box in boxes.values() if box[4] == "u_app_ram"]
+    keepouts = [("the spine", (min(box[0] for box in comb), max(box[3] for box in app),
+                           max(box[2] for box in comb), min(box[1] for box in comb)))]
+    channel = float(settings.get("BANK_PIN_CHANNEL", "0")) + 1
+    for left in boxes.values():
+        for right in boxes.values():
+            bottom, top = max(left[1], right[1]), min(left[3], right[3])
+            if 0 < right[0] - left[2] <= channel and top > bottom:
+                keepouts.append(("a pin channel", (left[2], bottom, right[0], top)))
+
+    bank = comb + app
+    array = (min(box[0] for box in bank), min(box[1] for box in bank), max(box[2] for box in bank), max(box[3] for box in bank))
+    grant_reach = float(rules["grant_reach"][0])
+    region_reach = float(rules["region_reach"][0])
+    array_reach = float(rules["array_reach"][0])
+    radius = float(rules["cluster_radius"][0])
+    if not grant_points or flag is None:
+        faults.append(f"{len(requests)} request flops, {len(grant_cells)} load grant cells, flag {flag}")
+    worst = {"grant": 0.0, "regional": 0.0, "array": 0.0, "radius": 0.0}
+    for region, kind, count, _ in plan["regions"]:
+        found = region_registers.get(region, [])
+        if kind != "grant" and not found:
+            faults.append(f"no register of region {region}")
+            continue
+        axis = 0 if found and statistics.pstdev(p[0] for p in found) >= statistics.pstdev(p[1] for p in found) else 1
+        found.sort(key=lambda p: (p[axis], p[2]))
+        for index in range(count):
+            members = clusters.get((region, index))
+            if not members:
+                continue
+            points = [centre(name) for name in members]
+            middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            spread = max(math.hypot(p[0] - middle[0], p[1] - middle[1]) for p in points)
+            worst["radius"] = max(worst["radius"], spread)
+            if spread > radius:
+                faults.append(f"spare_{region}_{index} spreads {spread:.1f} um")
+            if kind == "grant":
+                if not grant_points or flag is None:
+                    continue
+                anchors = [centre(flag)] if index == 0 else grant_points
+                distance = min(math.hypot(p[0] - middle[0], p[1] - middle[1]) for p in anchors)
+                reach = grant_reach
+            else:
+                group = found[index * len(found) // count:(index + 1) * len(found) // count]
+                group_x = sum(p[0] for p in group) / len(group)
+                group_y = sum(p[1] for p in group) / len(group)
+                distance = math.hypot(group_x - middle[0], group_y - middle[1])
+                reach = array_reach if array[0] < group_x < array[2] and array[1] < group_y < array[3] else region_reach
+                inside = [label for label, box in keepouts
+                          if any(box[0] < x < box[2] and box[1] < y < box[3] for x, y in points)]
+                if inside:
+                    faults.append(f"spare_{region}_{index} in {inside[0]}")
+            worst_key = "array" if kind != "grant" and reach == array_reach else kind
+            worst[worst_key] = max(worst.get(worst_key, 0.0), distance)
+            if distance > reach:
+                faults.append(f"spare_{region}_{index} {distance:.1f} um away, at most {reach:g}")
+    checks.check("spares:places", not faults, "; ".join(faults[:4]) or
+                 f"grant clusters at most {worst['grant']:.1f} um from the flag or a load grant ({grant_reach:g} allowed, "
+                 f"{len(grant_cells)} grant cells found), regional clusters {worst['regional']:.1f} um from their "
+                 f"group's centre ({region_reach:g}), or {worst['array']:.1f} um where it lies in the bank array "
+                 f"({array_reach:g}), and clear of the spine and {len(keepouts) - 1} pin channels, "
+                 f"cells {worst['radius']:.1f} um from their cluster's centre ({radius:g})")
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0

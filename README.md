@@ -7,7 +7,8 @@ block into combining memory, each from its own redundancy version. At
 checkpoints it decodes the sums with 64-lane layered offset min-sum on
 either NR base graph (lifting sizes up to 176 on BG1 and 192 on BG2) and
 checks the CRC. The ECO revision shares the base's floorplan and adds the
-arbiter's refusal rule (Cobourg-LDPC specification, ECO revision).
+arbiter's refusal rule (Cobourg-LDPC specification, ECO revision). It is
+wired on the base's spare cells and changes the metal layers alone.
 
 ![layout](doc/layout.png)
 
@@ -123,6 +124,8 @@ Open:
 - The grade's ECO stage runs as a flow check only; on the grade it misses
   hold at FF by 5.3 ps on the scan hop between its two new flops, which
   landed on two clock leaves (run record signoff-10).
+- Release 1.3 is in progress (next section): the base with a spare-cell
+  field and the ECO revision wired on it as a metal-only change.
 
 Known weaknesses:
 
@@ -156,10 +159,18 @@ ends with a table of each step's result and time.
 - `make place`, `make route`, `make gds`: the layout stages in `build/flow`
 - `make views`: the hand-off views of both revisions (Cobourg-LDPC
   integration notes, Hand-off views)
-- `make eco-rtl`, `make eco-bench`, `make eco`: the ECO revision's sources,
-  its bench and coverage, and its layout from the base's routed database
+- `make eco-rtl`, `make eco-bench`: the ECO revision's sources, its bench
+  and coverage
+- `make eco-metal`: the ECO revision's layout on the base's spare cells,
+  from the base's routed database; `make eco-spare-map` maps the change's
+  gates onto the spare kinds and `make eco-metal-selftest` tests the stage's
+  cell check. `make eco` is the earlier stage, which adds cells and routes
+  on every layer, kept for comparison and as a fallback
 - `make check-targets`, `make scan-shift`, `make netlist-reset`: the
   targets check, scan shift and reset from X on the netlist
+- `make check-targets-selftest`, `make spare-cost`: the targets check on its
+  fault copies of the routed DEF, and the spare field's area, leakage and
+  clock power from the Liberty
 - `make path-report`, `make path-report-place`, `make path-report-cts`,
   `make congestion-report`: worst paths by group, routed or with estimated
   wires, and global-route congestion
@@ -208,7 +219,7 @@ release 1.0).
 | `model/` | bit-exact reference model, cycle model, case generator |
 | `tests/cases/` | test vectors written by the case generator |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, pins, power grid, scan, clock-tree and layout scripts |
+| `flow/` | floorplan, pins, power grid, spare cells, scan, clock-tree and layout scripts |
 | `tools/` | the tool layer: synthesis script, make include and tool notes |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `runs/` | run table and run records |
