@@ -454,3 +454,119 @@ comparison. The model tests run in CI.
      - The table of measured stalls had its figures. It now gives the bound
        and the ``backtoback`` and ``stalls`` figures of both revisions.
      - The section (ECO revision), with eco-bench-2.
+
+Review of the spare field
+-------------------------
+
+The first plan of the spare field (Cobourg-LDPC specification, Spare cells)
+was read against the requirements and the specification's sections Size,
+Floorplan and ECO revision by a review that had no part in it, before the
+layout of the revised field. Its findings follow, numbered on from the rows
+above. Spares-2 is the base laid out with the revised field, and eco-metal-4
+the metal-only ECO revision built on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 29
+     - The rule's logic starts in the grant loop and ends at the count and
+       the flag's data input, but the grant clusters were spread along the
+       spine away from the flag and the grant drivers.
+     - serious
+     - Grant clusters are anchored by query on the load grants, the request
+       flops and the flag: one at the flag, the others within a few um of
+       the nearest load grant. ``make grant-loop`` times the rule's ends too.
+     - Spares-2 (distances 0.6 to 5.4 um). Eco-metal-4: the rule's ends at
+       +198.8 ps at SS, the grant loop with the rule at +116.1 ps.
+   * - 30
+     - The mix was twice a change by cell count but not kind by kind; the
+       rule alone needs 12 inverters.
+     - serious
+     - The mix follows the rule mapped onto the spare kinds, with AND2 and
+       OR2 added, 42 gates a grant cluster. One or two grant clusters hold
+       the rule.
+     - Eco-metal-4: 17 spares from three grant clusters, 14 gates, a
+       buffer and 2 flops.
+   * - 31
+     - The spare flops' scan enable was not said to be connected.
+     - serious
+     - SE goes to the scan enable, and the floorplan check holds it.
+     - ``make check-floorplan`` (spares items); ``make scan-shift`` on
+       spares-2, 16 chains.
+   * - 32
+     - Clusters at a unit's register centroid land on macros, in pin
+       channels and on each other.
+     - serious
+     - A unit's registers are split into one group per cluster, and each
+       cluster stands on free rows outside the macro halos, pin channels and
+       the spine. Groups inside the bank array are served from its edges
+       (at most 100 um).
+     - Spares-2 table; the self-test's copy with a cluster in the spine
+       fails.
+   * - 33
+     - A metal-only ECO needs the base's cells, places and fill held, and
+       the frozen check's except for new flops would become false.
+     - serious
+     - The ECO configuration keeps ``base_layers`` and drops the except for
+       new flops. The metal-only stage runs no placement and no fill.
+     - Eco-metal-4: 0 cells added, moved or removed, and the sign-off
+       command's frozen check alone on it passed 7 of 7, ``base_layers``
+       among them.
+   * - 34
+     - A change's flops on two clock leaves can miss hold, which metal
+       cannot mend.
+     - minor
+     - A cluster's two flops stand side by side on one leaf, and the ECO
+       takes its flops from one cluster. Grant clusters carry two RVT
+       hold buffers.
+     - Spares-2 (every cluster's flops on one leaf); eco-metal-4 (rule ends
+       +68.7 ps of hold at FF).
+   * - 35
+     - The APB region's spare flop was on ``clk``.
+     - minor
+     - It takes its region's clock, ``pclk``, and the ``pclk`` chain.
+     - Spares-2; the self-test's copy with the APB flop on ``clk`` fails.
+   * - 36
+     - Regions were sized from whole units and one region named no
+       register prefix.
+     - minor
+     - The regions and their prefixes are in ``flow/spare_cells.txt``, the
+       placement report gives each prefix's register count, and a prefix
+       that matches nothing stops placement.
+     - The check's copy with a misspelt prefix fails.
+   * - 37
+     - The kit's Liberty gives tie cells no limit, so a tie rule could not
+       be checked.
+     - minor
+     - Project rule: one TIELO for at most 8 inputs within 5 um, one TIEHI
+       a cluster.
+     - Spares-2 (farthest input 4.7 um routed); the self-test's copy with a
+       tie net of 16 inputs fails.
+   * - 38
+     - The field's cost was left to a run record.
+     - minor
+     - The specification gives area, leakage and clock power from the
+       Liberty (``make spare-cost``).
+     - Spares-2, where the timer's figure on the routed layout is also
+       given.
+   * - 39
+     - The check ran on the placed layout alone, and spare flops could be
+       resized by repair.
+     - minor
+     - The check runs on the placed and the routed layout. Spare flops
+       become ``dont_touch`` after the tree.
+     - ``make check-floorplan`` and ``make check-targets`` on spares-2, 24
+       of 24 each.
+   * - 40
+     - Equivalence with unmatched spare registers was not addressed.
+     - minor
+     - None needed: both equivalence checks pair registers by function, and
+       a spare flop's data input is tied.
+     - ``make equiv`` on spares-2: equivalent. The sign-off command's
+       equiv alone on the metal-only ECO: 6 of 6 (eco-metal-4).

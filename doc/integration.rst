@@ -463,6 +463,54 @@ scan chain 11, and 15 gates. No cell, pin or clock-tree buffer of the base moved
 The ports, the outline, the supply straps and the clock insertion are the
 base's, so one floorplan serves both.
 
+Spare cells
+-----------
+
+From release 1.3 on, the base layout carries 854 spare cells in 25 clusters
+for a change on the metal layers alone (Cobourg-LDPC specification, Spare
+cells). Each cell is named ``spare_<region>_<cluster>_<n>``. Its inputs are
+tied low through the cluster's tie cells and its output is open, and each
+cluster's two scan flip-flops sit on one clock leaf and in a scan chain. A
+change frees the inputs it needs, wires them and routes only those nets, as
+``make eco-metal`` does for the ECO revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - clusters
+     - kind
+     - where (layout spares-2)
+   * - ``grant``
+     - 4
+     - 42 gates (SLVT, two RVT hold buffers) and 2 flip-flops each
+     - one beside the load-priority flag, three at the load grants in the
+       spine
+   * - ``combiner``
+     - 5
+     - 21 gates (LVT) and 2 flip-flops each
+     - north-west of the bank array, and at its west, south and east edges
+   * - ``sequencer``
+     - 4
+     - as above
+     - lane band, west and east
+   * - ``decoder``
+     - 3
+     - as above
+     - south lane band
+   * - ``descriptor``, ``output``
+     - 2 each
+     - as above
+     - west of the bank array; lane band
+   * - ``load``, ``llr``, ``apb``, ``control``, ``stop``
+     - 1 each
+     - as above, the APB cluster's flip-flops on ``pclk``
+     - north-west corner, west edge and below the APP row
+
+The ECO revision of release 1.3 takes 17 spares of three grant clusters
+(run eco-metal-4). The other 837 remain for later changes, among them 153
+gates and 6 flip-flops of the grant clusters.
+
 1.15 GHz speed grade
 --------------------
 

@@ -7,14 +7,42 @@ block into combining memory, each from its own redundancy version. At
 checkpoints it decodes the sums with 64-lane layered offset min-sum on
 either NR base graph (lifting sizes up to 176 on BG1 and 192 on BG2) and
 checks the CRC. The ECO revision shares the base's floorplan and adds the
-arbiter's refusal rule (Cobourg-LDPC specification, ECO revision). It is
-wired on the base's spare cells and changes the metal layers alone.
+arbiter's refusal rule (Cobourg-LDPC specification, ECO revision). Up to
+release 1.2 it adds 17 cells to the base; from release 1.3 on it is wired
+on the base's spare cells and changes the metal layers alone.
 
 ![layout](doc/layout.png)
 
 Release 1.1's base layout (route-14): combining macros green, APP macros
 yellow, row-state macros cyan, and the standard cells as placement density
 in 5 um bins.
+
+## Release 1.3, in progress
+
+The main line now lays out the base revision with a field of 854 spare
+cells in 25 clusters (Cobourg-LDPC specification, Spare cells), and builds
+the ECO revision from it as a metal-only change (`make eco-metal`): the
+rule's 14 gates, a buffer and 2 flip-flops are wired from 17 spares of the
+grant clusters, and no cell is added, moved or removed. Neither revision of
+release 1.3 has had a whole sign-off run, so nothing of it is signed off.
+Its figures so far:
+
+| figure | release 1.1 (route-14, signoff-9) | base with the field | run |
+|---|---|---|---|
+| setup at SS, flow | +41.5 ps | +26.6 ps | spares-2 (bac9248) |
+| hold at FF, flow | +6.7 ps | +6.7 ps | spares-2 (bac9248) |
+| hold buffers | 1,948 | 1,637 | spares-2 (bac9248) |
+| grant loop at SS, base / with the rule | +152.0 / +139.1 ps (all layers) | +118.9 / +116.1 ps (metal only) | eco-metal-4 |
+| the rule's ends at SS / FF | +158.5 / +30.2 ps | +198.8 / +68.7 ps | eco-metal-4 |
+| ECO cells added, moved, removed | 17, 0, 0 | 0, 0, 0; 47 nets rerouted on M2 to M7 | eco-metal-4 |
+| sign-off frozen and equiv checks alone on the ECO | passed (whole run) | frozen 7 of 7 with `base_layers`, equiv 6 of 6 | eco-metal-4 |
+
+The base with the field is 14.9 ps of setup short of route-14 in the flow.
+The field itself leaves route-14's placement and clock tree as they were;
+the loss is in timing repair's sizing and threshold choices, which one
+unconnected cell alone moves by 12.6 ps (run record spares-2). The same
+layout was rebuilt from this line's merge byte for byte (`6_final.def` MD5
+2b3eda52...).
 
 ## Release 1.2
 
