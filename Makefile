@@ -221,8 +221,10 @@ congestion-report: $(FLOW_LOGS)/5_1_grt.log scripts/congestion_summary.py
 	  --output $(FLOW_REPORTS)/congestion_summary.txt
 
 # Layout picture for the documents.
+PICTURE ?= doc/layout.png
+
 picture: $(FINAL_DEF)
-	LAYOUT_DEF=$(abspath $(FINAL_DEF)) LAYOUT_PICTURE=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(abspath $(FINAL_DEF)) LAYOUT_PICTURE=$(abspath $(PICTURE)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 

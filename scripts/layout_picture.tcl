@@ -12,7 +12,8 @@ read_def $layout_def
 
 # FLOORPLAN VIEW
 # Wires, supply mesh and cell outlines are hidden. Cells show as placement density in 5 um bins, fill
-# and taps left out, and the macros as highlights by kind: combining green, APP yellow, row state cyan.
+# and taps left out, the macros as highlights by kind (combining green, APP yellow, row state cyan) and the
+# spare cells in a fourth colour.
 # The display commands need the viewer, so the drawing runs inside it.
 proc draw_floorplan {picture} {
   gui::set_display_controls "Nets/*" visible false
@@ -38,6 +39,9 @@ proc draw_floorplan {picture} {
     set found [select -type Inst -name $pattern -highlight $group]
     if {$found != $expected} { error "layout picture: $found macros match $pattern, expected $expected" }
   }
+  # Spare cells, where the layout has them, in a fourth colour
+  set spares [select -type Inst -name spare_* -highlight 3]
+  puts "layout picture: $spares spare cells highlighted"
   gui::clear_selections
   gui::fit
   save_image -width 800 $picture

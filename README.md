@@ -27,6 +27,13 @@ grant clusters, and no cell is added, moved or removed. Neither revision of
 release 1.3 has had a whole sign-off run, so nothing of it is signed off.
 Its figures so far:
 
+![layout with spares](doc/layout-spares.png)
+
+The base with the field (layout spares-2, `make picture
+PICTURE=doc/layout-spares.png`): the spare cells are the magenta marks,
+four grant clusters at the load grants and the flag and 21 regional
+clusters over the control units.
+
 | figure | release 1.1 (route-14, signoff-9) | base with the field | run |
 |---|---|---|---|
 | setup at SS, flow | +41.5 ps | +26.6 ps | spares-2 (bac9248) |
