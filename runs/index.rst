@@ -599,3 +599,23 @@ figure that depends on them is an estimate.
      - 0 (router)
      - as the base
      - :doc:`eco-metal-4`
+   * - fast-2
+     - d609f0e (merge of the spare field onto release 1.2)
+     - both grades built with the spare field: base as spares-2 byte for byte, metal-only ECO as eco-metal-4; the 1.15 GHz grade's sign-off slack, clocks and electrical checks alone
+     - +40.2 (grade, sign-off)
+     - 0
+     - +1.7 (grade, sign-off)
+     - 301 (grade)
+     - not run
+     - not read
+     - :doc:`fast-2`
+   * - ci-0e425a5
+     - 0e425a5
+     - CI on a clean clone, empty HOME: CI PASS in 867 s with the spare field in the placed design
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`ci-0e425a5`

@@ -44,6 +44,12 @@ clusters over the control units.
 | ECO cells added, moved, removed | 17, 0, 0 | 0, 0, 0; 47 nets rerouted on M2 to M7 | eco-metal-4 |
 | sign-off frozen and equiv checks alone on the ECO | passed (whole run) | frozen 7 of 7 with `base_layers`, equiv 6 of 6 | eco-metal-4 |
 
+The 1.15 GHz grade builds the same field (`make fast`; `make
+fast-footprint` passes). Its signed-off state stays release 1.2: at this
+release the grade carries the field without a whole run, and the sign-off
+command's slack, clocks and electrical checks alone give setup +40.2 ps at
+SS and hold +1.7 ps at FF on it (run fast-2).
+
 The base with the field is 14.9 ps of setup short of route-14 in the flow.
 The field itself leaves route-14's placement and clock tree as they were;
 the loss is in timing repair's sizing and threshold choices, which one
