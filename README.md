@@ -25,14 +25,14 @@ the ECO revision from it as a metal-only change (`make eco-metal`): the
 rule's 14 gates, a buffer and 2 flip-flops are wired from 17 spares of the
 grant clusters, and no cell is added, moved or removed. Neither revision of
 release 1.3 has had a whole sign-off run, so nothing of it is signed off.
-Its figures so far:
 
 ![layout with spares](doc/layout-spares.png)
 
 The base with the field (layout spares-2, `make picture
 PICTURE=doc/layout-spares.png`): the spare cells are the magenta marks,
 four grant clusters at the load grants and the flag and 21 regional
-clusters over the control units.
+clusters over the control units. Its figures so far, from the flow and
+the sign-off command's checks alone:
 
 | figure | release 1.1 (route-14, signoff-9) | base with the field | run |
 |---|---|---|---|
