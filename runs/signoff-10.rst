@@ -19,6 +19,8 @@ signoff-10
 
 Commit ff82fcb, from 08:29 to 10:21. The layouts took 14 minutes, the
 sign-off command 5,787 s (08:43 to 10:19), and the own checks the rest.
+Beside it ran layout trials of the spare field and path and grant-loop
+reports on signoff-9's build, each at four threads with a high OOM score.
 
 .. code-block:: text
 
