@@ -619,3 +619,13 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`ci-0e425a5`
+   * - ci-0cdd521
+     - 0cdd521
+     - CI on a clean clone: failed, not by the design; the disk filled while the layout step wrote, and a second start in the same folder met the stopped run's files (see ci-0e425a5)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`ci-0e425a5`

@@ -19,6 +19,10 @@ in 5 um bins.
 
 ## Release 1.3, in progress
 
+This README is at the main line after release 1.2. Every figure below
+names the run and the commit that gave it; the figures of release 1.2 come
+from commit bb36dac and those of release 1.1 from 62fd4e5.
+
 The main line now lays out the base revision with a field of 854 spare
 cells in 25 clusters (Cobourg-LDPC specification, Spare cells), and builds
 the ECO revision from it as a metal-only change (`make eco-metal`): the
@@ -36,13 +40,13 @@ the sign-off command's checks alone:
 
 | figure | release 1.1 (route-14, signoff-9) | base with the field | run |
 |---|---|---|---|
-| setup at SS, flow | +41.5 ps | +26.6 ps | spares-2 (bac9248) |
-| hold at FF, flow | +6.7 ps | +6.7 ps | spares-2 (bac9248) |
-| hold buffers | 1,948 | 1,637 | spares-2 (bac9248) |
-| grant loop at SS, base / with the rule | +152.0 / +139.1 ps (all layers) | +118.9 / +116.1 ps (metal only) | eco-metal-4 |
-| the rule's ends at SS / FF | +158.5 / +30.2 ps | +198.8 / +68.7 ps | eco-metal-4 |
-| ECO cells added, moved, removed | 17, 0, 0 | 0, 0, 0; 47 nets rerouted on M2 to M7 | eco-metal-4 |
-| sign-off frozen and equiv checks alone on the ECO | passed (whole run) | frozen 7 of 7 with `base_layers`, equiv 6 of 6 | eco-metal-4 |
+| setup at SS, flow | +41.5 ps | +26.6 ps | spares-2 (bac9248), fast-2 (d609f0e) |
+| hold at FF, flow | +6.7 ps | +6.7 ps | spares-2 (bac9248), fast-2 (d609f0e) |
+| hold buffers | 1,948 | 1,637 | spares-2 (bac9248), fast-2 (d609f0e) |
+| grant loop at SS, base / with the rule | +152.0 / +139.1 ps (all layers) | +118.9 / +116.1 ps (metal only) | eco-metal-4 (8f701ac), fast-2 (d609f0e) |
+| the rule's ends at SS / FF | +158.5 / +30.2 ps | +198.8 / +68.7 ps | eco-metal-4 (8f701ac), fast-2 (d609f0e) |
+| ECO cells added, moved, removed | 17, 0, 0 | 0, 0, 0; 47 nets rerouted on M2 to M7 | eco-metal-4 (8f701ac) |
+| sign-off frozen and equiv checks alone on the ECO | passed (whole run) | frozen 7 of 7 with `base_layers`, equiv 6 of 6 | eco-metal-4 (8f701ac) |
 
 The 1.15 GHz grade builds the same field (`make fast`; `make
 fast-footprint` passes). Its signed-off state stays release 1.2: at this
@@ -149,7 +153,9 @@ Closed: release 1.0's ECO revision (commit 4ca217a) is released, and its
 base is signed off on every check but the mutation bar (Cobourg-LDPC
 release notes, Release 1.0). Release 1.1 (commit 62fd4e5): the ECO revision is signed off and
 released (SIGNOFF PASS in signoff-9 and under `--release`), and the base
-is signed off on every check but the mutation bar.
+is signed off on every check but the mutation bar. Release 1.2 (commit
+bb36dac): the 1.15 GHz grade passes every check but the mutation bar
+(SIGNOFF OPEN in signoff-11) and is not signed off.
 
 Open:
 
@@ -165,8 +171,12 @@ Open:
 - The grade's ECO stage runs as a flow check only; on the grade it misses
   hold at FF by 5.3 ps on the scan hop between its two new flops, which
   landed on two clock leaves (run record signoff-10).
-- Release 1.3 is in progress (next section): the base with a spare-cell
-  field and the ECO revision wired on it as a metal-only change.
+- Release 1.3 (section above), on the main line: the base with the spare
+  field and the metal-only ECO revision have had no whole sign-off run and
+  no `--release` run, and nothing of them is signed off. The base with the
+  field meets setup by +26.6 ps in the flow, 14.9 ps under release 1.1's
+  layout; its setup at sign-off against release 1.1's +48.7 ps is not
+  measured yet. The README names no commit for release 1.3.
 
 Known weaknesses:
 
@@ -179,6 +189,12 @@ Known weaknesses:
 - The final report's default-activity power of route-14's standard cells is
   8.6 mW above route-13's. On the workload they take 0.1 mW less (run
   power-1); the default-activity figure was not split by class.
+- The 1.15 GHz grade with the spare field holds hold at FF by only
+  +1.7 ps at sign-off, on a scan hop between lanes (run fast-2); the cause
+  of the 2.1 ps lost against release 1.2 was not traced.
+- `duplicates` shows small repeats between the new flow scripts and older
+  ones (the database preamble of the two ECO stages, the spine query in
+  `flow/spares.tcl` and `flow/eco.tcl`).
 - No parent has read the views. The timing models leave out the exceptions
   with an end list, so they can only be tighter.
 
