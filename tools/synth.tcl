@@ -38,7 +38,7 @@ set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R 
 read_rtl -top $top {*}$sources
 set_flatten_separator .
 # The synchronizers stay modules of their own, so that the scan step can leave their registers out.
-set_keep_hierarchy sync_2ff reset_sync
+set_keep_hierarchy sync_2ff reset_sync reset_sync_copy
 # The unit report keeps every module, optimises across the borders and names each gate after its module.
 # Its netlist is only counted, never laid out.
 set units [expr {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS) eq "1"}]
