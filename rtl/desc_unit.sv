@@ -311,9 +311,9 @@ module desc_unit
       scan_index <= scan_index + 5'd1;
       if (scan_finished) begin
         scan_active <= 1'b0;
-        if (scan_wider) begin
+        if (!scan_dirty && scan_wider) begin
           largest_free <= scan_length[8] ? 8'd255 : scan_length[7:0];
-        end else begin
+        end else if (!scan_dirty) begin
           largest_free <= scan_largest[8] ? 8'd255 : scan_largest[7:0];
         end
       end
@@ -321,9 +321,14 @@ module desc_unit
   end
 
   // CHECK SEQUENCE
+  // A release during a scan tears it, since its candidates see the tag both in
+  // use and free. Only a scan that ends with scan_dirty clear gives a result,
+  // and a torn one is repeated at once.
   logic scan_result_found;
+  logic scan_clean;
 
   assign scan_result_found = scan_found || scan_fits;
+  assign scan_clean        = scan_finished && !scan_request && !scan_dirty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -363,7 +368,7 @@ module desc_unit
         end
         CHECK_REGION: begin
           // wait for a scan that starts after the request
-          if (scan_finished && !scan_request) begin
+          if (scan_clean) begin
             error_code  <= scan_result_found ? 4'd0 : 4'd2;
             check_state <= CHECK_COMMIT;
           end
@@ -385,7 +390,7 @@ module desc_unit
     if (check_state == CHECK_TAG) begin
       scan_size <= region_size(desc_bg, desc_zc);
     end
-    if (check_state == CHECK_REGION && scan_finished && !scan_request) begin
+    if (check_state == CHECK_REGION && scan_clean) begin
       new_base <= scan_fits ? stage2_start[7:0] : scan_best[7:0];
     end
   end
