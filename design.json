@@ -4,6 +4,7 @@
     "rtl/cobourg_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_copy.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",

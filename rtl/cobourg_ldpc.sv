@@ -57,31 +57,35 @@ module cobourg_ldpc
     .rst_n_out (rst_n_sync)
   );
 
-  // Copies of the core synchronizer gate the stream handshakes, one for each
-  // interface, so that each can stand beside its ports on the south edge.
+  // The stream ports open one cycle after the core's release, through a flop
+  // beside each interface that follows the core synchronizer. Port and unit
+  // read the same flop, so they leave reset in the same cycle.
   logic rst_n_llr;
   logic rst_n_desc;
   logic rst_n_out;
 
-  reset_sync u_rst_llr (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (rst_n_llr)
+  reset_sync_copy u_rst_llr (
+    .clk        (clk),
+    .rst_n_sync (rst_n_sync),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (rst_n_llr)
   );
 
-  reset_sync u_rst_desc (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (rst_n_desc)
+  reset_sync_copy u_rst_desc (
+    .clk        (clk),
+    .rst_n_sync (rst_n_sync),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (rst_n_desc)
   );
 
-  reset_sync u_rst_out (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (rst_n_out)
+  reset_sync_copy u_rst_out (
+    .clk        (clk),
+    .rst_n_sync (rst_n_sync),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (rst_n_out)
   );
 
   reset_sync u_rst_apb (
@@ -193,18 +197,27 @@ module cobourg_ldpc
 
   // PORT HANDSHAKES
   // Every ready or valid output falls as soon as its domain's reset asserts,
-  // and stays low until the synchronized reset has released the logic.
+  // and stays low until the synchronized reset has released the logic. The
+  // units see the other side of each handshake through the same gate.
+  logic s_llr_tvalid_open;
+  logic desc_valid_open;
+  logic m_dec_tready_open;
+
   assign s_llr_tready = s_llr_tready_int & rst_n & rst_n_llr;
   assign desc_ready   = desc_ready_int & rst_n & rst_n_desc;
   assign m_dec_tvalid = m_dec_tvalid_int & rst_n & rst_n_out;
   assign pready       = pready_int & presetn & presetn_sync;
+
+  assign s_llr_tvalid_open = s_llr_tvalid & rst_n_llr;
+  assign desc_valid_open   = desc_valid & rst_n_desc;
+  assign m_dec_tready_open = m_dec_tready & rst_n_out;
 
   // INPUT SIDE
   llr_input u_llr_input (
     .clk              (clk),
     .rst_n            (rst_n_sync),
     .s_llr_tdata      (s_llr_tdata),
-    .s_llr_tvalid     (s_llr_tvalid),
+    .s_llr_tvalid     (s_llr_tvalid_open),
     .s_llr_tready_int (s_llr_tready_int),
     .s_llr_tlast      (s_llr_tlast),
     .beat_valid       (beat_valid),
@@ -218,7 +231,7 @@ module cobourg_ldpc
     .clk               (clk),
     .rst_n             (rst_n_sync),
     .desc_data         (desc_data),
-    .desc_valid        (desc_valid),
+    .desc_valid        (desc_valid_open),
     .desc_ready_int    (desc_ready_int),
     .pause             (pause),
     .cjob_valid        (cjob_valid),
@@ -397,7 +410,7 @@ module cobourg_ldpc
     .m_dec_tuser      (m_dec_tuser),
     .m_dec_tlast      (m_dec_tlast),
     .m_dec_tvalid_int (m_dec_tvalid_int),
-    .m_dec_tready     (m_dec_tready)
+    .m_dec_tready     (m_dec_tready_open)
   );
 
   // REGISTERS

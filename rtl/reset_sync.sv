@@ -11,7 +11,7 @@ module reset_sync (
 
   // The flops take the raw reset as data and have no clear of their own, so
   // the reset reaches every other register through this chain alone. The
-  // ports are gated by the raw reset to cover the two cycles of latency.
+  // ports are gated by the raw reset to cover the latency.
   always_ff @(posedge clk) begin
     stage <= rst_n_in;
     held  <= stage;
