@@ -384,16 +384,39 @@ and the traces of both trees under ``trace_match/old`` and
      - PASS
      - ``9e9d23e_hook`` (9e9d23e has the RTL of 4fe0b7d)
    * - edbaa2c
-     - the current RTL
+     - the RTL of release 1.2 and of the spare field
      - 8b85ca2
      - 66,822
      - PASS
      - ``8b85ca2_edbaa2c``
+   * - 4c70820
+     - region check and largest free range only from a scan that no
+       release tore
+     - 81871e8
+     - 66,822
+     - PASS
+     - ``81871e8_desc_only``
+   * - 8d69ad5
+     - one reset synchronizer for each domain, stream gates one cycle
+       behind it (the current RTL)
+     - 81871e8
+     - 66,822
+     - FAIL
+     - ``81871e8_new``
 
 Both trees of every run passed the workload with
-``bg2_z192_iteration_cycles`` at 1,494. All twelve traces are byte for byte
-the same file, so every step also equals the first RTL directly. Each run
-took 2.5 to 4 minutes at two threads.
+``bg2_z192_iteration_cycles`` at 1,494. The first thirteen traces are byte
+for byte the same file, so every step up to 4c70820 also equals the first
+RTL directly. Each run took 2.5 to 4 minutes at two threads.
+
+The current RTL's trace differs from cycle 66 on, where ``desc_ready``
+rises one cycle later than before (``desc_valid,ready: old 01, new 00``).
+The stream ports now open three ``clk`` cycles after the release instead
+of two, and the bench's stimulus follows the ports, so the rest of the
+trace moves too (3,746 of the later cycles differ from the old trace
+shifted by one). The workload still passes with the same iteration
+figure. The match cannot hold across a change of the release latency, so
+the current RTL is matched against 4c70820 from here on.
 
 Two copies of the current RTL with one change each, kept outside the
 repository, checked the match itself:

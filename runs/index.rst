@@ -629,3 +629,13 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`ci-0e425a5`
+   * - rtl-mend-1
+     - 4c70820, 8d69ad5
+     - RTL: trace match of each mend against 81871e8 (region mend PASS, 66,822 cycles; reset mend FAIL from cycle 66, ports open a cycle later), bench 16 of 16
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`rtl-mend-1`
