@@ -49,8 +49,8 @@ unchanged since 31f7d37:
      desc_valid,ready: old 01, new 00
    TRACE MATCH FAIL: port traces differ from cycle 66
 
-The region mend moves no port in the workload, which never releases a tag
-during a scan that decides a check. The reset mend moves ``desc_ready``'s
+The region mend moves no port in the workload. Whether a scan of the
+workload was torn and repeated was not counted. The reset mend moves ``desc_ready``'s
 first rise by one cycle, and the bench's stimulus follows the ports, so
 the rest of the trace moves too: 3,746 later cycles differ even from the
 old trace shifted by one. Both trees pass the workload.
