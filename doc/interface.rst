@@ -38,7 +38,8 @@ All ports but APB are synchronous to ``clk``. APB is synchronous to
    * - ``pclk``
      - in
      -
-     - APB clock, 100 MHz
+     - APB clock, 100 MHz. The core does not need it, so it may be stopped
+       between APB accesses.
    * - ``presetn``
      - in
      - async
@@ -136,7 +137,9 @@ Descriptor
 
 Each descriptor announces one copy on the LLR stream. Descriptors and copies
 are taken in the same order, and copy ``i`` is the ``i``-th sequence of beats
-ended by ``s_llr_tlast``.
+ended by ``s_llr_tlast``. A copy's beats may come before its descriptor. They
+wait in the 16-beat input buffer, and ``s_llr_tready`` falls once it is full,
+so a descriptor must not wait for its copy's beats.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +307,7 @@ The status on ``m_dec_tuser`` of the last beat:
        4 refused
    * - 11:7
      - iterations: the iteration in which the decoder stopped (1 to
-       ``max_iter``), 0 for a soft dump or a refusal
+       ``max_iter``), ``max_iter`` for kind 1, 0 for a soft dump or a refusal
    * - 15:12
      - error code of a refusal, else 0
 
@@ -331,13 +334,12 @@ wait states (at most 8 ``pclk`` cycles while ``clk`` runs).
    * - 0x004
      - ``CTRL``
      - RW
-     - bit 0 ``pause``: while 1, ``desc_ready`` is 0. Reset 0.
+     - bit 0 ``pause``: while 1, ``desc_ready`` is 0. Reset 0. Bits 31:1
+       read 0 and ignore writes.
    * - 0x008
      - ``STATUS``
      - RO
-     - bit 0 combiner busy, bit 1 decoder busy, bit 2 output busy, bits
-       12:8 free entries of the LLR input buffer, bits 23:16 the largest
-       free range of combining words, 255 when it is 255 or more
+     - busy bits, free buffer entries and the largest free range (below)
    * - 0x00C
      - ``ACCEPTED``
      - RO
@@ -357,7 +359,32 @@ wait states (at most 8 ``pclk`` cycles while ``clk`` runs).
    * - 0x01C
      - ``LAST_ERROR``
      - RO
-     - bits 3:0 tag and bits 7:4 code of the last refusal
+     - bits 3:0 tag and bits 7:4 code of the last refusal, 0 after
+       ``rst_n`` until the first refusal
+
+.. list-table:: ``STATUS``
+   :header-rows: 1
+   :widths: 10 90
+
+   * - bits
+     - content
+   * - 0
+     - combiner busy, while a descriptor is checked or a copy is queued or
+       combined
+   * - 1
+     - decoder busy, while a load or a decode runs
+   * - 2
+     - output busy, from the start of a packet until its last beat is taken
+   * - 12:8
+     - free entries of the LLR input buffer
+   * - 23:16
+     - the largest free range of combining words, 255 when it is 255 or more
+
+The other bits read 0. A job passes from one busy bit to the next with up to
+3 cycles in which none is set. Bits 23:16 show a region's allocation at most
+60 ``clk`` cycles after its descriptor is taken, and a release at most 40
+cycles after the region is freed. Each further release in that time can add
+20 cycles. A read begun after these times returns the new value.
 
 A write to a read-only register or an access to any other address completes
 with ``pslverr`` = 1, changes nothing and reads 0. A counter read while it
