@@ -216,8 +216,14 @@ The 16-beat input buffer hides gaps of up to 16 cycles from the port.
        BG1, Zc = 176; 70 of 78 at BG2, Zc = 192
    * - filler start or ``Ncb`` inside a beat
      - 1
-   * - load of the same block before the copy (held by the descriptor unit)
-     - ``2 (Nc W + 1)``: 410 at BG1, Zc = 176; 314 at BG2, Zc = 192
+   * - checkpoint before the copy, from its last write to the first read of
+       its load, when no earlier checkpoint is still served
+     - 5
+   * - load of the same block before the copy (held by the descriptor unit
+       until the load's last read)
+     - ``4 R``: 408 at BG1, Zc = 176; 312 at BG2, Zc = 192
+   * - from the load's last read to the take of the held copy's job
+     - 2
 
 The worst-case rate of a copy of ``e`` LLRs is therefore
 ``e / (e / r + t)``, with ``r`` the sustained rate and ``t`` the sum of the
@@ -225,6 +231,15 @@ gaps that apply. For the largest sizes the measured first copies of twice
 the circular buffer ran at 7.73 (BG1, Zc = 176) and 7.76 (BG2, Zc = 192)
 LLRs a cycle, and the lowest figure of any size is that of Zc = 2 (1.31 with
 its clear).
+
+A copy behind its own block's checkpoint takes no LLRs for the sum of the
+checkpoint's end, the 5 cycles to its load, the load, the 2 cycles to the
+held copy's job and the copy's start. At the ports a full buffer adds 16
+cycles, 15 in which the combiner takes the beats up to the checkpoint's last
+and one in which it takes the next copy's first beat, after which
+``s_llr_tready`` rises. With 9 cycles at the end, 16 + 9 + 5 + 408 + 2 + 3 =
+443 cycles pass between the checkpoint's last beat and the next beat taken
+at BG1, Zc = 176, and 347 at BG2, Zc = 192.
 
 In the base design the combiner always wins its bank, so the rates above do
 not depend on loads. A refused request only delays its own bank. The unit
