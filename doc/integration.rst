@@ -180,11 +180,13 @@ mean. The Liberty models carry the block's insertion delay in their arcs.
 Resets
 ------
 
-Both resets are active low, may be asserted asynchronously, and are
-released inside the block through a two-flop synchronizer of their own
-domain. The parent may therefore release them at any time, and either may be
-used alone. The minimum lengths are those of the interface note
-(Cobourg-LDPC interface, Resets):
+Both resets are active low. They may be asserted and released at any time,
+and each is released inside the block by a two-flop synchronizer of its own
+domain. The stream ports open one ``clk`` cycle after the core logic, at the
+third rising edge of ``clk`` after ``rst_n`` rises, or the fourth if the
+first flop resolves the release late. Either reset may be used alone. The
+minimum lengths are those of the interface note (Cobourg-LDPC interface,
+Resets):
 
 .. list-table::
    :header-rows: 1
@@ -360,15 +362,16 @@ drops and 182.9 mW in the same run.
 Scan
 ----
 
-Scan is full. Every register but the synchronizers is a scan register,
-stitched into 16 chains and ordered by clock leaf once the clock tree is built. Chain ``i`` runs from ``scan_in[i]`` to
+Scan is full. Every register but those of the synchronizers and the stream
+ports' reset flops is a scan register, stitched into 16 chains and ordered by
+clock leaf once the clock tree is built. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 are on ``clk`` and chain 15, the APB
 registers, is on ``pclk``, and no chain crosses between the clocks.
 
 To shift, ``test_mode`` and ``scan_en`` are held at 1, both resets are held
-inactive, and both clocks run at 100 MHz. Every clock gate is then open and
-the reset synchronizers are bypassed. The chain lengths and the inverting
-chains follow from each layout.
+inactive, and both clocks run at 100 MHz. Every clock gate is then open, and
+the reset synchronizers and the stream ports' reset flops are bypassed. The
+chain lengths and the inverting chains follow from each layout.
 
 .. list-table::
    :header-rows: 1
@@ -553,7 +556,9 @@ The RTL first passed the bench at the tag ``rtl-first-pass`` (commit
 8b85ca2) and was frozen at ``rtl-freeze`` (commit d36c6ab). Every later
 change of ``rtl/`` was matched against the RTL before it by the port trace
 of the full workload (Cobourg-LDPC verification, Trace match of each RTL
-change), and the current RTL once against the first:
+change), and the RTL of release 1.2 once against the first. The trace of
+8d69ad5 cannot match, because its stream ports open one cycle later after a
+reset:
 
 .. list-table::
    :header-rows: 1
@@ -590,6 +595,17 @@ change), and the current RTL once against the first:
      - 4fe0b7d
      - 66,822 cycles equal
    * - edbaa2c
-     - the current RTL
+     - the RTL of release 1.2
      - 8b85ca2
      - 66,822 cycles equal
+   * - 4c70820
+     - region check and largest free range only from a scan that no release
+       tore
+     - 81871e8 (the RTL of edbaa2c)
+     - 66,822 cycles equal
+   * - 8d69ad5
+     - one reset synchronizer for each domain, stream ports' reset flops one
+       cycle behind the core's
+     - 81871e8
+     - differs from cycle 66 on, where ``desc_ready`` rises a cycle later.
+       The workload passes.

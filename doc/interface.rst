@@ -417,8 +417,11 @@ specification (ECO revision).
 Resets
 ------
 
-``rst_n`` and ``presetn`` assert asynchronously and release synchronously to
-their own clock. Each may be used alone.
+``rst_n`` and ``presetn`` may be asserted and released at any time, and each
+is released inside the block by a two-flop synchronizer of its own domain.
+The stream ports open one ``clk`` cycle after the core logic, at the third
+rising edge of ``clk`` after ``rst_n`` rises, or the fourth if the first flop
+resolves the release late. Each reset may be used alone.
 
 .. list-table::
    :header-rows: 1
@@ -429,13 +432,16 @@ their own clock. Each may be used alone.
      - effect
    * - ``rst_n``
      - 40 ``clk`` cycles with ``clk`` running
-     - Clears every job, region, tag, counter, ``CTRL`` and the output
-       stream. From the asserting edge on, ``s_llr_tready``, ``desc_ready``
-       and ``m_dec_tvalid`` are 0, so no transfer happens. The first cycle
-       after release may carry a transfer. A packet cut by the reset is not
-       completed. An APB access to a core register during or across the
-       reset completes, with ``pslverr`` = 1 and ``prdata`` = 0, or with the
-       value from before or after the reset; the choice is free.
+     - Clears every job, region, tag, counter, ``CTRL``, ``LAST_ERROR`` and
+       the output stream. From the asserting edge on, ``s_llr_tready``,
+       ``desc_ready`` and ``m_dec_tvalid`` are 0, so no transfer happens.
+       The cycle after the ports open may carry a transfer. A packet cut by
+       the reset is not completed. An APB access to a core register during
+       or across the reset completes, with ``pslverr`` = 1 and ``prdata`` =
+       0, or with the value from before or after the reset; the choice is
+       free. An access begun within 2 ``pclk`` cycles after the release may
+       also complete with ``pslverr`` = 1 and ``prdata`` = 0, because the
+       APB side sees the release through two ``pclk`` flops.
    * - ``presetn``
      - 4 ``pclk`` cycles with ``pclk`` running
      - Clears the APB side. ``pready`` is 0 from the asserting edge on, and

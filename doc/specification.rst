@@ -340,7 +340,7 @@ differently.
      - 369
      - 100
      - 250
-   * - reset synchronizers (5)
+   * - reset synchronizers
      - 32
      - 10
      - 30
@@ -356,6 +356,12 @@ differently.
      - 144,949
      - 38,491
      - 152,165
+
+The reset row counts the five two-flop synchronizers of that RTL. With one
+synchronizer for each domain and a port reset flop for each stream
+interface (see "Clocks, resets and test"), ``make unit-cells`` on commit
+8d69ad5 gives the row 28 cells and 7 registers out of 143,211 cells, and
+``make synth-units`` gives it 26 cells.
 
 The row rotators and the base-graph table hold no register, and the bank
 arbiter holds only the load-priority flip-flop. Synthesis does not keep them
@@ -704,23 +710,36 @@ word are sampled only after the synchronized level arrives. The SDC bounds
 each crossing to one core period with ``set_max_delay`` and removes its hold
 check.
 
-Each reset input is taken as data by a two-flop ``reset_sync`` of its own
-domain, and every register of the domain resets synchronously from its
-output, because the kit's scan flops have no reset pin. So that no port
-completes a transfer while its logic is in reset, ``s_llr_tready``,
-``desc_ready``, ``m_dec_tvalid`` and ``pready`` are gated by the raw reset
-input, which holds them low from the asserting edge, and by the
-synchronized reset, which holds them low until the logic is released. A copy
-of the core synchronizer stands beside the stream ports for that gating.
-Every clock gate's enable includes the synchronized reset, so gated flops
-take their reset values. ``test_mode`` bypasses the synchronizers. The
-bypass is an AO22 cell inside the wrapper, so that synthesis cannot merge
-it into the logic that reads the reset, where a consensus term would let
-the raw reset reach the registers with ``test_mode`` at 0.
+Each reset input is taken as data by one two-flop ``reset_sync`` of its own
+domain (``u_rst_core`` on ``clk``, ``u_rst_apb`` on ``pclk``), and every
+register of the domain resets synchronously from its output, because the
+kit's scan flops have no reset pin. So that no port completes a transfer
+while its logic is in reset, ``s_llr_tready``, ``desc_ready``,
+``m_dec_tvalid`` and ``pready`` are gated by the raw reset input, which
+holds them low from the asserting edge, and by a synchronized reset, which
+holds them low until the logic is released. ``pready`` takes the APB
+synchronizer's output. Each stream interface has its own port reset flop
+(``reset_sync_copy``: ``u_rst_llr``, ``u_rst_desc`` and ``u_rst_out``),
+placed beside its ports, which follows the output of ``u_rst_core``. Its unit
+sees the other side of the handshake (``s_llr_tvalid``, ``desc_valid`` and
+``m_dec_tready``) through the same flop, so port and unit leave reset in the
+same cycle, one ``clk`` cycle after the core logic. From the rise of
+``rst_n``, the two synchronizer flops and the port reset flop open the
+stream ports at the third rising edge of ``clk``, or the fourth if the first
+flop resolves the release late, and the next cycle can carry the first
+transfer.
 
-Scan is full: every flop but the synchronizers becomes a scan flop, stitched
-by location into 16 chains, 15 on ``clk`` and one on ``pclk``. In ``shift``
-both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+Every clock gate's enable includes the synchronized reset, so gated flops
+take their reset values. ``test_mode`` bypasses the synchronizers and the
+port reset flops. The bypass is an AO22 cell inside each wrapper, so that
+synthesis cannot merge it into the logic that reads the reset, where a
+consensus term would let the raw reset reach the registers with
+``test_mode`` at 0.
+
+Scan is full: every flop but those of the synchronizers and the port reset
+flops becomes a scan flop, stitched by location into 16 chains, 15 on
+``clk`` and one on ``pclk``. In ``shift`` both clocks run at 100 MHz with
+``scan_en`` and ``test_mode`` at 1.
 
 The SRAM clock pins are taken off the clock net before clock-tree synthesis
 and joined to the register tree after it, so that they are clocked ahead of

@@ -16,7 +16,7 @@ reason = "scan registers are swapped in after the floorplan and stitched into 16
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "outside resets, asserted asynchronously and released through a reset synchronizer in each domain"
+reason = "outside resets, asserted asynchronously and released through one reset synchronizer for each domain, with the stream ports' reset flops behind the core's"
 
 [[crossing]]
 scheme = "other"
