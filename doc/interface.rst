@@ -439,7 +439,7 @@ resolves the release late. Each reset may be used alone.
        the reset is not completed. An APB access to a core register during
        or across the reset completes, with ``pslverr`` = 1 and ``prdata`` =
        0, or with the value from before or after the reset; the choice is
-       free. An access begun within 2 ``pclk`` cycles after the release may
+       free. An access begun within 3 ``pclk`` cycles after the release may
        also complete with ``pslverr`` = 1 and ``prdata`` = 0, because the
        APB side sees the release through two ``pclk`` flops.
    * - ``presetn``
