@@ -58,8 +58,8 @@ module cobourg_ldpc
   );
 
   // The stream ports open one cycle after the core's release, through a flop
-  // beside each interface that follows the core synchronizer. Port and unit
-  // read the same flop, so they leave reset in the same cycle.
+  // beside each interface that follows the core synchronizer. Each unit sees
+  // its handshake through the same flop, so it takes only what its port shows.
   logic rst_n_llr;
   logic rst_n_desc;
   logic rst_n_out;
