@@ -21,3 +21,10 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# First copies taken around a tag's release, and resets whose synchronizers release a cycle apart.
+[[extra_bench]]
+top = "release_race_tb"
+files = ["tb/release_race_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=region_release", "+test=reset_release +seed=1"]

@@ -53,3 +53,10 @@ top = "cobourg_ldpc_tb"
 files = ["$eco/tb/cobourg_ldpc_port_monitor.sv", "$eco/tb/cobourg_ldpc_tb.sv", "$eco/tb/rmw_win_probe.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=rmw_win"]
+
+# First copies taken around a tag's release, and resets whose synchronizers release a cycle apart.
+[[extra_bench]]
+top = "release_race_tb"
+files = ["tb/release_race_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=region_release", "+test=reset_release +seed=1"]
