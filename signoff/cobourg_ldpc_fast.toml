@@ -36,3 +36,10 @@ vars = { CORE_PERIOD = "869" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD = "869" }
+
+# First copies taken around a tag's release, and resets whose synchronizers release a cycle apart.
+[[extra_bench]]
+top = "release_race_tb"
+files = ["tb/release_race_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=region_release", "+test=reset_release +seed=1"]
