@@ -722,8 +722,8 @@ synchronizer's output. Each stream interface has its own port reset flop
 (``reset_sync_copy``: ``u_rst_llr``, ``u_rst_desc`` and ``u_rst_out``),
 placed beside its ports, which follows the output of ``u_rst_core``. Its unit
 sees the other side of the handshake (``s_llr_tvalid``, ``desc_valid`` and
-``m_dec_tready``) through the same flop, so port and unit leave reset in the
-same cycle, one ``clk`` cycle after the core logic. From the rise of
+``m_dec_tready``) through the same flop, so it takes a transfer only when
+its port shows one. The ports open one ``clk`` cycle after the core logic. From the rise of
 ``rst_n``, the two synchronizer flops and the port reset flop open the
 stream ports at the third rising edge of ``clk``, or the fourth if the first
 flop resolves the release late, and the next cycle can carry the first
