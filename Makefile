@@ -479,21 +479,25 @@ signoff-fast:
 # CI
 # The steps run side by side as far as they allow: the model, case and function checks need no layout, and
 # the checks of the placed design wait for placement alone. Every step runs to its end and writes its own
-# log, and the run fails if any step fails or could not start. The function checks take CI_JOBS cores,
-# synthesis, placement, the equivalence check and the early sign-off NUM_CORES each, and three steps one.
+# log, and the run fails if any step fails or could not start. The function checks of the base and the ECO
+# configurations share CI_JOBS cores, and the ECO's take the larger half for their four extra bench runs.
+# Synthesis, placement, the equivalence check and the early sign-off take NUM_CORES each, and three steps one.
 CI_DIR = $(BUILD)/ci
 CI_STEP_DIR = $(CI_DIR)/steps
 CI_SIGNOFF ?= build/signoff/ci
 CI_JOBS ?= 4
+CI_BASE_JOBS := $(shell echo $$(($(CI_JOBS) / 2)))
+CI_ECO_JOBS := $(shell echo $$(($(CI_JOBS) - $(CI_JOBS) / 2)))
 CI_CORES ?= 15
 CASES ?= tests/cases
 CI_AFTER_PLACE = ci-place-checks check-floorplan ci-selftests ci-early equiv
-CI_STEPS = ci-model ci-cases ci-function place $(CI_AFTER_PLACE)
+CI_STEPS = ci-model ci-cases ci-function ci-eco-function place $(CI_AFTER_PLACE)
 CI_STEP_TARGETS = $(addprefix ci-step-,$(CI_STEPS))
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS)) $(CI_STEP_TARGETS)
 
 ci:
+	@test $(CI_BASE_JOBS) -ge 1 || { echo "ci: CI_JOBS=$(CI_JOBS) leaves the base's function checks no core"; exit 1; }
 	@cores=$$(($(CI_JOBS) + 2 * $(NUM_CORES) + 3)); test $$cores -le $(CI_CORES) \
 	  || { echo "ci: CI_JOBS=$(CI_JOBS) and NUM_CORES=$(NUM_CORES) take $$cores cores, over CI_CORES=$(CI_CORES)"; exit 1; }
 	@rm -rf $(CI_STEP_DIR)
@@ -529,7 +533,7 @@ ci-cases:
 # The 1.15 GHz grade's configuration gets its lock and design checks after the base's function checks.
 ci-function:
 	mkdir -p $(CI_DIR)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_SIGNOFF) \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_BASE_JOBS) --out $(CI_SIGNOFF) \
 	  > $(CI_DIR)/function.log 2>&1; status=$$?; \
 	  scripts/signoff_partial.sh $(CI_DIR)/function.log && \
 	  test $$status -eq 0
@@ -537,6 +541,14 @@ ci-function:
 	signoff run signoff/$(DESIGN)_fast.toml --only lock,design -j 1 --out $(CI_SIGNOFF)_fast \
 	  > $(CI_DIR)/function_fast.log 2>&1; status=$$?; \
 	  scripts/signoff_partial.sh $(CI_DIR)/function_fast.log && \
+	  test $$status -eq 0
+
+# The ECO configuration's function checks, its extra benches included, on the sources of eco-rtl.
+ci-eco-function: eco-rtl
+	mkdir -p $(CI_DIR)
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_ECO_JOBS) \
+	  --out $(CI_SIGNOFF)_eco > $(CI_DIR)/function_eco.log 2>&1; status=$$?; \
+	  scripts/signoff_partial.sh $(CI_DIR)/function_eco.log && \
 	  test $$status -eq 0
 
 ci-place-checks: $(PLACED_DEF)

@@ -208,10 +208,15 @@ ngspice with the kit's models (for `scripts/fill_leakage.py`), and Python
 equivalence tools and the step each runs are listed in `tools/README.rst`.
 
 The test command is `make ci CI_JOBS=4 NUM_CORES=4`. It runs the model and
-case checks, the sign-off command's function checks (and the lock and
-design checks of the 1.15 GHz configuration), synthesis, placement and its
-checks, the self-tests, the early sign-off and the equivalence check, and
-ends with a table of each step's result and time.
+case checks, the sign-off command's function checks of the base
+configuration (and the lock and design checks of the 1.15 GHz
+configuration), the ECO revision's sources from `make eco-rtl` and the
+function checks of the ECO configuration with its extra benches, synthesis,
+placement and its checks, the self-tests, the early sign-off and the
+equivalence check, and ends with a table of each step's result and time.
+The function checks of the two configurations share the four cores of
+`CI_JOBS`, two each, so the steps that run side by side stay within 15
+cores. `CI_JOBS` must be at least 2.
 
 - `make place`, `make route`, `make gds`: the layout stages in `build/flow`
 - `make views`: the hand-off views of both revisions (Cobourg-LDPC
