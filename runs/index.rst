@@ -629,3 +629,13 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`ci-0e425a5`
+   * - ci-0f71e01
+     - 0f71e01
+     - CI on a clean clone, empty HOME, at a reduced share (one job for each function step, NUM_CORES=1, six CPUs): CI PASS in 3,125 s with the ECO configuration's function checks
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`ci-0f71e01`

@@ -177,6 +177,14 @@ Open:
   field meets setup by +26.6 ps in the flow, 14.9 ps under release 1.1's
   layout; its setup at sign-off against release 1.1's +48.7 ps is not
   measured yet. The README names no commit for release 1.3.
+- CI runs the ECO configuration's function checks beside the base's, and
+  is over its aim of about 20 minutes at the share measured: 3,125 s with
+  one job for each function step and one core for each layout step, on
+  six CPUs beside other runs (run ci-0f71e01). The mutation checks take
+  nearly all of both function steps, and the two configurations share the
+  cores of `CI_JOBS`. The test command's own setting was not measured. At two jobs the base's function step alone
+  took 1,578 s and 1,636 s (runs ci-541752f and ci-02443d0), so CI is
+  expected over the aim there as well.
 
 Known weaknesses:
 
