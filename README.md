@@ -177,6 +177,14 @@ Open:
   field meets setup by +26.6 ps in the flow, 14.9 ps under release 1.1's
   layout; its setup at sign-off against release 1.1's +48.7 ps is not
   measured yet. The README names no commit for release 1.3.
+- CI runs the ECO configuration's function checks beside the base's, and
+  is over its aim of about 20 minutes at the share measured: 3,125 s with
+  one job for each function step and one core for each layout step, on
+  six CPUs beside other runs (run ci-0f71e01). The mutation checks take
+  nearly all of both function steps, and the two configurations share the
+  cores of `CI_JOBS`. The test command's own setting was not measured. At two jobs the base's function step alone
+  took 1,578 s and 1,636 s (runs ci-541752f and ci-02443d0), so CI is
+  expected over the aim there as well.
 
 Known weaknesses:
 
@@ -208,10 +216,15 @@ ngspice with the kit's models (for `scripts/fill_leakage.py`), and Python
 equivalence tools and the step each runs are listed in `tools/README.rst`.
 
 The test command is `make ci CI_JOBS=4 NUM_CORES=4`. It runs the model and
-case checks, the sign-off command's function checks (and the lock and
-design checks of the 1.15 GHz configuration), synthesis, placement and its
-checks, the self-tests, the early sign-off and the equivalence check, and
-ends with a table of each step's result and time.
+case checks, the sign-off command's function checks of the base
+configuration (and the lock and design checks of the 1.15 GHz
+configuration), the ECO revision's sources from `make eco-rtl` and the
+function checks of the ECO configuration with its extra benches, synthesis,
+placement and its checks, the self-tests, the early sign-off and the
+equivalence check, and ends with a table of each step's result and time.
+The function checks of the two configurations share the four cores of
+`CI_JOBS`, two each, so the steps that run side by side stay within 15
+cores. `CI_JOBS` must be at least 2.
 
 - `make place`, `make route`, `make gds`: the layout stages in `build/flow`
 - `make views`: the hand-off views of both revisions (Cobourg-LDPC
