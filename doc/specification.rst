@@ -385,13 +385,17 @@ macros. Synthesis of the RTL gives 144,949 cells, so the die is
 425.6 x 267.5 um (113,848 um2), with the core 2 um inside it (run route-4).
 The first synthesis gave a die of 414.5 x 260.6 um. The RTL was frozen with
 the pin order at the tag ``rtl-freeze``; a later RTL change needs a reason
-from a report, a review or a failing test. Two such changes came since. The reset
+from a report, a review or a failing test. Three such changes came since. The reset
 bypass cell added 1,024 cells and moved the die edges by 0.5 um. The
 load-priority flip-flop, which makes room for the ECO revision (see "ECO
 revision"), left synthesis with 143,797 cells and the die at
 425.2 x 267.25 um (113,635 um2, run route-8), with the pin order unchanged.
 Release 1.0's die, from the constraints of its commit, is
 425.572 x 267.483 um (113,833 um2, aspect 1.591, release run signoff-8).
+The mends of the region check and of the reset synchronizers changed the
+synthesized area, and release 1.3's die is 425.074 x 267.171 um
+(113,567 um2, aspect 1.591, whole run signoff-12), with the pin order
+unchanged.
 
 - The bank array stands at the north centre: eight columns, each a
   combining macro over an APP macro, in four facing pairs. The macros' pins
