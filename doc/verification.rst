@@ -651,6 +651,16 @@ passes. The arbiter's unit bench checks every grant and would fail, but
 the mutation check applies its mutants to the flattened top and compiles
 that bench, another top, from the unchanged sources.
 
+With the mends of the region check and of the reset synchronizers
+(commits 4c70820 and 8d69ad5) the draw moved again. Mutant 29 is now an
+inverted release condition in the descriptor unit's tag table, which the
+``apb`` run catches. The check caught 26 of 30 (86.7%) and 17 of 20 in
+control logic (85%), both bars met, with the survivors 4, 6, 11 and 12
+and, in control logic, 94, 99 and 109, all described above (run ``so_fn``,
+``--only bench,coverage,mutants`` on the mended base; the same figures for
+the 1.15 GHz configuration in ``so_fast_fn``). The release race bench
+catches no mutant that the top-level bench misses.
+
 The ECO bench's ``combine_bg1`` run (``eco/tb.patch``) now checks the rule
 at the ports. On one reset it runs the case twice. In the first pass the
 first copy of tag 9 is held until the soft dump of tag 5's first checkpoint
