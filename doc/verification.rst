@@ -207,6 +207,67 @@ In the sweep, the bench judges each access by the interface note:
 - Afterwards ``CTRL`` must read 0 after a core reset, and as before after an
   APB reset alone. After a cut write it may hold either value.
 
+Release races
+-------------
+
+A second bench, ``release_race_tb``, runs in all three sign-off
+configurations as an extra bench. Its two runs test the region check when
+a tag is released during it and the reset release of the stream ports.
+Each failed check prints an ``ERROR`` line, and the run ends with ``BENCH
+FAIL`` and one ``$error``.
+
+``+test=region_release`` takes a first copy of tag 7 in every cycle
+around a release of tag 8, each spacing from a fresh reset, in six cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - table before the release
+     - tag 8 freed by
+     - spacings (cycles)
+   * - tag 3 at words 0 to 33, tag 8 at 34 to 67
+     - its decode's last beat; its last copy's combining
+     - -30 to +20; 0 to +24
+   * - tag 8 alone at words 0 to 33
+     - its decode's last beat; its last copy's combining
+     - -30 to +20; 0 to +24
+   * - tag 8 at 0 to 25, tags 3 and 10 at 128 to 221
+     - its packet's end; its last copy's combining
+     - -24 to +4; 0 to +24
+
+A calibration run without the new copy finds the cycle of the release, and
+every spacing checks that the release came in that cycle. Each spacing must
+give no refusal packet, ``REFUSED`` at 0, ``ACCEPTED`` at the number of
+descriptors, tag 8's packet exactly, and, once ``STATUS`` shows idle, a
+largest free range that the lowest fit of one table state gives (tag 8 in
+use or free). The base is seen only through that range, which tells the
+two states apart in these cases. The copy's own sums are not dumped. The
+combining cases start at the last LLR beat, so a copy taken before it is
+not run.
+
+``+test=reset_release +seed=1`` binds a model of the first flop into every
+``reset_sync``: on the edge where the first flop would take the release, a
+selected instance holds it at 0 for one more cycle. The run releases both
+resets once for every combination of late instances, with ``rst_n`` low for
+40 ``clk`` cycles and released in the low phase of ``clk``, and a
+first-copy descriptor and its eight beats offered across the release. No
+ready or valid may rise while ``rst_n`` is low, the descriptor must be
+taken once, its 416-beat soft dump must be exact, ``ACCEPTED`` must read 1
+and ``REFUSED`` 0, and each model must have acted as selected. The model
+adds one cycle on the release edge only, and the APB reads come long after
+a late APB release. The mutation check's flattened copy binds no model, so
+there the run makes one release on time and says so.
+
+On the RTL before the region and reset mends (commit 81871e8) both runs
+fail: ``region_release`` with 120 failed checks (code 2 refusals with
+``m_dec_tuser`` 0x2047 in the first two tables, tag 7 at word 222 in the
+third), and ``reset_release`` in 16 of 32 combinations, where a late core
+synchronizer drops the descriptor and a late port synchronizer has it
+refused. A late LLR or output synchronizer alone failed no check there.
+Both runs pass on the mended RTL in the base and the ECO revision
+(``region_release`` 224,033 cycles, about 12 s under coverage).
+
 Test vectors
 ------------
 
