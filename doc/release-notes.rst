@@ -8,6 +8,86 @@ of a clean clone of that commit (``make signoff``). A revision is signed
 off only where the sign-off command gives SIGNOFF PASS, and it is released
 once ``--release`` gives SIGNOFF PASS as well.
 
+Release 1.3
+-----------
+
+Release 1.3 mends two faults of the RTL, in both revisions, and lays the
+block out again with a field of spare cells, on which the ECO revision is
+a change of the metal layers alone.
+
+- Region check. A first copy taken while another tag was released could
+  be refused with code 2 or placed at a base that neither state of the tag
+  table gives, and ``STATUS`` bits 23:16 could show such a range. The
+  descriptor unit now takes a region check and the largest free range only
+  from a scan that no release tore, and repeats a torn scan at once
+  (commit 4c70820).
+- Reset release. The four ``clk``-domain synchronizers each sampled
+  ``rst_n`` with a first flop of their own, so a stream port could open a
+  cycle before or after the unit behind it left reset, and a descriptor
+  could be dropped or taken twice. There is now one synchronizer for each
+  domain, and each stream interface has a reset flop one cycle behind the
+  core's, through which its unit also sees the handshake (commit 8d69ad5).
+  The stream ports open at the third ``clk`` edge after ``rst_n`` rises,
+  one cycle later than in release 1.1.
+- Spare field. The base layout carries 854 spare cells in 25 clusters,
+  four SLVT clusters at the load grants and 21 LVT clusters over the
+  control units (Cobourg-LDPC specification, Spare cells).
+- ECO revision. ``make eco-metal`` wires the rule's logic from 15 spares of
+  the grant clusters and reroutes 47 nets on M2 to M7. No cell is added,
+  moved or removed, and the sign-off's frozen check keeps the base layers.
+
+The bench ``release_race_tb`` tests both mends and fails on the RTL before
+them (Cobourg-LDPC verification, Release races). The region mend's trace
+equals the old RTL's over the workload's 66,822 cycles. The reset mend's
+trace moves from cycle 66, where ``desc_ready`` rises a cycle later. The
+synthesized area changed, so the die moved to 425.074 x 267.171 um
+(113,567 um2) and the pins by up to 0.5 um, with the order unchanged.
+
+Release 1.3 is commit 98f6985. Its record is the whole run signoff-12 on a
+clean clone beside the locked limits, with build/ on an empty folder:
+
+- ``make signoff-build NUM_CORES=8`` at commit 8d69ad5, 22:25 to 22:47,
+  built both layouts and their views (base ``6_final.def`` MD5
+  90960250..., ECO 7c9a5815...);
+- ``make signoff-eco SIGNOFF_JOBS=4`` at 8d69ad5, 22:48 to 00:31: SIGNOFF
+  PASS, 29 checks passed, own checks passed;
+- ``make signoff-base`` at 98f6985 on the same build, from 00:31:
+  00:31 to 02:06, SIGNOFF PASS, 29 checks passed, own checks passed. The
+  base revision is signed off for the first time.
+
+98f6985 differs from 8d69ad5 in one RTL comment, in the documents, in CI
+and in the configurations, which add the race bench as an extra bench. The
+ECO configuration's function checks with that bench ran on their own
+(run ``so_eco_fn``: coverage and mutants as in the whole run).
+
+``--release`` runs of both revisions on the same build were started after
+the whole run and have no result at this commit.
+
+.. code-block:: text
+
+   figure (sign-off)                 release 1.1, signoff-9     release 1.3, signoff-12
+   setup SS func / shift             +48.7 / +200.6 ps          +27.9 / +166.9 ps
+   hold FF                           +5.9 ps                    +6.0 ps (ECO +6.1)
+   cells placed, SLVT share          166,742, 7.0%              167,377, 5.2%
+   hold buffers (flow)               1,948                      2,119
+   workload power, cells / macros    182.9 mW, 46.8 / 136.1     182.3 mW, 46.2 / 136.1
+   IR drop VDD / VSS                 1.67% / 1.69%              1.54% / 1.71%
+   die                               425.572 x 267.483 um       425.074 x 267.171 um
+   ECO cells added, moved            17, 0                      0, 0 (15 spares, 47 nets)
+
+The 1.15 GHz grade was not laid out from the mended RTL. Its last whole
+run stays release 1.2's.
+
+Scripts that release 1.3 no longer runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage that adds cells and routes on every layer (``make eco``,
+``flow/eco.tcl``, ``flow/eco_scan.tcl``) stays in the tree for comparison
+and as a fallback. No build or CI step calls it. It made release 1.1's ECO
+revision and last ran at commit bb36dac, on the base without the spare
+field (ECO ``6_final.def`` MD5 b97cb8e8...). It was not run on release
+1.3's base.
+
 Release 1.2
 -----------
 

@@ -649,3 +649,13 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`ci-0f71e01`
+   * - signoff-12
+     - 8d69ad5 (layouts, ECO), 98f6985 (base)
+     - whole run of release 1.3 on a clean clone: base SIGNOFF PASS (29 checks), ECO SIGNOFF PASS (29 checks, 0 cells added or moved), own checks passed
+     - +27.9 (SS), +166.9 (shift)
+     - 0
+     - +6.0 (FF)
+     - 320 (flow)
+     - 0 (router), 0 judged (DRC deck)
+     - 27,686
+     - :doc:`signoff-12`

@@ -13,196 +13,147 @@ on the base's spare cells and changes the metal layers alone.
 
 ![layout](doc/layout.png)
 
-Release 1.1's base layout (route-14): combining macros green, APP macros
-yellow, row-state macros cyan, and the standard cells as placement density
-in 5 um bins.
+Release 1.3's base layout (whole run signoff-12): combining macros green,
+APP macros yellow, row-state macros cyan, the standard cells as placement
+density in 5 um bins, and the 25 spare-cell clusters as magenta marks.
 
-## Release 1.3, in progress
+## Release 1.3
 
-This README is at the main line after release 1.2. Every figure below
-names the run and the commit that gave it; the figures of release 1.2 come
-from commit bb36dac and those of release 1.1 from 62fd4e5.
+Release 1.3 is commit **98f6985**. Against release 1.1 it brings three
+changes:
 
-The main line now lays out the base revision with a field of 854 spare
-cells in 25 clusters (Cobourg-LDPC specification, Spare cells), and builds
-the ECO revision from it as a metal-only change (`make eco-metal`): the
-rule's 14 gates, a buffer and 2 flip-flops are wired from 17 spares of the
-grant clusters, and no cell is added, moved or removed. Neither revision of
-release 1.3 has had a whole sign-off run, so nothing of it is signed off.
+- two RTL mends, in both revisions. A first copy taken while another tag
+  is released gets the lowest fit of one table state, never a false code 2
+  (commit 4c70820). The stream ports and the units behind them leave reset
+  in the same cycle, whichever way the synchronizer's first flop resolves
+  the release, and the ports open one `clk` cycle later than before
+  (commit 8d69ad5). Both are tested by the bench `release_race_tb`
+  (Cobourg-LDPC verification, Release races), which fails on the RTL
+  before the mends;
+- a field of 854 spare cells in 25 clusters in the base layout
+  (Cobourg-LDPC specification, Spare cells);
+- the ECO revision as a metal-only change (`make eco-metal`): the rule's
+  gates, a buffer and 2 flip-flops are wired from 15 spares of the grant
+  clusters, 47 nets are rerouted on M2 to M7, and no cell is added, moved
+  or removed.
 
-![layout with spares](doc/layout-spares.png)
+The record is the whole run signoff-12 on a clean clone (run record
+runs/signoff-12.rst). Its layouts were built by `make signoff-build
+NUM_CORES=8` at commit 8d69ad5 (base `6_final.def` MD5 90960250..., ECO
+7c9a5815...). The ECO revision's sign-off and own checks ran at 8d69ad5
+(`make signoff-eco SIGNOFF_JOBS=4`), and the base's at 98f6985 (`make
+signoff-base`), whose RTL differs from 8d69ad5's in one comment and whose
+configurations add the race bench. The die moved with the RTL to
+425.074 x 267.171 um (113,567 um2, aspect 1.591); the pin order is
+unchanged (Cobourg-LDPC integration notes, Outline and pins).
 
-The base with the field (layout spares-2, `make picture
-PICTURE=doc/layout-spares.png`): the spare cells are the magenta marks,
-four grant clusters at the load grants and the flag and 21 regional
-clusters over the control units. Its figures so far, from the flow and
-the sign-off command's checks alone:
+| revision | verdict | open rows |
+|---|---|---|
+| base | **SIGNOFF PASS**: 29 checks passed (mutants 26 of 30, 86.7%) | none |
+| ECO | **SIGNOFF PASS**: 29 checks passed (frozen 7 of 7, 0 cells added or moved) | none |
 
-| figure | release 1.1 (route-14, signoff-9) | base with the field | run |
-|---|---|---|---|
-| setup at SS, flow | +41.5 ps | +26.6 ps | spares-2 (bac9248), fast-2 (d609f0e) |
-| hold at FF, flow | +6.7 ps | +6.7 ps | spares-2 (bac9248), fast-2 (d609f0e) |
-| hold buffers | 1,948 | 1,637 | spares-2 (bac9248), fast-2 (d609f0e) |
-| grant loop at SS, base / with the rule | +152.0 / +139.1 ps (all layers) | +118.9 / +116.1 ps (metal only) | eco-metal-4 (8f701ac), fast-2 (d609f0e) |
-| the rule's ends at SS / FF | +158.5 / +30.2 ps | +198.8 / +68.7 ps | eco-metal-4 (8f701ac), fast-2 (d609f0e) |
-| ECO cells added, moved, removed | 17, 0, 0 | 0, 0, 0; 47 nets rerouted on M2 to M7 | eco-metal-4 (8f701ac) |
-| sign-off frozen and equiv checks alone on the ECO | passed (whole run) | frozen 7 of 7 with `base_layers`, equiv 6 of 6 | eco-metal-4 (8f701ac) |
+`--release` runs of both revisions on the same build, each with its own
+`--out`, were started after the whole run and have no result at this
+commit, so release 1.3 is signed off and not yet released.
 
-The 1.15 GHz grade builds the same field (`make fast`; `make
-fast-footprint` passes). Its signed-off state stays release 1.2: at this
-release the grade carries the field without a whole run, and the sign-off
-command's slack, clocks and electrical checks alone give setup +40.2 ps at
-SS and hold +1.7 ps at FF on it (run fast-2).
+Targets of both revisions (signoff-12; the ECO's figure where the two
+differ is given after a slash):
 
-The base with the field is 14.9 ps of setup short of route-14 in the flow.
-The field itself leaves route-14's placement and clock tree as they were;
-the loss is in timing repair's sizing and threshold choices, which one
-unconnected cell alone moves by 12.6 ps (run record spares-2). The same
-layout was rebuilt from this line's merge byte for byte (`6_final.def` MD5
-2b3eda52...).
+| target | specification | measured |
+|---|---|---|
+| BG2, Zc = 192, 42 rows, cycles an iteration | at most 2,000 | 1,494 (1.41 us at 943 ps) |
+| setup at SS 0.63 V 100 C, 943 ps, 30 ps uncertainty, 5% OCV | slack at least 0 | +27.9 ps (func; shift +166.9 ps) |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +6.0 ps / +6.1 ps (func and shift) |
+| static IR drop | at most 2% per rail | 1.54% on VDD, 1.71% on VSS (12.0 mV) |
+| power on the workload | none | 182.3 mW: standard cells 46.2, macros 136.1 |
+| cells | 290,000 in the locked limits | 143,187 after synthesis (144,609 in the ECO), 167,377 placed |
+| die area and aspect | 112,500 to 115,000 um2, 1.58 to 1.62 | 425.074 x 267.171 um = 113,567 um2, 1.591 |
+| SLVT share | at most 28% of cells | 5.2% (8,674 of 167,377), `make check-targets` |
+| hold buffers | none; class by class at the cause | 2,119 (flow final report) |
+| signal layers, pins, port buffers | M1 to M7, pin order held, a buffer at every port | M2 to M7, 327 ports in order, passed |
+| port registers from the mean clock arrival | at most 47.15 ps (5% of 943) | 18.6 ps at FF |
+| DRC, LVS | clean | 0 judged violations on the 233 of 1,161 windows checked (118,535 stock markers not judged); LVS passed |
+| crossings, RTL comparison, equivalence, netlist simulation | pass | passed |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.9% / 99.1% of branches |
+| mutants | 85% of all, 70% in control logic | 26 of 30 (86.7%) / 27 of 30 (90%); 17 of 20 in control logic (85%) in both |
+| ECO cells added or moved | at most 300 | 0; 15 spares taken, 47 nets rerouted |
+| grant loop at SS | about 100 ps of slack in the base | +105.5 ps in the base, +90.3 ps with the rule (flow timer on signoff-12's build, `make grant-loop`); hold +34.1 ps at FF |
+| scan chains, reset from X, targets check | 16 chains flushed, control outputs known | passed on both revisions (own checks) |
+
+Setup is 20.8 ps under release 1.1's +48.7 ps. The worst path runs from
+the descriptor unit's tag table to the region scan's limit register
+(`tag_used[8]` to `stage2_limit[1]`, 25 stages, 826.5 ps of data), and its
+capture clock arrives 36.1 ps early against 13 to 22 ps on release 1.2's
+worst paths. The loss is not traced further (Known weaknesses).
 
 ## Release 1.2
 
-Release 1.2 is commit **bb36dac**. It adds the 1.15 GHz grade of the base
-revision (`clk` at 869 ps, `signoff/cobourg_ldpc_fast.toml`, `make fast`):
-the same RTL, outline, macros, pins, supply straps and port budgets as the
-1.06 GHz base, laid out again. The 1.06 GHz revisions are release 1.1's,
-and both of their layouts rebuild from bb36dac byte for byte. The grade's
-record is the whole run signoff-11 (`make signoff-fast NUM_CORES=8
-SIGNOFF_JOBS=4` on a clean clone of bb36dac), and every figure of the
-grade below comes from it. The run record (runs/signoff-10.rst) has every
-check, the worst paths and the table against release 1.1.
+Release 1.2 is commit **bb36dac**, the 1.15 GHz grade of the base revision
+(`clk` at 869 ps, `signoff/cobourg_ldpc_fast.toml`, `make fast`) laid out
+from release 1.1's RTL on release 1.1's footprint. Its record is the whole
+run signoff-11 (`make signoff-fast` on a clean clone of bb36dac): **SIGNOFF
+OPEN, not signed off**, 28 checks passed, open on the mutation bar alone
+(25 of 30 caught under the row it had then). Setup +43.0 ps at SS, hold
++3.8 ps at FF, 198.4 mW, IR 1.89%, BG2 iteration 1.30 us. The release
+notes give its targets (Cobourg-LDPC release notes, Release 1.2).
 
-| configuration | verdict of signoff-11 | open rows |
-|---|---|---|
-| 1.15 GHz grade of the base | **SIGNOFF OPEN, not signed off**: 28 checks passed | `cobourg_ldpc_fast:mutants:all`: 25 of 30 mutants caught (83.3%, at least 85), the base's survivors |
-
-Targets of the grade, where they differ from the base's:
-
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| clock | 869 ps (1.15 GHz) | 869 ps in both modes | signoff-11 (bb36dac) |
-| BG2, Zc = 192, cycles an iteration | at most 2,000 | 1,494 (1.30 us at 869 ps) | signoff-11 (bb36dac) bench |
-| setup at SS | slack at least 0 | +43.0 ps (func; shift +128.8 ps), no endpoint below zero | signoff-11 (bb36dac) |
-| hold at FF | slack at least 0 | +3.8 ps (func and shift) | signoff-11 (bb36dac) |
-| port registers from the mean clock arrival | at most 43.45 ps (5% of 869) | 31.5 ps | signoff-11 (bb36dac) |
-| static IR drop | at most 2% per rail | 1.67% on VDD, 1.89% on VSS | signoff-11 (bb36dac) |
-| power on the workload | none | 198.4 mW: standard cells 50.9, macros 147.5 | signoff-11 (bb36dac) |
-| cells | 290,000 | 144,983 after synthesis, 166,839 placed | signoff-11 (bb36dac) |
-| SLVT share | at most 28% of cells | 8.8% (14,755 of 166,839) | signoff-11 (bb36dac), `make check-targets` |
-| hold buffers | none | 1,631 | fast-1 (b411621), the same layout |
-| outline, macros, pins, supply grid | the base's | equal (frozen 4 of 4, `make fast-footprint`) | signoff-11 (bb36dac) |
-| grant loop at SS | about 100 ps reserve | +117.1 ps; +114.5 ps with the ECO rule as a flow check | signoff-10 build (ff82fcb), the same layout |
+The grade has not been laid out from release 1.3's RTL. At the main line
+its die would follow the mended RTL's synthesis, while release 1.2's
+grade keeps 425.572 x 267.483 um, so the two grades no longer share one
+footprint until the grade is laid out again.
 
 ## Release 1.1
 
-Release 1.1 is commit **62fd4e5**. Its scan chains are ordered by clock
-leaf after the clock tree, so hold repair no longer buffers scan hops
-between two leaves. Its record is the whole sign-off run signoff-9
-(`make signoff NUM_CORES=8 SIGNOFF_JOBS=4` on a clean clone of 62fd4e5,
-from 02:53 to 06:28). Every verdict and sign-off figure below comes from that run.
-The changes, the tables against release 1.0 and the commits after 62fd4e5
-are in the release notes (Cobourg-LDPC release notes, Release 1.1). Those
-commits add the 1.15 GHz grade and records; both 1.06 GHz layouts rebuild
-from them byte for byte (base and ECO DEFs at commit b411621). The SRAM views are typical-only,
-so timing and power that depend on them are estimates.
-
-| revision | verdict of signoff-9 | open rows |
-|---|---|---|
-| base | **SIGNOFF OPEN, not signed off**: 27 checks passed | `cobourg_ldpc:mutants:all`: 25 of 30 mutants caught (83.3%, at least 85) |
-| ECO | **SIGNOFF PASS**: 29 checks passed (mutants 27 of 30, 90%; frozen 7 of 7) | none |
-
-`signoff run signoff/cobourg_ldpc_eco.toml --release` on the same build, with its own `--out` (06:28 to 07:59), gave **SIGNOFF PASS** under the release bars: 30 checks passed, the record check finding 19 of 19 figures within `runs/signoff.csv`. The ECO revision of release 1.1 is released. The base gave no SIGNOFF PASS, so it had no release run.
-
-Targets of the base revision:
-
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| BG2, Zc = 192, 42 rows, cycles an iteration | at most 2,000 | 1,494 (1.41 us at 943 ps) | signoff-9 (62fd4e5) bench |
-| setup at SS 0.63 V 100 C, 943 ps, 30 ps uncertainty, 5% OCV | slack at least 0 | +48.7 ps (func, SS; shift +200.6 ps) | signoff-9 (62fd4e5) |
-| hold at FF, 8 ps uncertainty | slack at least 0 | +5.9 ps (func and shift, FF) | signoff-9 (62fd4e5) |
-| static IR drop, 3 mW per 256x128 and 2 mW per 256x64 | at most 2% per rail | 1.67% on VDD, 1.69% on VSS (11.9 mV) | signoff-9 (62fd4e5) |
-| power on the workload | none | 182.9 mW: standard cells 46.8, macros 136.1 | signoff-9 (62fd4e5) |
-| cells | 290,000 in the locked limits | 144,935 after synthesis, 166,742 placed | signoff-9 (62fd4e5) |
-| die area and aspect | 112,500 to 115,000 um2, 1.58 to 1.62 | 425.572 x 267.483 um = 113,833 um2, 1.591 | signoff-9 (62fd4e5) |
-| SLVT share | at most 28% of cells | 7.0% (11,628 of 166,742) | route-14 (9e74bb1), `make check-targets` |
-| hold buffers | none; class by class at the cause | 1,948, 397 of them on scan hops | route-14 (9e74bb1) |
-| signal layers, pins, port buffers | M1 to M7, pin order held, a buffer at every port | M2 to M7, 327 ports in order, passed | signoff-9 (62fd4e5), `make check-targets` |
-| DRC, LVS | clean | 0 judged violations on the 233 of 1,161 windows checked (118,951 stock markers not judged); LVS passed | signoff-9 (62fd4e5) |
-| crossings, RTL comparison, equivalence, netlist simulation | pass | passed | signoff-9 (62fd4e5) |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | signoff-9 (62fd4e5) |
-| mutants | 85% of all, 70% in control logic | 25 of 30 (83.3%, open), 17 of 20 in control logic (85%) | signoff-9 (62fd4e5) |
-| scan chains, reset from X | 16 chains flushed, control outputs known | passed | signoff-9 (62fd4e5), own checks |
-| grant loop at SS | about 100 ps reserve | +152.0 ps base, +139.1 ps with the ECO rule | route-14 (9e74bb1) |
-| CI time | about 20 minutes | 1,636 s at 2 and 3 cores beside a sign-off run | ci-02443d0 (02443d0) |
-
-Targets of the ECO revision, where they differ from the base's:
-
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| cells added or moved | at most 300 | 17 added (2 flops, 15 gates), none moved or removed | signoff-9 (62fd4e5) |
-| macros, pins, outline, clock tree, placement | unchanged | unchanged (frozen check 7 of 7) | signoff-9 (62fd4e5) |
-| setup / hold | slack at least 0 | +48.7 ps at SS / +5.9 ps at FF | signoff-9 (62fd4e5) |
-| power, IR drop | at most 2% per rail | 182.9 mW, 1.67% / 1.69% | signoff-9 (62fd4e5) |
-| coverage, mutants | 90%; 85% of all, 70% in control logic | 99.8% of lines, 99.2% of branches; 27 of 30 (90%), 17 of 20 (85%) | signoff-9 (62fd4e5) |
-| grant loop with the rule | slack at least 0 at SS | +139.1 ps in the flow | route-14 (9e74bb1) |
+Release 1.1 is commit **62fd4e5**, with its scan chains ordered by clock
+leaf. Its record is the whole run signoff-9: the ECO revision **SIGNOFF
+PASS** (29 checks) and released under `--release` (30 checks, record 19 of
+19); the base **SIGNOFF OPEN** on the mutation bar alone (25 of 30). Setup
++48.7 ps at SS, hold +5.9 ps at FF, 182.9 mW, IR 1.67% / 1.69%. The
+release notes give its targets and changes (Cobourg-LDPC release notes,
+Release 1.1).
 
 ## Closed and open
 
-Closed: release 1.0's ECO revision (commit 4ca217a) is released, and its
-base is signed off on every check but the mutation bar (Cobourg-LDPC
-release notes, Release 1.0). Release 1.1 (commit 62fd4e5): the ECO revision is signed off and
-released (SIGNOFF PASS in signoff-9 and under `--release`), and the base
-is signed off on every check but the mutation bar. Release 1.2 (commit
-bb36dac): the 1.15 GHz grade passes every check but the mutation bar
-(SIGNOFF OPEN in signoff-11) and is not signed off.
+Closed: both revisions of release 1.3 (98f6985) are signed off (SIGNOFF PASS in signoff-12), the first base revision signed off. Release 1.1's ECO revision (62fd4e5) and release 1.0's
+(4ca217a) are released. The RTL faults of the region check and of the
+reset release are mended in both revisions and tested.
 
 Open:
 
-- The base revision's mutation bar, in both releases: 25 of 30 mutants
-  caught. No legal input reaches the five survivors (Cobourg-LDPC
-  verification, Mutation survivors); the row in `signoff/pending` carries
-  the figure and the attempts.
-- The 1.15 GHz grade (release 1.2) is open on the same mutation bar, under
-  its own row `cobourg_ldpc_fast:mutants:all`; every other check passed in
-  signoff-11. A first whole run, signoff-10 at ff82fcb, gave the same
-  figures and SIGNOFF FAIL, because the grade's row was not in the pending
-  list yet.
-- The grade's ECO stage runs as a flow check only; on the grade it misses
-  hold at FF by 5.3 ps on the scan hop between its two new flops, which
-  landed on two clock leaves (run record signoff-10).
-- Release 1.3 (section above), on the main line: the base with the spare
-  field and the metal-only ECO revision have had no whole sign-off run and
-  no `--release` run, and nothing of them is signed off. The base with the
-  field meets setup by +26.6 ps in the flow, 14.9 ps under release 1.1's
-  layout; its setup at sign-off against release 1.1's +48.7 ps is not
-  measured yet. The README names no commit for release 1.3.
-- CI runs the ECO configuration's function checks beside the base's, and
-  is over its aim of about 20 minutes at the share measured: 3,125 s with
-  one job for each function step and one core for each layout step, on
-  six CPUs beside other runs (run ci-0f71e01). The mutation checks take
-  nearly all of both function steps, and the two configurations share the
-  cores of `CI_JOBS`. The test command's own setting was not measured. At two jobs the base's function step alone
-  took 1,578 s and 1,636 s (runs ci-541752f and ci-02443d0), so CI is
-  expected over the aim there as well.
+- The 1.15 GHz grade has not been laid out or signed off from the mended
+  RTL. Release 1.2 (bb36dac) stays its last whole run, with the faults of
+  the RTL before the mends and release 1.1's die. Its pending row was
+  dropped, since the grade's configuration on the mended RTL meets the
+  mutation bar (run `so_fast_fn`, `--only lock,design,bench,coverage,mutants`).
+- Setup of the base at sign-off is 20.8 ps under release 1.1's (see
+  above); the spare field alone cost 14.9 ps in the flow, traced to
+  repair's sizing (run record spares-2), and the rest is not traced.
+- CI is over its aim of about 20 minutes: 3,125 s at a reduced share
+  beside other runs (ci-0f71e01), nearly all of it the two configurations'
+  mutation checks; the time at the test command's own setting was not
+  measured.
 
 Known weaknesses:
 
+- The core is sized from the synthesized area, so an RTL change moves the
+  die and the pins by a fraction of a micron (0.5 um and 0.3 um at release
+  1.3). A parent's floorplan has to follow each release's outline.
+- The release race bench sees a region's base only through `STATUS`'s
+  largest free range, runs the combining cases from the last LLR beat on,
+  models a late first flop on the release edge only, and binds no model in
+  the mutation check's flattened copy. A late LLR or output synchronizer
+  alone failed none of its checks on the RTL before the mend.
 - The ECO bench cannot make a load win against a read-modify-write, which
   the specification shows cannot arise.
 - The `pready` arc from `presetn` and the reset arcs in shift are unbounded
   in the block (Cobourg-LDPC integration notes, Resets).
 - The sign-off command's DRC deck runs on a sample of the die's 10 um
   windows, and the rest of the die is not checked by it.
-- The final report's default-activity power of route-14's standard cells is
-  8.6 mW above route-13's. On the workload they take 0.1 mW less (run
-  power-1); the default-activity figure was not split by class.
-- The 1.15 GHz grade with the spare field holds hold at FF by only
-  +1.7 ps at sign-off, on a scan hop between lanes (run fast-2); the cause
-  of the 2.1 ps lost against release 1.2 was not traced.
-- `duplicates` shows small repeats between the new flow scripts and older
-  ones (the database preamble of the two ECO stages, the spine query in
-  `flow/spares.tcl` and `flow/eco.tcl`).
+- STATUS may show no busy bit for up to 3 cycles while a job passes from
+  one unit to the next (Cobourg-LDPC interface, APB registers).
+- `duplicates` shows small repeats between the flow scripts (the database
+  preamble of the two ECO stages, the spine query in `flow/spares.tcl` and
+  `flow/eco.tcl`).
 - No parent has read the views. The timing models leave out the exceptions
   with an end list, so they can only be tighter.
 
@@ -235,7 +186,8 @@ cores. `CI_JOBS` must be at least 2.
   from the base's routed database; `make eco-spare-map` maps the change's
   gates onto the spare kinds and `make eco-metal-selftest` tests the stage's
   cell check. `make eco` is the earlier stage, which adds cells and routes
-  on every layer, kept for comparison and as a fallback
+  on every layer. No build or CI step calls it; it made release 1.1's ECO
+  revision and last ran at commit bb36dac, on the base without spares
 - `make check-targets`, `make scan-shift`, `make netlist-reset`: the
   targets check, scan shift and reset from X on the netlist
 - `make check-targets-selftest`, `make spare-cost`: the targets check on its
@@ -267,6 +219,10 @@ example `signoff run signoff/cobourg_ldpc_eco.toml -D build=build/flow -j 4
 --release --out build/flow/release_cobourg_ldpc_eco`. `make signoff-fast`
 does the same for the 1.15 GHz grade.
 
+Release 1.3 is rebuilt by `make signoff NUM_CORES=8 SIGNOFF_JOBS=4` in a
+clean clone checked out at 98f6985. signoff-12 built its layouts at
+8d69ad5, whose RTL differs from 98f6985's by one comment.
+
 Release 1.2's grade is rebuilt by `make signoff-fast NUM_CORES=8
 SIGNOFF_JOBS=4` in a clean clone checked out at bb36dac, and release 1.1's
 revisions by `make signoff` at 62fd4e5 or at bb36dac, whose 1.06 GHz
@@ -285,7 +241,7 @@ release 1.0).
 | `doc/` | specification, interface note, integration notes, review table, verification plan, combining rate |
 | `doc/release-notes.rst` | release notes: each release's commit, whole run and targets |
 | `rtl/` | RTL, one module per file; `rtl/sim/` holds the SRAM simulation models |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, the release race bench, and the netlist benches in `tb/netlist/` |
 | `model/` | bit-exact reference model, cycle model, case generator |
 | `tests/cases/` | test vectors written by the case generator |
 | `constraints/` | SDC by mode |
