@@ -40,8 +40,12 @@ only printed, so they were run by hand on the same build afterwards
 (01:02 to 01:04).
 
 Beside the run went function checks of the three configurations, a CI run
-and the bench's own trials at three and four threads, and later the ECO's
-release run and report scripts at a high OOM score. Nothing was killed.
+and the bench's own trials at three and four threads, and later report
+scripts at a high OOM score. The ECO's first ``--release`` run, started at
+01:01 beside the base's sign-off, the ECO's function checks and the base's
+own netlist simulations with the highest OOM score on purpose, was killed
+by the kernel's out-of-memory killer at 01:05 (exit 137) during its first
+checks, and the base's run went on.
 
 Both revisions
 --------------
