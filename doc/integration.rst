@@ -5,13 +5,14 @@ Cobourg-LDPC is delivered as one flat hard block with 24 SRAM macros inside
 it. All signal pins lie on the south and west edges, the supply comes in on
 M9 straps over the whole block, and the block runs on two asynchronous
 clocks. These notes give what chip integration needs to place the block, to
-time it and to feed it. They hand off release 1.1, commit 62fd4e5. The
-figures are those of its whole sign-off run signoff-9, whose layouts are
-route-14 for the base revision and route-14 with the ECO stage for the ECO
-revision, unless a row says otherwise. Release 1.0 (commit 4ca217a,
-signoff-8) has the same outline, pins, modes and supply straps; its scan
-chains run in another order. The project README gives which revision is signed off and
-what is open.
+time it and to feed it. They hand off release 1.3, commit 98f6985. The
+figures are those of its whole sign-off run signoff-12, and each names the
+revision, base or ECO, that it comes from. The layouts of signoff-12 were
+built at commit 8d69ad5, whose RTL differs from that of 98f6985 by one
+comment. Release 1.1 (commit 62fd4e5, signoff-9) has the same pin order,
+modes and supply straps on a larger die, and its stream ports open one
+``clk`` cycle earlier after a reset. The project README gives which revision
+is signed off and what is open.
 
 Hand-off views
 --------------
@@ -35,38 +36,53 @@ The second form writes the views of a routed layout whose final
 database, SPEF, netlist and GDS have been copied into that build folder,
 and rebuilds nothing before them.
 
-Release 1.1's views of both revisions are those that signoff-9's build
-wrote (``make signoff-build``, which runs ``make views-base`` and ``make
-views-eco``), ten files in each folder as listed below. They come from a
-checkout of commit 62fd4e5; later commits leave both 1.06 GHz layouts the
-same byte for byte, so the views of a later checkout are the same.
+Release 1.3's views of both revisions are those that signoff-12's build
+wrote (``make signoff-build NUM_CORES=8``, which runs ``make views-base``
+and ``make views-eco``) from a checkout of commit 8d69ad5, ten files in each
+folder as listed below. Commit 98f6985 changes one comment of the RTL and no
+file of the flow or the constraints. The sizes are those of signoff-12's
+base views, and the ECO's differ from them by at most 0.2%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 12 60
 
    * - file in ``build/flow/views``
+     - size
      - contents
    * - ``cobourg_ldpc.gds``
+     - 280 MB
      - merged layout, the final GDS of the flow
    * - ``cobourg_ldpc.lef``
+     - 52 kB
      - abstract with the signal pins and the supply straps, and M1 to M9
        obstructed over the whole outline
    * - ``cobourg_ldpc_slow.lib``
+     - 0.8 MB
      - timing model at SS, 0.63 V, 100 C
    * - ``cobourg_ldpc_typical.lib``
+     - 0.8 MB
      - timing model at TT, 0.7 V, 25 C
    * - ``cobourg_ldpc_fast.lib``
+     - 0.8 MB
      - timing model at FF, 0.77 V, 0 C
    * - ``cobourg_ldpc.v``
-     - routed netlist, with scan chains, tree and repair buffers
+     - 24 MB
+     - routed netlist, with scan chains, tree and repair buffers and the
+       spare cells
    * - ``cobourg_ldpc.spef``
+     - 324 MB
      - parasitics of the routed netlist
    * - ``cobourg_ldpc_func.sdc``
-     - functional constraints as read with the clock tree built
+     - 3.0 MB
+     - functional constraints as read with the clock tree built, every
+       object listed by name
    * - ``cobourg_ldpc_shift.sdc``
-     - scan-shift constraints as read with the clock tree built
+     - 3.0 MB
+     - scan-shift constraints as read with the clock tree built, every
+       object listed by name
    * - ``cobourg_ldpc_views.sdc``
+     - 5 kB
      - the functional constraints without ``set_driving_cell``, from which
        the three models are written
 
@@ -78,20 +94,22 @@ four handshake outputs, and the bounds between the two clocks. The writer
 warns of this, and the models can only be tighter for it. The shift mode has
 no model, and its constraints are given for a flat run.
 
-Both revisions' views of release 1.1 were written by the build of the
-release run signoff-9 (commit 62fd4e5), about a minute for each revision at
+Signoff-12's build wrote the views in under a minute for each revision at
 eight threads. Each model has the 327 signal pins, at 0.63 V and 100 C,
-0.70 V and 25 C, and 0.77 V and 0 C. The abstract is 425.572 x 267.483 um
-with 329 pins, the supply included. Nothing read these
-views afterwards, and a parent built on them has not been timed.
+0.70 V and 25 C, and 0.77 V and 0 C. The abstract is 425.074 x 267.171 um
+with 329 pins, the supply included, and is the same file in both folders.
+Nothing read these views afterwards, and a parent built on them has not
+been timed.
 
 Outline and pins
 ----------------
 
-The die is 425.572 x 267.483 um (113,833 um2) with its origin at the
-south-west corner, the same in both revisions (release run signoff-9's
-routed DEF).
-The core lies 2 um inside it. Signals are routed on M2 to M7, and M8 and M9
+The die is 425.074 x 267.171 um (113,567 um2) with its origin at the
+south-west corner, the same in both revisions (the routed DEFs of
+signoff-12's base and ECO). The core lies 2 um inside it. The core is sized
+from the synthesized area at 46% utilization, so the mended RTL of release
+1.3 gives a die 0.498 um narrower and 0.312 um lower than release 1.1's
+(425.572 x 267.483 um). Signals are routed on M2 to M7, and M8 and M9
 carry the supply mesh alone.
 
 .. list-table::
@@ -106,13 +124,13 @@ carry the supply mesh alone.
      - order
    * - south
      - M5
-     - x = 59.196 to 366.396
+     - x = 59.196 to 365.916
      - 1.44 to 1.488 um
      - 208
      - west to east
    * - west
      - M4
-     - y = 257.148 down to 178.332
+     - y = 256.860 down to 178.332
      - 0.624 to 0.672 um
      - 119
      - north to south
@@ -122,10 +140,10 @@ from the die size, because the pins are spread between the row-state macro
 stacks, so a later layout can move a pin by a fraction of a micron. The order
 does not change.
 
-The order is given by ``flow/pin_order.txt`` and has been held since RTL
-freeze (tag ``rtl-freeze``, commit d36c6ab). ``git diff rtl-freeze --
-flow/pin_order.txt`` gives no difference at commit b73cb17, and the routed
-DEFs of route-14 and its ECO place all 327 signal ports in this order. Buses run from
+The order is given by ``flow/pin_order.txt`` and has been held since the
+RTL freeze (commit d36c6ab). ``git diff d36c6ab -- flow/pin_order.txt``
+gives no difference at commit 98f6985, and the routed DEFs of signoff-12's
+base and ECO place all 327 signal ports in this order. Buses run from
 bit 0 up. On the LLR bus that is the demodulator's bit order, with LLR 0 in
 ``s_llr_tdata[5:0]`` at the west end.
 
@@ -171,9 +189,12 @@ lies inside the block, so the parent needs no relation between them. The
 constraints take 30 ps of setup and 8 ps of hold uncertainty on both.
 
 At SS the ``clk`` tree reaches the registers with a mean late latency of
-380.5 ps and at most 430.8 ps (route-14's final report; the ECO adds two sinks
-and no buffer), and the sign-off command reads 360 ps of latency and 57 ps
-of skew (signoff-9). The earliest early arrival over every scene was 185 ps in release 1.0 and was not read again. The port budgets below count from the mean arrival at the
+383.2 ps and at most 434.8 ps, and the earliest early arrival over every
+scene is 190.7 ps (the flow's final report of signoff-12's base,
+``6_timing_by_scene.txt``). The ECO stage's report gives the same figures,
+since the ECO moves no cell and adds no buffer. The sign-off command reads
+360.8 ps of latency and 60.6 ps of skew in both revisions of signoff-12.
+The port budgets below count from the mean arrival at the
 registers, so the parent should clock its own port registers near that
 mean. The Liberty models carry the block's insertion delay in their arcs.
 
@@ -218,13 +239,21 @@ clocked output of the same port (473 ps). The arc to ``pready`` has no
 bound, since its output delay (4,500 ps) is longer than the longest bound
 that the specification allows (one core period), and neither has any arc in
 shift, where the output delay is 3,000 ps and both resets are held
-inactive. The path report (``make path-report``) lists every arc at SS:
+inactive. The path report (``make path-report``) lists every arc at SS,
+but it has not been run on signoff-12's layouts, so the delays of release
+1.3's arcs are not reported. The sign-off timing of signoff-12 gives the
+worst path to each output, and for each of the three outputs that path
+starts at a register, so every ``rst_n`` arc has at least its slack:
++109.5 ps to ``s_llr_tready``, +119.9 ps to ``desc_ready`` and +94.2 ps to
+``m_dec_tvalid`` (base, functional, SS, the ECO's within 0.5 ps of them).
+The arcs were last reported on release 1.1's layout (route-14, the layout
+of signoff-9):
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - arc at SS (route-14, the layout of signoff-9)
+   * - arc at SS, release 1.1
      - delay (ps)
      - bound after the output delay (ps)
      - slack (ps)
@@ -260,7 +289,9 @@ Port budgets
 ------------
 
 The budgets are the input and output delays of the constraints, in ps,
-counted from the mean ``clk`` or ``pclk`` arrival at the block's registers.
+counted from the mean ``clk`` or ``pclk`` arrival at the block's registers,
+as the sign-off timing of signoff-12 read them in both revisions and both
+modes.
 An input delay is the time that the parent takes from its clock edge to the
 block's pin. An output delay is the time that the parent needs from the
 block's pin to its capture register, setup included. Every minimum delay is
@@ -309,9 +340,9 @@ that keeps the chain ends timed in the functional mode.
 
 Every input is timed behind a ``BUFx4_ASAP7_75t_R`` and every output into
 10 fF. Each port that switches has a buffer of its own inside the block,
-which the sign-off command's electrical check found in signoff-9. The flow
-puts back, after its last timing repair, any port buffer that the repair
-took away.
+which the sign-off command's electrical check found in both revisions of
+signoff-12. The flow puts back, after its last timing repair, any port
+buffer that the repair took away.
 
 Supply
 ------
@@ -320,10 +351,13 @@ Supply
 vertical straps 1.6 um wide at a 25 um pitch, running the full core height
 from y = 2.151 to 265.149 um. The ``VDD`` straps are centred at x = 9.252 +
 25 n um and the ``VSS`` straps 3.2 um west of them, at x = 6.052 + 25 n um, for
-n from 0 to 16. The parent connects to the straps from above.
+n from 0 to 16 (signoff-12's abstract, the same as release 1.1's). The
+parent connects to the straps from above.
 
-The power on the workload is 182.9 mW, 136.1 mW of it in the macros and 46.8 mW in the standard cells (signoff-9). It is an estimate, since each SRAM is
-counted at the assumed 3 mW (256x128) or 2 mW (256x64).
+The power on the workload is 182.3 mW, 136.1 mW of it in the macros and
+46.2 mW in the standard cells, in both revisions of signoff-12. It is an
+estimate, since each SRAM is counted at the assumed 3 mW (256x128) or 2 mW
+(256x64).
 
 IR drop
 ~~~~~~~
@@ -339,25 +373,23 @@ keeps the rest, from its bumps to the straps.
 
    * - rail
      - limit
-     - block drop, signoff-9
+     - block drop, signoff-12
      - left to the parent
    * - ``VDD``
      - 2% (14.0 mV)
-     - 1.67% (11.7 mV)
-     - 0.33% (2.3 mV)
+     - 1.54% (10.8 mV)
+     - 0.46% (3.2 mV)
    * - ``VSS``
      - 2% (14.0 mV)
-     - 1.69% (11.9 mV)
-     - 0.31% (2.1 mV)
+     - 1.71% (12.0 mV)
+     - 0.29% (2.0 mV)
 
-These figures are from the whole sign-off run signoff-9 (commit 62fd4e5,
-layout route-14), whose IR check gives the worst drop of each rail at the
-typical supply of 0.7 V, with the SRAM power assumed as above: on ``VDD``
-at an SRAM clock buffer beside the bank array (230.6, 173.1 um), on ``VSS``
-at APP macro 5. Signoff-5 on route-9 gave 1.51% and 1.70%. A share of
-0.31% leaves the parent's grid very little, so it must reach the straps
-along their length rather than at a few points. The ECO revision gave the same
-drops and 182.9 mW in the same run.
+The IR check of signoff-12 gives the worst drop of each rail at the typical
+supply of 0.7 V, with the SRAM power assumed as above. Both rails have it at
+APP macro 5 (``g_bank[5].u_app_ram``, near x = 252.6 um, y = 152.2 um), and
+the base and ECO revisions give the same drops. Release 1.1 gave 1.67% and
+1.69%. A share of 0.29% on ``VSS`` leaves the parent's grid very little, so
+it must reach the straps along their length rather than at a few points.
 
 Scan
 ----
@@ -379,26 +411,28 @@ chain lengths and the inverting chains follow from each layout.
 
    * - chains
      - clock
-     - route-14 (base) and its ECO stage in signoff-9
+     - signoff-12, base and ECO
    * - 0 to 14
      - ``clk``
-     - 2,562 or 2,563 registers each (2,563 in chains 2, 5, 8, 11 and 14);
-       in the ECO revision chain 11 has 2,565
+     - 2,565 or 2,566 registers each (2,566 in chains 0 and 5 to 11)
    * - 15
      - ``pclk``
-     - 41 registers
+     - 43 registers
    * - inverting
      -
-     - chains 2, 5, 8, 11, 14 and 15 give their input inverted at
-       ``scan_out``, in both revisions
+     - chains 1 to 4 and 12 to 15 give their input inverted at
+       ``scan_out``
 
 The flow writes each chain's clock, length and first and last register to
 ``build/flow/layout/reports/asap7/cobourg_ldpc/base/scan_chains.txt``. ``make
 scan-shift`` shifts a pseudo-random sequence through every chain of the
 routed netlist and finds the inversion of each (Cobourg-LDPC verification,
-Netlist simulations). On both revisions all 16 chains passed. Capture has not
-been simulated, and no test patterns have been generated. In the RTL
-``scan_out`` is tied to 0, so an RTL simulation of the parent sees 0 there.
+Netlist simulations). The chains include the spare flip-flops, and the ECO
+revision rewires two of them without changing any chain, so both revisions
+have the same chains. On both revisions of signoff-12 all 16 chains passed.
+Capture has not been simulated, and no test patterns have been generated.
+In the RTL ``scan_out`` is tied to 0, so an RTL simulation of the parent
+sees 0 there.
 
 Estimates from the SRAM views
 -----------------------------
@@ -411,12 +445,13 @@ estimates:
   every corner, with twice the cells' derate (10% early and late). The slow
   and fast models of the block rest on it wherever such a path is timed.
 - The power and the IR drop above, which take the assumed macro power.
-- The GDS, in which the two macro cells hold no shapes (read from
-  route-9's GDS). The memory layout has to be merged in at chip level, and
-  the block's DRC and LVS cover everything else.
+- The GDS, in which the two macro cells hold no shapes, and which the
+  DRC and LVS of signoff-12 take as black boxes by their LEF pins. The
+  memory layout has to be merged in at chip level, and the block's DRC and
+  LVS cover everything else.
 - The DRC of the standard-cell layout: the sign-off command runs the deck
   on a sample of the die's 10 um windows, 233 of 1,161 in each revision of
-  signoff-9, with 0 violations in the judged rules there. The rest of the
+  signoff-12, with 0 violations in the judged rules there. The rest of the
   die was not checked by the deck. On release 1.0's layout, five draws
   covered 657 of the 1,161 windows (56.6%), all with 0 judged violations.
 
@@ -443,13 +478,13 @@ the LLR stream can stall longer.
    * - longest ``s_llr_tready`` stall, derived
      - ``R - 16 + p`` = 92 cycles
      - ``R - 16 + p + 3`` = 95 cycles
-   * - longest stall, measured in ``backtoback`` (run eco-bench-1)
+   * - longest stall, measured in ``backtoback`` (signoff-12)
      - 92 cycles
      - 92 cycles
-   * - LLR acceptance, back-to-back beats
+   * - LLR acceptance, back-to-back beats (signoff-12)
      - 0.980 beats a cycle
      - 0.980 beats a cycle
-   * - cycles an iteration, BG2 at Zc = 192, 42 rows
+   * - cycles an iteration, BG2 at Zc = 192, 42 rows (signoff-12)
      - 1,494
      - 1,494
 
@@ -460,10 +495,12 @@ cycles while the input buffer has fewer than four free entries
 ECO revision). A demodulator that can wait 95 cycles can take either
 revision. Otherwise the base revision is used.
 
-The ECO revision is the base layout with 17 cells added at the spine by the
-ECO stage (signoff-9's build): the two flops of the refusal count, both on
-scan chain 11, and 15 gates. No cell, pin or clock-tree buffer of the base moved.
-The ports, the outline, the supply straps and the clock insertion are the
+The ECO revision is the base layout changed on the metal layers alone
+(``make eco-metal``). It takes 15 spare cells at the spine and wires them:
+two spare flip-flops as the refusal count and 13 spare gates, 12 of logic
+and a ``BUFx4`` for a long net. Signoff-12's ECO check found 0 cells
+added, moved, resized or removed and 47 nets rerouted against the base. The
+ports, the outline, the supply straps and the clock insertion are the
 base's, so one floorplan serves both.
 
 Spare cells
@@ -510,9 +547,12 @@ change frees the inputs it needs, wires them and routes only those nets, as
      - as above, the APB cluster's flip-flops on ``pclk``
      - north-west corner, west edge and below the APP row
 
-The ECO revision of release 1.3 takes 17 spares of three grant clusters
-(run eco-metal-4). The other 837 remain for later changes, among them 153
-gates and 6 flip-flops of the grant clusters.
+Of the 854 cells, 659 are gates and flip-flops and 195 are the clusters'
+tie cells (signoff-12's base). The ECO revision takes 15 spares of three
+grant clusters (signoff-12's build): both flip-flops and 9 gates of
+``spare_grant_2``, 3 gates of ``spare_grant_3`` and one of
+``spare_grant_1``. The other 644 gates and flip-flops remain for later
+changes, among them 155 gates and 6 flip-flops of the grant clusters.
 
 1.15 GHz speed grade
 --------------------
