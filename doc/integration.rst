@@ -557,19 +557,29 @@ changes, among them 155 gates and 6 flip-flops of the grant clusters.
 1.15 GHz speed grade
 --------------------
 
-The base revision also comes as a 1.15 GHz grade: ``clk`` at 869 ps at SS
-0.63 V 100 C, with the same RTL, outline, macro placement, pin order,
-supply straps, modes, uncertainty, derates and port budgets (380 ps in,
-470 ps out, APB and scan as above). ``make fast`` builds it in
-``build/fast`` and writes its views into ``build/fast/flow/views``, the
-same ten files as above, with the period set in its views SDC. ``make
-fast-footprint`` compares its outline, rows, macros, pins and supply grid
-with the base's routed DEF. Its ECO revision is not offered.
+The base revision of release 1.2 also comes as a 1.15 GHz grade: ``clk``
+at 869 ps at SS 0.63 V 100 C, with that revision's RTL, outline and macro
+placement, and the same pin order, supply straps, modes, uncertainty,
+derates and port budgets (380 ps in, 470 ps out, APB and scan as above).
+``make fast`` builds it in ``build/fast`` and writes its views into
+``build/fast/flow/views``, the same ten files as above, with the period set
+in its views SDC. ``make fast-footprint`` compares its outline, rows,
+macros, pins and supply grid with the base's routed DEF. Its ECO revision
+is not offered.
+
+The grade has not been laid out from the mended RTL of release 1.3. Its
+record stays release 1.2 (commit bb36dac), with the die of 425.572 x
+267.483 um, while both 1.06 GHz revisions of release 1.3 are 425.074 x
+267.171 um. At the main line the grade therefore no longer shares the
+footprint of the 1.06 GHz revisions: the outline and the pin spans differ,
+and the pin order is the same. A parent that takes the grade must plan for
+its own outline.
 
 The grade's record is the whole sign-off run signoff-11 of release 1.2
 (commit bb36dac). It passes every check of the sign-off command but the
-mutation bar, which it shares with the base revision (25 of 30 mutants,
-the same survivors), so it is handed off on the same terms as the base. At
+mutation bar, which it shares with release 1.2's base revision (25 of 30
+mutants, the same survivors), so it was handed off on the same terms as
+that base. At
 sign-off it meets setup by +43.0 ps at SS in the functional mode and
 +128.8 ps in shift, with no endpoint below zero, and hold by +3.8 ps at FF
 in both. The clock reaches the registers 370.5 ps after ``clk`` at SS, with
