@@ -32,8 +32,8 @@ export CORE_MARGIN = 2
 else
 # Another speed grade keeps this outline, whatever the area of its own netlist, so that the parent's
 # floorplan and pin plan serve both.
-export DIE_AREA = 0 0 425.572 267.483
-export CORE_AREA = 2.052 2.160 423.522 265.410
+export DIE_AREA = 0 0 425.074 267.171
+export CORE_AREA = 2.052 2.160 423.036 265.140
 endif
 # Bank array: pin channel inside each facing pair, spine between the combining and APP rows.
 export BANK_PIN_CHANNEL = 15
