@@ -570,10 +570,11 @@ is not offered.
 The grade has not been laid out from the mended RTL of release 1.3. Its
 record stays release 1.2 (commit bb36dac), with the die of 425.572 x
 267.483 um, while both 1.06 GHz revisions of release 1.3 are 425.074 x
-267.171 um. At the main line the grade therefore no longer shares the
-footprint of the 1.06 GHz revisions: the outline and the pin spans differ,
-and the pin order is the same. A parent that takes the grade must plan for
-its own outline.
+267.171 um. A parent that takes release 1.2's grade must plan for its
+outline and pin spans, with the same pin order. At the main line the flow
+settings give the grade release 1.3's outline, so a grade laid out from the
+main line would share the 1.06 GHz revisions' footprint again; none has
+been laid out yet.
 
 The grade's record is the whole sign-off run signoff-11 of release 1.2
 (commit bb36dac). It passes every check of the sign-off command but the

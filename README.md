@@ -97,10 +97,11 @@ OPEN, not signed off**, 28 checks passed, open on the mutation bar alone
 +3.8 ps at FF, 198.4 mW, IR 1.89%, BG2 iteration 1.30 us. The release
 notes give its targets (Cobourg-LDPC release notes, Release 1.2).
 
-The grade has not been laid out from release 1.3's RTL. At the main line
-its die would follow the mended RTL's synthesis, while release 1.2's
-grade keeps 425.572 x 267.483 um, so the two grades no longer share one
-footprint until the grade is laid out again.
+The grade has not been laid out from release 1.3's RTL. Release 1.2's
+grade keeps release 1.1's die of 425.572 x 267.483 um. At the main line the
+flow settings give the grade release 1.3's outline (425.074 x 267.171 um),
+so that `make fast` would lay it out on the 1.06 GHz revisions' footprint
+again; that has not been run.
 
 ## Release 1.1
 
