@@ -659,3 +659,13 @@ figure that depends on them is an estimate.
      - 0 (router), 0 judged (DRC deck)
      - 27,686
      - :doc:`signoff-12`
+   * - ci-436a65c
+     - 436a65c
+     - CI on a clean clone, empty HOME, at the test command's setting beside a release run: CI PASS in 1,618 s
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`ci-436a65c`

@@ -129,10 +129,9 @@ Open:
 - Setup of the base at sign-off is 20.8 ps under release 1.1's (see
   above); the spare field alone cost 14.9 ps in the flow, traced to
   repair's sizing (run record spares-2), and the rest is not traced.
-- CI is over its aim of about 20 minutes: 3,125 s at a reduced share
-  beside other runs (ci-0f71e01), nearly all of it the two configurations'
-  mutation checks; the time at the test command's own setting was not
-  measured.
+- CI is over its aim of about 20 minutes: 1,618 s at the test command's
+  setting beside a release run (ci-436a65c), nearly all of it the two
+  configurations' mutation checks.
 
 Known weaknesses:
 
