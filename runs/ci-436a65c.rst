@@ -29,4 +29,5 @@ configurations' coverage and mutation checks, and with an empty pending
 list. The wall time, 27 minutes, is over the aim of about 20. The two
 function steps take nearly all of it, their mutation checks most of that.
 Later commits up to the release records change documents, run records and
-the 1.15 GHz grade's outline in the flow settings, which no CI step reads.
+the 1.15 GHz grade's outline in the flow settings, in the branch that only
+a run with ``CORE_PERIOD`` set takes, which no CI step does.
