@@ -153,7 +153,9 @@ Known weaknesses:
   one unit to the next (Cobourg-LDPC interface, APB registers).
 - `duplicates` shows small repeats between the flow scripts (the database
   preamble of the two ECO stages, the spine query in `flow/spares.tcl` and
-  `flow/eco.tcl`).
+  `flow/eco.tcl`), the test-mode bypass in `reset_sync` and
+  `reset_sync_copy`, and the race bench's port declarations, design
+  instance and APB tasks, which repeat the locked top-level bench's.
 - No parent has read the views. The timing models leave out the exceptions
   with an end list, so they can only be tighter.
 
