@@ -115,9 +115,11 @@ Release 1.1).
 
 ## Closed and open
 
-Closed: both revisions of release 1.3 (98f6985) are signed off (SIGNOFF PASS in signoff-12), the first base revision signed off. Release 1.1's ECO revision (62fd4e5) and release 1.0's
-(4ca217a) are released. The RTL faults of the region check and of the
-reset release are mended in both revisions and tested.
+Closed: both revisions of release 1.3 (98f6985) are signed off, with
+SIGNOFF PASS in signoff-12, the base revision for the first time, and
+`signoff/pending` is empty. Release 1.1's ECO revision (62fd4e5) and
+release 1.0's (4ca217a) are released. The RTL faults of the region check
+and of the reset release are mended in both revisions and tested.
 
 Open:
 
@@ -156,6 +158,11 @@ Known weaknesses:
   `flow/eco.tcl`), the test-mode bypass in `reset_sync` and
   `reset_sync_copy`, and the race bench's port declarations, design
   instance and APB tasks, which repeat the locked top-level bench's.
+- The ECO stage's report lists 44 nets routed again, while the sign-off's
+  frozen check counts 47 rerouted nets; the difference was not traced.
+- The documents name the tags `rtl-freeze` and `rtl-first-pass` beside
+  their commits (d36c6ab and 8b85ca2); the tags themselves are not part of
+  what lands.
 - No parent has read the views. The timing models leave out the exceptions
   with an end list, so they can only be tighter.
 
