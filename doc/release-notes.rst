@@ -60,8 +60,10 @@ and in the configurations, which add the race bench as an extra bench. The
 ECO configuration's function checks with that bench ran on their own
 (run ``so_eco_fn``: coverage and mutants as in the whole run).
 
-``--release`` runs of both revisions on the same build were started after
-the whole run and have no result at this commit.
+``--release`` on the same build, each revision with its own ``--out``: the
+base (02:06 to 03:39) gave SIGNOFF PASS, 29 checks passed, record 17 of
+17, so release 1.3's base revision is released. The ECO revision's release
+run was still running at this commit.
 
 .. code-block:: text
 

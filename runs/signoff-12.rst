@@ -116,6 +116,18 @@ FF. With the rule the loop keeps +90.3 ps, on the path from
 ``g_bank[2].request`` to ``clear_left[2]``, and the rule's own ends keep
 +276.3 ps at SS and +76.7 ps at FF.
 
+Release runs
+------------
+
+``--release`` on the same build, each revision with its own ``--out``, at
+98f6985:
+
+- base, ``build/flow/release_cobourg_ldpc``, 02:06 to 03:39: SIGNOFF PASS,
+  29 checks passed, the record check finding 17 of 17 figures within
+  ``runs/signoff.csv`` (``runs/excerpts/signoff-12-base-release.txt``);
+- ECO, ``build/flow/release_cobourg_ldpc_eco``: the first start (01:01) was
+  killed for memory, as above; the second ran from 02:35 and had no result at this commit.
+
 Function checks with the race bench
 -----------------------------------
 

@@ -52,9 +52,13 @@ unchanged (Cobourg-LDPC integration notes, Outline and pins).
 | base | **SIGNOFF PASS**: 29 checks passed (mutants 26 of 30, 86.7%) | none |
 | ECO | **SIGNOFF PASS**: 29 checks passed (frozen 7 of 7, 0 cells added or moved) | none |
 
-`--release` runs of both revisions on the same build, each with its own
-`--out`, were started after the whole run and have no result at this
-commit, so release 1.3 is signed off and not yet released.
+`signoff run signoff/cobourg_ldpc.toml -D build=build/flow -j 4 --release
+--out build/flow/release_cobourg_ldpc` on the same build (02:06 to 03:39)
+gave **SIGNOFF PASS** under the release bars: 29 checks passed, the record
+check finding 17 of 17 figures within `runs/signoff.csv`. The base
+revision of release 1.3 is released. The ECO revision's release run
+was still running at this commit, so the ECO revision is signed off and not
+yet released.
 
 Targets of both revisions (signoff-12; the ECO's figure where the two
 differ is given after a slash):
