@@ -121,7 +121,8 @@ Release 1.1).
 
 Closed: both revisions of release 1.3 (98f6985) are signed off, with
 SIGNOFF PASS in signoff-12, the base revision for the first time, and
-`signoff/pending` is empty. Release 1.1's ECO revision (62fd4e5) and
+`signoff/pending` is empty. Release 1.3's base revision is released
+(`--release`, SIGNOFF PASS). Release 1.1's ECO revision (62fd4e5) and
 release 1.0's (4ca217a) are released. The RTL faults of the region check
 and of the reset release are mended in both revisions and tested.
 
