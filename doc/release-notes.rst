@@ -63,7 +63,8 @@ ECO configuration's function checks with that bench ran on their own
 ``--release`` on the same build, each revision with its own ``--out``: the
 base (02:06 to 03:39) gave SIGNOFF PASS, 29 checks passed, record 17 of
 17, so release 1.3's base revision is released. The ECO revision's release
-run was still running at this commit.
+run was killed twice for memory beside the base's runs and has not run
+alone, so the ECO revision is signed off and not released.
 
 .. code-block:: text
 

@@ -126,7 +126,11 @@ Release runs
   29 checks passed, the record check finding 17 of 17 figures within
   ``runs/signoff.csv`` (``runs/excerpts/signoff-12-base-release.txt``);
 - ECO, ``build/flow/release_cobourg_ldpc_eco``: the first start (01:01) was
-  killed for memory, as above; the second ran from 02:35 and had no result at this commit.
+  killed for memory, as above; the second, from 02:35 beside the
+  base's release run with the highest OOM score on purpose, was killed the
+  same way at 02:41 (exit 137, 17.9 GB resident) after its grid check. It
+  was not started again: alone it takes about 1.5 hours, which the session
+  had no longer.
 
 Function checks with the race bench
 -----------------------------------

@@ -57,8 +57,9 @@ unchanged (Cobourg-LDPC integration notes, Outline and pins).
 gave **SIGNOFF PASS** under the release bars: 29 checks passed, the record
 check finding 17 of 17 figures within `runs/signoff.csv`. The base
 revision of release 1.3 is released. The ECO revision's release run
-was still running at this commit, so the ECO revision is signed off and not
-yet released.
+was killed twice by the kernel's out-of-memory killer, each time beside a
+run of the base, and has not run alone, so the ECO revision of release 1.3
+is signed off and not released.
 
 Targets of both revisions (signoff-12; the ECO's figure where the two
 differ is given after a slash):
@@ -136,6 +137,10 @@ Open:
 - Setup of the base at sign-off is 20.8 ps under release 1.1's (see
   above); the spare field alone cost 14.9 ps in the flow, traced to
   repair's sizing (run record spares-2), and the rest is not traced.
+- The ECO revision of release 1.3 has had no `--release` run to its end
+  (two starts killed for memory beside the base's runs; run record
+  signoff-12). Run alone on the same build it needs about 1.5 hours and
+  20 GB.
 - CI is over its aim of about 20 minutes: 1,618 s at the test command's
   setting beside a release run (ci-436a65c), nearly all of it the two
   configurations' mutation checks.
