@@ -45,7 +45,10 @@ NUM_CORES=8` at commit 8d69ad5 (base `6_final.def` MD5 90960250..., ECO
 signoff-base`), whose RTL differs from 8d69ad5's in one comment and whose
 configurations add the race bench. The die moved with the RTL to
 425.074 x 267.171 um (113,567 um2, aspect 1.591); the pin order is
-unchanged (Cobourg-LDPC integration notes, Outline and pins).
+unchanged (Cobourg-LDPC integration notes, Outline and pins). The commits
+after 98f6985 change documents, run records and, in the flow settings, the
+1.15 GHz grade's outline; every figure of release 1.3 here comes from
+signoff-12.
 
 | revision | verdict | open rows |
 |---|---|---|
