@@ -669,3 +669,13 @@ figure that depends on them is an estimate.
      - not run
      - not read
      - :doc:`ci-436a65c`
+   * - fn-13
+     - 81871e8 and the mended RTL (98f6985)
+     - function checks alone: race bench fails before the mends; mutation bars met in base, ECO and grade configurations, so both pending rows removed; grant loop on signoff-12's build
+     - +105.5 (grant loop, base), +90.3 (with the rule)
+     - not run
+     - +34.1 (grant loop, FF)
+     - not run
+     - not run
+     - not run
+     - :doc:`fn-13`

@@ -64,29 +64,29 @@ was killed twice by the kernel's out-of-memory killer, each time beside a
 run of the base, and has not run alone, so the ECO revision of release 1.3
 is signed off and not released.
 
-Targets of both revisions (signoff-12; the ECO's figure where the two
-differ is given after a slash):
+Targets of both revisions:
 
-| target | specification | measured |
-|---|---|---|
-| BG2, Zc = 192, 42 rows, cycles an iteration | at most 2,000 | 1,494 (1.41 us at 943 ps) |
-| setup at SS 0.63 V 100 C, 943 ps, 30 ps uncertainty, 5% OCV | slack at least 0 | +27.9 ps (func; shift +166.9 ps) |
-| hold at FF, 8 ps uncertainty | slack at least 0 | +6.0 ps / +6.1 ps (func and shift) |
-| static IR drop | at most 2% per rail | 1.54% on VDD, 1.71% on VSS (12.0 mV) |
-| power on the workload | none | 182.3 mW: standard cells 46.2, macros 136.1 |
-| cells | 290,000 in the locked limits | 143,187 after synthesis (144,609 in the ECO), 167,377 placed |
-| die area and aspect | 112,500 to 115,000 um2, 1.58 to 1.62 | 425.074 x 267.171 um = 113,567 um2, 1.591 |
-| SLVT share | at most 28% of cells | 5.2% (8,674 of 167,377), `make check-targets` |
-| hold buffers | none; class by class at the cause | 2,119 (flow final report) |
-| signal layers, pins, port buffers | M1 to M7, pin order held, a buffer at every port | M2 to M7, 327 ports in order, passed |
-| port registers from the mean clock arrival | at most 47.15 ps (5% of 943) | 18.6 ps at FF |
-| DRC, LVS | clean | 0 judged violations on the 233 of 1,161 windows checked (118,535 stock markers not judged); LVS passed |
-| crossings, RTL comparison, equivalence, netlist simulation | pass | passed |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.9% / 99.1% of branches |
-| mutants | 85% of all, 70% in control logic | 26 of 30 (86.7%) / 27 of 30 (90%); 17 of 20 in control logic (85%) in both |
-| ECO cells added or moved | at most 300 | 0; 15 spares taken, 47 nets rerouted |
-| grant loop at SS | about 100 ps of slack in the base | +105.5 ps in the base, +90.3 ps with the rule (flow timer on signoff-12's build, `make grant-loop`); hold +34.1 ps at FF |
-| scan chains, reset from X, targets check | 16 chains flushed, control outputs known | passed on both revisions (own checks) |
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| BG2, Zc = 192, 42 rows, cycles an iteration | at most 2,000 | 1,494 (1.41 us at 943 ps) | signoff-12 base (98f6985), signoff-12 ECO (8d69ad5) bench |
+| setup at SS 0.63 V 100 C, 943 ps, 30 ps uncertainty, 5% OCV | slack at least 0 | +27.9 ps in both (func; shift +166.9 ps) | signoff-12 base (98f6985), signoff-12 ECO (8d69ad5) |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +6.0 ps base, +6.1 ps ECO (func and shift) | signoff-12 base (98f6985), signoff-12 ECO (8d69ad5) |
+| static IR drop | at most 2% per rail | 1.54% on VDD, 1.71% on VSS (12.0 mV) in both | signoff-12 base (98f6985), signoff-12 ECO (8d69ad5) |
+| power on the workload | none | 182.3 mW in both: standard cells 46.2, macros 136.1 | signoff-12 base (98f6985), signoff-12 ECO (8d69ad5) |
+| cells | 290,000 in the locked limits | 143,187 after synthesis (ECO 144,609), 167,377 placed | signoff-12 base (98f6985), signoff-12 ECO (8d69ad5) |
+| die area and aspect | 112,500 to 115,000 um2, 1.58 to 1.62 | 425.074 x 267.171 um = 113,567 um2, 1.591 | signoff-12 base (98f6985), signoff-12 ECO (8d69ad5) |
+| SLVT share | at most 28% of cells | 5.2% (8,674 of 167,377) | signoff-12 build (8d69ad5), `make check-targets` |
+| hold buffers | none; class by class at the cause | 2,119 | signoff-12 build (8d69ad5), flow final report |
+| signal layers, pins, port buffers | M1 to M7, pin order held, a buffer at every port | M2 to M7, 327 ports in order, passed | signoff-12 base (98f6985), signoff-12 ECO (8d69ad5), `make check-targets` |
+| port registers from the mean clock arrival | at most 47.15 ps (5% of 943) | 18.6 ps at FF in both | signoff-12 base (98f6985), signoff-12 ECO (8d69ad5) |
+| DRC, LVS | clean | 0 judged violations on the 233 of 1,161 windows checked (118,535 stock markers not judged); LVS passed | signoff-12 base (98f6985), signoff-12 ECO (8d69ad5) |
+| crossings, RTL comparison, equivalence, netlist simulation | pass | passed | signoff-12 base (98f6985), signoff-12 ECO (8d69ad5) |
+| coverage | 90% of lines and branches | 99.8% of lines; 98.9% of branches base, 99.1% ECO | signoff-12 base (98f6985), signoff-12 ECO (8d69ad5) |
+| mutants | 85% of all, 70% in control logic | 26 of 30 (86.7%) base, 27 of 30 (90%) ECO; 17 of 20 in control logic (85%) in both | signoff-12 base (98f6985), signoff-12 ECO (8d69ad5) |
+| ECO cells added or moved | at most 300 | 0; 15 spares taken, 47 nets rerouted | signoff-12 ECO (8d69ad5) |
+| grant loop at SS | about 100 ps of slack in the base | +105.5 ps base, +90.3 ps with the rule; hold +34.1 ps at FF | signoff-12 build (8d69ad5), `make grant-loop` |
+| scan chains, reset from X, targets check | 16 chains flushed, control outputs known | passed on both revisions | signoff-12 build (8d69ad5), own checks of signoff-12 |
+| CI time | about 20 minutes | 1,618 s (open) | ci-436a65c (436a65c) |
 
 Setup is 20.8 ps under release 1.1's +48.7 ps. The worst path runs from
 the descriptor unit's tag table to the region scan's limit register
@@ -139,7 +139,7 @@ Open:
   mutation bar (run `so_fast_fn`, `--only lock,design,bench,coverage,mutants`).
 - Setup of the base at sign-off is 20.8 ps under release 1.1's (see
   above); the spare field alone cost 14.9 ps in the flow, traced to
-  repair's sizing (run record spares-2), and the rest is not traced.
+  repair's sizing (run spares-2, bac9248), and the rest is not traced.
 - The ECO revision of release 1.3 has had no `--release` run to its end
   (two starts killed for memory beside the base's runs; run record
   signoff-12). Run alone on the same build it needs about 1.5 hours and
