@@ -651,7 +651,7 @@ figure that depends on them is an estimate.
      - :doc:`ci-0f71e01`
    * - signoff-12
      - 8d69ad5 (layouts, ECO), 98f6985 (base)
-     - whole run of release 1.3 on a clean clone: base SIGNOFF PASS (29 checks), ECO SIGNOFF PASS (29 checks, 0 cells added or moved), own checks passed
+     - whole run of release 1.3 on a clean clone: base SIGNOFF PASS (29 checks), ECO SIGNOFF PASS (29 checks, 0 cells added or moved), own checks passed; base --release SIGNOFF PASS (record 17 of 17); ECO --release killed twice for memory beside the base's runs, not finished
      - +27.9 (SS), +166.9 (shift)
      - 0
      - +6.0 (FF)
